@@ -1,0 +1,159 @@
+Mogote-TAG interface
+====================
+
+This is what is seen at the ports and registers of ``mogote_tag`` and of the
+channel partition ``mogote_chan``. Formats and rules are in the
+*Mogote-TAG specification*. Every port is active high unless its name ends
+in ``_n``.
+
+Top ports
+---------
+
+=========================  =====  =========  ================================================
+Port                       Dir    Clock      Function
+=========================  =====  =========  ================================================
+clk_core                   in                core clock, 1.0625 GHz
+clk_cfg                    in                register clock, clk_core / 2, phase aligned
+clk_lnk0 .. clk_lnk3       in                link clocks, 1 GHz, one per PCS
+rst_core_n                 in     async      core reset
+rst_cfg_n                  in     async      register reset
+rst_lnk0_n .. rst_lnk3_n   in     async      link resets, one per PCS
+pcsN_rx_data[127:0]        in     clk_lnkN   PCS word
+pcsN_rx_check[31:0]        in     clk_lnkN   check field, the frame's CRC on word 3
+pcsN_rx_valid              in     clk_lnkN   word valid
+pcsN_xoff                  out    clk_lnkN   stop sending within eight words
+m_axi_aresetn              out    clk_core   reset of the host bridge port, low while the
+                                             core is in reset
+m_axi_awaddr[39:0]         out    clk_core   burst address
+m_axi_awlen[7:0]           out    clk_core   beats minus one, at most 15
+m_axi_awvalid              out    clk_core
+m_axi_awready              in     clk_core
+m_axi_wdata[255:0]         out    clk_core
+m_axi_wlast                out    clk_core
+m_axi_wvalid               out    clk_core
+m_axi_wready               in     clk_core
+m_axi_bresp[1:0]           in     clk_core   OKAY or EXOKAY pass, SLVERR or DECERR is an error
+m_axi_bvalid               in     clk_core
+m_axi_bready               out    clk_core
+trig_in[7:0]               in     clk_core   trigger inputs
+s_axil_*                   both   clk_cfg    AXI4-Lite slave, 12-bit address, 32-bit data
+irq                        out    clk_cfg    interrupt, high while an enabled IRQ_STATUS bit
+                                             is set
+scan_en                    in                scan shift enable
+scan_in[19:0]              in     scan_clk   chain inputs
+scan_out[19:0]             out    scan_clk   chain outputs
+=========================  =====  =========  ================================================
+
+The AXI4 master uses one ID, and the signals it leaves out take their
+defaults in the host bridge port: AWSIZE of 32 bytes, INCR bursts, every
+write strobe set, normal non-cacheable access. It issues at most one burst
+address ahead of its data, sends each burst's beats in order, and keeps
+``m_axi_bready`` high.
+
+The AXI4-Lite slave accepts the address and data of a write in any order and
+answers each transfer with one response. Reads and writes are independent.
+A read and a write that complete in the same cycle on one register return
+the old value to the read. Unmapped addresses answer SLVERR on read and
+write; a write to a read-only register is ignored and answers OKAY.
+
+Partition ports
+---------------
+
+================================  =====  ========  ========================================
+Port                              Dir    Clock     Function
+================================  =====  ========  ========================================
+clk_lnk, clk_core                 in               link and core clocks
+rst_lnk_n                         in     async     link reset, synchronized inside
+rst_core_n                        in     clk_core  core reset, already synchronized by the top
+pcs_rx_data, pcs_rx_check,        in     clk_lnk   as at the top
+pcs_rx_valid
+pcs_xoff                          out    clk_lnk   as at the top
+rec_valid                         out    clk_core  record valid, from a register
+rec_data[511:0], rec_len[4:0]     out    clk_core  record and its length in words
+rec_ready                         in     clk_core  the top takes the record this cycle
+cfg_enable, cfg_rekey             in     clk_core  channel enable, force key records
+cfg_key_interval[7:0]             in     clk_core  KEY_INTERVAL register
+ev_bad_frame, ev_lock_loss,       out    clk_core  one-cycle event pulses
+ev_overflow
+sts_locked                        out    clk_core  locked, and neither FIFO side in reset
+sts_backlog                       out    clk_core  FIFO at or over the mark, seen from the core
+scan_en, scan_in[3:0],            both   scan_clk  four chains
+scan_out[3:0]
+================================  =====  ========  ========================================
+
+A record moves on a rising ``clk_core`` edge where ``rec_valid`` and
+``rec_ready`` are both high. ``rec_valid`` and the record stay unchanged
+until then.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses. Bits not listed read 0 and ignore
+writes. Counters are 32 bits, wrap, and clear on core reset.
+
+======  ==============  ====  ==========  ==================================================
+Offset  Register        Type  Reset       Fields
+======  ==============  ====  ==========  ==================================================
+0x000   ID              RO    0x4D544147  block identifier
+0x004   CTRL            RW    0           [3:0] CHAN_EN. [8] ARM, reads 1 while armed.
+                                          [9] SW_TRIG and [10] CLOSE are commands that
+                                          act when written 1 and read 0.
+0x008   STATUS          RO/   0           [2:0] WIN_STATE: 0 idle, 1 armed, 2 open,
+                        W1C               3 draining. [4] ORDER_FAULT, [5] AXI_ERROR,
+                                          [6] REF_INCOMPLETE (sticky, write 1 to clear).
+                                          [7] RING_FULL. [11:8] LOCKED, [15:12]
+                                          TAKING_PART, [19:16] STALLED, one bit a channel.
+0x00C   KEY_INTERVAL    RW    32          [7:0] frames from one key record to the next
+0x010   STALL_LIMIT     RW    4096        [15:0] core cycles
+0x014   TRIGGER         RW    0           [7:0] TRIG_MASK, [15:8] TRIG_MATCH
+0x018   WINDOW          RW    0x00400040  [7:0] PRE_ROWS, [31:16] POST_ROWS
+0x020   HOST_BASE_LO    RW    0           [31:9] address bits 31 to 9
+0x024   HOST_BASE_HI    RW    0           [7:0] address bits 39 to 32
+0x028   HOST_SIZE       RW    0           [23:9] bytes; 0 stops the drain
+0x02C   HOST_HEAD       RO    0           [23:6] next byte offset the drain writes
+0x030   HOST_TAIL       RW    0           [23:6] byte offset up to which the host has read
+0x040   WIN_FIRST       RO    0           [8:0] first row, [19:16] first header offset
+0x044   WIN_LAST        RO    0           [8:0] last row, [20:16] words used in it
+0x048   WIN_ROWS        RO    0           [16:0] rows in the window
+0x04C   WIN_HOST        RO    0           [23:6] byte offset of the window's first row
+0x050   IRQ_ENABLE      RW    0           [0] window drained, [1] AXI error
+0x054   IRQ_STATUS      W1C   0           [0] window drained, [1] AXI error
+0x080   BAD_FRAMES0..3  RO    0           at 0x080 + 16N
+0x084   LOCK_LOSSES0..3 RO    0           at 0x084 + 16N
+0x088   OVERFLOWS0..3   RO    0           at 0x088 + 16N
+0x08C   DISCARDS0..3    RO    0           at 0x08C + 16N, records discarded at join
+0x0C0   STALLS0..3      RO    0           at 0x0C0 + 4N, times a channel left by stall
+0x0D0   MERGED          RO    0           records merged
+0x0D4   ROWS_WRITTEN    RO    0           rows written to the ring
+0x0D8   TRIGGERS        RO    0           triggers that opened a window
+0x0DC   AXI_ERRORS      RO    0           error responses
+======  ==============  ====  ==========  ==================================================
+
+WIN_FIRST, WIN_LAST, WIN_ROWS and WIN_HOST are valid once the window has
+closed, and keep their values until the next window opens.
+
+Where requests meet
+-------------------
+
+================================  ============================================================
+Case                              Outcome
+================================  ============================================================
+Equal tags at the merge           the lower channel's record is merged first
+Ring write and drain read on one  the write goes first; the read waits a cycle
+bank in one cycle
+Trigger while a window is open    ignored; TRIGGERS is not counted
+or draining
+Trigger input and SW_TRIG in one  one trigger
+cycle
+CLOSE with no open window         ignored
+Register write during traffic     takes effect in the core within four core cycles; a record
+                                  in flight keeps the settings that it was made with
+CHAN_EN cleared for a channel     it stops taking part at once; its queued records are
+                                  discarded and counted
+AXI4-Lite write and read on one   independent; the read returns the value before the write
+register in one cycle
+AXI4 error response               counted and sticky; HOST_HEAD still advances and the drain
+                                  goes on
+Core reset during a burst         m_axi_aresetn falls; the bridge drops the burst and any
+                                  pending response
+================================  ============================================================

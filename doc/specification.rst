@@ -1,0 +1,356 @@
+Mogote-TAG specification
+========================
+
+Mogote-TAG is a four-channel lossless trace aggregator. Each of four emulator
+links delivers 128-bit words at 1 GHz. A channel partition locks onto the
+frames, checks their CRC, moves them into the core clock and compresses each
+frame against the one before it. The top merges the four record streams in
+cycle-tag order, packs them into a ring of 512 rows of 512 bits held in eight
+SRAM macros, and, when a trigger fires, drains a window of the ring to host
+memory over a 256-bit AXI4 write master. The block is built in ASAP7 and runs
+its core at 1.0625 GHz.
+
+There are two levels. The channel partition ``mogote_chan`` is hardened once
+and placed four times. The top ``mogote_tag`` holds the merge, the ring, the
+SRAMs, the trigger, the drain and the register slave.
+
+Ports and registers are listed in the interface description
+(*Mogote-TAG interface*). This document gives the formats, the rules and the
+sizes behind them.
+
+Frames
+------
+
+A frame is four 128-bit words, 512 bits in all. Word 0 is sent first. Bit
+``i`` of the frame is bit ``i mod 128`` of word ``i / 128``.
+
+=============  ============  ==========================================
+Frame bits     Field         Value
+=============  ============  ==========================================
+[47:0]         tag           emulator cycle of the frame
+[63:48]        sync          ``16'hA55A``
+[95:64] ...    sample word   sample word ``k`` (0 to 13) is
+                             bits ``[64+32k+31 : 64+32k]``
+=============  ============  ==========================================
+
+Each word arrives with ``pcs_rx_valid`` high and a 32-bit check field. The
+check field of a frame's last word (word 3) carries the frame's CRC. The
+check field of words 0 to 2 is ignored. Words need not be back to back:
+cycles with ``pcs_rx_valid`` low are skipped.
+
+The CRC is CRC-32 as used by Ethernet and zlib: polynomial ``0x04C11DB7``,
+bits taken least significant first (reflected), initial value
+``0xFFFFFFFF`` and final XOR ``0xFFFFFFFF``. It is computed over the 64
+bytes of the frame, byte ``b`` being frame bits ``[8b+7 : 8b]``, byte 0 first.
+In Python it is ``zlib.crc32(frame.to_bytes(64, "little"))``. Bit ``i`` of
+the check field is bit ``i`` of that value.
+
+Frame lock
+~~~~~~~~~~
+
+A partition starts in hunt after its link reset. In hunt, a valid word whose
+bits [63:48] equal the sync word is taken as word 0 of a candidate frame, and
+the next three valid words complete it. A frame is good when its word 0
+carries the sync word and its CRC matches. Two good frames in a row lock the
+channel. A bad candidate returns to hunt, which looks again from the next
+valid word. The two frames that achieve lock are not delivered.
+
+While locked, every fourth valid word is taken as word 0. A good frame is
+written to the frame FIFO. A bad frame is dropped and counted
+(``ev_bad_frame``). Four bad frames in a row unlock the channel
+(``ev_lock_loss``) and it returns to hunt.
+
+Frame FIFO and XOFF
+~~~~~~~~~~~~~~~~~~~
+
+The frame FIFO holds ``FIFO_DEPTH`` whole frames, each with one flag that
+marks the first frame after lock, after a dropped frame or after a reset.
+``FIFO_DEPTH`` is 8. Its pointers are Gray coded and cross through two-flop
+synchronizers. Words are written in ``clk_lnk`` and frames are read in
+``clk_core``.
+
+``pcs_xoff`` is high while the FIFO holds ``XOFF_MARK`` frames or more, as
+seen from the write side, and while either side of the FIFO is in reset.
+``XOFF_MARK`` is ``FIFO_DEPTH - 3``, so 5. ``pcs_xoff`` is driven from a
+register and rises one link clock after the write that brings the FIFO to the
+mark, within the limit of four link clocks.
+
+The PCS must stop within eight words of sampling ``pcs_xoff`` high: after the
+first rising edge of ``clk_lnk`` at which it sees ``pcs_xoff`` high, it may
+present at most eight more valid words until it sees ``pcs_xoff`` low. The
+mark is derived from that figure. The write that reaches the mark happens at
+edge 0. ``pcs_xoff`` is high after edge 1, and the PCS samples it at edge 2.
+Two words were already on their way (captured at edges 1 and 2), so at most
+ten more words arrive, which complete two more frames. The FIFO has three
+free entries at the mark, one more than needed. A frame that completes while
+the FIFO is full is dropped and counted (``ev_overflow``). That happens only
+when the PCS breaks the rule above.
+
+Delta compressor
+----------------
+
+The compressor takes one frame per core cycle from the FIFO. It keeps the
+previous frame's fourteen sample words. For each frame it forms the XOR of
+each sample word with the previous frame's, and sends one of two records:
+
+- A key record, which carries the fourteen raw sample words and a mask of all
+  ones.
+- A delta record, which carries only the nonzero XOR words, lowest word
+  first, and a mask whose bit ``k`` is set when XOR word ``k`` is nonzero.
+
+A key record is sent for the first frame after lock, after a dropped frame or
+after a reset (the FIFO flag), while ``cfg_rekey`` is high, when the frame
+count since the last key record reaches ``cfg_key_interval`` (so at most
+``cfg_key_interval - 1`` delta records follow a key record, and a value of 0
+acts as 1), and when all fourteen XOR words are nonzero. The previous frame
+is updated by every frame, key or delta. While ``cfg_enable`` is low, frames
+are read from the FIFO and discarded, and the first frame after
+``cfg_enable`` rises is a key record.
+
+Records
+-------
+
+A record is 2 to 16 32-bit words. Words 0 and 1 are the header.
+
+==============  ===========  ==============================================
+Record bits     Field        Value
+==============  ===========  ==============================================
+[47:0]          tag          the frame's tag
+[61:48]         mask         presence mask; all ones marks a key record
+[63:62]         channel      channel number, written by the top
+[64+32j+31:     word j       the j-th packed sample or XOR word
+64+32j]
+==============  ===========  ==============================================
+
+The record length in words is ``2 + popcount(mask)``. On the ``rec_``
+interface the record is ``rec_data[511:0]`` with its length in ``rec_len``.
+Bits above the record's length are don't care. The partition drives the
+channel field as 0, and the top's channel queue writes its own number into it.
+
+Decoding a channel: a key record gives the samples. A delta record gives the
+samples as the previous samples of that channel XOR the words in the mask's
+positions, zero elsewhere.
+
+Merge
+-----
+
+The merge is the serialization point of the four streams. Each top channel
+queue holds two records (head and skid). Its ready to the partition is
+registered, counts the pop of the same cycle, and is used directly by the
+partition's output register, so a channel can deliver one record per core
+cycle.
+
+A channel takes part while it is enabled (``CHAN_EN``), locked
+(``sts_locked``) and has not left by stall. The merge pops only when every
+taking-part channel has a head. It then pops the head with the lowest
+(tag, channel): tags are compared as the signed 13-bit difference of their
+low 13 bits, and equal tags go to the lower channel. The compare is exact
+while heads lie within 4,095 cycles of each other, against the 2,048 that
+channels are allowed. So the merged stream is in nondecreasing
+(tag, channel) order. One record is merged per core cycle at most.
+
+Each merged record's full (tag, channel) is compared with the previous one a
+cycle later, using the sign of the 48-bit modular tag difference so that tag
+wrap is not an error. An inversion sets the sticky ``ORDER_FAULT`` status.
+
+Records in the queue of a channel that does not take part are discarded and
+counted.
+
+Start
+~~~~~
+
+After core reset the merge does not pop until every enabled channel is
+locked, or until ``STALL_LIMIT`` core cycles have passed since the first
+enabled channel locked. This keeps the first frames of channels that lock a
+little later.
+
+Join
+~~~~
+
+A channel that starts taking part (enable, lock, or a record after a stall)
+joins. While it joins, the top holds its ``cfg_rekey`` high, and the merge
+waits for it like any other taking-part channel. Each of its heads whose
+(tag, channel) is behind the last merged (tag, channel), by the sign of the
+48-bit modular difference with ties broken by channel, is discarded and
+counted. So is a head that is a delta record. The first key record that is
+not behind is merged normally, ``cfg_rekey`` drops and the channel is in
+step. A discard pops only the joining channel's head in that cycle.
+
+Stall
+~~~~~
+
+A taking-part channel leaves the merge and is counted as stalled when its
+head has been empty for ``STALL_LIMIT`` consecutive core cycles (register,
+reset value 4,096) while another taking-part channel has a head and reports
+``sts_backlog`` (its frame FIFO at or over the mark as seen from the core
+side). The stall timer runs only while such a backlog exists, so a pause
+that all links share removes no channel. A channel that left by stall joins
+again when a record reaches its queue.
+
+Ring
+----
+
+The ring is 512 rows of 512 bits. Row ``r`` is in bank ``r mod 2`` at
+address ``r / 2``. Each bank is four ``ram_256x128`` macros side by side;
+macro ``k`` holds row bits ``[128k+127 : 128k]``. Row word ``w`` (0 to 15)
+is row bits ``[32w+31 : 32w]``.
+
+Packing
+~~~~~~~
+
+Records are packed back to back, from word 0 of row 0 after core reset. A
+record that does not fit in the rest of a row continues at word 0 of the
+next row. Since a record is at most 16 words, every row holds the start of a
+record. A row is written to its bank when it is full, or when a window closes
+(see below); a written partial row has zeros in its unused words, and the
+next record starts at word 0 of the next row. Writes have priority over drain
+reads on the same bank.
+
+Checkpoints
+~~~~~~~~~~~
+
+For every sixteenth row (``r mod 16 == 0``, 32 checkpoints) the ring keeps
+the word offset of the first record header in that row, and a key
+checkpoint. The key checkpoint is the oldest checkpoint at which some
+taking-part channel's last key record started, taken when the checkpoint row
+is begun. A window that starts at the key checkpoint therefore holds a key
+record of every channel before the checkpoint row, and so before any later
+requested start.
+
+History and protection
+~~~~~~~~~~~~~~~~~~~~~~
+
+Outside a window the ring overwrites its oldest rows, which keep the
+pre-trigger history. A row that belongs to a window is protected from the
+freeze until the drain has read it, whether the window is still open or has
+closed. When the next row to be written is protected, the ring is full: the
+merge stops popping, the queues and FIFOs fill and XOFF throttles the links,
+so nothing in the window is lost. Rows are freed as the drain reads them, so
+a window may be longer than the ring.
+
+Trigger and window
+------------------
+
+The trigger is armed by ``CTRL.ARM``. While armed, it fires when
+``(trig_in & TRIG_MASK) == (TRIG_MATCH & TRIG_MASK)`` with ``TRIG_MASK``
+nonzero, sampled on ``clk_core``, or on a write of ``CTRL.SW_TRIG``. Firing
+disarms it. A trigger that comes while a window is open or draining is
+ignored.
+
+When the trigger fires, the trigger row ``T`` is the row being filled. The
+requested start is ``R = T - PRE_ROWS``. The window starts at the checkpoint
+``C = R / 16`` (rounded down), moved back to C's key checkpoint. If that
+checkpoint is no longer in the ring, or the ring has not yet written it since
+reset, the window starts at the oldest checkpoint that is, and
+``STATUS.REF_INCOMPLETE`` is set. A checkpoint row counts as in the ring
+when it has been written since core reset and at most 480 rows lie between
+it and the trigger row, which leaves room for the rows written before the
+freeze takes hold. The ring protects the window's rows from its first row on
+within four core cycles of the trigger input.
+
+The window closes when ``POST_ROWS`` rows after the trigger row are full, or
+when the host writes ``CTRL.CLOSE``. At close the packer writes the partial
+row, which holds only whole records. The registers then report the first
+row, the word offset of its first header, the last row, the words used in
+that row and the window's length in rows. The drain moves every row of the
+window to the host buffer, in order, and the window is drained when the last
+row's write response has come back.
+
+Host buffer and drain
+---------------------
+
+The host buffer is a circular buffer at ``HOST_BASE`` of ``HOST_SIZE``
+bytes, both multiples of 512. The drain writes each row as two 256-bit beats
+at ``HOST_BASE + HOST_HEAD``, row bits [255:0] first, in INCR bursts of up
+to 16 beats that never cross a 512-byte boundary. ``HOST_HEAD`` advances by
+64 bytes per row when the burst's write response returns, and wraps at
+``HOST_SIZE``. The host advances ``HOST_TAIL`` as it consumes rows. The drain
+writes only while at least one row stays free, so ``HOST_HEAD`` never catches
+``HOST_TAIL``. An error response sets the sticky ``STATUS.AXI_ERROR``, is
+counted, and the drain goes on.
+
+Clocks, resets and modes
+------------------------
+
+============  ===================================  ==========
+Clock         Reaches                              Period
+============  ===================================  ==========
+clk_lnk0-3    partition link logic                 1.000 ns
+clk_core      top datapath, SRAMs, partition core  0.94118 ns
+clk_cfg       AXI4-Lite registers                  1.88236 ns
+scan_clk      every flop, scan shift only          10 ns
+============  ===================================  ==========
+
+Link clocks are asynchronous to everything. ``clk_cfg`` is ``clk_core``
+divided by two outside the block and phase aligned with it. Paths between
+them are timed as synchronous and registered on both sides. Every crossing
+between a link clock and ``clk_core`` goes through the frame FIFO or a
+``sync_2ff``.
+
+Resets are active low and asynchronous at the pins. They act synchronously,
+and only on control and valid flops, since the kit's scan flops have no reset
+pin. Data registers are qualified by their valid bits.
+
+================  =============  ==============================================
+Reset             Minimum        What it does alone
+================  =============  ==============================================
+rst_core_n        16 clk_core    Clears the top's queues, merge, packer, ring,
+                                 window, drain and counters, and every
+                                 partition's core side. The ring holds no
+                                 history afterwards. ``m_axi_aresetn`` goes
+                                 low, and the host bridge drops any unfinished
+                                 burst. Each frame FIFO is flushed by
+                                 handshake and ``pcs_xoff`` is high until the
+                                 FIFO is out of reset. Lock is kept. The
+                                 registers keep their values.
+rst_cfg_n         8 clk_cfg      Returns every register to its reset value,
+                                 which disables every channel and disarms the
+                                 trigger. The AXI4-Lite slave drops nothing:
+                                 it accepts no transfer during reset.
+rst_lnkN_n        16 clk_lnkN    Returns channel N to hunt and flushes its
+                                 frame FIFO by handshake. The channel stops
+                                 taking part, and joins again after it locks.
+                                 The other channels carry on.
+================  =============  ==============================================
+
+The frame FIFO's reset is a handshake, so that the core side never reads a
+stale entry. The side in reset raises a request, which crosses to the other
+side. The core side stops reading and clears its read pointer, and
+acknowledges. The link side clears its write pointer only after the
+acknowledge, and drops its request only after its cleared pointer has had
+time to cross. The core side reads again only after the request has dropped.
+``pcs_xoff`` stays high and ``sts_locked`` low until the handshake ends,
+within 24 cycles of the slower clock after the reset pin rises.
+
+No port accepts a transfer while the logic behind it is in reset:
+``rec_ready`` and the AXI4-Lite ready outputs are low, ``pcs_xoff`` is high,
+and the AXI4 master drives no valid.
+
+The modes are ``func`` and ``shift``. In ``shift`` one 100 MHz clock, named
+``scan_clk``, is applied on every clock port and ``scan_en`` is high. Each
+scan chain stays within one clock tree (link, core or cfg).
+
+Sizes
+-----
+
+========================  =======  =============================================
+Figure                    Value    From
+========================  =======  =============================================
+Merge load                94%      1.0 frame/ns from four links against 1.0625
+                                   records/ns
+Ring fill at 4:1          0.235    128-bit records at 1 frame/ns, 512-bit rows,
+                          rows per 1.0625 GHz
+                          cycle
+Drain rate                0.5      two 256-bit beats per row
+                          rows per
+                          cycle
+Arrival skew at line rate 32 link  eight frames: FIFO to the mark (5), output
+                          cycles   register (1) and top queue (2)
+Tag distance kept in      2,048    13-bit pick compare is exact to 4,095
+order                     cycles
+========================  =======  =============================================
+
+Line rate holds while the channels' frames arrive within 32 link cycles of
+each other. A larger skew, up to the 2,048 cycles of tag distance that the
+channels are allowed, keeps order and loses nothing, but XOFF then throttles
+the leading links.
