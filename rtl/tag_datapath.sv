@@ -1,6 +1,7 @@
 module tag_datapath (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Records from the four partitions
   input  logic [3:0]         rec_valid,
