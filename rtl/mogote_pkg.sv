@@ -16,8 +16,8 @@ package mogote_pkg;
   localparam int CHAN_LSB        = 62;
 
   // Frame FIFO, in whole frames
-  localparam int FIFO_DEPTH      = 8;
-  localparam int XOFF_HEADROOM   = 3;
+  localparam int FIFO_DEPTH      = 12;
+  localparam int XOFF_HEADROOM   = 4;
 
   // Ring
   localparam int RING_ROWS       = 512;
