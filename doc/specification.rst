@@ -51,38 +51,46 @@ Frame lock
 A partition starts in hunt after its link reset. In hunt, a valid word whose
 bits [63:48] equal the sync word is taken as word 0 of a candidate frame, and
 the next three valid words complete it. A frame is good when its word 0
-carries the sync word and its CRC matches. Two good frames in a row lock the
-channel. A bad candidate returns to hunt, which looks again from the next
-valid word. The two frames that achieve lock are not delivered.
+carries the sync word and its CRC matches. After a good candidate the next
+valid word is taken as word 0 by position, and a second good frame locks the
+channel. A bad candidate returns to hunt, which looks again from the valid
+word after the candidate's word 3. The two frames that achieve lock are not
+delivered, and bad candidates in hunt are not counted.
 
 While locked, every fourth valid word is taken as word 0. A good frame is
 written to the frame FIFO. A bad frame is dropped and counted
-(``ev_bad_frame``). Four bad frames in a row unlock the channel
-(``ev_lock_loss``) and it returns to hunt.
+(``ev_bad_frame``). Four bad frames in a row unlock the channel and it
+returns to hunt. The fourth is counted both as a bad frame and as a lock
+loss (``ev_lock_loss``).
 
 Frame FIFO and XOFF
 ~~~~~~~~~~~~~~~~~~~
 
 The frame FIFO holds ``FIFO_DEPTH`` whole frames, each with one flag that
-marks the first frame after lock, after a dropped frame or after a reset.
-``FIFO_DEPTH`` is 8. Its pointers are Gray coded and cross through two-flop
+marks the first frame after lock, after a dropped frame or after a reset. An
+entry keeps the tag and the fourteen sample words (496 bits) and the flag.
+The sync field is checked on entry and not stored. ``FIFO_DEPTH`` is 12,
+chosen at the first synthesis to bring the partition nearest its planned
+24,000 cells (17,962 cells at a depth of 8 and 20,555 at 12). Its pointers are Gray coded and cross through two-flop
 synchronizers. Words are written in ``clk_lnk`` and frames are read in
 ``clk_core``.
 
 ``pcs_xoff`` is high while the FIFO holds ``XOFF_MARK`` frames or more, as
 seen from the write side, and while either side of the FIFO is in reset.
-``XOFF_MARK`` is ``FIFO_DEPTH - 3``, so 5. ``pcs_xoff`` is driven from a
-register and rises one link clock after the write that brings the FIFO to the
-mark, within the limit of four link clocks.
+``XOFF_MARK`` is ``FIFO_DEPTH - 4``, so 8. ``pcs_xoff`` is driven from a
+register and rises two link clocks after the write that brings the FIFO to
+the mark, within the limit of four link clocks.
 
 The PCS must stop within eight words of sampling ``pcs_xoff`` high: after the
 first rising edge of ``clk_lnk`` at which it sees ``pcs_xoff`` high, it may
 present at most eight more valid words until it sees ``pcs_xoff`` low. The
-mark is derived from that figure. The write that reaches the mark happens at
-edge 0. ``pcs_xoff`` is high after edge 1, and the PCS samples it at edge 2.
-Two words were already on their way (captured at edges 1 and 2), so at most
-ten more words arrive, which complete two more frames. The FIFO has three
-free entries at the mark, one more than needed. A frame that completes while
+mark is derived from that figure. Word 3 of the frame that reaches the mark
+is captured at the pins at edge 0, the frame is stored at edge 1, the write
+pointer moves at edge 2 and ``pcs_xoff`` is high after edge 3. The PCS
+samples it at edge 4. Four words were already on their way (captured at
+edges 1 to 4), and at most eight more follow, so twelve words complete at
+most three more frames. The FIFO has four free entries at the mark, one more
+than needed, for every depth from 6 to 12. A frame that completes while
 the FIFO is full is dropped and counted (``ev_overflow``). That happens only
 when the PCS breaks the rule above.
 
@@ -160,9 +168,11 @@ Start
 ~~~~~
 
 After core reset the merge does not pop until every enabled channel is
-locked, or until ``STALL_LIMIT`` core cycles have passed since the first
-enabled channel locked. This keeps the first frames of channels that lock a
-little later.
+locked, or until ``STALL_LIMIT`` core cycles have passed while some enabled
+channel was locked. This keeps the first frames of channels that lock a
+little later. The count restarts while no enabled channel is locked, and the
+merge stays started until the next core reset. A ``STALL_LIMIT`` of 0 acts
+as 1.
 
 Join
 ~~~~
@@ -170,9 +180,10 @@ Join
 A channel that starts taking part (enable, lock, or a record after a stall)
 joins. While it joins, the top holds its ``cfg_rekey`` high, and the merge
 waits for it like any other taking-part channel. Each of its heads whose
-(tag, channel) is behind the last merged (tag, channel), by the sign of the
-48-bit modular difference with ties broken by channel, is discarded and
-counted. So is a head that is a delta record. The first key record that is
+(tag, channel) is strictly behind the last merged (tag, channel), by the sign
+of the 48-bit modular difference with ties broken by channel, is discarded
+and counted. When nothing has been merged since core reset, nothing is
+behind. So is a head that is a delta record. The first key record that is
 not behind is merged normally, ``cfg_rekey`` drops and the channel is in
 step. A discard pops only the joining channel's head in that cycle.
 
@@ -180,12 +191,15 @@ Stall
 ~~~~~
 
 A taking-part channel leaves the merge and is counted as stalled when its
-head has been empty for ``STALL_LIMIT`` consecutive core cycles (register,
-reset value 4,096) while another taking-part channel has a head and reports
-``sts_backlog`` (its frame FIFO at or over the mark as seen from the core
-side). The stall timer runs only while such a backlog exists, so a pause
-that all links share removes no channel. A channel that left by stall joins
-again when a record reaches its queue.
+stall timer reaches ``STALL_LIMIT`` (register, reset value 4,096). The timer
+counts the cycles in which the channel has no head while another
+taking-part channel has a head and reports ``sts_backlog`` (its frame FIFO
+at or over the mark as seen from the core side). It holds its count in
+other cycles, and restarts from zero when the channel has a head or stops
+taking part. So a pause that all links share removes no channel, since no
+FIFO backs up. A channel that left by stall joins again when a record
+reaches its queue, and that record is judged by the join rule. The timer
+runs only after the start.
 
 Ring
 ----
@@ -250,7 +264,10 @@ within four core cycles of the trigger input.
 
 The window closes when ``POST_ROWS`` rows after the trigger row are full, or
 when the host writes ``CTRL.CLOSE``. At close the packer writes the partial
-row, which holds only whole records. The registers then report the first
+row, which holds only whole records. The packer then goes on filling that
+same row, and writes it again in full when it fills, so zero padding never
+stays in the ring between the records of a later window. The registers then
+report the first
 row, the word offset of its first header, the last row, the words used in
 that row and the window's length in rows. The drain moves every row of the
 window to the host buffer, in order, and the window is drained when the last
@@ -333,24 +350,18 @@ scan chain stays within one clock tree (link, core or cfg).
 Sizes
 -----
 
-========================  =======  =============================================
-Figure                    Value    From
-========================  =======  =============================================
-Merge load                94%      1.0 frame/ns from four links against 1.0625
-                                   records/ns
-Ring fill at 4:1          0.235    128-bit records at 1 frame/ns, 512-bit rows,
-                          rows per 1.0625 GHz
-                          cycle
-Drain rate                0.5      two 256-bit beats per row
-                          rows per
-                          cycle
-Arrival skew at line rate 32 link  eight frames: FIFO to the mark (5), output
-                          cycles   register (1) and top queue (2)
-Tag distance kept in      2,048    13-bit pick compare is exact to 4,095
-order                     cycles
-========================  =======  =============================================
+==============================  ====================  ================================================
+Figure                          Value                 From
+==============================  ====================  ================================================
+Merge load                      94%                   1.0 frame/ns from four links, 1.0625 records/ns
+Ring fill at 4:1                0.235 rows a cycle    128-bit records at 1 frame/ns into 512-bit rows
+Drain rate                      0.5 rows a cycle      two 256-bit beats a row
+Arrival skew at line rate       48 link cycles        12 frames: 7 in the FIFO below the mark, 3 of
+                                                      the compressor's 6 records, 2 in the top queue
+Tag distance kept in order      2,048 cycles          the 13-bit pick compare is exact to 4,095
+==============================  ====================  ================================================
 
-Line rate holds while the channels' frames arrive within 32 link cycles of
+Line rate holds while the channels' frames arrive within 48 link cycles of
 each other. A larger skew, up to the 2,048 cycles of tag distance that the
 channels are allowed, keeps order and loses nothing, but XOFF then throttles
 the leading links.
