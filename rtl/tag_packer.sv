@@ -3,7 +3,9 @@
 // fall in the current row complete it or wait in the accumulator, and the words past
 // its end start the next row in the accumulator, so a row register is loaded at most
 // once a cycle. A flush request is registered and then emits the partial row, after
-// the record that was merged in the cycle of the request.
+// the record that was merged in the cycle of the request. The row is kept after a
+// flush and filled on, so it is written again in full and no padding stays between
+// records.
 module tag_packer
   import mogote_pkg::*;
 (
@@ -134,7 +136,7 @@ module tag_packer
 
   // Offset and row state
   always_ff @(posedge clk) begin
-    if (sel_valid && !hdr_seen && !emit) begin
+        if (sel_valid && !hdr_seen && !complete) begin
       first_hdr <= offset;
     end
   end
@@ -152,14 +154,11 @@ module tag_packer
       row_valid     <= emit;
       flush_held    <= flush_req;
       flush_pending <= flush & complete;
-      if (flush_now) begin
-        offset        <= '0;
-        before_offset <= '0;
-      end else if (sel_valid) begin
+            if (sel_valid) begin
         offset        <= end_word[3:0];
         before_offset <= before_end;
       end
-      if (emit) begin
+      if (complete) begin
         hdr_seen <= 1'b0;
         keys     <= '0;
       end else begin

@@ -64,7 +64,9 @@ module tag_ring (
 
   // Write side
   logic         arrive;
-  logic         arrive_full;
+    logic         arrive_full;
+  logic         partial_written;
+
   logic [8:0]   wr_row;
   logic [8:0]   wr_row_next;
   logic         lap_done;
@@ -127,7 +129,7 @@ module tag_ring (
 
   assign arrive      = row_valid && (row_words != 5'd0);
   assign arrive_full = row_valid && !row_flush;
-  assign wr_row_next = wr_row + {8'd0, arrive};
+    assign wr_row_next = wr_row + {8'd0, arrive_full};
 
   // Row write register, shared by both banks
   clk_gate u_wdata_gate (
@@ -151,14 +153,20 @@ module tag_ring (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_pending <= 1'b0;
-      wr_row     <= 9'd0;
-      lap_done   <= 1'b0;
+            wr_pending      <= 1'b0;
+      wr_row          <= 9'd0;
+      lap_done        <= 1'b0;
+      partial_written <= 1'b0;
     end else begin
       wr_pending <= arrive;
       wr_row     <= wr_row_next;
-      if (arrive && wr_row == 9'd511) begin
+      if (arrive_full && wr_row == 9'd511) begin
         lap_done <= 1'b1;
+      end
+      if (arrive_full) begin
+        partial_written <= 1'b0;
+      end else if (arrive && row_flush) begin
+        partial_written <= 1'b1;
       end
     end
   end
@@ -268,7 +276,7 @@ module tag_ring (
 
   // Key ages count checkpoint rows begun since each channel's last key record;
   // 32 or more means the key is no longer in the ring
-  assign begin_checkpoint = arrive && (wr_row[3:0] == 4'hF);
+    assign begin_checkpoint = arrive_full && (wr_row[3:0] == 4'hF);
   assign begin_index      = rst_n ? wr_row_next[8:4] : 5'd0;
 
   always_comb begin
@@ -327,10 +335,11 @@ module tag_ring (
     held_next   = held;
     unread_next = unread;
     if (state == LOOKUP) begin
-      held_next   = {1'b0, start_rows_held};
+            held_next   = {1'b0, start_rows_held} + {9'd0, partial_written};
       unread_next = {8'd0, start_rows_held};
     end else begin
-      if (arrive) begin
+            // A flushed row that is later written again in full is held once
+      if (arrive && !partial_written) begin
         held_next = held_next + 10'd1;
       end
       if (arrive && (state == OPEN || state == CLOSING)) begin
