@@ -25,8 +25,8 @@ LOCK_FRAMES = 2
 UNLOCK_FRAMES = 4
 
 # Frame FIFO
-FIFO_DEPTH = 8
-XOFF_MARK = FIFO_DEPTH - 3
+FIFO_DEPTH = 12
+XOFF_MARK = FIFO_DEPTH - 4
 
 # Merge
 CHANNELS = 4
@@ -383,11 +383,19 @@ class Ring:
         return finished
 
     def flush(self, in_step):
-        """Write the partial row, if any, and return its number and words used."""
+        """Write the partial row, if any, and return its number and words used.
+
+        The row stays open and is written again in full once it fills.
+        """
         if not self.buffer:
             return None
         used = len(self.buffer)
-        return self.write_row(in_step), used
+        words = self.buffer + [0] * (ROW_WORDS - used)
+        data = 0
+        for index, word in enumerate(words):
+            data |= word << (32 * index)
+        self.rows[self.current % RING_ROWS] = (self.current, data)
+        return self.current, used
 
     def read(self, row):
         entry = self.rows[row % RING_ROWS]
@@ -680,12 +688,19 @@ class TagModel:
             self.row_written(row)
 
     def update_stall_timers(self):
-        """Stall timers, which run only after the start and clear on any cycle that breaks the rule."""
+        """Stall timers, which run only after the start.
+
+        A timer counts while its channel has no head and another taking-part
+        channel with a head backs up, holds otherwise, and restarts when its
+        channel has a head or stops taking part.
+        """
         backlog = {channel for channel, state in enumerate(self.channels)
                    if state.taking_part and state.path and len(state.fifo) >= XOFF_MARK}
         for channel, state in enumerate(self.channels):
-            if not state.taking_part or state.path or not (backlog - {channel}):
+            if not state.taking_part or state.path:
                 state.stall_timer = 0
+                continue
+            if not (backlog - {channel}):
                 continue
             state.stall_timer += 1
             if state.stall_timer >= self.settings.stall_limit:
@@ -825,10 +840,8 @@ def row_words(row_bytes):
 def parse_rows(rows, first_offset, last_words):
     """Split drained rows into records, starting at the reported first header.
 
-    A row written at an earlier close ends in zero words, which a header whose
-    tag has zero low bits can also give. When the rest of a row is zero we
-    read it as a header only if that puts its (tag, channel) at or up to 8,191
-    cycles ahead of the record before it, and as padding otherwise.
+    Only the last row can hold padding: a row flushed at a close is written
+    again in full once it fills, and the last row's words are given.
     """
     words = [row_words(row) for row in rows]
     positions = []
@@ -847,14 +860,7 @@ def parse_rows(rows, first_offset, last_words):
         row, offset = positions[cursor]
         if cursor + 2 > len(positions):
             raise ValueError(f"header at row {row} word {offset} runs past the last word")
-        if records and row < len(words) - 1 and not any(words[row][offset:]):
-            candidate = Record.from_words([word_at(cursor), word_at(cursor + 1)] + [0] * SAMPLE_WORDS)
-            previous = records[-1][0]
-            ahead = signed(candidate.tag - previous.tag, TAG_BITS)
-            in_order = not behind(candidate.tag, candidate.channel, previous.tag, previous.channel)
-            if not (in_order and ahead < 1 << PICK_BITS):
-                cursor += ROW_WORDS - offset
-                continue
+        
         length = record_length(word_at(cursor + 1))
         if cursor + length > len(positions):
             raise ValueError(f"record at row {row} word {offset} runs past the last word")

@@ -189,16 +189,16 @@ def test_records_straddle_rows():
     assert [(p.row, p.offset) for p in ring.placements] == [(0, 0), (0, 10), (1, 4)]
 
 
-def test_close_pads_and_parser_skips_padding():
+def test_close_keeps_the_row_open():
     ring = m.Ring()
     first = m.Record(10, 0b11, (1, 2), 1)
     second = m.Record(11, 0, (), 2)
     ring.place(first, {1})
     assert ring.flush({1}) == (0, 4)
     ring.place(second, {1})
-    ring.flush({1})
-    rows = [ring.read(0).to_bytes(64, "little"), ring.read(1).to_bytes(64, "little")]
-    parsed = m.parse_rows(rows, 0, 2)
+    assert ring.flush({1}) == (0, 6)
+    rows = [ring.read(0).to_bytes(64, "little")]
+    parsed = m.parse_rows(rows, 0, 6)
     assert [record for record, _, _ in parsed] == [first, second]
 
 
