@@ -1,0 +1,43 @@
+# Top level, scan shift mode (ps, fF)
+
+# Clock
+# The tester drives one clock on every clock port.
+create_clock -name scan_clk -period 10000 [get_ports {clk_core clk_cfg clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3}]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so it gets 10% each way at every corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Shift
+# scan_en stays high for the whole shift, which the scan shift simulation asserts.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_cfg clk_lnk*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the top's own registers
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# Every data port gets 30% of the scan period outside the block
+set data_inputs [get_ports [all_inputs -no_clocks] -filter "name !~ rst_* && name != scan_en"]
+set_input_delay {*}$scan -max 3000 $data_inputs
+set_input_delay {*}$scan -min 0 $data_inputs
+set_output_delay {*}$scan -max 3000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
+
+# Resets
+# The resets stay asynchronous in shift and are bounded as in functional mode. No clock launches them,
+# so there is no hold to check.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_lnk*_n}]

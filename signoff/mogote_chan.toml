@@ -1,0 +1,92 @@
+# Channel partition
+include = "signoff/mogote_chan.limits.toml"
+design = "designs/mogote_chan.json"
+
+[files]
+synth = "build/mogote_chan/synth.v"
+def = "build/mogote_chan/final.def"
+gds = "build/mogote_chan/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mogote_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mogote_chan.shift.sdc"]
+
+# Port budgets, from the mean clock arrival at the partition's registers. Named entries come ahead
+# of the catch-all, which would otherwise hide their drivers.
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rec_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.41294]
+
+[[timing.port]]
+name = ["rec_*", "ev_*", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.61294]
+
+[[timing.port]]
+name = ["cfg_*", "rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.61294]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["clk_*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_lnk_n"]
+modes = ["func"]
+reason = "asynchronous link reset, synchronized in the link domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_wr_ptr.gray*", "u_fifo.u_rd_ptr.gray*"]
+reason = "Gray coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_reset_handshake.lnk_req*", "u_fifo.u_reset_handshake.core_ack*", "u_fifo.u_reset_handshake.core_reset_req*"]
+reason = "FIFO reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bad_frame_event.lnk_toggle*", "u_lock_loss_event.lnk_toggle*", "u_overflow_event.lnk_toggle*", "u_frame_lock.locked*"]
+reason = "event toggles and the lock level, which change at most once in four link cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*"]
+reason = "FIFO entries, read only behind the synchronized write pointer"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[62]", "rec_data[63]"]
+reason = "the record's channel field, which the partition drives as 0 and the top fills in"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
