@@ -56,7 +56,7 @@ Port budgets
 ------------
 
 A budget counts from the mean clock arrival at the level's own registers.
-The helper ``at_mean_arrival`` from sign-off's ``sdc.tcl`` gives ``-clock``
+The procedure ``at_mean_arrival`` from sign-off's ``sdc.tcl`` gives ``-clock``
 alone before the tree and adds a ``-reference_pin`` at the register nearest
 the mean after it. It is called after the clocks, case analysis, drivers and
 loads, as it must be. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and clocks by
