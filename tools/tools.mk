@@ -1,0 +1,27 @@
+# Tools of the flow and the way each is called
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQUIV    ?= eqcheck
+
+# Every run is pinned to one thread count, so that a rerun gives the same result
+THREADS  ?= 6
+
+# Synthesis
+SYNTH_SCRIPT  = tools/synth.tcl
+RUN_SYNTH     = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
+
+# Place and route, one Tcl stage a call
+RUN_PNR     = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
+
+# Simulation
+RUN_SIM     = $(SIM) sim
+SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
+
+# Equivalence
+RUN_EQUIV     = $(EQUIV) --config
+EQUIV_REF     = $(SYNTH) ref
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null)
