@@ -1,0 +1,206 @@
+# Mogote-TAG implementation flow
+#
+#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag
+#   make ci-flow eqcheck early check-floorplan picture abstract bench model clean
+
+LEVEL ?= mogote_chan
+BUILD  = build/$(LEVEL)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := dpl
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+include flow/platform.mk
+
+PYTHON   ?= python3
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+SDC_HELPER_DIR ?= /opt/signoff
+
+STAMPS  = $(BUILD)/stamps
+LOGS    = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+
+# Settings that the stage scripts read from the environment
+export LEVEL BUILD DESIGN THREADS
+export RTL_FILES SDC_FUNC SDC_SHIFT SDC_HELPER_DIR CLOCKS
+export VT_LIST DONT_USE BLACKBOXES MACRO_LEFS MACRO_LIBS TIE_LOW TIE_HIGH
+export TECH_LEF CELL_LEFS TRACKS_TCL RC_TCL LIBS_SS LIBS_TT LIBS_FF
+export PLACE_SITE TAP_CELL TAP_DISTANCE
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PCT
+export PIN_REGIONS PIN_LAYER_HOR PIN_LAYER_VER KEEPOUTS
+export PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET
+export PDN_M6_WIDTH PDN_M6_PITCH PDN_M6_OFFSET PDN_PIN_LAYER
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export SCAN_CHAINS SCAN_CELL_MAP SCAN_NO_END SCAN_EXEMPT SCAN_EN_PORT
+export SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_OUT_BUFFER
+
+# Content stamps
+#
+# A stage reruns when the content of its input files or the value of its
+# settings changes, never for a date alone. Each stamp holds one hash of both
+# and is rewritten only when that hash differs, so a stage that remakes an
+# identical file leaves the stages after it alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Stage run with its own log and its run time
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -40 $(LOGS)/$(1).log; exit 1; fi; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+COMMON_TCL = flow/common.tcl
+
+# A level may name scripts of its own, and the settings that they add
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PDN_SCRIPT       ?= flow/pdn.tcl
+STITCH_SCRIPT    ?= flow/scan_stitch.tcl
+PICTURE_SCRIPT   ?= flow/picture.tcl
+
+SYNTH_VARS     = DESIGN VT_LIST DONT_USE BLACKBOXES MACRO_LIBS MACRO_LEFS TIE_LOW TIE_HIGH \
+                 THREADS SYNTH_VERSION
+FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PCT TAP_CELL TAP_DISTANCE \
+                 PIN_REGIONS PIN_LAYER_HOR PIN_LAYER_VER KEEPOUTS MACRO_LEFS SCAN_CELL_MAP THREADS PNR_VERSION
+SCAN_VARS      = SCAN_CELL_MAP SCAN_EXEMPT SCAN_EN_PORT PNR_VERSION
+PDN_VARS       = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_PITCH \
+                 PDN_M6_OFFSET PDN_PIN_LAYER PNR_VERSION
+PLACE_VARS     = SCAN_EN_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE THREADS PNR_VERSION
+STITCH_VARS    = SCAN_CHAINS SCAN_NO_END SCAN_EN_PORT SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_OUT_BUFFER \
+                 PNR_VERSION
+DPL_VARS       = DONT_USE THREADS PNR_VERSION
+FLOORPLAN_VARS += $(FLOORPLAN_VARS_LEVEL)
+PDN_VARS       += $(PDN_VARS_LEVEL)
+STITCH_VARS    += $(STITCH_VARS_LEVEL)
+
+FORCE:
+
+# Synthesis
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(MACRO_LIBS),$(SYNTH_VARS))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(call run_stage,1_synth,$(RUN_SYNTH))
+	ln -sf 1_synth.v $(BUILD)/synth.v
+
+# Floorplan, scan swap and power grid
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< $(SDC_FUNC) $(FLOORPLAN_SCRIPT) $(COMMON_TCL),$(FLOORPLAN_VARS))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,2_floorplan,$(RUN_PNR) $(FLOORPLAN_SCRIPT))
+
+$(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(COMMON_TCL),$(SCAN_VARS))
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan
+	$(call run_stage,3_scan,$(RUN_PNR) flow/scan_swap.tcl)
+
+$(STAMPS)/pdn: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$< $(PDN_SCRIPT) $(COMMON_TCL),$(PDN_VARS))
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn
+	$(call run_stage,4_pdn,$(RUN_PNR) $(PDN_SCRIPT))
+
+# Placement, scan stitching and legalization
+
+$(STAMPS)/place: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/place.tcl $(COMMON_TCL),$(PLACE_VARS))
+
+$(BUILD)/5_gpl.odb: $(STAMPS)/place
+	$(call run_stage,5_gpl,$(RUN_PNR) flow/place.tcl)
+
+$(STAMPS)/stitch: $(BUILD)/5_gpl.odb FORCE
+	$(call stamp,$< $(STITCH_SCRIPT) $(COMMON_TCL),$(STITCH_VARS))
+
+$(BUILD)/6_stitch.odb: $(STAMPS)/stitch
+	$(call run_stage,6_stitch,$(RUN_PNR) $(STITCH_SCRIPT))
+
+$(STAMPS)/dpl: $(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/detail_place.tcl $(COMMON_TCL),$(DPL_VARS))
+
+$(BUILD)/7_dpl.odb: $(STAMPS)/dpl
+	$(call run_stage,7_dpl,$(RUN_PNR) flow/detail_place.tcl)
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan:      $(BUILD)/3_scan.odb
+pdn:       $(BUILD)/4_pdn.odb
+place:     $(BUILD)/5_gpl.odb
+stitch:    $(BUILD)/6_stitch.odb
+dpl:       $(BUILD)/7_dpl.odb
+
+# Landing checks of the partition: constraints, placement and supplies on the
+# legal placed database, then its netlist against the RTL
+
+ci-flow: $(BUILD)/7_dpl.odb
+	$(call run_stage,ci_func,MODE=func $(RUN_PNR) flow/checks.tcl)
+	$(call run_stage,ci_shift,MODE=shift $(RUN_PNR) flow/checks.tcl)
+	@untimed=$$(comm -12 <(sort $(REPORTS)/unconstrained_func.txt) <(sort $(REPORTS)/unconstrained_shift.txt)); \
+	  if [ -n "$$untimed" ]; then echo "unconstrained in every mode:"; echo "$$untimed"; exit 1; fi
+	@echo "ci-flow: constraints, placement and supplies are clean"
+
+include tools/eqcheck.mk
+
+check-floorplan: $(BUILD)/7_dpl.def
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $< --config flow/$(LEVEL)/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --tap-cell $(TAP_CELL)
+
+$(BUILD)/7_dpl.def: $(BUILD)/7_dpl.odb
+$(BUILD)/synth.v: $(BUILD)/1_synth.v
+
+EARLY_OUT ?= build/signoff/$(LEVEL).early
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
+
+# Hand-off views and picture
+
+picture: doc/images/$(LEVEL)_placed.png
+
+doc/images/$(LEVEL)_placed.png: $(BUILD)/7_dpl.def $(PICTURE_SCRIPT)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) $(PICTURE_SCRIPT) \
+	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+abstract: $(BUILD)/$(DESIGN).lef $(foreach c,SS TT FF,$(BUILD)/$(DESIGN)_$(c).lib)
+
+$(BUILD)/$(DESIGN).lef: $(BUILD)/7_dpl.odb flow/abstract.tcl
+	$(call run_stage,abstract_lef,VIEW=lef $(RUN_PNR) flow/abstract.tcl)
+
+# The timing views take no driving cell on the clock ports, which would
+# otherwise be counted into every arc
+$(BUILD)/abstract.sdc: $(SDC_FUNC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/7_dpl.odb $(BUILD)/abstract.sdc flow/abstract.tcl
+	$(call run_stage,abstract_$*,VIEW=lib CORNER=$* $(RUN_PNR) flow/abstract.tcl)
+
+# A script of one's own on the level's settings, such as a look at a saved stage
+run-script:
+	$(RUN_PNR) $(SCRIPT)
+
+# Sign-off of lock, design and bench, and the models of the merge protocol
+
+bench bench-ci:
+	$(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+-include murphi/model.mk
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: FORCE synth floorplan scan pdn place stitch dpl ci-flow check-floorplan early picture \
+        abstract run-script bench bench-ci clean

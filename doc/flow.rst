@@ -1,0 +1,144 @@
+Mogote-TAG implementation flow
+==============================
+
+Each level is taken from its RTL to a legal, scan-stitched placement by seven
+Tcl stages under make. Synthesis writes a gate netlist, and every later stage
+reads the database of the stage before it, changes it and saves it under its
+own number. The stage scripts in ``flow/`` are plain OpenROAD Tcl and find
+every object by query. The tools that run them, their versions and their own
+settings are described in ``tools/README.rst``. Sizes, pins and the power
+grid of both levels are derived in the *Mogote-TAG floorplan and power grid*.
+
+Stages
+------
+
+=========  ==========================  =======================================================
+Target     Script                      Result in ``build/LEVEL``
+=========  ==========================  =======================================================
+synth      ``tools/synth.tcl``         ``1_synth.v`` (and ``synth.v``), ``stages/`` for the
+                                       equivalence check
+floorplan  ``flow/floorplan.tcl``      ``2_floorplan.odb``: core, rows, tracks, taps, pins,
+                                       keep-outs
+scan       ``flow/scan_swap.tcl``      ``3_scan.odb``: every DFFHQN flop is its SDFH twin
+pdn        ``flow/pdn.tcl``            ``4_pdn.odb``: power grid and supply pins
+place      ``flow/place.tcl``          ``5_gpl.odb``: timing-driven global placement
+stitch     ``flow/scan_stitch.tcl``    ``6_stitch.odb``: scan chains and the ``scan_en`` tree
+dpl        ``flow/detail_place.tcl``   ``7_dpl.odb``: repair, legal placement, placed timing
+=========  ==========================  =======================================================
+
+Stages from ``stitch`` on also write a DEF and a Verilog netlist beside the
+database, because OpenROAD and sign-off read DEF. Settings come from
+``flow/LEVEL/config.mk``, arranged by stage, and the kit's files from
+``flow/platform.mk``. Run ``make dpl LEVEL=mogote_chan`` for the partition.
+
+A stage reruns when the content of its inputs changes, never for a date
+alone. Each stage depends on a stamp in ``build/LEVEL/stamps`` that holds
+one hash of its input files, the values of its own settings and the tool
+version, and the stamp is rewritten only when that hash changes. A stage
+that remakes an identical file therefore leaves the stages after it alone,
+and a changed grid setting restarts the flow at ``pdn``. Every run uses six
+threads and repeats exactly: two builds of the partition from an empty
+folder gave the same netlist and DEF, byte for byte. Only one make may run
+on a level's folder at a time.
+
+Other targets
+-------------
+
+=================  ==============================================================
+Target             What it does
+=================  ==============================================================
+ci-flow            partition flow to ``7_dpl``, then the landing checks below
+eqcheck            the ``7_dpl`` netlist against the RTL, ``scan_en`` held at 0
+check-floorplan    ``scripts/check_floorplan.py`` on the placed DEF and settings
+early              ``signoff run --early`` on the level's ``EARLY_INPUT``
+picture            ``doc/images/LEVEL_placed.png`` from the placed DEF
+abstract           LEF and SS, TT and FF Liberty of the placed level
+bench, bench-ci    sign-off of lock, design and bench
+model              the Murphi models, from ``murphi/model.mk``
+run-script         any layout script on the level's settings (``SCRIPT=...``)
+clean              removes ``build/LEVEL``
+=================  ==============================================================
+
+The landing checks run in both modes. They fail on a constraint that
+matches nothing, an unclocked register, a clock loop, an endpoint that no
+mode times, an illegal placement or macro, and a supply net with an
+unconnected shape. A pin that ``check_setup`` lists as unconstrained but
+that a path delay exception times, such as the first stage of the link
+reset synchronizer, counts as timed. ``check-floorplan`` holds the placed
+DEF and the settings to the specification's utilization, pin sides,
+keep-outs, macro orientations, scan chains and top routing layer, level by
+level.
+
+Scan
+----
+
+Synthesis maps every register to a DFFHQN flop in its true polarity. After
+the floorplan each one is rebuilt as its SDFH twin under its own name, with
+SE and SI left open, so that global placement does not see a net of ten
+thousand pins. After global placement the flops are sorted by the clock port
+that reaches them through the clock gates. The four chains are shared out
+between the two trees so that the longest chain is shortest, and each tree's
+flops are cut into bands from south to north and walked in a serpentine.
+SDFHx1 has only QN, so the chains invert at every flop. A chain never ends
+on the first stage of a ``sync_2ff``, and each scan output gets a buffer in
+place of the tie cell that synthesis gave it. ``reports/scan_order.txt``
+lists every chain in shift order for the scan shift simulation.
+
+The repair of the router leaves nets under case analysis unbuffered, so the
+stitch builds the ``scan_en`` tree itself. The SE pins are cut along the
+longer side of their box into groups of at most 32, each with a BUFx4 at its
+centre, and the buffers are grouped the same way up to one root.
+
+Placed partition
+----------------
+
+These figures are from ``make dpl LEVEL=mogote_chan`` on the RTL of commit
+828485b (``FIFO_DEPTH`` 12) with the functional constraints as they stood
+in the working tree. Timing is at SS with ideal clocks, the constraints'
+5% derates and uncertainty, scan flops and clock gates in place, and wires
+estimated from placement.
+
+==============================  =============================================
+Figure                          Value
+==============================  =============================================
+Synthesized cells               20,551 (10,210 flops, 21 clock gates)
+Vt shares of synthesis          LVT 3.3%, RVT 93.9%, SLVT 2.9%
+Placed cells, with taps         23,429
+Die                             62.91 × 153.90 um
+Utilization after placement     53.88%
+Scan chains                     clk_lnk 3,283 and 3,283, clk_core 1,822 and
+                                1,822 flops
+``scan_en`` tree                320, 10 and 1 buffers
+clk_lnk setup WNS, TNS          +86 ps, 0
+clk_core setup WNS, TNS         +116 ps, 0
+Hold, worst                     −8 ps at the input port registers, left
+                                to the clock tree stage
+Run time, synthesis to 7_dpl    about 15 s on six threads
+==============================  =============================================
+
+The placer follows the pins. The link input and frame lock land at the west
+edge (4 um from it), the FIFO storage in the middle (26 um), the compressor
+east of it (37 um) and the record output register at the east edge (55 um),
+as ``reports/placed_units.txt`` shows. No region or fence is needed for that.
+
+The worst clk_lnk paths run from the link input register through the CRC-32
+of 128 bits a cycle into ``u_crc.crc``, where synthesis built the XOR tree
+from full-adder sum outputs. The worst clk_core path is the FIFO read
+pointer's update, about twenty gates from ``u_fifo.u_rd_ptr.gray`` back
+into itself. The pointer is held only as Gray code, so every cycle decodes
+it, takes off the offset of the 24-step sequence, steps and wraps it, and
+encodes it again. The record outputs follow at +142 ps.
+
+.. image:: images/mogote_chan_placed.png
+   :width: 200
+
+Not yet done
+------------
+
+The flow ends at detailed placement. Clock trees, routing, fill and the
+GDS are still to be added, so hold is not repaired and the abstracts carry
+ideal clocks. The LEF blocks M1 to M6 over the whole partition. A level
+can name scripts of its own in its ``config.mk`` (``FLOORPLAN_SCRIPT``,
+``PDN_SCRIPT``, ``STITCH_SCRIPT``, ``PICTURE_SCRIPT``, with the settings that
+they add in ``FLOORPLAN_VARS_LEVEL`` and the like), as the top does for its
+floorplan, grid and stitch.

@@ -1,0 +1,68 @@
+# Channel partition settings, by stage
+
+# Design
+DESIGN    = mogote_chan
+RTL_FILES = rtl/mogote_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv \
+            $(sort $(wildcard rtl/chan_*.sv)) rtl/mogote_chan.sv
+SDC_FUNC  = constraints/mogote_chan.func.sdc
+SDC_SHIFT = constraints/mogote_chan.shift.sdc
+CLOCKS    = clk_lnk clk_core
+
+# Synthesis
+VT_LIST    = LVT RVT SLVT
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+BLACKBOXES =
+MACRO_LEFS =
+MACRO_LIBS =
+
+# Floorplan
+# Cell area is counted with taps and after the scan swap, over the core area.
+# PLACE_GROWTH_PCT is what stitching and repair add before the placed check.
+CORE_UTILIZATION = 54
+ASPECT_RATIO     = 2.5
+CORE_MARGIN      = 1.08
+PLACE_GROWTH_PCT = 2.5
+TAP_DISTANCE     = 25
+
+# Pins: edge, stretch as shares of the edge from its low end, then ports.
+# The record pins take the south half of the east edge, so that the copies
+# mirrored in the south half of the top bring them toward its centre.
+PIN_REGIONS = \
+  left:0-1:pcs_*,clk_lnk,rst_lnk_n \
+  right:0.02-0.5:rec_* \
+  right:0.5-0.98:cfg_*,ev_*,sts_*,clk_core,rst_core_n,scan_*
+PIN_LAYER_HOR = M4
+PIN_LAYER_VER = M5
+
+# Keep-out along the record pins: edge, stretch, depth in um, and the density
+# that cells may still fill there. The placer left a partial blockage of 50%
+# as empty as a full one, so the setting says 100.
+KEEPOUTS = right:0.02-0.5:1.5:100
+
+# Power grid
+PDN_RAIL_WIDTH = 0.018
+PDN_M5_WIDTH   = 0.12
+PDN_M5_PITCH   = 5.4
+PDN_M5_OFFSET  = 1.35
+PDN_M6_WIDTH   = 0.288
+PDN_M6_PITCH   = 10.8
+PDN_M6_OFFSET  = 2.7
+PDN_PIN_LAYER  = M6
+
+# Placement
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+PLACE_DENSITY     = 0.62
+
+# Scan
+SCAN_CHAINS      = 4
+SCAN_CELL_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+SCAN_NO_END      = *meta*
+SCAN_EXEMPT      = ICG*
+SCAN_EN_PORT     = scan_en
+SCAN_EN_FANOUT   = 32
+SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_L
+SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
+
+# Early sign-off and the floorplan check read this layout
+EARLY_INPUT = $(BUILD)/7_dpl.def
