@@ -198,6 +198,7 @@ bench bench-ci:
 	$(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 -include murphi/model.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)
