@@ -159,7 +159,8 @@ channels are allowed. So the merged stream is in nondecreasing
 
 Each merged record's full (tag, channel) is compared with the previous one a
 cycle later, using the sign of the 48-bit modular tag difference so that tag
-wrap is not an error. An inversion sets the sticky ``ORDER_FAULT`` status.
+wrap is not an error. A pair that is not strictly after the one before (an
+inversion or a repeat) sets the sticky ``ORDER_FAULT`` status.
 
 Records in the queue of a channel that does not take part are discarded and
 counted.
@@ -178,14 +179,18 @@ Join
 ~~~~
 
 A channel that starts taking part (enable, lock, or a record after a stall)
-joins. While it joins, the top holds its ``cfg_rekey`` high, and the merge
-waits for it like any other taking-part channel. Each of its heads whose
-(tag, channel) is strictly behind the last merged (tag, channel), by the sign
-of the 48-bit modular difference with ties broken by channel, is discarded
-and counted. When nothing has been merged since core reset, nothing is
-behind. So is a head that is a delta record. The first key record that is
-not behind is merged normally, ``cfg_rekey`` drops and the channel is in
-step. A discard pops only the joining channel's head in that cycle.
+joins, and every channel joins after core reset. The top holds a channel's
+``cfg_rekey`` high whenever it is not in step (joining, left by stall,
+disabled or unlocked), and the partition acts on it a cycle later. While a
+channel joins, the merge waits for it like any other taking-part channel.
+Each of its heads whose (tag, channel) is not after the last merged
+(tag, channel), by the sign of the 48-bit modular difference with ties broken
+by channel, is discarded and counted. An equal pair is a frame repeated after
+a relock, so it goes too. So is a head that is a delta record, which was made
+before ``cfg_rekey`` took effect. When nothing has been merged since core
+reset, nothing is behind. The first key record that is after the last merged
+pair is merged normally, ``cfg_rekey`` drops and the channel is in step. A
+discard pops only the joining channel's head in that cycle.
 
 Stall
 ~~~~~
@@ -197,7 +202,11 @@ taking-part channel has a head and reports ``sts_backlog`` (its frame FIFO
 at or over the mark as seen from the core side). It holds its count in
 other cycles, and restarts from zero when the channel has a head or stops
 taking part. So a pause that all links share removes no channel, since no
-FIFO backs up. A channel that left by stall joins again when a record
+FIFO backs up, as long as the arrival skew was inside the line-rate figure
+(Sizes) when the pause began. With a larger skew the leading channels report
+backlog at the mark, and a common pause longer than ``STALL_LIMIT`` removes
+the lagging channel. It joins again when its records come, and those behind
+the last merged pair are discarded and counted. A channel that left by stall joins again when a record
 reaches its queue, and that record is judged by the join rule. The timer
 runs only after the start.
 

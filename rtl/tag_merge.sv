@@ -150,7 +150,8 @@ module tag_merge
     assign judge_now  = joining[c] & (head_open | next_open);
     assign target_tag = slot_tag[c][target];
     assign target_key = slot_key[c][target];
-    assign behind     = last_valid & record_before(target_tag, 2'(c), last_tag, last_chan);
+    // A head equal to the last merged pair is a repeat after a relock, so it goes too
+    assign behind     = last_valid & ~record_before(last_tag, last_chan, target_tag, 2'(c));
 
     for (genvar s = 0; s < 2; s++) begin : g_entry
       logic judge_entry;
@@ -298,7 +299,7 @@ module tag_merge
       last_valid     <= last_valid | merged;
       prev_valid     <= last_valid;
       check          <= merged;
-      ev_order_fault <= check & prev_valid & record_before(last_tag, last_chan, prev_tag, prev_chan);
+      ev_order_fault <= check & prev_valid & ~record_before(prev_tag, prev_chan, last_tag, last_chan);
       ev_discard     <= join_discard | idle_discard;
       ev_stall       <= stall_event;
     end

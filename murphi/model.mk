@@ -1,0 +1,87 @@
+# Merge protocol models, checked with rumur
+
+MODEL_DIR     := build/model
+MODEL_THREADS ?= 2
+MODEL_LIMIT   ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+
+MODEL_RUNS := merge_messages merge_pipeline merge_pipeline_three \
+              merge_pipeline_bound merge_pipeline_three_bound
+
+# The bound runs widen the tag window one past the exact range of the pick,
+# and pass only when the checker finds the wrong pick.
+MODEL_EXPECT_merge_pipeline_bound       := pick differs from the tag order
+MODEL_EXPECT_merge_pipeline_three_bound := pick differs from the tag order
+
+MODEL_SET = -e 's/^  $(1) *:.*;/  $(1) : $(2);/'
+MODEL_HAS = grep -q '^  $(1) : $(2);' $@.tmp
+
+MODEL_THREE := $(call MODEL_SET,NCHAN,3) $(call MODEL_SET,WINDOW,2) \
+               $(call MODEL_SET,PICK_BITS,2) $(call MODEL_SET,FULL_BITS,3)
+
+.PHONY: model
+model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.pass)
+
+$(MODEL_DIR):
+	mkdir -p $@
+
+# Model sources at each size
+$(MODEL_DIR)/merge_messages.m: murphi/merge_messages.m | $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/merge_pipeline.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/merge_pipeline_three.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	sed $(MODEL_THREE) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,WINDOW,2)
+	$(call MODEL_HAS,PICK_BITS,2)
+	$(call MODEL_HAS,FULL_BITS,3)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_bound.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,WINDOW,5) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,5)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_three_bound.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	sed $(MODEL_THREE) $(call MODEL_SET,WINDOW,3) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,WINDOW,3)
+	mv $@.tmp $@
+
+# Checker build
+.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
+	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
+
+# Checker run. A time-out, a crash or a missing summary fails.
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
+	@rm -f $@
+	@status=0; \
+	timeout $(MODEL_LIMIT) ./$< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	summary=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_DIR)/$*.log \
+	  | sed 's/^[[:space:]]*//; s/\.$$//'); \
+	expect='$(MODEL_EXPECT_$*)'; \
+	if [ $$status -eq 124 ]; then \
+	  echo "$*: FAIL, ran past $(MODEL_LIMIT) s"; exit 1; \
+	elif [ -z "$$summary" ]; then \
+	  echo "$*: FAIL, exit $$status without a summary"; exit 1; \
+	elif [ -n "$$expect" ]; then \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(MODEL_DIR)/$*.log; then \
+	    echo "$*: pass, found as expected: $$expect ($$summary)"; \
+	  else \
+	    echo "$*: FAIL, expected: $$expect (exit $$status)"; exit 1; \
+	  fi; \
+	elif [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
+	  echo "$*: pass ($$summary)"; \
+	else \
+	  echo "$*: FAIL, exit $$status, see $(MODEL_DIR)/$*.log"; exit 1; \
+	fi
+	@touch $@
