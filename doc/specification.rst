@@ -224,10 +224,12 @@ Packing
 Records are packed back to back, from word 0 of row 0 after core reset. A
 record that does not fit in the rest of a row continues at word 0 of the
 next row. Since a record is at most 16 words, every row holds the start of a
-record. A row is written to its bank when it is full, or when a window closes
-(see below); a written partial row has zeros in its unused words, and the
-next record starts at word 0 of the next row. Writes have priority over drain
-reads on the same bank.
+record. A row is written to its bank when it is full, and also when a window closes
+(see below). A partial row written at a close has zeros in its unused words,
+and the same row is written again in full once the records after the close
+fill it. So the drain may read either copy of a window's last row, and only
+the words that WIN_LAST reports as used belong to the window. Writes have
+priority over drain reads on the same bank.
 
 Checkpoints
 ~~~~~~~~~~~
