@@ -13,8 +13,10 @@ SYNTH_SCRIPT  = tools/synth.tcl
 RUN_SYNTH     = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 
-# Place and route, one Tcl stage a call
+# Place and route, one Tcl stage a call. The stage scripts call the router's
+# own commands through the procedures of PNR_HOOKS.
 RUN_PNR     = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOKS   = tools/layout_hooks.tcl
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
 
 # Simulation

@@ -1,0 +1,36 @@
+# The router's own commands, behind the names that the stage scripts call
+
+# Options of the tree builder beyond OpenROAD's: the skew limit bounds the
+# skew that the builder would otherwise spend on timing.
+proc clock_tree_options {} {
+  return [list -max_skew $::env(CTS_MAX_SKEW)]
+}
+
+# Markers of the router's checker on the routed database
+proc route_violations {} {
+  tee -variable text -quiet {detailed_route -check_only}
+  if {![regexp {Number of violations = ([0-9]+)} $text -> count]} {
+    error "the route check gave no violation count"
+  }
+  return $count
+}
+
+# Opens, dead ends and loops in the routed metal
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# Rounds of repair on extracted parasitics, each routed and extracted again,
+# with a round that loses slack taken back
+proc repair_routed {rules setup_margin hold_margin rounds} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
+
+# Estimates of wires from the extraction rules, so that repair before
+# routing sees about what extraction will give
+proc estimate_like_extraction {rules} {
+  set_extraction_rules_file $rules
+}
