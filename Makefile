@@ -1,7 +1,8 @@
 # Mogote-TAG implementation flow
 #
 #   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag
-#   make ci-flow eqcheck early check-floorplan picture abstract bench model clean
+#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag
+#   make ci-flow eqcheck early check-floorplan picture signoff-run bench model clean
 
 LEVEL ?= mogote_chan
 BUILD  = build/$(LEVEL)
@@ -38,6 +39,10 @@ export PDN_M6_WIDTH PDN_M6_PITCH PDN_M6_OFFSET PDN_PIN_LAYER
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export SCAN_CHAINS SCAN_CELL_MAP SCAN_NO_END SCAN_EXEMPT SCAN_EN_PORT
 export SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_OUT_BUFFER
+export CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export MODES REPAIR_CORNERS ECO_CORNERS SIGNOFF_CORNERS MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_BUFFER GRT_ADJUSTMENT DRT_END_ITER DRT_SEED
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS RCX_RULES PNR_HOOKS
 
 # Content stamps
 #
@@ -60,13 +65,30 @@ define run_stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-COMMON_TCL = flow/common.tcl
+COMMON_TCL  = flow/common.tcl
+CORNERS_TCL = flow/corners.tcl $(COMMON_TCL) $(PNR_HOOKS)
+
+# Kit files of the stages from the clock tree on, where the platform file
+# does not name them
+RCX_RULES    ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # A level may name scripts of its own, and the settings that they add
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PDN_SCRIPT       ?= flow/pdn.tcl
 STITCH_SCRIPT    ?= flow/scan_stitch.tcl
 PICTURE_SCRIPT   ?= flow/picture.tcl
+CTS_SCRIPT       ?= flow/cts.tcl
+REPAIR_SCRIPT    ?= flow/repair.tcl
+GRT_SCRIPT       ?= flow/global_route.tcl
+DRT_SCRIPT       ?= flow/detail_route.tcl
+ECO_SCRIPT       ?= flow/eco.tcl
+FILL_SCRIPT      ?= flow/fill.tcl
+FINAL_SCRIPT     ?= flow/final.tcl
+GDS_SCRIPT       ?= flow/gds.py
+VIEWS_SCRIPT     ?= flow/views.tcl
 
 SYNTH_VARS     = DESIGN VT_LIST DONT_USE BLACKBOXES MACRO_LIBS MACRO_LEFS TIE_LOW TIE_HIGH \
                  THREADS SYNTH_VERSION
@@ -79,9 +101,27 @@ PLACE_VARS     = SCAN_EN_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY 
 STITCH_VARS    = SCAN_CHAINS SCAN_NO_END SCAN_EN_PORT SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_OUT_BUFFER \
                  PNR_VERSION
 DPL_VARS       = DONT_USE THREADS PNR_VERSION
+CTS_VARS       = CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+                 CTS_CLUSTER_DIAMETER DONT_USE THREADS PNR_VERSION
+REPAIR_VARS    = MODES REPAIR_CORNERS MACRO_LIBS_SS MACRO_LIBS_FF CTS_WIRE_LAYER SETUP_MARGIN \
+                 HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_BUFFER DONT_USE THREADS PNR_VERSION
+GRT_VARS       = $(REPAIR_VARS) GRT_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DRT_VARS       = MODES REPAIR_CORNERS DRT_END_ITER DRT_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                 THREADS PNR_VERSION
+ECO_VARS       = MODES ECO_CORNERS MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF ECO_SETUP_MARGIN \
+                 ECO_HOLD_MARGIN ECO_ROUNDS DONT_USE THREADS PNR_VERSION
+FILL_VARS      = FILL_CELLS PNR_VERSION
+FINAL_VARS     = MODES SIGNOFF_CORNERS MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF THREADS PNR_VERSION
+GDS_VARS       = DESIGN GDS_ALLOW_EMPTY
 FLOORPLAN_VARS += $(FLOORPLAN_VARS_LEVEL)
 PDN_VARS       += $(PDN_VARS_LEVEL)
 STITCH_VARS    += $(STITCH_VARS_LEVEL)
+CTS_VARS       += $(CTS_VARS_LEVEL)
+REPAIR_VARS    += $(REPAIR_VARS_LEVEL)
+GRT_VARS       += $(GRT_VARS_LEVEL)
+DRT_VARS       += $(DRT_VARS_LEVEL)
+ECO_VARS       += $(ECO_VARS_LEVEL)
+FINAL_VARS     += $(FINAL_VARS_LEVEL)
 
 FORCE:
 
@@ -134,6 +174,74 @@ $(STAMPS)/dpl: $(BUILD)/6_stitch.odb FORCE
 $(BUILD)/7_dpl.odb: $(STAMPS)/dpl
 	$(call run_stage,7_dpl,$(RUN_PNR) flow/detail_place.tcl)
 
+# Clock tree, repair behind it, and global route
+
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
+
+$(STAMPS)/cts: $(BUILD)/7_dpl.odb FORCE
+	$(call stamp,$< $(SDC_FUNC) $(CTS_SCRIPT) $(CORNERS_TCL),$(CTS_VARS))
+
+$(BUILD)/8_cts.odb: $(STAMPS)/cts
+	$(call run_stage,8_cts,$(RUN_PNR) $(CTS_SCRIPT))
+
+$(STAMPS)/repair: $(BUILD)/8_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(REPAIR_SCRIPT) $(CORNERS_TCL) $(RCX_RULES) $(MACRO_LIBS),$(REPAIR_VARS))
+
+$(BUILD)/9_repair.odb: $(STAMPS)/repair
+	$(call run_stage,9_repair,$(RUN_PNR) $(REPAIR_SCRIPT))
+
+$(STAMPS)/grt: $(BUILD)/9_repair.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(GRT_SCRIPT) $(CORNERS_TCL) $(RCX_RULES) $(MACRO_LIBS),$(GRT_VARS))
+
+$(BUILD)/10_grt.odb: $(STAMPS)/grt
+	$(call run_stage,10_grt,$(RUN_PNR) $(GRT_SCRIPT))
+
+# Detailed route, timing ECO on extracted parasitics, and fill
+
+$(STAMPS)/drt: $(BUILD)/10_grt.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(DRT_SCRIPT) $(CORNERS_TCL),$(DRT_VARS))
+
+$(BUILD)/11_drt.odb: $(STAMPS)/drt
+	$(call run_stage,11_drt,$(RUN_PNR) $(DRT_SCRIPT))
+
+$(STAMPS)/eco: $(BUILD)/11_drt.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(ECO_SCRIPT) $(CORNERS_TCL) $(RCX_RULES) $(MACRO_LIBS),$(ECO_VARS))
+
+# One pass a corner, each on the database of the pass before
+ECO_PASSES = from=11_drt; for corner in $(ECO_CORNERS); do \
+  ECO_CORNER=$$corner ECO_FROM=$$from $(RUN_PNR) $(ECO_SCRIPT) || exit 1; from=12_eco; done
+
+$(BUILD)/12_eco.odb: $(STAMPS)/eco
+	$(call run_stage,12_eco,$(SHELL) -c '$(ECO_PASSES)')
+
+$(STAMPS)/fill: $(BUILD)/12_eco.odb FORCE
+	$(call stamp,$< $(FILL_SCRIPT) $(COMMON_TCL),$(FILL_VARS))
+
+$(BUILD)/13_fill.odb: $(STAMPS)/fill
+	$(call run_stage,13_fill,$(RUN_PNR) $(FILL_SCRIPT))
+
+# Final files: database, DEF, netlist and parasitics, then the GDS
+
+$(STAMPS)/final: $(BUILD)/13_fill.odb FORCE
+	$(call stamp,$< $(SDC_FILES) $(FINAL_SCRIPT) $(CORNERS_TCL) $(RCX_RULES) $(MACRO_LIBS),$(FINAL_VARS))
+
+# The first pass writes the files, and each pass times one corner
+FINAL_PASSES = write=1; for corner in $(SIGNOFF_CORNERS); do \
+  FINAL_CORNER=$$corner FINAL_WRITE=$$write $(RUN_PNR) $(FINAL_SCRIPT) || exit 1; write=0; done
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(call run_stage,final,$(SHELL) -c '$(FINAL_PASSES)')
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+$(STAMPS)/gds: $(BUILD)/final.def FORCE
+	$(call stamp,$< $(GDS_SCRIPT) $(KLAYOUT_TECH) $(CELL_GDS) $(MACRO_GDS),$(GDS_VARS))
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) $(GDS_SCRIPT) --def $(BUILD)/final.def --top $(DESIGN) \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	  $(if $(GDS_ALLOW_EMPTY),--allow-empty $(GDS_ALLOW_EMPTY)) --out $@)
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan:      $(BUILD)/3_scan.odb
@@ -141,6 +249,14 @@ pdn:       $(BUILD)/4_pdn.odb
 place:     $(BUILD)/5_gpl.odb
 stitch:    $(BUILD)/6_stitch.odb
 dpl:       $(BUILD)/7_dpl.odb
+cts:       $(BUILD)/8_cts.odb
+repair:    $(BUILD)/9_repair.odb
+grt:       $(BUILD)/10_grt.odb
+drt:       $(BUILD)/11_drt.odb
+eco:       $(BUILD)/12_eco.odb
+fill:      $(BUILD)/13_fill.odb
+final:     $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 # Landing checks of the partition: constraints, placement and supplies on the
 # legal placed database, then its netlist against the RTL
@@ -175,18 +291,25 @@ doc/images/$(LEVEL)_placed.png: $(BUILD)/7_dpl.def $(PICTURE_SCRIPT)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) $(PICTURE_SCRIPT) \
 	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-abstract: $(BUILD)/$(DESIGN).lef $(foreach c,SS TT FF,$(BUILD)/$(DESIGN)_$(c).lib)
+# Views of the routed level for its parent. The timing views take no driving
+# cell on the clock ports, which would otherwise be counted into every arc.
+views: $(BUILD)/$(DESIGN).lef $(foreach c,SS TT FF,$(BUILD)/$(DESIGN)_$(c).lib)
+abstract: views
 
-$(BUILD)/$(DESIGN).lef: $(BUILD)/7_dpl.odb flow/abstract.tcl
-	$(call run_stage,abstract_lef,VIEW=lef $(RUN_PNR) flow/abstract.tcl)
+$(BUILD)/$(DESIGN).lef: $(BUILD)/final.odb $(VIEWS_SCRIPT)
+	$(call run_stage,views_lef,VIEW=lef $(RUN_PNR) $(VIEWS_SCRIPT))
 
-# The timing views take no driving cell on the clock ports, which would
-# otherwise be counted into every arc
-$(BUILD)/abstract.sdc: $(SDC_FUNC)
+$(BUILD)/views.sdc: $(SDC_FUNC)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/7_dpl.odb $(BUILD)/abstract.sdc flow/abstract.tcl
-	$(call run_stage,abstract_$*,VIEW=lib CORNER=$* $(RUN_PNR) flow/abstract.tcl)
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/views.sdc $(VIEWS_SCRIPT) $(CORNERS_TCL)
+	$(call run_stage,views_$*,VIEW=lib CORNER=$* $(RUN_PNR) $(VIEWS_SCRIPT))
+
+# Whole sign-off of the level on its final files
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+
+signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # A script of one's own on the level's settings, such as a look at a saved stage
 run-script:
@@ -203,5 +326,5 @@ bench bench-ci:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE synth floorplan scan pdn place stitch dpl ci-flow check-floorplan early picture \
-        abstract run-script bench bench-ci clean
+.PHONY: FORCE synth floorplan scan pdn place stitch dpl cts repair grt drt eco fill final gds \
+        ci-flow check-floorplan early picture views abstract signoff-run run-script bench bench-ci clean

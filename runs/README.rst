@@ -14,5 +14,16 @@ first_synthesis (d=12)      mogote_chan  synthesis   -             -           -
 trial_placement             mogote_chan  detailed    +86 lnk,      0           -8         -         -          4978 / 23,429
                                          placement   +116 core
 trial_placement             mogote_tag   detailed    +44 core      0           -6.9       -         -          7068 / 55,428 with
-                                         placement                                                            partitions as macros
+                                         placement                                                             partitions as macros
+chan_route (1)              mogote_chan  global      +100 est.     0           +5.5 est.  0         -          5333 / -
+                                         route
+chan_route (1)              mogote_chan  sign-off    +106.7        0           +3.3       0         0          5284 / 25,555
+chan_route (2)              mogote_chan  sign-off    +117.8        0           +3.9       0         0          5320 / 26,030
+chan_route (3)              mogote_chan  sign-off    +114.8        0           +0.2       0         0          5301 / 25,690
+chan_route (4)              mogote_chan  sign-off    +108.2        0           +3.2       0         0          5307 / 25,863
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
+
+Sign-off rows are taken from ``report.json``, with hold as the worse of the
+two modes, and count as DRC only the markers that sign-off judges, not those
+of the rules that stock ASAP7 blocks break too. The partition's runs are
+described in ``chan_route.rst``.

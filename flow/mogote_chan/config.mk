@@ -40,10 +40,14 @@ PIN_LAYER_VER = M5
 KEEPOUTS = right:0.02-0.5:1.5:100
 
 # Power grid
+# The M5 straps stand 1.8 um apart for each net, a third of the first pitch.
+# At 5.4 um the rails under the CRC's dense XOR logic dropped 1.6% of VDD in
+# a vectorless estimate, over the specification's 1% for a partition, and
+# 1.8 um brought the same estimate to 0.7%.
 PDN_RAIL_WIDTH = 0.018
 PDN_M5_WIDTH   = 0.12
-PDN_M5_PITCH   = 5.4
-PDN_M5_OFFSET  = 1.35
+PDN_M5_PITCH   = 1.8
+PDN_M5_OFFSET  = 0.45
 PDN_M6_WIDTH   = 0.288
 PDN_M6_PITCH   = 10.8
 PDN_M6_OFFSET  = 2.7
@@ -63,6 +67,48 @@ SCAN_EN_PORT     = scan_en
 SCAN_EN_FANOUT   = 32
 SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_L
 SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
+
+# Clock tree
+# Trunks are estimated on M5, where they are routed. A tree of BUFx12f-class
+# cells in LVT keeps insertion under 250 ps at SS, and the skew limit leaves
+# room for what routing adds under the specification's 80 ps.
+CTS_WIRE_LAYER       = M5
+CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+CTS_ROOT_BUF         = BUFx24_ASAP7_75t_L
+CTS_MAX_SKEW         = 30
+CTS_CLUSTER_SIZE     = 24
+CTS_CLUSTER_DIAMETER = 15
+
+# Repair, in both modes, setup at SS and hold at FF (ps)
+# The scan chains give several thousand QN to SI paths that meet hold by a
+# few ps at FF. A margin of 3 ps pads those that routing is likely to tip
+# over, at under 4% of cell area, and the ECO takes the rest on extracted
+# parasitics.
+MODES               = func shift
+REPAIR_CORNERS      = SS FF
+SETUP_MARGIN        = 10
+HOLD_MARGIN         = 3
+HOLD_BUFFER_PERCENT = 20
+PORT_BUFFER         = BUFx2_ASAP7_75t_R
+
+# Routing
+GRT_ADJUSTMENT = 0.25
+DRT_END_ITER   = 64
+DRT_SEED       = 0
+
+# ECO on extracted parasitics, a pass for each corner that sign-off times, in
+# this order, so that hold at FF is repaired last (ps)
+ECO_CORNERS      = SS TT FF
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN  = 2
+ECO_ROUNDS       = 3
+
+# Fill and final files
+# Each Vt has its own implant, so the fillers come in every Vt that is used.
+FILL_CELLS      = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+SIGNOFF_CORNERS = SS TT FF
+MACRO_GDS       =
+GDS_ALLOW_EMPTY =
 
 # Early sign-off and the floorplan check read this layout
 EARLY_INPUT = $(BUILD)/7_dpl.def

@@ -93,6 +93,58 @@ SCAN_EN_FANOUT   = 32
 SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_L
 SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
 
+# Timing views by corner, for the stages from the clock tree on
+MACRO_LIBS_SS = $(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_SS.lib
+MACRO_LIBS_TT = $(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_TT.lib
+MACRO_LIBS_FF = $(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_FF.lib
+
+# Clock tree
+# The tree builder makes the register trees of clk_core and clk_cfg in LVT,
+# and the top's own script adds the root at the centre, the partition trunk,
+# the SRAM branch and the pads that balance them (ps, um).
+CTS_SCRIPT            = flow/$(LEVEL)/cts.tcl
+CTS_WIRE_LAYER        = M5
+CTS_BUF_LIST          = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+CTS_ROOT_BUF          = BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW          = 30
+CTS_CLUSTER_SIZE      = 24
+CTS_CLUSTER_DIAMETER  = 15
+CTS_PAD_BUF           = BUFx4f_ASAP7_75t_L
+CTS_SRAM_BUF          = BUFx12f_ASAP7_75t_L
+CTS_REPEATER_DISTANCE = 150
+CTS_TOLERANCE         = 8
+CTS_SRAM_LEAD         = 60
+CTS_SPLIT_GATES       = u_drain.u_output_gate.u_icg u_drain.u_buffer_gate.u_icg
+CTS_GATE_GROUP        = 16
+
+# Repair, in both modes, setup at SS and hold at FF (ps)
+MODES               = func shift
+REPAIR_CORNERS      = SS FF
+SETUP_MARGIN        = 10
+HOLD_MARGIN         = 3
+HOLD_BUFFER_PERCENT = 10
+PORT_BUFFER         = BUFx2_ASAP7_75t_R
+
+# Routing, M1 to M7
+GRT_ADJUSTMENT = 0.25
+DRT_END_ITER   = 64
+DRT_SEED       = 0
+
+# ECO on extracted parasitics, at every corner that sign-off times (ps)
+ECO_CORNERS      = SS TT FF
+ECO_SETUP_MARGIN = 25
+ECO_HOLD_MARGIN  = 2
+ECO_ROUNDS       = 3
+
+# Fill, final files and GDS
+# Each Vt has its own implant, so the fillers come in every Vt that is used.
+# The partition's routed GDS is the cell of its four instances. The SRAM
+# ships with no layout, so its cell stays empty in the top's GDS.
+FILL_CELLS      = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+SIGNOFF_CORNERS = SS TT FF
+MACRO_GDS       = $(PARTITION_DIR)/final.gds
+GDS_ALLOW_EMPTY = $(SRAM)
+
 # The top's own stage scripts, where the generic ones do not serve
 FLOORPLAN_SCRIPT = flow/$(LEVEL)/floorplan.tcl
 PDN_SCRIPT       = flow/$(LEVEL)/pdn.tcl
@@ -102,11 +154,20 @@ FLOORPLAN_VARS_LEVEL = PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RIN
                        SHARED_BOX WEST_GROUP EAST_GROUP PIN_SIDES
 PDN_VARS_LEVEL       = PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M7_CUT_PITCH MACRO_HALO
 STITCH_VARS_LEVEL    = SCAN_FIRST_CHAIN
+CTS_VARS_LEVEL       = PARTITION SRAM MACRO_LIBS CTS_PAD_BUF CTS_SRAM_BUF CTS_REPEATER_DISTANCE \
+                       CTS_TOLERANCE CTS_SRAM_LEAD CTS_SPLIT_GATES CTS_GATE_GROUP \
+                       CTS_HELPERS_SUM
+
+# The clock tree script sources its helpers, which the stage's stamp does
+# not list, so their content enters it as a setting
+CTS_HELPERS_SUM = $(shell sha256sum flow/$(LEVEL)/clock_common.tcl)
 
 # Settings of the top's own scripts, beside those that the Makefile exports
 export PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL MIN_BAND
 export SHARED_BOX WEST_GROUP EAST_GROUP PIN_SIDES PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET
 export PDN_M7_CUT_PITCH SCAN_FIRST_CHAIN
+export CTS_PAD_BUF CTS_SRAM_BUF CTS_REPEATER_DISTANCE CTS_TOLERANCE CTS_SRAM_LEAD
+export CTS_SPLIT_GATES CTS_GATE_GROUP
 
 # The top is not placed by the landing flow, so early sign-off reads its netlist
 EARLY_INPUT = $(BUILD)/1_synth.v
