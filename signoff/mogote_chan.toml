@@ -7,6 +7,10 @@ synth = "build/mogote_chan/synth.v"
 def = "build/mogote_chan/final.def"
 gds = "build/mogote_chan/final.gds"
 
+# The partition is tested where it stands, in the top's bench, which holds the ring's SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mogote_chan.func.sdc"]
