@@ -149,7 +149,8 @@ def read_def(path):
     for words in statements(sections.get("NETS", [])):
         connections = []
         text = " ".join(words[1:])
-        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+        # Connections come before the first property; the wiring's points after it look alike
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", text, maxsplit=1)[0]):
             connections.append((inst.replace("\\", ""), pin.replace("\\", "")))
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
             design["routed_layers"].add(layer)
@@ -297,11 +298,17 @@ def check_keepouts(check, design, macros, settings):
         check.expect(matched, f"keep-out {keepout} is in the layout")
 
 
+# DEF names the orientations by compass, the targets as LEF does
+LEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+              "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
 def check_orientations(check, design, targets):
     for pattern, orient in targets["orientations"]:
         names = [name for name in design["components"] if fnmatch.fnmatchcase(name, pattern)]
-        wrong = [f"{name} {design['components'][name]['orient']}" for name in names
-                 if design["components"][name]["orient"] != orient]
+        placed = {name: LEF_ORIENT.get(design["components"][name]["orient"], design["components"][name]["orient"])
+                  for name in names}
+        wrong = [f"{name} {placed[name]}" for name in names if placed[name] != orient]
         check.expect(names and not wrong, f"{len(names)} macros {pattern} in {orient}",
                      "; ".join(wrong[:4]) if names else "no such macro")
 
@@ -325,10 +332,43 @@ def check_scan(check, design, macros, targets, settings):
             info = pin_info(macros, design, inst, pin)
             (drivers if info["direction"] == "OUTPUT" else loads).setdefault(net, []).append((inst, pin))
 
+    def master_of(inst):
+        return macros.get(design["components"][inst]["master"], {"pins": {}})
+
     def outputs(inst):
-        master = macros.get(design["components"][inst]["master"], {"pins": {}})
-        return [pin for pin, info in master["pins"].items()
+        return [pin for pin, info in master_of(inst)["pins"].items()
                 if info["direction"] == "OUTPUT" and (inst, pin) in net_of]
+
+    def is_partition(inst):
+        return fnmatch.fnmatchcase(design["components"][inst]["master"], settings.get("PARTITION", "") or "-")
+
+    def is_repeater(inst):
+        # A buffer or inverter that repair put on the chain: one connected signal input, one output
+        pins = master_of(inst)["pins"]
+        inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"
+                  and (inst, pin) in net_of]
+        return len(inputs) == 1 and len(outputs(inst)) == 1 and not any(
+            info["use"] == "CLOCK" for info in pins.values())
+
+    def step(net, depth=0):
+        """The next chain element from a net: a flop's SI, a partition's scan input, or a scan output."""
+        ends = loads.get(net, [])
+        for inst, pin in ends:
+            if pin == "SI":
+                return ("flop", inst, pin)
+        for inst, pin in ends:
+            if inst != "PIN" and is_partition(inst) and pin.startswith("scan_in"):
+                return ("partition", inst, pin)
+        for inst, pin in ends:
+            if inst == "PIN" and pin.startswith("scan_out"):
+                return ("end", inst, pin)
+        if depth < 64:
+            for inst, pin in ends:
+                if inst != "PIN" and is_repeater(inst):
+                    found = step(net_of[(inst, outputs(inst)[0])], depth + 1)
+                    if found:
+                        return found
+        return None
 
     def clock_root(inst):
         net = net_of.get((inst, "CLK"))
@@ -338,7 +378,7 @@ def check_scan(check, design, macros, targets, settings):
             for driver, pin in drivers.get(net, []):
                 if driver == "PIN":
                     return pin
-                master = macros.get(design["components"][driver]["master"], {"pins": {}})
+                master = master_of(driver)
                 clocks = [p for p, info in master["pins"].items() if info["use"] == "CLOCK" and (driver, p) in net_of]
                 inputs = [p for p, info in master["pins"].items()
                           if info["direction"] == "INPUT" and info["use"] == "SIGNAL" and (driver, p) in net_of]
@@ -360,38 +400,41 @@ def check_scan(check, design, macros, targets, settings):
         port = f"scan_in[{index}]"
         net = net_of.get(("PIN", port))
         flops = []
+        through = []
         seen = set()
         end_port = None
         while net is not None and net not in seen:
             seen.add(net)
-            scan_loads = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI"]
-            if scan_loads:
-                inst = scan_loads[0][0]
+            found = step(net)
+            if found is None:
+                break
+            kind, inst, pin = found
+            if kind == "end":
+                end_port = pin
+                break
+            if kind == "flop":
                 flops.append(inst)
                 outs = outputs(inst)
                 net = net_of[(inst, outs[0])] if outs else None
-                continue
-            # The last flop reaches its scan output directly or through one buffer
-            for inst, pin in [("", "")] + loads.get(net, []):
-                reached = net if not inst else (net_of[(inst, outputs(inst)[0])]
-                                                if inst != "PIN" and len(outputs(inst)) == 1 else None)
-                ends = [end for end_inst, end in loads.get(reached, [])
-                        if end_inst == "PIN" and end.startswith("scan_out")]
-                if ends:
-                    end_port = ends[0]
-                    break
-            break
-        if end_port is None or not flops:
-            check.expect(False, f"chain {index} runs from {port} to a scan output", f"stops after {len(flops)} flops")
+            else:
+                through.append(inst)
+                net = net_of.get((inst, pin.replace("scan_in", "scan_out")))
+        if end_port is None or not (flops or through):
+            check.expect(False, f"chain {index} runs from {port} to a scan output",
+                         f"stops after {len(flops)} flops and {len(through)} partitions")
             continue
         chains += 1
-        roots = {clock_root(flop) for flop in flops}
-        check.expect(len(roots) == 1 and None not in roots,
-                     f"chain {index} ({len(flops)} flops, {port} to {end_port}) stays in one clock tree",
-                     ", ".join(sorted(str(root) for root in roots)))
-        if no_end:
-            check.expect(not fnmatch.fnmatchcase(flops[-1], no_end),
-                         f"chain {index} does not end on a synchronizer first stage", flops[-1])
+        where = f"{len(flops)} flops" + (f" and {', '.join(through)}" if through else "")
+        if flops:
+            roots = {clock_root(flop) for flop in flops}
+            check.expect(len(roots) == 1 and None not in roots,
+                         f"chain {index} ({where}, {port} to {end_port}) stays in one clock tree",
+                         ", ".join(sorted(str(root) for root in roots)))
+            if no_end:
+                check.expect(not fnmatch.fnmatchcase(flops[-1], no_end),
+                             f"chain {index} does not end on a synchronizer first stage", flops[-1])
+        else:
+            check.expect(True, f"chain {index} ({where}, {port} to {end_port}) runs through its partition")
     check.expect(chains == expected, f"{chains} of {expected} scan chains found")
 
 

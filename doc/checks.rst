@@ -1,0 +1,325 @@
+Mogote-TAG target checks
+========================
+
+Sign-off judges timing, layout, equivalence and the bench, but several of
+the specification's targets lie outside what it measures: the hold buffer
+budget, the SLVT share, clock tree skew and insertion, the Gray pointer bus
+skew, the floorplan figures, timing across the hierarchy, scan shift and the
+state of the outputs after reset. We check these with short scripts of our
+own. Each check is a make target in ``scripts/checks.mk``, and ``make
+checks`` runs every one of them for both levels. None of them repeats a
+check that sign-off makes.
+
+Every check prints one line that ends in ``PASS`` or ``FAIL`` with the
+figure nearest its limit, and writes a short report to
+``build/LEVEL/reports/check_NAME.txt`` with every figure, its limit and the
+notes on what was read. A check that cannot run fails: a missing file, a
+tool that stops, a report line that cannot be parsed or a figure that is
+missing all end in ``FAIL``.
+
+Checks
+------
+
+==================  ===========  ================================================  ===========================
+Target              Levels       Measures                                          Limit
+==================  ===========  ================================================  ===========================
+``check-hold``      both         hold cell area over logic cell area;              under 8% (partition),
+                                 hold WNS at TT in ``func`` and ``shift``          under 10% (top); 0 ps
+``check-slvt``      both         SLVT cells over logic cells                       at most 35%
+``check-clocks``    both         skew and insertion per clock; at the top,         80 ps; 350 ps (partition),
+                                 through the hierarchy, flat                       595 ps (top root); 100 ps
+``check-gray``      partition    spread of arrival of each Gray pointer's bits     under 470 ps
+                                 at their first synchronizer stages
+``check-geometry``  both         utilization, partition shape, channels,           see below
+                                 routing layers
+``check-flat``      top          flat setup at SS, hold at TT and FF, both modes   0 ps
+``check-scan``      both         shift through every chain, ``scan_en`` held       no mismatch
+``check-xcheck``    top          control outputs after reset, four-state RTL       none unknown
+==================  ===========  ================================================  ===========================
+
+The limits stand in ``scripts/check_verdict.py``, which reads the figures
+that each script writes and judges them. A check is run on its own with,
+for example, ``make check-hold LEVEL=mogote_tag``.
+
+The slew on clock paths needs a check of its own only where an SDC sets
+``set_max_transition -clock_path``. None of the four SDCs does, so there is
+no clock-path slew check. Sign-off's own clock check holds the slew at the
+clock pins.
+
+Inputs
+------
+
+The checks read the final files of each level once they exist, and the
+placed ones before that.
+
+================  =========================================  ==================================
+Variable          Default                                    Read by
+================  =========================================  ==================================
+``LAYOUT_DEF``    ``build/LEVEL/final.def``, else            timing, geometry and Vt checks
+                  ``7_dpl.def``
+``LAYOUT_V``      ``build/LEVEL/final.v``, else ``7_dpl.v``  flat timing, scan
+``PARTITION_V``   the partition's ``final.v``, else          flat timing and scan at the top
+                  ``7_dpl.v``
+``CHECKS_DIR``    ``build/checks``                           work files, logs and figures
+================  =========================================  ==================================
+
+Parasitics come from the first of these that exists: the level's own
+``final.spef``, sign-off's extraction in ``build/signoff/LEVEL/parasitics``,
+a fresh extraction of the routed DEF, and last an estimate from placement.
+The report names the one that was used. ASAP7 has one set of RC rules, so
+one SPEF serves every corner. The parasitics are read before the SDC, so
+that the mean clock arrival that the port budgets count from sees the wires,
+and again after it, because a load that the SDC sets is not timed right
+until they are read anew. Every loaded net must carry parasitics, or the
+check fails. Each session times one corner in one mode, as sign-off does.
+The flow's own reports time several corners in one session, and their
+port paths can read a few ps apart from these. For example, the worst hold
+in ``shift`` at TT of the partition written at 23:36, on the path from
+``cfg_enable``, read 1.1 ps here and 6.1 ps in the flow's report.
+
+The timing checks load the kit's Liberty of one corner (SS, TT or FF), the
+SRAM's typical view and, where the top is timed with partitions as macros,
+the partition's view of that corner. Clocks are propagated once a tree is
+built. A layout without a tree (a clock port that drives more than 64 pins)
+is timed with ideal clocks for information, and the check fails, because
+hold, skew and insertion mean nothing there.
+
+Hold buffers and hold at TT
+---------------------------
+
+A cell counts as a hold cell when repair lists it in
+``reports/hold_cells.txt``, when its name matches ``hold*`` (the name that
+hold repair gives every cell it adds), or when it is a delay cell
+(``HB*``). Its share is its area over the area of all logic cells, with
+macros, taps, fill and decap left out. The same session reports the worst
+hold slack at TT, and a second session does so in ``shift``.
+
+This is the script that reports the hold buffer share of each level and
+hold at TT, which the statement of work asks for as a deliverable of its
+own.
+
+SLVT share
+----------
+
+The share is the count of SLVT cells (``*_ASAP7_75t_SL``) over all logic
+cells of the level's DEF, with taps, fill, decap and macros left out. At the
+top only the top's own cells count, and each partition is counted at its
+own level.
+
+Clock skew and insertion
+------------------------
+
+For every clock, the late arrival of the rising edge is read at every
+register clock pin, at SS, TT and FF in ``func``. The SRAMs' clock pins are
+left out, because they are fed early on purpose. Skew is the spread of those
+arrivals, and insertion is the latest of them. Both ends of the spread carry
+the same late derate, so the skew is the tree's own, and on-chip variation
+stays with the timing checks. OpenSTA's ``report_clock_latency`` takes the
+early arrival for the first register and the late one for the last, which
+adds the 10% derate spread to its skew.
+
+At the top the check times the flat netlist (see flat timing), so every
+register of the partitions is seen with the top's tree in front of it.
+
+===================================  ==================================  ======
+Figure                               Registers                           Limit
+===================================  ==================================  ======
+``skew_ps_CLOCK_CORNER``             the level's own, of one clock       80 ps
+``insertion_ps_CLOCK_CORNER``        partition: its own, from its pin    350 ps
+                                     top: every core register, from      595 ps
+                                     the ``clk_core`` port
+``partition_insertion_ps_...``       top: each partition's, from its     350 ps
+                                     ``clk_core`` pin
+``hierarchy_skew_ps_clk_core_...``   top: every core register, the       100 ps
+                                     top's and the partitions'
+===================================  ==================================  ======
+
+A link clock reaches registers only inside its partition, so at the top its
+skew is taken over those.
+
+Gray pointer bus skew
+---------------------
+
+The FIFO's write pointer crosses to ``clk_core`` and its read pointer to
+``clk_lnk``, one bit through each ``sync_2ff`` under ``u_fifo``. For each
+pointer the check reads the arrival at the D pin of every first stage
+(``u_fifo.u_wr_ptr_sync.g_bit*.u_sync.meta*``, and the same under
+``u_rd_ptr_sync``), and takes the latest late arrival less the earliest
+early one, at SS, TT and FF. The arrivals count from the launching clock's
+source, so the skew of the launching registers' clocks is included. Each D
+pin must be fed by exactly one register of its pointer (``u_fifo.u_wr_ptr.gray*``
+or ``u_fifo.u_rd_ptr.gray*``), and the check fails otherwise. The figure is
+meant for the routed layout with its parasitics, and it needs a clock tree.
+
+Geometry
+--------
+
+The check reads the DEF and the LEFs. Utilization is counted as the plan
+defines it: in the partition, standard-cell area with taps and without fill
+or decap, over the core area; at the top, the top's standard cells, the
+SRAMs and the partitions' footprints over the core area. The core is the
+box of the placement rows.
+
+=================================  =========  ======================================
+Figure                             Level      Limit
+=================================  =========  ======================================
+``utilization_pct``                partition  53 to 55 (54%, within a point)
+                                   top        51 to 53 (52%, within a point)
+``core_aspect``                    partition  height over width, 2.45 to 2.55
+``partitions_long_side_east``      top        4: each partition in R0 or MX, its
+                                              long east edge facing the top's logic
+``channel_um_N``                   top        0 to 12 um between neighbours
+``wires_above_top_layer``          both       0 layers above M6 (partition) or M7 (top)
+=================================  =========  ======================================
+
+The utilization of a final layout includes what the clock tree and repair
+added, so it is held to the same point of tolerance that the floorplan check
+allows at placement.
+
+Flat timing across the hierarchy
+--------------------------------
+
+The top's final netlist is linked with the partition's, so that the four
+instances hold every partition cell. The top's SPEF is read on the top, and
+the partition's SPEF into each instance (``read_spef -path u_chanN``).
+Each mode is timed in a session of its own at each corner: setup at SS,
+hold at TT and FF. The top's SDC leaves the partitions' own crossings to
+the partition's SDC, so ``scripts/flat_partitions.sdc`` repeats them on
+every instance: the bounds of 941.18 ps on link-to-core paths and 300 ps to
+the synchronizer first stages, the hold false paths between the
+asynchronous clocks, and in ``shift`` the hold exceptions between the link
+and core trees. It also bounds each link reset from its port to the
+synchronizer inside with the two levels' 500 ps each, because the top's
+bound ends at the partition pin, which the flat netlist does not hold.
+
+This covers the rec_ready and output budget faults of the design review
+(L3, B1 and B2), since their paths cross the partition boundary and are
+timed here end to end.
+
+Scan shift simulation
+---------------------
+
+Each netlist is simulated with ``scan_clk`` on every clock port and
+``scan_en`` high. The testbench (``tests/scan/scan_tb.sv``) shifts a random
+pattern of twice the longest chain into every ``scan_in`` and compares each
+``scan_out`` with what went in, as many cycles earlier as the chain has
+flops. SDFHx1 has only QN, so a chain of odd length inverts. A bit that
+comes out wrong, early or late fails the chain. The testbench asserts at
+every shift edge that ``scan_en`` is high, which the shift-mode hold
+exception between the clock trees rests on (design review, L2).
+
+Chain lengths come from the stitch's ``reports/scan_order.txt``. At the top,
+chains 0 to 15 run through the partitions, four to an instance, and take the
+partition's lengths. Every scan flop of the level's own netlist must be in
+the order, or the check fails. The cell models are written from the kit's
+TT Liberty by Yosys, and the clock gate, which Liberty leaves without a
+function, has its own model in ``tests/scan/icg_cells.v``. Taps and fill have
+no ports and are dropped from a copy of the netlist.
+
+Four-state reset check
+----------------------
+
+The top's RTL is simulated in four states from an unknown start
+(``tests/xcheck/xcheck_tb.sv``). Each reset is held for its minimum length
+(16 core, 8 register and 16 link cycles, with up to four more drawn from
+the seed), so the resets end in a random order. From then on, for 200 core
+cycles, every control output is sampled between core edges and must be
+known: ``pcsN_xoff``, ``m_axi_aresetn``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_bready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq``.
+``m_axi_wlast`` is left out, because it counts only while ``m_axi_wvalid``
+is high, and it is unknown after reset.
+
+Seen to fail
+------------
+
+``make check-cases`` runs each check on a bad input of its own, made from
+the layouts as they stand, and fails if any check passes. Its cases, and
+what each check printed when they were made from the final layouts listed
+under Results, are these.
+
+=================  ===========================================  ==========================================
+Case               Bad input                                    Check's line
+=================  ===========================================  ==========================================
+hold               a hold list that names every buffer and      ``hold_share_pct 12.373 ... FAIL``
+                   inverter of the partition
+slvt               the partition's DEF with every RVT cell      ``slvt_share_pct 91.238 FAIL``
+                   made SLVT
+clocks             the placed partition, with no tree           ``no clock tree to measure FAIL``
+gray               30 buffers put in front of one write         ``gray_skew_ps_wr_ptr_SS 933.9 FAIL``
+                   pointer bit's first stage (clock tree DEF)
+geometry           the top's DEF with ``u_chan1`` moved         ``channel_um_3 14.972 ... FAIL``
+                   5 um south
+flat               the placed top, with no tree                 ``clock_tree_built_func_FF 0 ... FAIL``
+scan               two scan inputs of the partition's netlist   ``chains_passed 2 ... FAIL``
+                   exchanged
+scan-enable        ``scan_en`` dropped for one cycle at shift   ``scan_en_low_edges 1 ... FAIL``
+                   100 (``+drop_scan_en=100``)
+xcheck             no reset (``+skip_reset``)                   ``unknown_outputs 10 ... FAIL``
+=================  ===========================================  ==========================================
+
+The bad inputs are written afresh under ``CHECKS_DIR/cases``. No case names
+a layout file as a prerequisite, so running them never starts the flow.
+
+Results
+-------
+
+These figures are from ``make checks`` on the final layouts of both levels
+as the flow wrote them, the partition's at 23:49 and the top's at 00:01,
+each with the flow's own ``final.spef``.
+
+=========  ======================================  ===========  ===========  ======
+Level      Figure                                  Value        Limit        Result
+=========  ======================================  ===========  ===========  ======
+partition  hold cell share                         4.01%        under 8%     pass
+partition  hold WNS at TT, func and shift          12.7, 12.7   0 ps         pass
+partition  SLVT share                              0.09%        35%          pass
+partition  skew, worst (clk_lnk, SS)               23.4 ps      80 ps        pass
+partition  insertion, worst (clk_core, SS)         236.7 ps     350 ps       pass
+partition  Gray bus skew, worst (rd_ptr, SS)       89.8 ps      470 ps       pass
+partition  utilization                             58.11%       53 to 55%    FAIL
+partition  core aspect                             2.498        2.45 to      pass
+                                                                2.55
+partition  chains shifted, unchained flops         4, 0         4, 0         pass
+top        hold cell share                         6.82%        under 10%    pass
+top        hold WNS at TT, func and shift          -109.0,      0 ps         FAIL
+                                                   -81.6
+top        SLVT share                              6.67%        35%          pass
+top        skew of own registers (clk_core, SS)    47.5 ps      80 ps        pass
+top        insertion from the root (SS)            428.1 ps     595 ps       pass
+top        partition insertion (SS)                213.9 ps     350 ps       pass
+top        skew through the hierarchy (SS)         47.5 ps      100 ps       pass
+top        utilization                             52.84%       51 to 53%    pass
+top        channels                                9.97 to      12 um        pass
+                                                   10.02 um
+top        flat setup WNS at SS, func and shift    -49.2,       0 ps         FAIL
+                                                   382.9
+top        flat hold WNS at FF, func and shift     -2.0, -45.0  0 ps         FAIL
+top        flat hold WNS at TT, func and shift     12.7, -41.5  0 ps         FAIL
+top        chains shifted, unchained flops         20, 0        20, 0        pass
+top        unknown control outputs after reset     0 of 14      0            pass
+=========  ======================================  ===========  ===========  ======
+
+The top's hold at TT, timed with the partitions as macros, fails at the 644
+PCS inputs of the four partitions (-109.0 ps, as in the flow's own final
+report). Flat timing meets hold there, because the PCS input budgets then
+count from the mean arrival at the partitions' link registers, where the
+top alone has no link register and counts from the clock port. The flat
+misses are setup into the drain's output clock gate enables at SS, hold at
+the ``pcsN_xoff`` outputs and at ``u_drain.w_granted`` in ``shift``, and 2 ps
+of hold at FF in ``func`` at the ``m_axi_wdata`` outputs.
+
+Open points
+-----------
+
+- Skew and insertion are read at every corner, so the insertion limits bind
+  at SS. The specification does not name the corner.
+- Hold cells are found by name and by the repair's list. A buffer that a
+  later step puts in for hold under another name is not counted.
+- The Gray skew is the spread of data arrival at the first stages. It does
+  not look at the distance between the capturing flops' clocks.
+- The channel check takes the partitions as one column and measures the gaps
+  along it.
+- The scan simulation has zero delays. It proves the order and polarity of
+  every chain and that ``scan_en`` reaches every flop, not shift timing,
+  which the ``shift`` mode of sign-off and of flat timing covers.

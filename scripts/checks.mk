@@ -1,0 +1,267 @@
+# Target checks that sign-off does not make
+
+# Work files of the checks go under CHECKS_DIR, their reports beside the flow's
+CHECKS_DIR    ?= build/checks
+CHECK_WORK    ?= $(CHECKS_DIR)/$(LEVEL)
+CHECK_FIGURES ?= $(CHECK_WORK)/figures
+CHECK_REPORTS ?= $(REPORTS)
+VERDICT       = $(PYTHON) scripts/check_verdict.py
+
+# The geometry check imports the floorplan check, and no byte code is left beside them
+export PYTHONDONTWRITEBYTECODE = 1
+
+# Layout under check: the final files once they exist, else the placed ones
+LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/7_dpl.def)
+LAYOUT_V   ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/7_dpl.v)
+
+# Parasitics of a final layout (level, DEF, corner): the flow's own SPEF, else
+# sign-off's extraction. Without either, a routed layout is extracted afresh
+# and a placed one estimated.
+spef_at = $(if $(filter %/final.def,$(2)),$(firstword $(wildcard \
+  build/$(1)/final_$(3).spef build/$(1)/final.spef \
+  build/signoff/$(1)/parasitics/$(3).spef build/signoff/$(1)/parasitics/*.spef)))
+spef_of = $(call spef_at,$(LEVEL),$(LAYOUT_DEF),$(1))
+
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Cells and macros of one corner. The SRAM has a typical view only.
+check_libs = $(LIBS_$(1)) $(if $(PARTITION),$(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_$(1).lib)
+flat_libs  = $(LIBS_$(1)) $(LIB_DIR)/$(SRAM).lib
+
+HOLD_PATTERN   ?= hold*
+HOLD_MASTERS   ?= HB*
+HOLD_CELL_LIST ?= $(REPORTS)/hold_cells.txt
+
+# Settings that every timing session reads
+check_env = CHECK_WORK=$(CHECK_WORK) CHECK_DEF=$(LAYOUT_DEF) CHECK_SDC_FUNC=$(SDC_FUNC) \
+  CHECK_SDC_SHIFT=$(SDC_SHIFT) CHECK_CLOCK_PORTS="$(CLOCKS)" RCX_RULES=$(RCX_RULES)
+
+# One timing session of the level's layout: script, corner, mode, figure file.
+# A session that stops leaves its figures incomplete, which the verdict fails.
+define timing_check
+	@mkdir -p $(CHECK_FIGURES) $(CHECK_WORK)
+	-@$(check_env) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_FIGURES=$(CHECK_FIGURES)/$(4).txt \
+	  CHECK_LIBS="$(call check_libs,$(2))" CHECK_SPEF="$(call spef_of,$(2))" \
+	  HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_MASTERS='$(HOLD_MASTERS)' HOLD_CELL_LIST=$(HOLD_CELL_LIST) \
+	  PARASITICS_OUT=$(CHECK_WORK)/parasitics.spef \
+	  $(RUN_PNR) $(1) > $(CHECK_WORK)/$(4).log 2>&1
+endef
+
+# Every check of both levels. Each prints one line, and all run even where one fails.
+
+LEVEL_CHECKS = check-hold check-slvt check-clocks check-geometry check-scan \
+               $(if $(PARTITION),check-flat check-xcheck,check-gray)
+
+checks:
+	@status=0; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_chan PARTITION= level-checks || status=1; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag level-checks || status=1; \
+	  exit $$status
+
+level-checks: $(LEVEL_CHECKS)
+
+# Hold buffer share and hold at TT
+
+check-hold:
+	$(call timing_check,scripts/check_hold.tcl,TT,func,hold_func)
+	$(call timing_check,scripts/check_hold.tcl,TT,shift,hold_shift)
+	@$(VERDICT) --check hold --level $(LEVEL) --report $(CHECK_REPORTS)/check_hold.txt \
+	  $(CHECK_FIGURES)/hold_func.txt $(CHECK_FIGURES)/hold_shift.txt
+
+# Flat timing across the hierarchy
+#
+# Each level's parasitics come from its final SPEF, or else are written from
+# its layout here. The partition's are read into every instance.
+
+PARTITION_DEF  ?= $(firstword $(wildcard $(PARTITION_DIR)/final.def) $(PARTITION_DIR)/7_dpl.def)
+PARTITION_V    ?= $(firstword $(wildcard $(PARTITION_DIR)/final.v) $(PARTITION_DIR)/7_dpl.v)
+PARTITION_SPEF ?= $(firstword $(call spef_at,$(PARTITION),$(PARTITION_DEF),SS) $(CHECKS_DIR)/$(PARTITION)/parasitics.spef)
+TOP_SPEF       ?= $(firstword $(call spef_of,SS) $(CHECK_WORK)/parasitics.spef)
+FLAT_PARTITIONS = u_chan0 u_chan1 u_chan2 u_chan3
+
+check-parasitics:
+	$(call timing_check,scripts/write_parasitics.tcl,SS,func,parasitics)
+	@grep -q '^figure parasitics_written 1' $(CHECK_FIGURES)/parasitics.txt || \
+	  { tail -5 $(CHECK_WORK)/parasitics.log; exit 1; }
+
+flat-parasitics:
+	@if [ -z "$(call spef_at,$(PARTITION),$(PARTITION_DEF),SS)" ]; then $(MAKE) -s LEVEL=$(PARTITION) PARTITION= LAYOUT_DEF=$(PARTITION_DEF) \
+	    CHECK_WORK=$(CHECKS_DIR)/$(PARTITION) CHECK_FIGURES=$(CHECKS_DIR)/$(PARTITION) check-parasitics; fi
+	@if [ -z "$(call spef_of,SS)" ]; then $(MAKE) -s LEVEL=$(LEVEL) check-parasitics; fi
+
+# One flat session: script, corner, mode, figure file
+define flat_check
+	-@$(check_env) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_FIGURES=$(CHECK_FIGURES)/$(4).txt \
+	  CHECK_LIBS="$(call flat_libs,$(2))" FLAT_TOP_V=$(LAYOUT_V) FLAT_PARTITION_V=$(PARTITION_V) \
+	  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PARTITION_SPEF=$(PARTITION_SPEF) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+	  $(RUN_PNR) $(1) > $(CHECK_WORK)/$(4).log 2>&1
+endef
+
+flat_run = $(call flat_check,scripts/check_flat.tcl,$(lastword $(subst _, ,$(1))),$(firstword $(subst _, ,$(1))),flat_$(1))
+
+check-flat: flat-parasitics
+	@mkdir -p $(CHECK_FIGURES) $(CHECK_WORK)
+	$(call flat_run,func_SS)
+	$(call flat_run,func_TT)
+	$(call flat_run,func_FF)
+	$(call flat_run,shift_SS)
+	$(call flat_run,shift_TT)
+	$(call flat_run,shift_FF)
+	@$(VERDICT) --check flat --level $(LEVEL) --report $(CHECK_REPORTS)/check_flat.txt \
+	  $(foreach run,func_SS func_TT func_FF shift_SS shift_TT shift_FF,$(CHECK_FIGURES)/flat_$(run).txt)
+
+# Clock skew and insertion delay, flat at the top
+
+clock_run = $(if $(PARTITION),$(call flat_check,scripts/check_clocks.tcl,$(1),func,clocks_$(1)),$(call timing_check,scripts/check_clocks.tcl,$(1),func,clocks_$(1)))
+
+check-clocks: $(if $(PARTITION),flat-parasitics)
+	$(call clock_run,SS)
+	$(call clock_run,TT)
+	$(call clock_run,FF)
+	@$(VERDICT) --check clocks --level $(LEVEL) --report $(CHECK_REPORTS)/check_clocks.txt \
+	  $(foreach corner,SS TT FF,$(CHECK_FIGURES)/clocks_$(corner).txt)
+
+# Gray pointer bus skew, in the partition
+
+check-gray:
+	$(call timing_check,scripts/check_gray.tcl,SS,func,gray_SS)
+	$(call timing_check,scripts/check_gray.tcl,TT,func,gray_TT)
+	$(call timing_check,scripts/check_gray.tcl,FF,func,gray_FF)
+	@$(VERDICT) --check gray --level $(LEVEL) --report $(CHECK_REPORTS)/check_gray.txt \
+	  $(foreach corner,SS TT FF,$(CHECK_FIGURES)/gray_$(corner).txt)
+
+# Vt shares, utilization, shape, channels and routing layers, from the DEF
+
+layout_check = @mkdir -p $(CHECK_FIGURES) && $(PYTHON) scripts/check_geometry.py $(1) --level $(LEVEL) \
+  --def $(LAYOUT_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --figures $(CHECK_FIGURES)/$(1).txt
+
+check-slvt:
+	$(call layout_check,slvt)
+	@$(VERDICT) --check slvt --level $(LEVEL) --report $(CHECK_REPORTS)/check_slvt.txt $(CHECK_FIGURES)/slvt.txt
+
+check-geometry:
+	$(call layout_check,geometry)
+	@$(VERDICT) --check geometry --level $(LEVEL) --report $(CHECK_REPORTS)/check_geometry.txt $(CHECK_FIGURES)/geometry.txt
+
+# Scan shift through every chain of the level's netlist, the top's with its partitions
+#
+# The cells are modelled from their Liberty functions, which leave out the
+# clock gate, so its model is our own.
+
+YOSYS        ?= yosys
+RUN_VERILATE ?= $(SIM) verilate
+CELL_MODELS  = $(CHECKS_DIR)/cells/cells_tt.v
+SCAN_WORK    = $(CHECK_WORK)/scan
+SCAN_SEED   ?= 1
+SCAN_DEFINES = $(if $(PARTITION),-DTOP_LEVEL)
+SCAN_CHAINS_ALL = $(if $(PARTITION),20,4)
+scan_netlists   = $(if $(PARTITION),$(PARTITION_V)) $(LAYOUT_V)
+scan_stripped   = $(if $(PARTITION),$(SCAN_WORK)/partition.v) $(SCAN_WORK)/netlist.v
+
+$(CELL_MODELS): $(LIBS_TT)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp $(YOSYS) -q -p "$(foreach lib,$(LIBS_TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_WORK) $(CHECK_FIGURES)
+	@rm -f $(SCAN_WORK)/obj/scan_sim $(SCAN_WORK)/sim.log
+	@$(PYTHON) scripts/check_scan.py prepare --figures $(CHECK_FIGURES)/scan.txt \
+	  --netlist $(scan_netlists) --stripped $(scan_stripped) --order $(REPORTS)/scan_order.txt \
+	  $(if $(PARTITION),--partition-order $(PARTITION_DIR)/reports/scan_order.txt --partitions 4) \
+	  --chains $(SCAN_CHAINS_ALL) --plusargs $(SCAN_WORK)/plusargs.txt
+	-@$(RUN_VERILATE) --binary --timing -O1 -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	  --x-assign unique --x-initial unique $(SCAN_DEFINES) --top-module scan_tb --Mdir $(SCAN_WORK)/obj -o scan_sim \
+	  $(CELL_MODELS) tests/scan/icg_cells.v $(if $(PARTITION),tb/models/$(SRAM).sv) $(scan_stripped) \
+	  tests/scan/scan_tb.sv > $(SCAN_WORK)/build.log 2>&1
+	-@$(SCAN_WORK)/obj/scan_sim $$(cat $(SCAN_WORK)/plusargs.txt) +seed=$(SCAN_SEED) $(SCAN_PLUSARGS) \
+	  +verilator+rand+reset+2 > $(SCAN_WORK)/sim.log 2>&1
+	@$(PYTHON) scripts/check_scan.py judge --figures $(CHECK_FIGURES)/scan.txt --log $(SCAN_WORK)/sim.log
+	@$(VERDICT) --check scan --level $(LEVEL) --report $(CHECK_REPORTS)/check_scan.txt $(CHECK_FIGURES)/scan.txt
+
+# Four-state reset check of the top RTL
+
+XCHECK_WORK  = $(CHECK_WORK)/xcheck
+XCHECK_SEED ?= 1
+XCHECK_FILES = rtl/mogote_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/ram_256x128.sv $(sort $(wildcard rtl/chan_*.sv)) \
+               $(sort $(wildcard rtl/tag_*.sv)) rtl/mogote_chan.sv rtl/mogote_tag.sv \
+               tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/xcheck/xcheck_tb.sv
+
+check-xcheck:
+	@mkdir -p $(XCHECK_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
+	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_WORK)/files.f
+	-@$(RUN_SIM) -f $(XCHECK_WORK)/files.f --top xcheck_tb --seed $(XCHECK_SEED) $(XCHECK_PLUSARGS) \
+	  > $(XCHECK_WORK)/sim.log 2>&1
+	@{ grep -E '^(figure|note) ' $(XCHECK_WORK)/sim.log; grep -q '^xcheck done' $(XCHECK_WORK)/sim.log || \
+	  echo "error the simulation did not finish, see $(XCHECK_WORK)/sim.log"; \
+	  grep '^unknown ' $(XCHECK_WORK)/sim.log | sed 's/^/note /'; } > $(CHECK_FIGURES)/xcheck.txt || true
+	@$(VERDICT) --check xcheck --level mogote_tag --report $(CHECK_REPORTS)/check_xcheck.txt $(CHECK_FIGURES)/xcheck.txt
+
+.PHONY: checks level-checks check-hold check-parasitics flat-parasitics check-flat check-clocks check-gray \
+        check-slvt check-geometry check-scan check-xcheck
+
+# Each check on a bad input of its own, which it must fail
+
+CASES       = $(CHECKS_DIR)/cases
+MAKE_CASE   = $(PYTHON) tests/cases/make_cases.py
+CHAN_BUILD  = build/mogote_chan
+CHAN_FINAL  = $(firstword $(wildcard $(CHAN_BUILD)/final.def) $(CHAN_BUILD)/7_dpl.def)
+CHAN_TREE   = $(CHAN_BUILD)/8_cts.def
+CHAN_NET    = $(firstword $(wildcard $(CHAN_BUILD)/final.v) $(CHAN_BUILD)/7_dpl.v)
+TOP_PLACED  = build/mogote_tag/7_dpl.def
+
+# Case name, then the check and its settings
+define expect_fail
+	@mkdir -p $(CASES)/$(1)
+	@if $(MAKE) -s --no-print-directory $(2) CHECK_REPORTS=$(CASES)/$(1) CHECK_FIGURES=$(CASES)/$(1) \
+	    CHECK_WORK=$(CASES)/$(1) > $(CASES)/$(1).log 2>&1; then \
+	  echo "case $(1): the check passed its bad input  FAIL"; exit 1; \
+	else \
+	  echo "case $(1): $$(grep '^check-' $(CASES)/$(1).log | tail -1)"; \
+	fi
+endef
+
+# The bad inputs are made afresh from the layouts as they stand. No case names a
+# layout file as a prerequisite, so a case never starts the flow.
+
+case-hold:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) hold_list --source $(CHAN_FINAL) --out $(CASES)/hold_cells.txt
+	$(call expect_fail,hold,check-hold LEVEL=mogote_chan PARTITION= HOLD_CELL_LIST=$(CASES)/hold_cells.txt)
+
+case-slvt:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) slvt --source $(CHAN_FINAL) --out $(CASES)/slvt.def
+	$(call expect_fail,slvt,check-slvt LEVEL=mogote_chan PARTITION= LAYOUT_DEF=$(CASES)/slvt.def)
+
+case-clocks:
+	$(call expect_fail,clocks,check-clocks LEVEL=mogote_chan PARTITION= LAYOUT_DEF=$(CHAN_BUILD)/7_dpl.def)
+
+case-gray:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) delay --source $(CHAN_TREE) --out $(CASES)/gray.def \
+	  --component 'u_fifo.u_wr_ptr_sync.g_bit[2].u_sync.meta$$_DFF_P_' --pin D --count 30
+	$(call expect_fail,gray,check-gray LEVEL=mogote_chan PARTITION= LAYOUT_DEF=$(CASES)/gray.def)
+
+case-geometry:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) move --source $(TOP_PLACED) --out $(CASES)/channel.def --component u_chan1 --dy -5
+	$(call expect_fail,geometry,check-geometry LEVEL=mogote_tag LAYOUT_DEF=$(CASES)/channel.def)
+
+case-flat:
+	$(call expect_fail,flat,check-flat LEVEL=mogote_tag LAYOUT_DEF=$(TOP_PLACED) LAYOUT_V=build/mogote_tag/7_dpl.v)
+
+case-scan:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) swap_scan --source $(CHAN_NET) --out $(CASES)/swapped.v
+	$(call expect_fail,scan,check-scan LEVEL=mogote_chan PARTITION= LAYOUT_V=$(CASES)/swapped.v)
+
+case-scan-enable:
+	$(call expect_fail,scan-enable,check-scan LEVEL=mogote_chan PARTITION= SCAN_PLUSARGS=+drop_scan_en=100)
+
+case-xcheck:
+	$(call expect_fail,xcheck,check-xcheck LEVEL=mogote_tag XCHECK_PLUSARGS=+skip_reset)
+
+check-cases: case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable case-xcheck
+
+.PHONY: check-cases case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
+        case-xcheck

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Bad copies of a level's layout, each made to break one target check."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def hold_list(args):
+    # Every buffer and inverter claimed as a hold cell: far over either level's share
+    names = []
+    for line in Path(args.source).read_text().splitlines():
+        match = re.match(r"^\s*-\s+(\S+)\s+((BUF|INV)\w+)\s", line)
+        if match:
+            names.append(f"{match.group(1)} {match.group(2)}")
+    Path(args.out).write_text("\n".join(names) + "\n")
+
+
+def slvt(args):
+    # Every regular-Vt cell turned into its SLVT twin
+    text = Path(args.source).read_text()
+    head, body = text.split("\nCOMPONENTS ", 1)
+    body, tail = body.split("\nEND COMPONENTS", 1)
+    body = re.sub(r"(_ASAP7_75t_)R(\s)", r"\1SL\2", body)
+    Path(args.out).write_text(head + "\nCOMPONENTS " + body + "\nEND COMPONENTS" + tail)
+
+
+def move(args):
+    # One component moved by (dx, dy) um, the rest of the layout unchanged
+    dbu = None
+    lines = Path(args.source).read_text().splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            dbu = int(line.split()[3])
+        words = line.split()
+        if len(words) > 2 and words[0] == "-" and words[1].replace("\\", "") == args.component:
+            match = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            x = int(match.group(2)) + round(args.dx * dbu)
+            y = int(match.group(3)) + round(args.dy * dbu)
+            lines[index] = line[:match.start()] + f"{match.group(1)} ( {x} {y} )" + line[match.end():]
+            break
+    else:
+        sys.exit(f"no component {args.component} in {args.source}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+
+def delay(args):
+    # A chain of buffers put in front of one pin, all at that pin's cell
+    text = Path(args.source).read_text()
+    pin = args.pin
+    component = args.component
+    escaped = re.escape(component.replace("[", "\\[").replace("]", "\\]"))
+    place = re.search(r"^\s*- " + escaped + r" \S+ \+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.MULTILINE)
+    if place is None:
+        sys.exit(f"no component {component} in {args.source}")
+    connection = re.compile(r"\( " + escaped + r" " + re.escape(pin) + r" \)")
+    if not connection.search(text):
+        sys.exit(f"no connection to {component} {pin}")
+
+    names = [f"case_delay{index}" for index in range(args.count)]
+    cells = "".join(f"    - {name} {args.cell} + PLACED ( {place.group(1)} {place.group(2)} ) {place.group(3)} ;\n"
+                    for name in names)
+    nets = "".join(f"    - case_delay_net{index} ( {names[index]} Y ) ( "
+                   + (f"{names[index + 1]} A" if index + 1 < args.count else f"{component.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {pin}")
+                   + " ) + USE SIGNAL ;\n" for index in range(args.count))
+    text = connection.sub(f"( {names[0]} A )", text, count=1)
+    text = re.sub(r"^COMPONENTS (\d+) ;\n", lambda m: f"COMPONENTS {int(m.group(1)) + args.count} ;\n" + cells,
+                  text, count=1, flags=re.MULTILINE)
+    text = re.sub(r"^NETS (\d+) ;\n", lambda m: f"NETS {int(m.group(1)) + args.count} ;\n" + nets,
+                  text, count=1, flags=re.MULTILINE)
+    Path(args.out).write_text(text)
+
+
+def swap_scan(args):
+    # The scan inputs of two flops exchanged, so the chain order no longer holds
+    text = Path(args.source).read_text()
+    found = list(re.finditer(r"\.SI\(([^()]*)\)", text))
+    if len(found) < 200:
+        sys.exit(f"only {len(found)} scan inputs in {args.source}")
+    first, second = found[10], found[150]
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] +
+            first.group(1) + text[second.end(1):])
+    Path(args.out).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["hold_list", "slvt", "move", "delay", "swap_scan"])
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--component")
+    parser.add_argument("--dx", type=float, default=0.0)
+    parser.add_argument("--dy", type=float, default=0.0)
+    parser.add_argument("--pin", default="D")
+    parser.add_argument("--cell", default="BUFx2_ASAP7_75t_R")
+    parser.add_argument("--count", type=int, default=1)
+    args = parser.parse_args()
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    {"hold_list": hold_list, "slvt": slvt, "move": move, "delay": delay, "swap_scan": swap_scan}[args.case](args)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
