@@ -21,9 +21,14 @@ chan_route (1)              mogote_chan  sign-off    +106.7        0           +
 chan_route (2)              mogote_chan  sign-off    +117.8        0           +3.9       0         0          5320 / 26,030
 chan_route (3)              mogote_chan  sign-off    +114.8        0           +0.2       0         0          5301 / 25,690
 chan_route (4)              mogote_chan  sign-off    +108.2        0           +3.2       0         0          5307 / 25,863
+top_route (A)               mogote_tag   sign-off    -24.2         -344.1      -141.5     -         -          - / -
+                                         (partial)
+top_route (B)               mogote_tag   global      -53.8 est.    -883.0      -136.5     43 edges  -          8152 / -
+                                         route                                            (adj.)
+top_route (B)               mogote_tag   sign-off    -57.2         -946.9      -136.8     -         6          7763 / 57,220
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
 two modes, and count as DRC only the markers that sign-off judges, not those
 of the rules that stock ASAP7 blocks break too. The partition's runs are
-described in ``chan_route.rst``.
+described in ``chan_route.rst``, and the top's in ``top_route.rst``.

@@ -101,7 +101,10 @@ MACRO_LIBS_FF = $(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_FF.lib
 # Clock tree
 # The tree builder makes the register trees of clk_core and clk_cfg in LVT,
 # and the top's own script adds the root at the centre, the partition trunk,
-# the SRAM branch and the pads that balance them (ps, um).
+# the SRAM branch and the pads that balance them (ps, um). The drain's two
+# clock gates, whose enables come from m_axi_wready and the read data, are
+# copied first, one copy for each 16 nearby registers, so that each gate is
+# clocked close to its registers.
 CTS_SCRIPT            = flow/$(LEVEL)/cts.tcl
 CTS_WIRE_LAYER        = M5
 CTS_BUF_LIST          = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -125,12 +128,14 @@ HOLD_MARGIN         = 3
 HOLD_BUFFER_PERCENT = 10
 PORT_BUFFER         = BUFx2_ASAP7_75t_R
 
-# Routing, M1 to M7
+# Routing, up to M7, the one layer that crosses the partitions
 GRT_ADJUSTMENT = 0.25
 DRT_END_ITER   = 64
 DRT_SEED       = 0
 
 # ECO on extracted parasitics, at every corner that sign-off times (ps)
+# Sign-off read the worst setup path, from m_axi_wready, 25 ps below the
+# ECO's own figure, hence the larger setup margin.
 ECO_CORNERS      = SS TT FF
 ECO_SETUP_MARGIN = 25
 ECO_HOLD_MARGIN  = 2

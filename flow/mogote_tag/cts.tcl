@@ -49,12 +49,12 @@ foreach iterm [concat $partition_pins $sram_pins] {
 
 # Clock gate split
 #
-# A gate whose enable comes late, such as the drain's output gate behind
-# m_axi_wready, is copied so that each copy clocks a small group of nearby
-# registers. Its clock pin then comes close to theirs; with one gate for
-# all 512 the tree below it put the gate 150 ps ahead of its registers,
-# which cost the enable that much setup. Groups are halved along their
-# longer side until they hold CTS_GATE_GROUP registers at most.
+# With one gate for all 512 of its registers, the tree below the drain's
+# output gate put the gate 150 ps ahead of them, and its enable, which comes
+# from m_axi_wready, lost that much setup. A gate with a late enable is
+# therefore copied, and each copy clocks a small group of nearby registers,
+# so that its clock pin comes closer to theirs. Groups are halved along
+# their longer side until they hold CTS_GATE_GROUP registers at most.
 proc split_group {iterms size} {
   if {[llength $iterms] <= $size} {
     return [list $iterms]
@@ -123,7 +123,6 @@ set root [insert_buffer -net clk_core -buffer_cell $trunk_buffer -location [list
   -buffer_name clk_core_root -net_name clk_core_root]
 set root_net [[$root findITerm Y] getNet]
 set tree_root [lindex [lmap iterm [$root_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0]
-set register_root $tree_root
 
 # Trunk
 #
@@ -245,8 +244,8 @@ proc balance_cfg {} {
   lappend cfg_cells {*}$cells
 }
 
-# One pass of the loops above; a second pass after legalization takes up
-# what the moves changed
+# The balance runs twice, the second time after legalization has moved the
+# new cells
 proc balance {} {
   global partition_pins sram_pins tree_root sram_root tolerance sram_lead pad_buffer channel trunk_cells
   global register_delay_cells pad_cells sram_cells
@@ -328,7 +327,7 @@ foreach index {0 1 2 3} {
 }
 puts $report "clock gate copies: $gate_copies"
 puts $report "own clock cells: trunk [llength $trunk_cells], register delay [llength $register_delay_cells],\
- partition pads [llength $pad_cells], SRAM taps [llength $sram_cells], clk_cfg delay [llength $cfg_cells]"
+ partition pads [llength $pad_cells], SRAM branch [llength $sram_cells], clk_cfg delay [llength $cfg_cells]"
 close $report
 puts [exec cat [report_file clock_tree.txt]]
 
