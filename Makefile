@@ -3,6 +3,7 @@
 #   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag
 #   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag
 #   make ci-flow eqcheck early check-floorplan picture signoff-run bench model clean
+#   make signoff   both levels from clean, their whole sign-off and the checks
 
 LEVEL ?= mogote_chan
 BUILD  = build/$(LEVEL)
@@ -311,6 +312,19 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
+# Both levels rebuilt from clean build folders, each level's whole sign-off,
+# then the project's own checks. Every sign-off and the checks run even where
+# one before them fails, and the target fails if any of them did.
+signoff:
+	rm -rf build/mogote_chan build/mogote_tag
+	$(MAKE) LEVEL=mogote_chan gds views
+	$(MAKE) LEVEL=mogote_tag gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) --out build/signoff/mogote_chan || status=1; \
+	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) --out build/signoff/mogote_tag || status=1; \
+	  $(MAKE) checks || status=1; \
+	  exit $$status
+
 # A script of one's own on the level's settings, such as a look at a saved stage
 run-script:
 	$(RUN_PNR) $(SCRIPT)
@@ -327,4 +341,4 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: FORCE synth floorplan scan pdn place stitch dpl cts repair grt drt eco fill final gds \
-        ci-flow check-floorplan early picture views abstract signoff-run run-script bench bench-ci clean
+        ci-flow check-floorplan early picture views abstract signoff-run signoff run-script bench bench-ci clean

@@ -22,17 +22,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_lnk
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the partition's own registers
+# Core budgets count from the mean clock arrival at the partition's own registers
 source /opt/signoff/sdc.tcl
-set link [at_mean_arrival clk_lnk]
 set core [at_mean_arrival clk_core]
 
 # PCS, clk_lnk
+# The PCS budgets count from the clock at the partition's own clk_lnk pin, with no reference pin. The
+# top routes clk_lnk and the PCS wires to this pin without a register of its own between, so its edge
+# here is the one the PCS data are launched against. Hold repair here then delays the inputs by the
+# link tree's latency.
 set pcs_inputs [get_ports {pcs_rx_data* pcs_rx_check* pcs_rx_valid}]
-set_input_delay {*}$link -max 450 $pcs_inputs
-set_input_delay {*}$link -min 0 $pcs_inputs
-set_output_delay {*}$link -max 450 [get_ports pcs_xoff]
-set_output_delay {*}$link -min 0 [get_ports pcs_xoff]
+set_input_delay -clock clk_lnk -max 450 $pcs_inputs
+set_input_delay -clock clk_lnk -min 0 $pcs_inputs
+set_output_delay -clock clk_lnk -max 450 [get_ports pcs_xoff]
+set_output_delay -clock clk_lnk -min 0 [get_ports pcs_xoff]
 
 # Records, events and status to the top, clk_core
 # The period splits into 300 ps inside the partition, 540 ps at the top with its setup, 28.24 ps of

@@ -29,11 +29,23 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # Every data port gets 30% of the scan period outside the block
-set data_inputs [get_ports [all_inputs -no_clocks] -filter "name !~ rst_* && name != scan_en"]
+set data_inputs [get_ports [all_inputs -no_clocks] -filter "name !~ rst_* && name != scan_en && name !~ pcs*"]
+set data_outputs [get_ports [all_outputs] -filter "name !~ pcs*"]
 set_input_delay {*}$scan -max 3000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
-set_output_delay {*}$scan -max 3000 [all_outputs]
-set_output_delay {*}$scan -min 0 [all_outputs]
+set_output_delay {*}$scan -max 3000 $data_outputs
+set_output_delay {*}$scan -min 0 $data_outputs
+
+# PCS ports
+# These count from the clock at the port, with no reference pin. Their registers are the partitions'
+# link registers, clocked through clk_lnkN, which reaches the partition pins by wire and none of the
+# top's own clk_core and clk_cfg registers, so the top's mean arrival says nothing about their edge.
+set pcs_inputs [get_ports {pcs*_rx_data* pcs*_rx_check* pcs*_rx_valid}]
+set pcs_outputs [get_ports pcs*_xoff]
+set_input_delay -clock scan_clk -max 3000 $pcs_inputs
+set_input_delay -clock scan_clk -min 0 $pcs_inputs
+set_output_delay -clock scan_clk -max 3000 $pcs_outputs
+set_output_delay -clock scan_clk -min 0 $pcs_outputs
 
 # Resets
 # The resets stay asynchronous in shift and are bounded as in functional mode. No clock launches them,

@@ -111,9 +111,20 @@ partition keeps 500 ps including setup and the top launches it from a
 register within 300 ps, which leaves 941.18 - 28.24 - 500 = 412.94 ps as the
 input delay and a margin of 112.94 ps. ``rst_core_n`` is already synchronized
 by the top and arrives from its retiming register, so it is timed like the
-``cfg_`` inputs. The ``pcs_`` ports take the statement of work's 450 ps in
-and out, counted from the partition's own link registers, since they reach
-the die edge through the top's wiring alone. Every minimum delay is 0.
+``cfg_`` inputs. Every minimum delay is 0.
+
+The ``pcs_`` ports take the statement of work's 450 ps in and out. They
+reach the die edge through the top's wiring alone, and ``clk_lnkN`` reaches
+the partition's ``clk_lnk`` pin by wire too, so the PCS launches its data
+against the edge at that pin. Their budgets therefore count from the
+``clk_lnk`` pin, with no reference pin, and the partition's configuration
+says ``against = "pin"`` for them. The link registers are clocked about
+211 ps after the pin at SS, so data that may change 0 ps after the edge need
+that much delay before those registers. The partition's own hold repair adds
+it, and its setup path still has 1000 - 450 ps plus the tree's latency less
+the uncertainty and setup. We first counted these ports from the mean of the
+link registers like the core ports, and the top then missed hold by 137 ps
+at SS on all 644 PCS inputs, where no top cell can be placed to fix it.
 
 The partition's configuration lists these budgets as its own
 ``[[timing.port]]`` entries, in ns. They are the partition's and not locked.
@@ -130,6 +141,13 @@ that the timer keeps the checks at both inputs of a scan flop whatever
 functional clocks in ``func`` and the functional paths are timed on
 ``scan_clk`` in ``shift``. That gives the flow's hold repair the chain paths
 in functional mode.
+
+The PCS ports are the exception at the top in ``shift`` as well. Their
+registers are the partitions' link registers, clocked through ``clk_lnkN``
+with no buffer of the top's own, so their 3000 ps count from ``scan_clk`` at
+the port and not from the mean of the top's ``clk_core`` and ``clk_cfg``
+registers (about 406 ps at SS). Counted from that mean, ``pcsN_xoff``, which
+leaves the partition's link tree earlier, missed output hold by 55 ps.
 
 Resets
 ------

@@ -71,8 +71,12 @@ bank 1           16.72 um     four ``fakeram_256x128`` in R0, pins facing west
 drain band       10 um        drain and AXI4 master, next to the ``m_axi_`` pins
 ===============  ===========  ==================================================
 
-The two banks form a 336 um column centred on the core's height, with slice
-k of bank 0 level with slice k of bank 1 (slice 0 at the north). The
+The two banks form a 337.44 um column centred on the core's height, with
+slice k of bank 0 level with slice k of bank 1 (slice 0 at the north). The
+slices of a bank stand 0.48 um (ten M4 tracks) apart (``SRAM_GAP``). When
+they abutted, the router's M4 wire to the lowest pin of each upper slice
+(``rd_out[0]``) ran next to the obstruction of the slice below and broke the
+M4 spacing rule, six markers in all. The
 registers and the trigger are pulled north of the banks by their pins. Rows
 are cut 2 um around every macro, which is the halo that keeps cells off the
 macro pins.
@@ -122,16 +126,27 @@ Ports                                       Edge    Place
 ==========================================  ======  ============================================
 ``pcsN_*``, ``clk_lnkN``, ``rst_lnkN_n``    west    level with the partition pin that each
                                                     feeds, on M4
-``clk_core``, ``rst_core_n``                east    middle of the edge, where the clock trunk
-                                                    to the centre starts
-``m_axi_*``                                 east    over the height of the SRAM columns
+``clk_core``, ``rst_core_n``,               east    middle of the edge, where the clock trunk
+``m_axi_wready``, ``m_axi_awready``,                to the centre starts, 1 um apart
+``m_axi_bvalid``
+``m_axi_*`` (the rest)                      east    over the height of the SRAM columns
 ``trig_in``, ``s_axil_*``, ``irq``,         north   from bank 0 to the east end of the core
 ``clk_cfg``, ``rst_cfg_n``
 ``scan_en``, ``scan_in``, ``scan_out``      north   over the datapath strip
 ==========================================  ======  ============================================
 
+A port takes the first row of ``PIN_SIDES`` that names it. The AXI
+handshakes that enable the drain's 512 output registers stand beside
+``clk_core``, because those registers follow the write data pins, which the
+pin placer puts between y = 241 and 417 um. At the north end of the edge
+(y = 490.8 um) the enable from ``m_axi_wready`` crossed 250 um through six
+buffers and missed setup at SS by 57 ps.
+
 The floorplan stage fails if a PCS pin and its partition pin do not share a
-track.
+track. The stub between them crosses only the 2.16 um core margin, where
+there are no rows, so the floorplan marks these nets untouchable and the
+top puts no buffer on them. The buffer of each of these ports is the
+partition's own buffer at its pin.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@ Mogote-TAG implementation flow
 ==============================
 
 Each level is taken from its RTL to a legal, scan-stitched placement by seven
-Tcl stages under make. Synthesis writes a gate netlist, and every later stage
+Tcl stages under make, and from there through its clock tree and routing to
+its GDS (see Back end). Synthesis writes a gate netlist, and every later stage
 reads the database of the stage before it, changes it and saves it under its
 own number. The stage scripts in ``flow/`` are plain OpenROAD Tcl and find
 every object by query. The tools that run them, their versions and their own
@@ -55,6 +56,8 @@ picture            ``doc/images/LEVEL_placed.png`` from the placed DEF
 abstract           LEF and SS, TT and FF Liberty of the placed level
 bench, bench-ci    sign-off of lock, design and bench
 model              the Murphi models, from ``murphi/model.mk``
+signoff-run        the level's whole sign-off on its final files
+signoff            both levels from clean, their whole sign-off, then the checks
 run-script         any layout script on the level's settings (``SCRIPT=...``)
 clean              removes ``build/LEVEL``
 =================  ==============================================================
@@ -132,13 +135,46 @@ encodes it again. The record outputs follow at +142 ps.
 .. image:: images/mogote_chan_placed.png
    :width: 200
 
-Not yet done
-------------
+Back end
+--------
 
-The flow ends at detailed placement. Clock trees, routing, fill and the
-GDS are still to be added, so hold is not repaired and the abstracts carry
-ideal clocks. The LEF blocks M1 to M6 over the whole partition. A level
-can name scripts of its own in its ``config.mk`` (``FLOORPLAN_SCRIPT``,
-``PDN_SCRIPT``, ``STITCH_SCRIPT``, ``PICTURE_SCRIPT``, with the settings that
-they add in ``FLOORPLAN_VARS_LEVEL`` and the like), as the top does for its
-floorplan, grid and stitch.
+The same make runs each level on from the placed database. Every stage
+times both modes, and the stages from the ECO on time one corner a pass.
+
+=========  ==========================  =======================================================
+Target     Script                      Result in ``build/LEVEL``
+=========  ==========================  =======================================================
+cts        ``flow/cts.tcl``            ``8_cts.odb``: clock trees (the top has its own script)
+repair     ``flow/repair.tcl``         ``9_repair.odb``: input port buffers, slew, setup, hold
+grt        ``flow/global_route.tcl``   ``10_grt.odb``: global routes, repair on their estimate
+drt        ``flow/detail_route.tcl``   ``11_drt.odb``: detailed routes
+eco        ``flow/eco.tcl``            ``12_eco.odb``: repair on extracted parasitics
+fill       ``flow/fill.tcl``           ``13_fill.odb``: fillers in every Vt in use
+final      ``flow/final.tcl``          ``final.odb``, DEF, netlist, SPEF, final timing
+gds        ``flow/gds.py``             ``final.gds``, merged with the cells and macros
+views      ``flow/views.tcl``          ``LEVEL.lef`` and ``LEVEL_{SS,TT,FF}.lib`` for the parent
+=========  ==========================  =======================================================
+
+The detailed route and every ECO pass stop with an error when the router
+leaves a marker or a wiring fault, so a layout that cannot pass the routing
+checks never reaches the GDS. ``make LEVEL=mogote_tag gds`` runs the top
+end to end from an empty folder on the partition's views, which must be
+built first (``make LEVEL=mogote_chan gds views``).
+
+The repair stage puts a buffer at every input port that switches and keeps
+both the buffer and the port's net untouched. Setup repair otherwise
+bypassed the buffers of ``m_axi_wready`` and ``m_axi_awready``. Nets that
+the floorplan already keeps untouched, the top's PCS stubs and link clocks,
+take no buffer, since inserting one there stops the resizer.
+
+``make signoff`` removes both build folders, builds the partition through
+its views and the top through its GDS, runs the whole sign-off of the
+partition and then of the top, each into its own folder under
+``build/signoff/``, and then ``make checks``. It runs every sign-off and the
+checks even where one fails, and fails if any of them did. A whole run of
+the top takes about an hour, so it is not part of CI.
+
+A level can name scripts of its own in its ``config.mk`` (``FLOORPLAN_SCRIPT``,
+``PDN_SCRIPT``, ``STITCH_SCRIPT``, ``PICTURE_SCRIPT``, ``CTS_SCRIPT``, with the
+settings that they add in ``FLOORPLAN_VARS_LEVEL`` and the like), as the top
+does for its floorplan, grid, stitch and clock tree.

@@ -15,8 +15,11 @@ proc is_buffer {inst} {
 # Every input that switches gets a buffer of its own at its pin, where its
 # net reaches anything but buffers, so that the parent sees one known load.
 # Clock ports are left to the level's clock tree stage, and the scan enable
-# port already drives the root of its tree. Setup repair would take a lone
-# buffer out again, so it is kept untouched.
+# port already drives the root of its tree. A port that placement repair
+# already gave a buffer keeps that one. Setup repair would take a lone
+# buffer out again or bypass it, so the buffer and the port's net are kept
+# untouched. A net that the floorplan already keeps untouched takes no
+# buffer, since inserting one there stops the resizer.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -31,6 +34,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
+  if {[$net isDoNotTouch]} {
+    continue
+  }
   set bare 0
   foreach iterm [$net getITerms] {
     if {![is_buffer [$iterm getInst]]} {
@@ -38,15 +44,20 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$bare} {
+    foreach iterm [$net getITerms] {
+      lappend port_buffers [get_cells [[$iterm getInst] getName]]
+    }
+    $net setDoNotTouch 1
     continue
   }
   set box [$bterm getBBox]
   lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
     -buffer_name port_buffer -net_name port_net \
     -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+  [$bterm getNet] setDoNotTouch 1
 }
 set_dont_touch $port_buffers
-puts "input ports buffered: [llength $port_buffers]"
+puts "input port buffers kept: [llength $port_buffers]"
 
 # The scan enable is held by case analysis in both modes, so repair sees no
 # slew on its tree and would size the tree's buffers down for area. The tree

@@ -26,9 +26,14 @@ top_route (A)               mogote_tag   sign-off    -24.2         -344.1      -
 top_route (B)               mogote_tag   global      -53.8 est.    -883.0      -136.5     43 edges  -          8152 / -
                                          route                                            (adj.)
 top_route (B)               mogote_tag   sign-off    -57.2         -946.9      -136.8     -         6          7763 / 57,220
+top_close                   mogote_chan  sign-off    +106.4        0           +3.7       0         0          5420 / 26,950
+top_close                   mogote_tag   final       -28.7         -603.0      +6.6       -         0          8309 / 59,880
+                                         timing
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
 two modes, and count as DRC only the markers that sign-off judges, not those
 of the rules that stock ASAP7 blocks break too. The partition's runs are
-described in ``chan_route.rst``, and the top's in ``top_route.rst``.
+described in ``chan_route.rst``, and the top's in ``top_route.rst`` and
+``top_close.rst``. The top's ``final timing`` row is the flow's own report on
+the final database, and its DRC column counts the router's markers.

@@ -19,13 +19,15 @@ sdc = ["constraints/mogote_chan.func.sdc"]
 name = "shift"
 sdc = ["constraints/mogote_chan.shift.sdc"]
 
-# Port budgets, from the mean clock arrival at the partition's registers. Named entries come ahead
-# of the catch-all, which would otherwise hide their drivers.
+# Port budgets, from the mean clock arrival at the partition's registers, except the PCS ports,
+# which count from the clk_lnk pin as the top launches them. Named entries come ahead of the
+# catch-all, which would otherwise hide their drivers.
 [[timing.port]]
 name = ["pcs_*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
+against = "pin"
 
 [[timing.port]]
 name = ["rec_ready"]

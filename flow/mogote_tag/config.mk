@@ -29,7 +29,8 @@ $(BUILD)/stamps/synth $(BUILD)/1_synth.v: MACRO_LIBS = $(LIB_DIR)/$(SRAM).lib
 # partitions' footprints over the core. The partition column sets the core
 # height, and the width follows from the utilization. The free width east of
 # the partitions is split between the datapath strip and the drain band by
-# the share of flops in WEST_GROUP and EAST_GROUP.
+# the share of flops in WEST_GROUP and EAST_GROUP. The SRAM slices of a bank
+# stand SRAM_GAP (ten M4 tracks) apart.
 CORE_UTILIZATION = 52
 CORE_MARGIN      = 2.16
 PLACE_GROWTH_PCT = 30
@@ -37,19 +38,23 @@ TAP_DISTANCE     = 25
 PARTITION_GAP    = 10
 COLUMN_MARGIN    = 2.7
 RING_CHANNEL     = 20
+SRAM_GAP         = 0.48
 MACRO_HALO       = 2
 MIN_BAND         = 10
 SHARED_BOX       = 20
 WEST_GROUP       = u_datapath.*
 EAST_GROUP       = u_drain.*
 
-# Pins: edge, stretch and port patterns. The PCS ports stand in line with the
-# partition pins that they feed. clk_core and rst_core_n take the middle of
-# the east edge. The ring stretch faces the SRAM columns and the logic beside
-# them, and the strip stretch the datapath strip.
+# Pins: edge, stretch and port patterns. A port takes the first entry that
+# names it. The PCS ports stand in line with the partition pins that they
+# feed. clk_core and rst_core_n take the middle of the east edge, with the
+# AXI handshakes that enable the drain's 512 output registers beside them,
+# level with those registers and the write data pins. The ring stretch faces
+# the SRAM columns and the logic beside them, and the strip stretch the
+# datapath strip.
 PIN_SIDES = \
   left:partitions:pcs*,clk_lnk*,rst_lnk*_n \
-  right:middle:clk_core,rst_core_n \
+  right:middle:m_axi_wready,rst_core_n,clk_core,m_axi_awready,m_axi_bvalid \
   right:ring:m_axi_* \
   top:ring:trig_in*,s_axil_*,irq,clk_cfg,rst_cfg_n \
   top:strip:scan_*
@@ -155,7 +160,7 @@ FLOORPLAN_SCRIPT = flow/$(LEVEL)/floorplan.tcl
 PDN_SCRIPT       = flow/$(LEVEL)/pdn.tcl
 STITCH_SCRIPT    = flow/$(LEVEL)/scan_stitch.tcl
 PICTURE_SCRIPT   = flow/$(LEVEL)/picture.tcl
-FLOORPLAN_VARS_LEVEL = PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL MIN_BAND \
+FLOORPLAN_VARS_LEVEL = PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL SRAM_GAP MIN_BAND \
                        SHARED_BOX WEST_GROUP EAST_GROUP PIN_SIDES
 PDN_VARS_LEVEL       = PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M7_CUT_PITCH MACRO_HALO
 STITCH_VARS_LEVEL    = SCAN_FIRST_CHAIN
@@ -168,7 +173,7 @@ CTS_VARS_LEVEL       = PARTITION SRAM MACRO_LIBS CTS_PAD_BUF CTS_SRAM_BUF CTS_RE
 CTS_HELPERS_SUM = $(shell sha256sum flow/$(LEVEL)/clock_common.tcl)
 
 # Settings of the top's own scripts, beside those that the Makefile exports
-export PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL MIN_BAND
+export PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL SRAM_GAP MIN_BAND
 export SHARED_BOX WEST_GROUP EAST_GROUP PIN_SIDES PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET
 export PDN_M7_CUT_PITCH SCAN_FIRST_CHAIN
 export CTS_PAD_BUF CTS_SRAM_BUF CTS_REPEATER_DISTANCE CTS_TOLERANCE CTS_SRAM_LEAD

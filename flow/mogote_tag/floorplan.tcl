@@ -124,8 +124,11 @@ proc tap_area {} {
 # about the y axis so that its pins face east into the ring channel, and bank
 # 1 faces it from the other side. Slice k of each bank is level with slice k
 # of the other, slice 0 at the north, and the banks are centred on the core's
-# height. The free width east of the partitions is split between the
-# datapath strip and the drain band by their share of the flops.
+# height. The slices of a bank stand SRAM_GAP apart, because the M4 wire to
+# the lowest pin of an abutting slice broke the spacing rule against the
+# obstruction of the slice below. The free width east of the partitions is
+# split between the datapath strip and the drain band by their share of the
+# flops.
 proc place_macros {} {
   global block partitions banks partition_width partition_height sram_width sram_height gap
   global west_flops east_flops strip_width drain_width
@@ -155,10 +158,11 @@ proc place_macros {} {
   set drain_width [expr {$free - $strip_width}]
   set bank_x [list [expr {$partition_east + $strip_width}] \
     [expr {$partition_east + $strip_width + $sram_width + $::env(RING_CHANNEL)}]]
-  set bank_top [expr {$core_middle + 2 * $sram_height}]
+  set sram_gap $::env(SRAM_GAP)
+  set bank_top [expr {$core_middle + 2 * $sram_height + 1.5 * $sram_gap}]
   foreach bank {0 1} orient {MY R0} {
     dict for {slice inst} [dict get $banks $bank] {
-      set y [expr {$bank_top - ($slice + 1) * $sram_height}]
+      set y [expr {$bank_top - ($slice + 1) * $sram_height - $slice * $sram_gap}]
       place_macro -macro_name [$inst getName] -location [list [lindex $bank_x $bank] $y] -orientation $orient
     }
   }
@@ -298,14 +302,16 @@ set spans [dict create \
   top:strip [list [expr {[um [$partition_box xMax]] + 2}] [expr {[um [$bank0_box xMin]] - 5}]]]
 set middle [expr {([um [$die yMin]] + [um [$die yMax]]) / 2.0}]
 
-proc ports_matching {patterns} {
+proc ports_matching {patterns taken} {
   set names {}
   foreach pattern [split $patterns ,] {
     set matched 0
     foreach bterm [[ord::get_db_block] getBTerms] {
       if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
         incr matched
+        if {![dict exists $taken [$bterm getName]] && [$bterm getName] ni $names} {
+          lappend names [$bterm getName]
+        }
       }
     }
     if {$matched == 0} {
@@ -319,7 +325,7 @@ set placed_ports [dict create]
 set inline_ports {}
 foreach entry $::env(PIN_SIDES) {
   lassign [split $entry :] edge span patterns
-  set names [ports_matching $patterns]
+  set names [ports_matching $patterns $placed_ports]
   foreach name $names {
     dict set placed_ports $name $edge
   }
