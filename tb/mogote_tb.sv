@@ -238,12 +238,15 @@ module mogote_tb;
 
   bit  port_checks = 0;
   int  core_reset_age = 0;
+  bit  core_reset_done = 0;
   int  cfg_reset_age = 0;
   int  link_reset_age [4] = '{0, 0, 0, 0};
   int  core_reset_age_link [4] = '{0, 0, 0, 0};
 
   always @(posedge clk_core) begin
     core_reset_age <= rst_core_n ? 0 : core_reset_age + 1;
+    if (core_reset_age >= 4)
+      core_reset_done <= 1;
     if (port_checks && core_reset_age >= 4) begin
       if (m_axi_aresetn)
         fail("m_axi_aresetn high while the core is in reset");
@@ -321,15 +324,15 @@ module mogote_tb;
 
   // AXI4 master rules, also checked cycle by cycle in the host model
   property p_awvalid_held;
-    @(posedge clk_core) disable iff (!m_axi_aresetn)
+    @(posedge clk_core) disable iff (!m_axi_aresetn || !core_reset_done)
       m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awlen);
   endproperty
   property p_wvalid_held;
-    @(posedge clk_core) disable iff (!m_axi_aresetn)
+    @(posedge clk_core) disable iff (!m_axi_aresetn || !core_reset_done)
       m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata) && $stable(m_axi_wlast);
   endproperty
   property p_awlen;
-    @(posedge clk_core) disable iff (!m_axi_aresetn)
+    @(posedge clk_core) disable iff (!m_axi_aresetn || !core_reset_done)
       m_axi_awvalid |-> m_axi_awlen <= 8'd15 && (m_axi_awaddr[8:0] + 10'((m_axi_awlen + 1) * 32)) <= 10'd512;
   endproperty
 

@@ -106,9 +106,19 @@
     end
     core_step(20);
     bring_up(4'hF, skew);
-    wait_taking_part(4'hF, 400.0);
-    wait_ns(150.0);
+
+    // Line rate counts from the moment the last link starts
+    while (link_start_delay[0] + link_start_delay[1] + link_start_delay[2] + link_start_delay[3] != 0)
+      link_step(0);
     measure_line = 1;
+    wait_taking_part(4'hF, 400.0);
+    begin
+      int pause_skew = 0;
+      if ($value$plusargs("pause_skew=%d", pause_skew)) begin
+        wait_ns(100.0);
+        link_pause[2] = pause_skew;
+      end
+    end
 
     // Window around a trigger on trig_in, drained while the links run
     reg_write(REG_TRIGGER, 32'h0000_8181);
