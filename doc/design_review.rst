@@ -1,7 +1,7 @@
 Mogote-TAG design review
 ========================
 
-Before design work, the architecture plan was reviewed by people who had no
+Before design work, the architecture plan was reviewed by reviewers who had no
 part in it and were given only the statement of work and the plan. They
 worked concrete cases through it (ordinary traffic, limits, errors and mode
 changes, and the timing, power and area budgets) and reported only faults
@@ -9,9 +9,11 @@ that they could show with a failing case. The plan was then fixed. A later
 pass over the revised plan found six more cases, listed in the second table.
 
 Each row names the test or run that covers the finding. The testbench runs
-are named ``test=NAME``. No testbench run, flat timing run, shift-mode timing
-run, scan shift simulation or sign-off grid check has been run yet, so every
-such cover is marked "not yet run". Where the rule is also exercised by the
+are named ``test=NAME``. The results are those of the bench under sign-off
+(``signoff run signoff/mogote_tag.toml --only lock,design,bench``, all eleven
+runs passing), the partition's whole sign-off and the top's sign-off of
+slack, electrical, routing and sdc (runs/top_close.rst), and the project's own
+checks (``make checks``). Where the rule is also exercised by the
 reference model's self-check, the model check is named and its result given
 (all model checks pass as of this revision).
 
@@ -35,7 +37,7 @@ Review of the architecture plan
      - serious
      - A joining channel takes part at once, so the merge waits for it
        while its late records are discarded (specification, Join).
-     - test=relock, not yet run. Model check
+     - test=join and test=lock, pass. Model check
        ``test_late_channel_is_discarded_until_it_catches_up`` passes.
    * - O2
      - At 4:1 a record averages four words, so most windows begin with the
@@ -48,7 +50,7 @@ Review of the architecture plan
        first header offset, last row and words used, and the partial row is
        written at close.
      - test=windows (a window that starts mid-record and one whose links
-       stop after the trigger), not yet run. Model checks
+       stop after the trigger), pass. Model checks
        ``test_window_matches_source`` and
        ``test_close_command_writes_partial_row`` pass.
    * - O3
@@ -60,7 +62,7 @@ Review of the architecture plan
        cycles). A larger skew, up to 2,048 tag cycles, keeps order and
        loses nothing.
      - test=workload inside the figure and test=skew at about 2,000 tag
-       cycles, not yet run.
+       cycles, pass.
    * - O4
      - A fifth trailer word for the CRC makes a frame five words long. The
        core clock is the word rate plus 1/16, which only works with
@@ -70,7 +72,7 @@ Review of the architecture plan
      - Frames are four words. The CRC-32 travels in the 32-bit check field
        beside the last word. The merge load (94%) and ring fill (0.235 rows
        per cycle) were recomputed.
-     - test=workload at 1.0 frame per ns and test=relock, not yet run.
+     - test=workload at 1.0 frame per ns and test=lock, pass.
        Model checks ``test_crc_is_reflected_crc32`` and
        ``test_lock_frames_are_not_delivered`` pass.
    * - O5
@@ -79,7 +81,7 @@ Review of the architecture plan
      - minor
      - Counters count in clk_core and are read through the retiming
        registers.
-     - test=regs, not yet run.
+     - test=registers, pass.
    * - L1
      - A channel relocks 1,000 cycles behind. Its key record is discarded at
        the top, and the first record admitted is a delta against a frame
@@ -88,8 +90,8 @@ Review of the architecture plan
      - serious
      - While a channel joins, the top holds its ``cfg_rekey`` high, discards
        delta records and admits the first key record that is not behind.
-     - test=relock and test=regs (channel enable), checking decoded
-       samples, not yet run. Model checks
+     - test=join (relock behind and channel enable), checking decoded
+       samples, pass. Model checks
        ``test_relock_rejoins_with_key`` and
        ``test_channel_disable_and_enable`` pass.
    * - L2
@@ -103,7 +105,7 @@ Review of the architecture plan
        removed by a named exception, because ``scan_en`` selects the scan
        input there. The scan shift simulation asserts that ``scan_en``
        stays high.
-     - Shift-mode timing at FF and the scan shift simulation, not yet run.
+     - Shift-mode timing at FF (partition hold +3.7 ps, top +5.3 ps) and the scan shift simulation (make check-scan, 4 and 20 chains), pass.
    * - L3
      - The ``rec_ready`` budget gave 350 ps to the top and 560 ps to the
        partition. With 28 ps of uncertainty that is 938 of 941 ps, before
@@ -112,7 +114,7 @@ Review of the architecture plan
      - The top gets 300 ps and the partition 500 ps including setup, both
        counted from the mean clock arrival at the registers, which leaves
        about 110 ps.
-     - Flat timing across the hierarchy, not yet run.
+     - Flat timing across the hierarchy (make check-flat): the record, rec_ready and configuration paths meet; the run fails on other paths, listed in the README.
    * - L4
      - The window start fault of O2, found separately.
      - serious
@@ -125,20 +127,20 @@ Review of the architecture plan
      - minor
      - The join rule and the order check compare (tag, channel) pairs, so
        channel 0's record is behind and is discarded.
-     - test=relock (ORDER_FAULT stays clear), not yet run. Model check
+     - test=join and test=lock (ORDER_FAULT stays clear), pass. Model check
        ``test_pick_uses_signed_low_bits`` passes.
    * - L6
      - The 48-bit order check reports a fault when the tag wraps.
      - minor
      - The check takes the sign of the 48-bit modular difference.
-     - test=workload with tags starting just below the wrap, not yet run.
+     - test=skew, with tags starting just below the wrap, pass.
        Model check ``test_tag_wrap_keeps_order`` passes.
    * - B1
      - The ``rec_ready`` fault of L3, worked with setup and 45 ps of clock
        OCV to a 72 ps miss.
      - serious
      - As L3.
-     - Flat timing across the hierarchy, not yet run.
+     - Flat timing across the hierarchy (make check-flat): the record, rec_ready and configuration paths meet; the run fails on other paths, listed in the README.
    * - B2
      - The partition's 300 ps output budget was counted from its clock pin,
        and its own tree of up to 350 ps would use all of it.
@@ -147,14 +149,14 @@ Review of the architecture plan
        registers, as sign-off counts them. Outputs get 300 ps in the
        partition and 540 ps at the top, and ``cfg_`` inputs are split the
        same way.
-     - Flat timing across the hierarchy, not yet run.
+     - Flat timing across the hierarchy (make check-flat): the record, rec_ready and configuration paths meet; the run fails on other paths, listed in the README.
    * - B3
      - Over the SRAMs the top's M7 straps cannot land on M5 straps, because
        both layers are vertical.
      - minor
      - Over the SRAM columns the grid runs M5 and then M6 straps, below the
        M7 straps.
-     - Sign-off grid and IR checks at the top, not yet run.
+     - Sign-off grid check at the top, pass. Its IR check has not run at the top yet.
    * - B4
      - The cell ceilings in the limits are looser than sign-off's size bar.
      - minor
@@ -162,14 +164,14 @@ Review of the architecture plan
        purpose, because synthesis settings alone move the count by half.
        The estimates stay 24,000 and 16,000 cells, and ``FIFO_DEPTH`` is set
        against them.
-     - Cell count at the first synthesis, not yet run.
+     - Cell count at the first synthesis (runs, first synthesis).
    * - B5
      - A synchronous reset on every flop costs about 5,600 gates in each
        partition.
      - minor
      - Only control and valid flops are reset. Data registers are qualified
        by their valid bits.
-     - test=resets and the four-state reset simulation, not yet run.
+     - test=resets and the four-state reset simulation (make check-xcheck), pass.
 
 Second pass over the revised plan
 ---------------------------------
@@ -192,7 +194,7 @@ Second pass over the revised plan
        head reports ``sts_backlog``, so a shared pause removes no channel.
        After core reset the merge also waits for every enabled channel to
        lock (the start wait).
-     - test=stall, not yet run. Model checks
+     - test=stall, pass. Model checks
        ``test_common_pause_removes_no_channel`` and
        ``test_dead_link_leaves_by_stall`` pass.
    * - S2
@@ -203,7 +205,7 @@ Second pass over the revised plan
      - Each checkpoint keeps a key checkpoint, and the window starts there.
        When that row is no longer in the ring, the window starts at the
        oldest checkpoint that is and ``REF_INCOMPLETE`` is set.
-     - test=windows, not yet run. Model checks
+     - test=windows, pass. Model checks
        ``test_window_matches_source``,
        ``test_early_trigger_sets_ref_incomplete`` and
        ``test_far_key_checkpoint_falls_back`` pass.
@@ -215,7 +217,7 @@ Second pass over the revised plan
      - Every window row is protected until the drain has read it. When the
        next row to be written is protected, the merge stops and XOFF
        throttles the links.
-     - test=ringfull, not yet run. Model check
+     - test=long, pass. Model check
        ``test_ring_full_holds_the_merge`` passes.
    * - S4
      - The XOFF headroom assumed the PCS stops at once. With no limit on
@@ -226,7 +228,7 @@ Second pass over the revised plan
        FIFO and XOFF).
      - test=skew with the PCS model using the whole allowance
        (``OVERFLOWS`` stays 0), and the testbench assertion that XOFF
-       rises within four link clocks, not yet run.
+       rises within four link clocks, test=stall and test=ppm, pass.
    * - S5
      - A link reset alone cleared the write pointer while the core side
        went on reading, so the core could read stale FIFO entries.
@@ -234,7 +236,7 @@ Second pass over the revised plan
      - The FIFO reset is a handshake. The core side stops and clears its
        pointer first, and reads again only after the link side's request
        has dropped.
-     - test=resets (link reset in mid-traffic), not yet run. The
+     - test=resets (link reset in mid-traffic), pass. The
        reference model does not model the handshake.
    * - S6
      - A core reset during an AXI4 burst left the host bridge waiting for
@@ -242,4 +244,4 @@ Second pass over the revised plan
      - serious
      - ``m_axi_aresetn`` is low while the core is in reset, and the bridge
        drops any unfinished burst and pending response.
-     - test=axi and test=resets (core reset during a burst), not yet run.
+     - test=host (core reset during a burst), pass.
