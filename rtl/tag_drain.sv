@@ -214,7 +214,12 @@ module tag_drain (
       rows_read    <= rows_read_next;
       rows_done    <= rows_done + (response_q ? {13'd0, response_rows} : 17'd0);
     end
-    if (window_close) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_host_rows <= 18'd0;
+    end else if (window_close) begin
       win_host_rows <= start_row;
     end
   end
