@@ -32,6 +32,7 @@ module mogote_tb_host (
   int unsigned  beats       = 0;
   int unsigned  error_resps = 0;
   int unsigned  resets_seen = 0;
+  bit           reset_applied = 0;
   int unsigned  violations  = 0;
   int unsigned  cut_bursts  = 0;
   longint       beat_cycle  = 0;
@@ -101,8 +102,10 @@ module mogote_tb_host (
       bvalid       <= 0;
       aw_waiting   <= 0;
       w_waiting    <= 0;
-      was_in_reset <= 1;
-    end else begin
+      was_in_reset  <= 1;
+      reset_applied <= 1;
+    end else if (reset_applied) begin
+      // The bridge port acts and judges only once its reset has been applied
       logic   aw_take;
       logic   w_take;
       burst_t head;
