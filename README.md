@@ -27,7 +27,9 @@ Figures come from the sign-off runs and the project's own checks named in the
 last column, on the layouts built from commit b36364b (partition: its whole sign-off in
 build/signoff/mogote_chan; top: sign-off of slack, electrical, routing and
 sdc in build/signoff/mogote_tag_close, and for the other rows the top's whole
-sign-off on the layout before it, runs/top_route.rst). The bench figures are
+sign-off on the layout before it, runs/top_route.rst). These layouts predate
+the last RTL change, which resets WIN_HOST with the core after the gate-level
+runs found it unreset; they have not been rebuilt since. The bench figures are
 from `signoff run signoff/mogote_tag.toml --only lock,design,bench` on commit
 5e89c60.
 
@@ -65,9 +67,11 @@ Open, each with a row in `signoff/pending`:
 
 - Partition mutants: 25 of 30 caught (83.3%, against 85%). The survivors are
   in the review notes below and need better tests.
-- Partition and top gatesim: the bench judged the AXI port before the core
-  reset had acted when the netlist started from all ones; the bench now waits
-  for the reset, and the gate-level runs have not been repeated.
+- Partition and top gatesim: from all ones the bench judged the AXI port
+  before any reset had acted, and from random starts WIN_HOST read nonzero
+  after reset. The bench now judges the port only after its reset, the RTL
+  resets WIN_HOST, and the gate-level runs have not been repeated on rebuilt
+  netlists.
 - Top setup at SS, -36.9 ps on 33 endpoints from `m_axi_wready` to the drain's
   output clock gates, and -21.0 ps on one scan output path in functional mode.
 - Top `electrical:port_buffers` on the 652 PCS and link reset ports, a
