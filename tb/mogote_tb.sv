@@ -351,6 +351,8 @@ module mogote_tb;
   int          link_start_delay [4] = '{0, 0, 0, 0};
   int          link_pause       [4] = '{0, 0, 0, 0};
   int          link_frame_gap   [4] = '{0, 0, 0, 0};
+  bit          stop_at_tag = 0;      // every link stops after the frame with this tag
+  logic [47:0] stop_tag = '0;
   int          link_idle_pct    [4] = '{0, 0, 0, 0};
   bit          link_greedy      [4] = '{0, 0, 0, 0};
   int          link_mode        [4] = '{0, 0, 0, 0};
@@ -534,10 +536,10 @@ module mogote_tb;
         if (xoff_now && !probe_seen) begin
           probe_seen = 1;
           probe_latency = int'(link_edges[n] - probe_capture);
-          if (probe_held < 8)
-            fail($sformatf("pcs%0d_xoff high with only %0d frames held, the specification's buffering is eight", n, probe_held));
-          if (probe_latency > 8)
-            fail($sformatf("pcs%0d_xoff rose %0d link clocks after the frame that reached the mark", n, probe_latency));
+          if (probe_held <= 12)
+            fail($sformatf("pcs%0d_xoff high with %0d frames held; the specification holds 12 below the mark", n, probe_held));
+          if (probe_latency > 6)
+            fail($sformatf("pcs%0d_xoff sampled high %0d link clocks after the capture of the frame that reached the mark", n, probe_latency));
         end
       end
 
@@ -550,13 +552,15 @@ module mogote_tb;
       end else if (link_send[n] && allowed && !(link_idle_pct[n] > 0 && $urandom_range(1, 100) <= link_idle_pct[n])) begin
         present = 1;
         if (link_false_sync[n] > 0 && pcs_word[n] == 4) begin
-          logic [127:0] stray = {random_word(), random_word(), random_word(), random_word()};
+          logic [127:0] stray;
+          stray = {random_word(), random_word(), random_word(), random_word()};
           stray[63:48] = SYNC_WORD;
           pcs_data[n]  <= stray;
           pcs_check[n] <= random_word();
           link_false_sync[n]--;
         end else if (link_slip[n] > 0 && pcs_word[n] >= 1 && pcs_word[n] <= 3) begin
-          logic [127:0] stray = {random_word(), random_word(), random_word(), random_word()};
+          logic [127:0] stray;
+          stray = {random_word(), random_word(), random_word(), random_word()};
           stray[63:48] = ~SYNC_WORD;
           pcs_data[n]  <= stray;
           pcs_check[n] <= random_word();
@@ -573,6 +577,8 @@ module mogote_tb;
           if (pcs_word[n] == 4) begin
             frames_done[n]++;
             link_pause[n] = link_frame_gap[n];
+            if (stop_at_tag && pcs_frame[n][47:0] == stop_tag)
+              link_send[n] = 0;
             if (probe_on && probe_link == n && is_after(pcs_frame[n][47:0], 2'(n), probe_tag, probe_chan))
               probe_pending = 1;
           end
@@ -681,7 +687,7 @@ module mogote_tb;
     axil_r_held    <= {s_axil_rresp, s_axil_rdata};
   end
 
-  int axil_ready_delay = 0;   // cycles previous bready or rready rise, for the hold checks
+  int axil_ready_delay = 0;   // cycles before bready or rready rise, for the hold checks
 
   task automatic reg_write_resp(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
     int unsigned aw_start;
@@ -802,7 +808,13 @@ module mogote_tb;
     reg_read(REG_HOST_HEAD, head);
     host_tail = head[23:0] & 24'hFFFFC0;
     reg_write(REG_HOST_TAIL, 32'(host_tail));
+    guard_tail();
   endtask
+
+  // The drain leaves the row before HOST_TAIL free; a new tail moves that row only forward
+  function automatic void guard_tail();
+    u_host.guard_row = host_size == 0 ? -1 : int'(host_tail == 0 ? host_size - 24'd64 : host_tail - 24'd64);
+  endfunction
 
   bit host_busy = 0;
 
@@ -822,8 +834,10 @@ module mogote_tb;
       host_tail = host_tail + 24'd64 >= host_size ? 24'd0 : host_tail + 24'd64;
       rows++;
     end
-    if (rows != 0)
+    if (rows != 0) begin
       reg_write(REG_HOST_TAIL, 32'(host_tail));
+      guard_tail();
+    end
     host_busy = 0;
   endtask
 
@@ -929,13 +943,8 @@ module mogote_tb;
       head0 = row_word(row, word);
       head1 = word == 15 ? (row + 1 < rows ? row_word(row + 1, 0) : 32'd0) : row_word(row, word + 1);
       if (head0 == 0 && head1 == 0) begin
-        // Zeros fill a row written at an earlier close
-        for (int w = word; w < 16; w++)
-          if (row_word(row, w) != 0)
-            fail($sformatf("window row %0d: zero header at word %0d but word %0d is %h", row, word, w, row_word(row, w)));
-        row++;
-        word = 0;
-        continue;
+        fail($sformatf("window row %0d word %0d: zero header inside a window", row, word));
+        return;
       end
       rec = '0;
       rec.tag    = {head1[15:0], head0};
@@ -966,8 +975,17 @@ module mogote_tb;
       row = at_row;
       word = at_word;
     end
-    // Words past WIN_LAST may already hold records written after the close, since the
-    // ring writes the last row again once it fills, so they are not checked
+    // Words after the used ones are zero, or already the records that follow
+    if (rows != 0 && win_last_words < 15 && win_recs.size() != 0) begin
+      logic [31:0] head0 = row_word(rows - 1, win_last_words);
+      logic [31:0] head1 = row_word(rows - 1, win_last_words + 1);
+      logic [47:0] tag = {head1[15:0], head0};
+      int          c = int'(head1[31:30]);
+      record_t     last = win_recs[win_recs.size() - 1];
+      if ((head0 != 0 || head1 != 0) && !(tag_seq[c].exists(tag) && is_after(tag, 2'(c), last.tag, last.chan)))
+        fail($sformatf("word %0d of the window's last row, after the used words, is neither zero nor a later record (%h %h)",
+                       win_last_words, head0, head1));
+    end
   endfunction
 
   function automatic logic [447:0] spread(record_t rec);
@@ -1179,7 +1197,9 @@ module mogote_tb;
         fail($sformatf("window starts after its requested start (first %0d, trigger row %0d, start %0d)", win_first_row, trigger_row, start_row));
         win_start_rel = 0;
       end
-      if (win_trigger_rel > 481)
+      // One row of slack: the trigger row comes from WIN_LAST and POST_ROWS here, and the
+      // windows test checks that count against the data on its own
+      if (win_trigger_rel > 482)
         fail($sformatf("window starts %0d rows before its trigger row, over the 480 in the ring", win_trigger_rel));
     end
   endfunction
@@ -1223,29 +1243,6 @@ module mogote_tb;
     rst_core_n = 1;
     rst_cfg_n = 1;
     rst_lnk_n = 4'hF;
-  endtask
-
-  task automatic pulse_core_reset(int cycles);
-    core_step();
-    rst_core_n = 0;
-    core_step(cycles);
-    rst_core_n = 1;
-  endtask
-
-  task automatic pulse_cfg_reset(int cycles);
-    cfg_step();
-    rst_cfg_n = 0;
-    cfg_step(cycles);
-    rst_cfg_n = 1;
-  endtask
-
-  task automatic pulse_link_reset(int n, int cycles);
-    @(posedge clk_lnk[n]);
-    #0.1;
-    rst_lnk_n[n] = 0;
-    repeat (cycles) @(posedge clk_lnk[n]);
-    #0.1;
-    rst_lnk_n[n] = 1;
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit_ns, input string what);

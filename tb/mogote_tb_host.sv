@@ -25,6 +25,7 @@ module mogote_tb_host (
   logic [39:0] buffer_base = '0;
   logic [39:0] buffer_size = '0;
   bit          checking    = 0;
+  int          guard_row   = -1;   // byte offset of the row before HOST_TAIL, which the drain must leave free
 
   // Results
   logic [255:0] memory [longint unsigned];
@@ -137,6 +138,8 @@ module mogote_tb_host (
         end else begin
           head = bursts_open[0];
           memory[longint'((head.addr >> 5) + head.done)] = wdata;
+          if (checking && guard_row >= 0 && int'(((head.addr + 40'(32 * int'(head.done))) - buffer_base) & ~40'd63) == guard_row)
+            violation($sformatf("drain wrote the row at offset %h, the one before HOST_TAIL", guard_row));
           beats++;
           beat_cycle = longint'(cycle);
           if (wlast != (head.done == head.len))

@@ -36,6 +36,14 @@
     disturb(n, 1);
   endfunction
 
+  // A core reset leaves no history: nothing completed before it may come out after it
+  function automatic void forbid_history();
+    for (int n = 0; n < 4; n++) begin
+      stop_delivery(n);
+      must_not_deliver(n, 0, frames_done[n] - 1);
+    end
+  endfunction
+
   function automatic int count_missing(int n, int first_seq, int last_seq_in);
     int missing = 0;
     for (int s = first_seq; s <= last_seq_in && s < sent[n].size(); s++)
@@ -87,7 +95,7 @@
   // Four links at line rate, a trigger, the drain, and the merge over a backlog
 
   task automatic test_workload();
-    int            skew [4] = '{12, 0, 24, 6};
+    int            skew [4] = '{20, 0, 40, 10};
     window_rules_t rules;
     real           line_pct = 100.0;
     logic [31:0]   merged_a;
@@ -112,13 +120,6 @@
       link_step(0);
     measure_line = 1;
     wait_taking_part(4'hF, 400.0);
-    begin
-      int pause_skew = 0;
-      if ($value$plusargs("pause_skew=%d", pause_skew)) begin
-        wait_ns(100.0);
-        link_pause[2] = pause_skew;
-      end
-    end
 
     // Window around a trigger on trig_in, drained while the links run
     reg_write(REG_TRIGGER, 32'h0000_8181);
@@ -168,8 +169,6 @@
 
     // Release the host and count merged records over 256 register cycles
     host_on = 1;
-    void'($value$plusargs("merge_delay=%d", merge_delay));
-    void'($value$plusargs("merge_span=%d", merge_span));
     host_sync();
     core_step(merge_delay);
     reg_read(REG_MERGED, merged_a);
@@ -218,7 +217,7 @@
     wait_ns(60.0);
 
     // rst_lnk1_n swept over the cycles of a frame's write and crossing
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       int done = frames_done[1];
       disturb(1, 1);
       while (frames_done[1] == done)
@@ -278,10 +277,8 @@
         fail("no burst in flight to cut with the core reset");
     end
     reg_read(REG_MERGED, merged_before);
-    for (int n = 0; n < 4; n++)
-      stop_delivery(n);
-    value = u_host.resets_seen;
     core_step();
+    forbid_history();
     rst_core_n = 0;
     core_step(16);
     rst_core_n = 1;
@@ -318,11 +315,35 @@
     reg_write(REG_STATUS, 32'h1 << ST_REF_INC);
     expect_reg(REG_STATUS, 32'h1 << ST_REF_INC, 32'h0, "REF_INCOMPLETE after write 1 to clear");
 
+    // rst_core_n swept over the core cycles that read a frame from the FIFO
+    for (int offset = 0; offset < 6; offset++) begin
+      int done = frames_done[0];
+      while (frames_done[0] == done)
+        link_step(0);
+      core_step(offset);
+      forbid_history();
+      rst_core_n = 0;
+      core_step(16);
+      rst_core_n = 1;
+      host_setup(host_base, host_size);
+      wait_taking_part(4'hF, 400.0);
+      for (int n = 0; n < 4; n++)
+        disturb(n, 0, 12);
+      wait_ns(40.0);
+      arm_window(0, 8);
+      ctrl_write(4'hF, 1, 1, 0);
+      wait_drained(800.0);
+      rules = default_rules();
+      rules.pre = 0;
+      rules.post = 8;
+      window_check(rules);
+    end
+    check_clean("core reset sweep");
+
     // All resets together, each at its minimum
     host_pause();
-    for (int n = 0; n < 4; n++)
-      stop_delivery(n);
     link_step(0);
+    forbid_history();
     rst_core_n = 0;
     rst_cfg_n = 0;
     rst_lnk_n = 4'h0;
@@ -388,15 +409,15 @@
         break;
       end
     must_not_deliver(1, first_bad + 4, first_bad + 5);
-    allow_missing(1, first_bad + 6, first_bad + 14);
+    allow_missing(1, first_bad + 6, first_bad + 20);
 
     // Link 2: one stray word inside a frame breaks alignment
     link_slip[2] = 1;
     wait_ns(60.0);
     first_bad = link_slip_seq[2];
     allow_missing(2, first_bad - 20, first_bad - 1);
-    must_not_deliver(2, first_bad, first_bad + 3);
-    allow_missing(2, first_bad + 4, first_bad + 14);
+    must_not_deliver(2, first_bad, first_bad + 5);
+    allow_missing(2, first_bad + 6, first_bad + 20);
 
     // Link 3: four bad CRC, then a false sync word while it hunts
     first_bad = sent[3].size();
@@ -413,7 +434,10 @@
         first_bad = s;
         break;
       end
-    allow_missing(3, first_bad + 4, first_bad + 16);
+
+    // The stray word and the next three make a bad candidate; hunt resumes after its word 3
+    must_not_deliver(3, first_bad + 4, first_bad + 6);
+    allow_missing(3, first_bad + 7, first_bad + 20);
 
     wait_taking_part(4'hF, 400.0);
     for (int n = 1; n < 4; n++)
@@ -619,8 +643,10 @@
     host_size = 24'h00_4000;
     bring_up(4'hF, skew);
     open_long_window();
+    for (int n = 0; n < 4; n++)
+      link_greedy[n] = 1;
 
-    // The leaders fill up and wait for link 2
+    // The leaders fill up and wait for link 2, each using its whole allowance after XOFF
     wait_ns(900.0);
     for (int n = 0; n < 4; n++)
       if (n != 2 && !pcs_xoff[n])
@@ -704,6 +730,8 @@
     // SW_TRIG and trig_in together give one trigger; links stop; CLOSE writes the partial row
     reg_read(REG_TRIGGERS, triggers);
     arm_window(4, 200);
+    expect_reg(REG_WIN_FIRST, 32'hFFFF_FFFF, {12'd0, 4'(win_first_offset), 7'd0, 9'(win_first_row)}, "WIN_FIRST kept while armed");
+    expect_reg(REG_WIN_ROWS, 32'hFFFF_FFFF, 32'(win_row_count), "WIN_ROWS kept while armed");
     fork
       ctrl_write(4'hF, 1, 1, 0);
       begin
@@ -744,6 +772,35 @@
       link_send[n] = 1;
     end
     wait_ns(120.0);
+
+    // Trigger while the packer is idle, so the trigger row is known from the data: the
+    // links stop after one tag, and channel 0's record of it is the last merged
+    stop_tag = tag_now(0) + 48'd40;
+    stop_at_tag = 1;
+    wait_ns(60.0);
+    stop_at_tag = 0;
+    arm_window(8, 12);
+    fire_trig_in(8'h04);
+    wait_ns(20.0);
+    for (int n = 0; n < 4; n++)
+      link_send[n] = 1;
+    wait_drained(1200.0);
+    rules = default_rules();
+    rules.pre = 8;
+    rules.post = 12;
+    rules.key_interval = 64;
+    window_check(rules);
+    begin
+      int data_row = -1;
+      foreach (win_recs[i])
+        if (win_recs[i].tag == stop_tag && win_recs[i].chan == 2'd0)
+          data_row = (int'(win_recs[i].row) * 16 + int'(win_recs[i].offset) + int'(win_recs[i].len)) / 16;
+      note($sformatf("trigger row %0d from the last record merged before the trigger, %0d from WIN_LAST and POST_ROWS",
+                     data_row, win_trigger_rel));
+      if (data_row != win_trigger_rel)
+        fail($sformatf("trigger row %0d from the data, but WIN_LAST and POST_ROWS put it at %0d", data_row, win_trigger_rel));
+    end
+    wait_ns(60.0);
     arm_window(40, 16);
     fire_trig_in(8'h04);
     wait_drained(1200.0);
@@ -796,6 +853,25 @@
     window_check(rules);
     if (win_row_count <= 512)
       fail($sformatf("window of %0d rows is not longer than the ring", win_row_count));
+
+    // Keys far apart and rows written near one a cycle: the window starts at the oldest
+    // checkpoint still in the ring, and the freeze must hold before the writer reaches it
+    reg_write(REG_KEY_INTERVAL, 32'd255);
+    for (int n = 0; n < 4; n++) begin
+      link_mode[n] = DATA_FIXED;
+      link_changes[n] = 13;
+    end
+    wait_ns(900.0);
+    arm_window(255, 8);
+    ctrl_write(4'hF, 1, 1, 0);
+    wait_drained(2000.0);
+    rules = default_rules();
+    rules.pre = 255;
+    rules.post = 8;
+    rules.key_interval = 255;
+    window_check(rules);
+    if (win_trigger_rel < 460)
+      fail($sformatf("window starts only %0d rows before its trigger row, not at the oldest checkpoint", win_trigger_rel));
     check_clean("long window");
   endtask
 
@@ -867,9 +943,11 @@
         fail("no burst in flight to cut");
     end
     resets = u_host.resets_seen;
-    for (int n = 0; n < 4; n++)
-      stop_delivery(n);
-    pulse_core_reset(16);
+    core_step();
+    forbid_history();
+    rst_core_n = 0;
+    core_step(16);
+    rst_core_n = 1;
     u_host.wready_pct = 100;
     if (u_host.resets_seen != resets + 1)
       fail("m_axi_aresetn did not fall for the core reset");

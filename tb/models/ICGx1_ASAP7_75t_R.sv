@@ -1,4 +1,5 @@
 // Behavioural integrated clock gate for the bench's own runs: latch open while the clock is low
+`timescale 1ns/1ps
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

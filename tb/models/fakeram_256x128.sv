@@ -1,4 +1,5 @@
 // Behavioural 256 x 128 SRAM for the bench's own runs, read data a cycle after the address
+`timescale 1ns/1ps
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
