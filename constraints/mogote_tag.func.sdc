@@ -85,9 +85,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_lnk*_n}]
 
 # Scan outputs
 # The chain ends carry no data in functional mode, and the shift mode gives them their real budget.
-# Here they are only bounded to one core period, so that no output is left untimed. Until the chains
+# Here they get the same 7,000 ps that shift leaves inside the block (10,000 ps less 3,000 outside),
+# so that no output is left untimed. One core period was too short for a chain end that crosses the
+# die, and nothing samples these outputs at that rate. Until the chains
 # are stitched the outputs are tied low and no register reaches them.
 set chain_ends [get_pins -quiet [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] -filter "is_register_clock"]
 if {[llength $chain_ends]} {
-  set_max_delay 941.18 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay 7000 -ignore_clock_latency -to [get_ports scan_out*]
 }
