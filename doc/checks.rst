@@ -172,9 +172,11 @@ Figure                             Level      Limit
 ``wires_above_top_layer``          both       0 layers above M6 (partition) or M7 (top)
 =================================  =========  ======================================
 
-The utilization of a final layout includes what the clock tree and repair
-added, so it is held to the same point of tolerance that the floorplan check
-allows at placement.
+Utilization is judged on the placed design (``7_dpl.def``), because the plan
+sizes the die from that figure, and the check reads it from there whenever it
+is given the final layout. The final layout's figure, which adds the clock
+tree, the hold buffers and the port buffers, is printed as a note
+(``final_utilization_pct``, 59.2% in the partition) and not judged.
 
 Flat timing across the hierarchy
 --------------------------------

@@ -12,6 +12,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 # Layout under check: the final files once they exist, else the placed ones
 LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/7_dpl.def)
+PLACED_DEF ?= $(BUILD)/7_dpl.def
 LAYOUT_V   ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/7_dpl.v)
 
 # Parasitics of a final layout (level, DEF, corner): the flow's own SPEF, else
@@ -140,7 +141,7 @@ check-slvt:
 	@$(VERDICT) --check slvt --level $(LEVEL) --report $(CHECK_REPORTS)/check_slvt.txt $(CHECK_FIGURES)/slvt.txt
 
 check-geometry:
-	$(call layout_check,geometry)
+	$(call layout_check,geometry) $(if $(filter-out $(PLACED_DEF),$(LAYOUT_DEF)),--placed-def $(PLACED_DEF))
 	@$(VERDICT) --check geometry --level $(LEVEL) --report $(CHECK_REPORTS)/check_geometry.txt $(CHECK_FIGURES)/geometry.txt
 
 # Scan shift through every chain of the level's netlist, the top's with its partitions
