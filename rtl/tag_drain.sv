@@ -123,7 +123,9 @@ module tag_drain (
   logic [1:0]       w_queue_read_if;
   logic [1:0][1:0]  w_open_if;
   logic [1:0]       rd_req_if;
-  logic             output_load;
+  logic             output_enable;
+  logic             output_take;
+  logic             output_wvalid;
 
   // Planner inputs
   assign used_diff = $signed({2'b00, issue_row}) - $signed({2'b00, host_tail_rows});
@@ -263,12 +265,11 @@ module tag_drain (
     end
   end
 
-  assign output_load = m_axi_wready ? load_if[1] : load_if[0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_req        <= 1'b0;
       m_axi_wvalid  <= 1'b0;
+      output_wvalid <= 1'b0;
       high_valid    <= 1'b0;
       buffer_valid  <= 1'b0;
       beat_index    <= 4'd0;
@@ -279,6 +280,7 @@ module tag_drain (
     end else begin
       rd_req        <= rd_req_if[m_axi_wready];
       m_axi_wvalid  <= wvalid_if[m_axi_wready];
+      output_wvalid <= wvalid_if[m_axi_wready];
       high_valid    <= high_valid_if[m_axi_wready];
       buffer_valid  <= buffer_valid_if[m_axi_wready];
       beat_index    <= beat_index_if[m_axi_wready];
@@ -315,24 +317,33 @@ module tag_drain (
     buffer_data <= rd_data;
   end
 
-  // The output stage is clocked only on a load, so m_axi_wready drives the
-  // clock gate's enable instead of a 512-bit hold mux
+  // The gate opens when a load is possible for either value of m_axi_wready,
+  // and then only a beat still waiting for the pin holds the flops. The pin is
+  // kept off the enable, since the gate is clocked early and the input budget
+  // does not cover it. The hold select uses its own copy of m_axi_wvalid, so
+  // that synthesis does not share this 512-flop net with the beat path's next
+  // state.
+  assign output_enable = load_if[0] || load_if[1];
+  assign output_take   = m_axi_wready || !output_wvalid;
+
   clk_gate u_output_gate (
     .clk     (clk),
-    .en      (output_load),
+    .en      (output_enable),
     .test_en (scan_en),
     .gclk    (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (high_valid) begin
-      m_axi_wdata <= high_data;
-    end else if (buffer_valid) begin
-      m_axi_wdata <= buffer_data[255:0];
-    end else begin
-      m_axi_wdata <= rd_data[255:0];
+    if (output_take) begin
+      if (high_valid) begin
+        m_axi_wdata <= high_data;
+      end else if (buffer_valid) begin
+        m_axi_wdata <= buffer_data[255:0];
+      end else begin
+        m_axi_wdata <= rd_data[255:0];
+      end
+      high_data <= buffer_valid ? buffer_data[511:256] : rd_data[511:256];
     end
-    high_data <= buffer_valid ? buffer_data[511:256] : rd_data[511:256];
   end
 
   // Write responses: bready stays high, so the response pins go straight to
