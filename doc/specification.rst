@@ -273,12 +273,15 @@ it and the trigger row, which leaves room for the rows written before the
 freeze takes hold. The ring protects the window's rows from its first row on
 within four core cycles of the trigger input.
 
-The window closes when ``POST_ROWS`` rows after the trigger row are full, or
-when the host writes ``CTRL.CLOSE``. At close the packer writes the partial
-row, which holds only whole records. The packer then goes on filling that
-same row, and writes it again in full when it fills, so zero padding never
-stays in the ring between the records of a later window. The registers then
-report the first
+The window closes when the trigger row and the ``POST_ROWS`` rows after it
+are full, or when the host writes ``CTRL.CLOSE``. At close the packer writes
+the partial row, which holds only whole records. The packer then goes on
+filling that same row, and writes it again in full when it fills, so zero
+padding never stays in the ring between the records of a later window. A
+window closed by ``POST_ROWS`` ends in the partial row ``T + POST_ROWS + 1``,
+or in row ``T + POST_ROWS`` when the last record ends with that row and the
+partial row is empty. For example, a trigger in row 61 with ``POST_ROWS`` 12
+gives a window whose last row is 74. The registers then report the first
 row, the word offset of its first header, the last row, the words used in
 that row and the window's length in rows. The drain moves every row of the
 window to the host buffer, in order, and the window is drained when the last

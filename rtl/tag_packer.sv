@@ -2,10 +2,11 @@
 // Each record is rotated by whole words to the current word offset. The words that
 // fall in the current row complete it or wait in the accumulator, and the words past
 // its end start the next row in the accumulator, so a row register is loaded at most
-// once a cycle. A flush request is registered and then emits the partial row, after
-// the record that was merged in the cycle of the request. The row is kept after a
-// flush and filled on, so it is written again in full and no padding stays between
-// records.
+// once a cycle. The ring holds flush_req high while the window's last row is filled:
+// when that row completes, the merge is held for a cycle and the partial row follows
+// it. When flush_req falls without a completed row, as after a close command, the
+// partial row is emitted then. The row is kept after a flush and filled on, so it is
+// written again in full and no padding stays between records.
 module tag_packer
   import mogote_pkg::*;
 (
@@ -76,10 +77,10 @@ module tag_packer
   end
 
   assign complete   = sel_valid & end_word[4];
-  assign flush      = flush_held | flush_pending;
+  assign flush      = flush_pending | (flush_held & ~flush_req);
   assign flush_now  = flush & ~complete;
   assign emit       = complete | flush;
-  assign flush_busy = flush;
+  assign flush_busy = flush | (flush_req & sel_valid);
   assign key_bit    = (sel_valid & sel_key) ? (4'b0001 << sel_chan) : 4'b0000;
 
   // Accumulator, one clock gate a word
@@ -136,7 +137,7 @@ module tag_packer
 
   // Offset and row state
   always_ff @(posedge clk) begin
-        if (sel_valid && !hdr_seen && !complete) begin
+    if (sel_valid && !hdr_seen && !complete) begin
       first_hdr <= offset;
     end
   end
@@ -153,8 +154,8 @@ module tag_packer
     end else begin
       row_valid     <= emit;
       flush_held    <= flush_req;
-      flush_pending <= flush & complete;
-            if (sel_valid) begin
+      flush_pending <= (flush | flush_req) & complete;
+      if (sel_valid) begin
         offset        <= end_word[3:0];
         before_offset <= before_end;
       end

@@ -64,7 +64,7 @@ module tag_ring (
 
   // Write side
   logic         arrive;
-    logic         arrive_full;
+  logic         arrive_full;
   logic         partial_written;
 
   logic [8:0]   wr_row;
@@ -74,6 +74,7 @@ module tag_ring (
   logic         wr_bank;
   logic [7:0]   wr_addr;
   logic [4:0]   last_words;
+  logic         lap_done_next;
   logic         wdata_clk;
   logic [511:0] wdata;
 
@@ -102,8 +103,12 @@ module tag_ring (
   logic [4:0]   request_distance;
   logic [5:0]   key_distance;
   logic         lap_at_trigger;
-  logic         trigger_row_done;
   logic [15:0]  post_left;
+  logic [15:0]  post_left_next;
+  logic         post_left_zero;
+  logic         post_left_one;
+  logic         filling_last;
+  logic         close_flush;
   logic         close_pending;
   logic [8:0]   first_row;
   logic [3:0]   first_offset;
@@ -117,6 +122,8 @@ module tag_ring (
 
   // Window start
   logic [4:0]   request_group;
+  logic [4:0]   request_now;
+  logic [4:0]   request_after;
   logic [4:0]   trigger_group;
   logic [4:0]   distance_max;
   logic [4:0]   distance_limit;
@@ -129,7 +136,8 @@ module tag_ring (
 
   assign arrive      = row_valid && (row_words != 5'd0);
   assign arrive_full = row_valid && !row_flush;
-    assign wr_row_next = wr_row + {8'd0, arrive_full};
+  assign wr_row_next   = wr_row + {8'd0, arrive_full};
+  assign lap_done_next = lap_done || (arrive_full && wr_row == 9'd511);
 
   // Row write register, shared by both banks
   clk_gate u_wdata_gate (
@@ -153,16 +161,14 @@ module tag_ring (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-            wr_pending      <= 1'b0;
+      wr_pending      <= 1'b0;
       wr_row          <= 9'd0;
       lap_done        <= 1'b0;
       partial_written <= 1'b0;
     end else begin
       wr_pending <= arrive;
       wr_row     <= wr_row_next;
-      if (arrive_full && wr_row == 9'd511) begin
-        lap_done <= 1'b1;
-      end
+      lap_done   <= lap_done_next;
       if (arrive_full) begin
         partial_written <= 1'b0;
       end else if (arrive && row_flush) begin
@@ -276,7 +282,7 @@ module tag_ring (
 
   // Key ages count checkpoint rows begun since each channel's last key record;
   // 32 or more means the key is no longer in the ring
-    assign begin_checkpoint = arrive_full && (wr_row[3:0] == 4'hF);
+  assign begin_checkpoint = arrive_full && (wr_row[3:0] == 4'hF);
   assign begin_index      = rst_n ? wr_row_next[8:4] : 5'd0;
 
   always_comb begin
@@ -319,7 +325,9 @@ module tag_ring (
 
   // Window start. A checkpoint counts as in the ring when it was begun since
   // reset and lies at most 480 rows behind the trigger row.
-  assign request_group      = 5'((wr_row - {1'b0, pre_rows}) >> 4);
+  assign request_now        = 5'((wr_row - {1'b0, pre_rows}) >> 4);
+  assign request_after      = 5'((wr_row - {1'b0, pre_rows} + 9'd1) >> 4);
+  assign request_group      = arrive_full ? request_after : request_now;
   assign trigger_group      = trigger_row[8:4];
   assign distance_max       = (trigger_row[3:0] == 4'd0) ? 5'd30 : 5'd29;
   assign distance_limit     = (!lap_at_trigger && trigger_group < distance_max) ? trigger_group : distance_max;
@@ -335,10 +343,10 @@ module tag_ring (
     held_next   = held;
     unread_next = unread;
     if (state == LOOKUP) begin
-            held_next   = {1'b0, start_rows_held} + {9'd0, partial_written};
+      held_next   = {1'b0, start_rows_held} + {9'd0, partial_written};
       unread_next = {8'd0, start_rows_held};
     end else begin
-            // A flushed row that is later written again in full is held once
+      // A flushed row that is later written again in full is held once
       if (arrive && !partial_written) begin
         held_next = held_next + 10'd1;
       end
@@ -356,12 +364,29 @@ module tag_ring (
     end
   end
 
+  // Window end. post_left counts the full rows still to be written up to the
+  // window's last full row. flush_req stays high while the packer fills that
+  // row, because the ring sees a full row only a cycle after the packer has
+  // completed it. A close command gives one cycle of flush_req.
+  always_comb begin
+    post_left_next = post_left;
+    if (state == IDLE) begin
+      post_left_next = post_rows;
+    end else if (arrive_full && post_left != 16'd0) begin
+      post_left_next = post_left - 16'd1;
+    end
+  end
+
+  assign filling_last = (state == IDLE) ? (fire && post_rows == 16'd0)
+                      : (state == LOOKUP || state == OPEN) && (arrive_full ? post_left_one : post_left_zero);
+  assign flush_req    = filling_last || close_flush;
+
   // Window control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state              <= IDLE;
       ring_full          <= 1'b0;
-      flush_req          <= 1'b0;
+      close_flush        <= 1'b0;
       drain_start        <= 1'b0;
       window_close       <= 1'b0;
       set_ref_incomplete <= 1'b0;
@@ -374,7 +399,7 @@ module tag_ring (
       win_rows           <= 17'd0;
     end else begin
       ring_full          <= protecting_next && (held_next > 10'd508);
-      flush_req          <= 1'b0;
+      close_flush        <= 1'b0;
       drain_start        <= 1'b0;
       window_close       <= 1'b0;
       set_ref_incomplete <= 1'b0;
@@ -397,13 +422,7 @@ module tag_ring (
           first_pending      <= 1'b1;
           set_ref_incomplete <= !key_ok;
         end
-        OPEN: begin
-          if (post_left == 16'd0 || close_pending) begin
-            state     <= CLOSING;
-            flush_req <= 1'b1;
-          end
-        end
-        CLOSING: begin
+        OPEN, CLOSING: begin
           if (row_valid && row_flush) begin
             state            <= DRAIN;
             window_close     <= 1'b1;
@@ -421,6 +440,9 @@ module tag_ring (
               win_last_row   <= wr_row - 9'd1;
               win_last_words <= last_words;
             end
+          end else if (state == OPEN && close_pending) begin
+            state       <= CLOSING;
+            close_flush <= 1'b1;
           end
         end
         DRAIN: begin
@@ -437,20 +459,22 @@ module tag_ring (
 
   // Window data registers
   always_ff @(posedge clk) begin
-    held   <= held_next;
-    unread <= unread_next;
+    held           <= held_next;
+    unread         <= unread_next;
+    post_left      <= post_left_next;
+    post_left_zero <= post_left_zero || (arrive_full && post_left_one);
+    post_left_one  <= arrive_full ? (post_left == 16'd2) : post_left_one;
     if (state == IDLE) begin
-      trigger_row      <= wr_row;
-      request_distance <= wr_row[8:4] - request_group;
-      key_distance     <= cp_key_distance[request_group];
-      lap_at_trigger   <= lap_done;
-      trigger_row_done <= arrive_full;
-      post_left        <= post_rows;
-    end else if (arrive_full) begin
-      if (!trigger_row_done) begin
-        trigger_row_done <= 1'b1;
-      end else if (post_left != 16'd0) begin
-        post_left <= post_left - 16'd1;
+      post_left_zero   <= (post_rows == 16'd0);
+      post_left_one    <= (post_rows == 16'd1);
+      trigger_row      <= wr_row_next;
+      request_distance <= wr_row_next[8:4] - request_group;
+      key_distance     <= arrive_full ? cp_key_distance[request_after] : cp_key_distance[request_now];
+      lap_at_trigger   <= lap_done_next;
+      // With no PRE_ROWS the window may start at the checkpoint begun in this
+      // cycle, which is not in the table yet
+      if (begin_checkpoint && pre_rows == 8'd0) begin
+        key_distance <= begin_distance;
       end
     end
     if (state == LOOKUP) begin
