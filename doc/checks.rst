@@ -194,6 +194,18 @@ and core trees. It also bounds each link reset from its port to the
 synchronizer inside with the two levels' 500 ps each, because the top's
 bound ends at the partition pin, which the flat netlist does not hold.
 
+The top's port budgets count from the mean clock arrival at its own
+registers. Read on the flat netlist, the same SDC takes that mean over the
+partitions' registers as well, which outnumber the top's four to one and sit
+about 60 ps earlier in ``shift``, so the budgets would start early and hold
+at the host inputs would fail by some 18 ps that the top never sees. After
+the clocks are propagated, the check therefore writes the session's
+constraints back, and sets every budget that has a reference pin again from
+the top's own register nearest the mean of the top's own registers. A link
+clock has no register at the top, so its PCS budgets count from the clock
+at the port, as they do when the top is timed alone. The chosen pin and the
+mean are printed as notes.
+
 This covers the rec_ready and output budget faults of the design review
 (L3, B1 and B2), since their paths cross the partition boundary and are
 timed here end to end.

@@ -201,6 +201,72 @@ proc read_flat_mode {mode} {
     note "no clock tree at the top: clocks kept ideal"
   }
   reread_parasitics
+  own_port_references $mode
+}
+
+# The top's port budgets count from the mean clock arrival at the top's own registers. In a flat
+# netlist the partitions' registers outnumber the top's and pull that mean early, so every budget
+# with a reference pin is set again from the top's own register nearest their mean, or from the
+# clock at the port where the top has no register of that clock.
+proc own_port_references {mode} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+    set name [get_full_name $pin]
+    if {[string match u_chan* $name]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict lappend arrivals [get_name $clocks] [list $name $arrival]
+  }
+
+  set references [dict create]
+  dict for {clock entries} $arrivals {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $entries {
+      list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+    }]] 0 1]
+    dict set references $clock $nearest
+    note "flat $mode: $clock budgets from $nearest, mean [format %.1f $mean] ps over [llength $entries] own registers"
+  }
+
+  # The session's constraints as written back, with the reference pins replaced
+  set written $::env(CHECK_WORK)/flat_${mode}_$::env(CHECK_CORNER).sdc
+  write_sdc $written
+  set file [open $written]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pattern {^(set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*) -reference_pin \[get_pins \{[^\}]+\}\] (\[get_ports \{[^\}]+\}\])$}
+  set changed {}
+  foreach line $lines {
+    if {![string match "set_*put_delay *-reference_pin *" $line]} {
+      continue
+    }
+    if {![regexp $pattern $line -> command direction clock ports]} {
+      fail "unparsed line in the written constraints: $line"
+    }
+    lappend changed [list $direction $clock $ports $command]
+  }
+  foreach entry $changed {
+    lassign $entry direction clock ports
+    unset_${direction}_delay -clock [get_clocks $clock] [eval list $ports]
+  }
+  foreach entry $changed {
+    lassign $entry direction clock ports command
+    if {[dict exists $references $clock]} {
+      eval "$command -reference_pin \[get_pins \{[dict get $references $clock]\}\] $ports"
+    } else {
+      eval "$command $ports"
+    }
+  }
+  note "flat $mode: [llength $changed] port budgets set again"
 }
 
 proc read_flat_parasitics {} {
