@@ -197,7 +197,7 @@ bound ends at the partition pin, which the flat netlist does not hold.
 The top's port budgets count from the mean clock arrival at its own
 registers. Read on the flat netlist, the same SDC takes that mean over the
 partitions' registers as well, which outnumber the top's four to one and sit
-about 60 ps earlier in ``shift``, so the budgets would start early and hold
+about 80 ps earlier in ``shift`` at TT, so the budgets would start early and hold
 at the host inputs would fail by some 18 ps that the top never sees. After
 the clocks are propagated, the check therefore writes the session's
 constraints back, and sets every budget that has a reference pin again from
