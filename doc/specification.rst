@@ -370,12 +370,30 @@ Figure                          Value                 From
 Merge load                      94%                   1.0 frame/ns from four links, 1.0625 records/ns
 Ring fill at 4:1                0.235 rows a cycle    128-bit records at 1 frame/ns into 512-bit rows
 Drain rate                      0.5 rows a cycle      two 256-bit beats a row
-Arrival skew at line rate       48 link cycles        12 frames: 7 in the FIFO below the mark, 3 of
-                                                      the compressor's 6 records, 2 in the top queue
+Arrival skew at line rate       28 link cycles        11 frames held below the mark, less the 4
+                                                      that a channel holds at zero skew
 Tag distance kept in order      2,048 cycles          the 13-bit pick compare is exact to 4,095
 ==============================  ====================  ================================================
 
-Line rate holds while the channels' frames arrive within 48 link cycles of
-each other. A larger skew, up to the 2,048 cycles of tag distance that the
-channels are allowed, keeps order and loses nothing, but XOFF then throttles
-the leading links.
+Behind a stopped merge a channel holds 11 frames below the mark: 7 in the
+frame FIFO, 2 in the partition's output and skid registers and 2 in the top's
+channel queue. The 12th frame brings the FIFO to the mark and raises
+``pcs_xoff``. The compressor's four stage registers are not counted. They
+advance only while the skid register is empty, so they stop with whatever they
+hold when it fills. That is nothing for frames that arrive apart and one frame
+at most at line rate.
+
+Even at zero skew a channel holds about 4 of those frames. A frame is merged
+13 to 16 link cycles after its last word is captured, which covers the FIFO
+write, the pointer synchronizer, the compressor's four registers, the output
+register and the queue, plus up to three core cycles behind the lower
+channels' records of the same tag. The 7 frames that remain give 28 link
+cycles of skew.
+
+So line rate holds from the start of traffic while the channels' frames
+arrive within 28 link cycles of each other, whichever channel lags. At 29
+link cycles the leading links are throttled when channel 0 lags, since the
+others' records then wait behind its own. A skew that arises in mid-traffic,
+as when the lagging link pauses, is taken up to 30 link cycles. A larger
+skew, up to the 2,048 cycles of tag distance that the channels are allowed,
+keeps order and loses nothing, but XOFF then throttles the leading links.
