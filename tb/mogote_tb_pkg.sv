@@ -4,6 +4,10 @@ package mogote_tb_pkg;
   localparam logic [15:0] SYNC_WORD = 16'hA55A;
   localparam logic [13:0] KEY_MASK  = 14'h3FFF;
 
+  // Frame FIFO, in whole frames
+  localparam int FIFO_DEPTH = 12;
+  localparam int XOFF_MARK  = 8;
+
   // Register map
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CTRL         = 12'h004;

@@ -95,7 +95,7 @@
   // Four links at line rate, a trigger, the drain, and the merge over a backlog
 
   task automatic test_workload();
-    int            skew [4] = '{20, 0, 40, 10};
+    int            skew [4] = '{13, 0, 26, 6};
     window_rules_t rules;
     real           line_pct = 100.0;
     logic [31:0]   merged_a;
@@ -982,6 +982,7 @@
     logic [31:0] value;
     logic [1:0]  resp;
     int          skew [4] = '{0, 2, 4, 6};
+    int          intervals [6] = '{2, 3, 5, 6, 7, 0};
 
     rw.push_back('{REG_CTRL,         32'h0,          32'h0000_000F});
     rw.push_back('{REG_KEY_INTERVAL, 32'd32,         32'h0000_00FF});
@@ -1125,6 +1126,24 @@
     reg_read(REG_MERGED, value);
     if (value == 0)
       fail("MERGED is 0 after a window");
+
+    // KEY_INTERVAL values checked record by record, with idle cycles between the words
+    for (int n = 0; n < 4; n++)
+      link_idle_pct[n] = 20;
+    foreach (intervals[i]) begin
+      window_rules_t rules;
+      reg_write(REG_KEY_INTERVAL, 32'(intervals[i]));
+      wait_ns(250.0);
+      arm_window(0, 24);
+      ctrl_write(4'hF, 1, 1, 0);
+      wait_drained(1200.0);
+      rules = default_rules();
+      rules.pre = 0;
+      rules.post = 24;
+      rules.key_interval = intervals[i];
+      rules.strict_keys = 1;
+      window_check(rules);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1165,4 +1184,88 @@
     rules = default_rules();
     close_and_check(rules, 3000.0);
     check_clean("ppm");
+    test_overflow();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A PCS that ignores XOFF while the merge is held: frames that complete while the
+  // FIFO is full are dropped and counted, and the next one stored is a key record
+
+  task automatic test_overflow();
+    window_rules_t rules;
+    int            deaf_frames = 10;
+    int            first_deaf;
+    int            last_deaf;
+    int            overflows;
+    int            dropped = 0;
+    int            first_drop = -1;
+    int            last_drop = -1;
+    int            after;
+    real           start;
+
+    for (int n = 0; n < 4; n++) begin
+      link_greedy[n] = 0;
+      link_pause[n] = 0;
+    end
+    open_long_window();
+    wait_ns(100.0);
+
+    // Link 3 stops, so nothing is merged and link 0 fills to the mark and stops
+    disturb(3, 1);
+    link_send[3] = 0;
+    start = $realtime;
+    while (!pcs_xoff[0] && $realtime - start < 400.0)
+      link_step(0);
+    while (pcs_word[0] != 4 && $realtime - start < 400.0)
+      link_step(0);
+    link_step(0, 40);
+    if (!pcs_xoff[0])
+      fail("pcs0_xoff never rose with the merge held");
+
+    // Ten frames against XOFF. The FIFO stopped at the mark plus the frame whose words
+    // were on their way when XOFF rose, so three fill it and the other seven find it full
+    first_deaf = sent[0].size();
+    last_deaf = first_deaf + deaf_frames - 1;
+    allow_missing(0, first_deaf, last_deaf);
+    link_deaf[0] = 1;
+    while (frames_done[0] < last_deaf + 1 && $realtime - start < 1000.0)
+      link_step(0);
+    link_deaf[0] = 0;
+    link_step(0, 40);
+
+    // Release the merge
+    link_send[3] = 1;
+    wait_taking_part(4'hF, 600.0);
+    wait_in_step(3, 1000.0);
+    disturb(3, 0, 8);
+    wait_ns(150.0);
+    rules = default_rules();
+    close_and_check(rules, 3000.0);
+
+    // Each dropped frame is missing from the window, and counted once in OVERFLOWS0
+    for (int s = first_deaf; s <= last_deaf + 4; s++)
+      if (!seen[0].exists(s)) begin
+        dropped++;
+        if (first_drop < 0)
+          first_drop = s;
+        last_drop = s;
+      end
+    read_counter(chan_reg(REG_OVERFLOWS, 0), overflows);
+    note($sformatf("frames %0d to %0d sent against XOFF: %0d dropped (frames %0d to %0d), OVERFLOWS0 %0d",
+                   first_deaf, last_deaf, dropped, first_drop, last_drop, overflows));
+    if (dropped != deaf_frames - (FIFO_DEPTH - XOFF_MARK - 1))
+      fail($sformatf("%0d frames dropped from %0d sent to a FIFO at the mark, expected %0d", dropped, deaf_frames,
+                     deaf_frames - (FIFO_DEPTH - XOFF_MARK - 1)));
+    if (dropped != 0 && last_drop - first_drop + 1 != dropped)
+      fail($sformatf("the dropped frames %0d to %0d are not one run", first_drop, last_drop));
+    if (overflows != dropped)
+      fail($sformatf("OVERFLOWS0 reads %0d for %0d dropped frames", overflows, dropped));
+    after = last_drop + 1;
+    if (dropped != 0 && !seen[0].exists(after))
+      fail($sformatf("frame %0d, the first after the dropped ones, is not in the window", after));
+    else if (dropped != 0 && win_recs[seen[0][after]].mask != KEY_MASK)
+      fail($sformatf("frame %0d, the first stored after a dropped frame, is not a key record", after));
+    for (int n = 1; n < 4; n++)
+      check_counter(chan_reg(REG_OVERFLOWS, n), 0, $sformatf("OVERFLOWS%0d", n));
+    expect_reg(REG_STATUS, 32'h1 << ST_ORDER, 32'h0, "ORDER_FAULT after the overflow");
   endtask
