@@ -315,13 +315,16 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 # Both levels rebuilt from clean build folders, each level's whole sign-off,
 # then the project's own checks. Every sign-off and the checks run even where
 # one before them fails, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf build/mogote_chan build/mogote_tag
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
 	@status=0; \
-	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) --out build/signoff/mogote_chan || status=1; \
-	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) --out build/signoff/mogote_tag || status=1; \
+	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_chan || status=1; \
+	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_tag || status=1; \
 	  $(MAKE) checks || status=1; \
 	  exit $$status
 
