@@ -58,11 +58,17 @@ Review of the architecture plan
        late makes each other channel hold 50 frames against about nine
        frames of buffering, so XOFF throttles them and line rate is lost.
      - serious
-     - The specification states the skew for which line rate holds (32 link
-       cycles). A larger skew, up to 2,048 tag cycles, keeps order and
+     - The specification states the skew for which line rate holds: 28 link
+       cycles from the start of traffic and 30 in mid-traffic. A channel
+       holds 11 frames below the mark, and about 4 of them already at zero
+       skew while the lagging channel's frame of the same tag crosses its
+       FIFO, compressor and queue, so the figure is well under the plan's
+       estimate. A larger skew, up to 2,048 tag cycles, keeps order and
        loses nothing.
-     - test=workload inside the figure and test=skew at about 2,000 tag
-       cycles, pass.
+     - test=workload at a skew of 26 link cycles (line rate 100%),
+       test=stall (XOFF after the 12th held frame) and test=skew at about
+       2,000 tag cycles, pass. At 40 link cycles the workload measured
+       98.8%, which is outside the figure.
    * - O4
      - A fifth trailer word for the CRC makes a frame five words long. The
        core clock is the word rate plus 1/16, which only works with
