@@ -555,12 +555,63 @@
     int            discards;
     int            missing;
     logic [31:0]   status;
+    logic [47:0]   hold_tag;
 
     core_step(20);
     bring_up(4'hF, skew);
     wait_taking_part(4'hF, 400.0);
     open_long_window();
     wait_ns(60.0);
+
+    // Every link stops at one tag, so that nothing is held
+    hold_tag = tag_now(0);
+    for (int n = 1; n < 4; n++)
+      if (is_after(tag_now(n), 2'd0, hold_tag, 2'd0))
+        hold_tag = tag_now(n);
+    hold_tag += 48'd16;
+    stop_tag = hold_tag;
+    stop_at_tag = 1;
+    while (link_send[0] || link_send[1] || link_send[2] || link_send[3])
+      link_step(0);
+    reg_write(REG_STALL_LIMIT, 32'd1);
+
+    // Links 0 to 2 run 11 frames ahead of the paused link 3, which leaves 7 in each FIFO,
+    // one below the mark. No backlog may be reported, so link 3 must not stall even at a
+    // STALL_LIMIT of 1. Four rounds of 7 frames take the FIFO pointers once round their
+    // range, wrap included.
+    for (int round = 0; round < 4; round++) begin
+      stop_tag = hold_tag + 48'd44;
+      for (int n = 0; n < 3; n++) begin
+        link_frame_gap[n] = 8;
+        link_send[n] = 1;
+      end
+      while (link_send[0] || link_send[1] || link_send[2])
+        link_step(0);
+      wait_ns(40.0);
+      for (int n = 0; n < 3; n++)
+        if (pcs_xoff[n])
+          fail($sformatf("pcs%0d_xoff high with 11 frames held behind link 3", n));
+      reg_read(REG_STATUS, status);
+      if (status[15:12] != 4'hF || status[19:16] != 4'h0)
+        fail($sformatf("TAKING_PART %b STALLED %b with 11 frames held, below the mark", status[15:12], status[19:16]));
+
+      // Link 3 sends 7, which leaves 4 held
+      hold_tag += 48'd28;
+      stop_tag = hold_tag;
+      link_send[3] = 1;
+      while (link_send[3])
+        link_step(3);
+    end
+    check_counter(REG_STALLS + 12'd12, 0, "STALLS3 with FIFOs below the mark");
+
+    // All links run again
+    stop_at_tag = 0;
+    reg_write(REG_STALL_LIMIT, 32'd4096);
+    for (int n = 0; n < 4; n++) begin
+      link_frame_gap[n] = 0;
+      link_send[n] = 1;
+    end
+    wait_ns(100.0);
 
     // Link 3 pauses; records of link 0 after its last tag are held
     while (pcs_word[3] != 4)
