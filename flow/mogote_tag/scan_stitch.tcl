@@ -306,6 +306,22 @@ while {1} {
   set loads $next
   incr level
 }
+
+# Port buffer at the scan_en pin, driving the wire to the root
+set root [[lindex $next 0] getInst]
+set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_EN_PORT_BUFFER)] scan_en_port_buffer]
+set root_net [odb::dbNet_create $block scan_en_root]
+[pin_named $root A] disconnect
+[pin_named $root A] connect $root_net
+[output_pin $port_buffer] connect $root_net
+[pin_named $port_buffer A] connect $enable_net
+set pin_box [[lindex [[$block findBTerm $::env(SCAN_EN_PORT)] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+puts $report "scan_en port buffer: $::env(SCAN_EN_PORT_BUFFER) at ($x, $y), driving [$root getName]"
 close $report
 puts [exec cat [report_file scan_chains.txt]]
 
