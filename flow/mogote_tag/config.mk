@@ -164,6 +164,12 @@ FLOORPLAN_SCRIPT = flow/$(LEVEL)/floorplan.tcl
 PDN_SCRIPT       = flow/$(LEVEL)/pdn.tcl
 STITCH_SCRIPT    = flow/$(LEVEL)/scan_stitch.tcl
 PICTURE_SCRIPT   = flow/$(LEVEL)/picture.tcl
+# The partition's floorplan settings are exported by a make that runs both
+# levels, so the top sets them empty to keep its stamps the same either way
+ASPECT_RATIO =
+PIN_REGIONS  =
+KEEPOUTS     =
+
 FLOORPLAN_VARS_LEVEL = PARTITION SRAM MACRO_HALO PARTITION_GAP COLUMN_MARGIN RING_CHANNEL SRAM_GAP MIN_BAND \
                        SHARED_BOX WEST_GROUP EAST_GROUP PIN_SIDES
 PDN_VARS_LEVEL       = PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M7_CUT_PITCH MACRO_HALO
