@@ -286,6 +286,12 @@ early: $(EARLY_INPUT)
 # Hand-off views and picture
 
 picture: doc/images/$(LEVEL)_placed.png
+picture-routed: doc/images/$(LEVEL)_routed.png
+
+doc/images/$(LEVEL)_routed.png: $(BUILD)/final.def $(PICTURE_SCRIPT)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) $(PICTURE_SCRIPT) \
+	  > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 doc/images/$(LEVEL)_placed.png: $(BUILD)/7_dpl.def $(PICTURE_SCRIPT)
 	@mkdir -p $(@D)
@@ -344,4 +350,4 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: FORCE synth floorplan scan pdn place stitch dpl cts repair grt drt eco fill final gds \
-        ci-flow check-floorplan early picture views abstract signoff-run signoff run-script bench bench-ci clean
+        ci-flow check-floorplan early picture picture-routed views abstract signoff-run signoff run-script bench bench-ci clean
