@@ -1,16 +1,31 @@
 name,figure,value
 mogote_chan,bench_line_rate_pct,100
 mogote_chan,bench_merge_rate_pct,100
-mogote_chan,cell_area_um2,5419.6
+mogote_chan,cell_area_um2,5404.66
 mogote_chan,core_area_um2,9218.2
 mogote_chan,die_area_um2,9681.85
 mogote_chan,excepted_endpoints,1560
 mogote_chan,exceptions,14
-mogote_chan,hold_slack_ns,0.003698
-mogote_chan,max_delays_ns,1.74118
+mogote_chan,hold_slack_ns,0.003674
+mogote_chan,max_delays_ns,8.74118
 mogote_chan,period_ns,0.94118
-mogote_chan,power_mw,5.4492
-mogote_chan,setup_slack_ns,0.106398
+mogote_chan,power_mw,5.37235
+mogote_chan,setup_slack_ns,0.106094
 mogote_chan,synth_cells,20551
 mogote_chan,timed_endpoints,41930
-mogote_chan,wire_length_um,152690
+mogote_chan,wire_length_um,153109
+mogote_tag,bench_line_rate_pct,100
+mogote_tag,bench_merge_rate_pct,100
+mogote_tag,cell_area_um2,7663.82
+mogote_tag,core_area_um2,110143
+mogote_tag,die_area_um2,113706
+mogote_tag,excepted_endpoints,44
+mogote_tag,exceptions,9
+mogote_tag,hold_slack_ns,0.004753
+mogote_tag,max_delays_ns,7.5
+mogote_tag,period_ns,0.94118
+mogote_tag,power_mw,102.149
+mogote_tag,setup_slack_ns,0.017898
+mogote_tag,synth_cells,28025
+mogote_tag,timed_endpoints,43010
+mogote_tag,wire_length_um,683076
