@@ -10,87 +10,83 @@ cycle-tag order, packs them into a ring of 512 rows of 512 bits held in eight
 fakeram_256x128 macros, and drains a trigger window to host memory over a
 256-bit AXI4 write master. Registers sit on an AXI4-Lite slave.
 
-<img src="doc/images/mogote_tag_placed.png" alt="placed top: four partitions west, two SRAM columns east" width="160">
+<img src="doc/images/mogote_tag_routed.png" alt="routed top: four partitions west, two SRAM columns east" width="160">
 
 ## Status
 
-**Not signed off.** Both levels are built at full size from RTL to GDS, and
-the sign-off command has been run whole on each. The partition passes every
-layout and timing check; the top fails on the items listed in
-`signoff/pending`. The testbench checks (bench, gatesim, coverage, mutants)
-and the power and IR checks that depend on the bench's workload are open.
-The RTL is frozen at the commit tagged `rtl-freeze`; from there on it changes
-only for a reason from a report, the review or a failing test.
-
-The table gives the statement of work's targets against what was measured.
-Figures come from the sign-off runs and the project's own checks named in the
-last column, on the layouts built from commit b36364b (partition: its whole sign-off in
-build/signoff/mogote_chan; top: sign-off of slack, electrical, routing and
-sdc in build/signoff/mogote_tag_close, and for the other rows the top's whole
-sign-off on the layout before it, runs/top_route.rst). These layouts predate
-the last RTL change, which resets WIN_HOST with the core after the gate-level
-runs found it unreset; they have not been rebuilt since. The bench figures are
-from `signoff run signoff/mogote_tag.toml --only lock,design,bench` on commit
-5e89c60.
+**The partition is signed off; the top is not.** `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both levels from empty build folders at
+commit bbbdce3 (the layout figures below are from that run, and the routed
+picture from its final DEF). The partition's whole run ended `SIGNOFF PASS`.
+The top's whole run passed every item but three, which stand as `tool:` rows
+in `signoff/pending`, and two stale pending rows (levels, record) that the
+same run found nothing failing under; those rows are removed, and the top's
+whole run has not been repeated since. All of the project's own checks
+(`make checks`) passed in the same run. The RTL is frozen at the tag
+`rtl-freeze`; the changes since then (window end, drain output stage) each
+answer a failing bench run or a sign-off report.
 
 | Target | Limit | Partition | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, func and shift | >= 0 | +106.4 ps | -36.9 ps (m_axi_wready) | sign-off slack |
-| Hold slack, SS/TT/FF, func and shift | >= 0 | +3.7 ps (FF) | +5.3 ps (FF) | sign-off slack |
-| Hold buffers, share of cell area | < 8% / < 10% | 5.98% | 8.02% | make check-hold |
-| Hold slack at TT | >= 0 | +12.1 ps | +12.4 ps | make check-hold, sign-off slack |
-| Clock skew within a domain | <= 80 ps | 21.4 ps | 48.4 ps | sign-off clocks |
-| Skew through the hierarchy | <= 100 ps | | 62.3 ps (SS) | runs/top_route.rst |
-| Insertion delay | <= 350 ps / <= 595 ps from the top root | 236.7 ps | 417 ps | make check-clocks, runs/top_route.rst |
-| Gray pointer bus skew | < 470 ps | 89.8 ps | | make check-gray |
-| SLVT share of cells | <= 35% | 0.1% | 6.7% | make check-slvt |
-| Utilization (plan's definition) | 54% / 52% | 53.9% placed, 59.3% final | 52.8% | check-floorplan, sign-off placement |
-| Aspect ratio, channels between partitions | 2.5:1, <= 12 um | 2.498 | 9.97 to 10.02 um | make check-geometry |
-| Routing layers | M1-M6 / M1-M7 | M6 top | M7 top | sign-off routing |
-| Static IR drop | 1% / 2% | 0.21% | not judged yet (own estimate 1.66%) | sign-off ir |
+| Setup slack, SS, func / shift | >= 0 | +106.1 / +443.4 ps | +17.9 / +404.3 ps | sign-off slack |
+| Hold slack, worst corner | >= 0 | +3.7 ps (FF) | +4.8 ps (FF) | sign-off slack |
+| Hold buffers, share of cell area | < 8% / < 10% | 5.76% | 3.53% | make check-hold |
+| Hold slack at TT | >= 0 | +12.2 ps | +11.3 ps | make check-hold |
+| Clock skew within a domain | <= 80 ps | 20.4 ps | 47.2 ps | make check-clocks |
+| Skew through the hierarchy | <= 100 ps | | 47.2 ps (SS) | make check-clocks |
+| Insertion delay | <= 350 ps / <= 595 ps from the top root | 230 ps | 412.2 ps (partitions 202.9 ps) | make check-clocks |
+| Gray pointer bus skew | < 470 ps | 93.8 ps | | make check-gray |
+| SLVT share of cells | <= 35% | 0.09% | 9.91% | make check-slvt |
+| Utilization (plan's definition, placed) | 54% / 52% | 53.9% | 51.9% | make check-geometry |
+| Aspect ratio, channels between partitions | 2.5:1, <= 12 um | 2.498 | 10.02 um | make check-geometry |
+| Routing layers | M1-M6 / M1-M7 | pass | pass | sign-off routing |
+| Static IR drop | 1% / 2% | 0.18% | 0.98% | sign-off ir |
+| Power, workload at TT | | 5.37 mW | 102.1 mW | sign-off power |
 | Router and DRC markers | 0 | 0 / 0 | 0 / 0 | sign-off routing, drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 27,285 | sign-off size |
-| bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | sign-off bench |
-| Coverage, lines and branches | >= 90% | pass | pass | sign-off coverage |
-| Mutants caught | 85% all, 70% control | 83.3% / 75% | pass | sign-off mutants |
+| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 28,025 | sign-off size |
+| Bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | sign-off bench |
+| Coverage, lines / branches | >= 90% | 100% / 99.0% | 99.6% / 99.3% | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85% | 86.7% / 90% | sign-off mutants |
+| Flat timing across the hierarchy | >= 0 | | setup +20.8 ps (SS), hold +3.4 ps (FF) | make check-flat |
+| Control outputs unknown after reset | 0 | | 0 of 14 | make check-xcheck |
 
 ## What is closed and what is open
 
-Closed at the partition (its whole sign-off): lock, design, bench, coverage,
-size, equiv, rtl, structure, crossings, placement, grid, routing, power, ir,
-drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and
-exceptions. The project's own checks of hold share, TT hold, SLVT, clocks,
-Gray skew and scan pass.
+Closed at the partition: every sign-off item (26 passed, the rest not
+applicable). Closed at the top: lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, constrained,
+exceptions and goals, and levels and record once their stale rows are gone.
 
-Open, each with a row in `signoff/pending`:
+Open at the top, each a `tool:` row in `signoff/pending`, where a check of
+the project's own stands in:
 
-- Partition mutants: 25 of 30 caught (83.3%, against 85%). The survivors are
-  in the review notes below and need better tests.
-- Partition and top gatesim: from all ones the bench judged the AXI port
-  before any reset had acted, and from random starts WIN_HOST read nonzero
-  after reset. The bench now judges the port only after its reset, the RTL
-  resets WIN_HOST, and the gate-level runs have not been repeated on rebuilt
-  netlists.
-- Top setup at SS, -36.9 ps on 33 endpoints from `m_axi_wready` to the drain's
-  output clock gates, and -21.0 ps on one scan output path in functional mode.
-- Top `electrical:port_buffers` on the 652 PCS and link reset ports, a
-  `tool:` row: the check counts a port that meets only a partition pin as
-  bare, and the partition's own port-buffer check stands in.
-- Top `levels`, until the partition passes whole.
-- The top's whole sign-off has not been repeated since the partition's PCS
-  budgets moved to its clock pin, so its power and IR have not been judged.
-  In shift mode the top now counts its PCS ports from the clock at the port;
-  the configuration line that would tell sign-off so (`against = "pin"`) is
-  refused by the lock check, so the next whole run may judge those ports
-  against the mean arrival.
-- Flat timing across the hierarchy (`make check-flat`) fails on the same
-  `m_axi_wready` path (-23.9 ps) and on a shift hold path from
-  `m_axi_awready` (-22.2 ps at TT), measured from a mean that takes in the
-  partitions' link registers.
-- Utilization of the partition's final layout is 59.3% against 54%; the 54%
-  holds at placement, and clock buffers, hold cells and port buffers add the
-  rest (`make check-geometry` fails on it).
+- `electrical:port_buffers` on the 652 PCS and link reset ports. Each meets
+  only a partition pin, which sign-off reads by its Liberty and counts as
+  logic. Inside the partition each of these pins meets one buffer, and the
+  partition's own `electrical:port_buffers` passes. Run again in this pass,
+  with the same result.
+- `sdc:input_delay/shift` and `sdc:output_delay/shift` on the PCS ports. In
+  shift the SDC counts them from the clock at the port, because `clk_lnkN`
+  reaches only the partition pins, while sign-off judges them against the
+  mean arrival at the top's own registers (0.385 ns at SS). The line that
+  would tell sign-off so (`against = "pin"`) is refused by the lock check in
+  any unlocked file. Flat timing (`make check-flat`) times these ports to the
+  partitions' link registers in every mode and corner and passes.
+
+Weaknesses found and not closed:
+
+- Five partition mutants survive (entry 5's clock gate on the falling edge,
+  backlog while the FIFO handshake holds the core side, a settle count of
+  one cycle, an overflow raised while the link side is stopped, the record
+  register's gate enable stuck on). Each was traced through the RTL, not
+  simulated, and judged invisible at the ports in zero-delay simulation.
+- Line rate holds for 28 link cycles of arrival skew from the start of
+  traffic (30 in mid-traffic), well under the plan's estimate. At 40 cycles
+  the workload measured 98.8%.
+- The top's whole run was not repeated after its two stale pending rows were
+  removed. runs/full_pass.rst has the details.
 
 ## Layout of the repository
 
