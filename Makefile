@@ -2,7 +2,7 @@
 #
 #   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag
 #   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag
-#   make ci-flow eqcheck early check-floorplan picture signoff-run bench model clean
+#   make ci-flow equivalence early check-floorplan picture signoff-run bench model clean
 #   make signoff   both levels from clean, their whole sign-off and the checks
 
 LEVEL ?= mogote_chan
@@ -269,7 +269,7 @@ ci-flow: $(BUILD)/7_dpl.odb
 	  if [ -n "$$untimed" ]; then echo "unconstrained in every mode:"; echo "$$untimed"; exit 1; fi
 	@echo "ci-flow: constraints, placement and supplies are clean"
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 check-floorplan: $(BUILD)/7_dpl.def
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $< --config flow/$(LEVEL)/config.mk \

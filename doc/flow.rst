@@ -49,7 +49,7 @@ Other targets
 Target             What it does
 =================  ==============================================================
 ci-flow            partition flow to ``7_dpl``, then the landing checks below
-eqcheck            the ``7_dpl`` netlist against the RTL, ``scan_en`` held at 0
+equivalence        the ``7_dpl`` netlist against the RTL, ``scan_en`` held at 0
 check-floorplan    ``scripts/check_floorplan.py`` on the placed DEF and settings
 early              ``signoff run --early`` on the level's ``EARLY_INPUT``
 picture            ``doc/images/LEVEL_placed.png`` from the placed DEF

@@ -29,3 +29,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 54% utilization at 2.5:1 (62.91 x 153.90 um)
+[[goal]]
+figure = "die_area_um2"
+min = 9590
+max = 9780

@@ -87,3 +87,9 @@ min = 100
 [[goal]]
 figure = "bench_merge_rate_pct"
 min = 100
+
+# Outline at RTL freeze: 52% utilization with the partition column, the SRAMs and the top's own cells
+[[goal]]
+figure = "die_area_um2"
+min = 112800
+max = 115100
