@@ -318,19 +318,26 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Both levels rebuilt from clean build folders, each level's whole sign-off,
-# then the project's own checks. Every sign-off and the checks run even where
-# one before them fails, and the target fails if any of them did.
-# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+# Both levels rebuilt from clean build folders, both levels' whole sign-off
+# side by side (each log beside its report folder), then the project's own
+# checks. Every sign-off and the checks run even where one of them fails, and
+# the target fails if any of them did.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv, one run
+# after the other, since both write that file.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf build/mogote_chan build/mogote_tag
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
-	@status=0; \
-	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_chan || status=1; \
-	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_tag || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_chan \
+	    > build/signoff/mogote_chan.log 2>&1 & chan=$$!; \
+	  if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$chan || status=1; chan=; fi; \
+	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_tag \
+	    > build/signoff/mogote_tag.log 2>&1 & top=$$!; \
+	  if [ -n "$$chan" ]; then wait $$chan || status=1; fi; tail -3 build/signoff/mogote_chan.log; \
+	  wait $$top || status=1; tail -3 build/signoff/mogote_tag.log; \
 	  $(MAKE) checks || status=1; \
 	  exit $$status
 
