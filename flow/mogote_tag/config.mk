@@ -183,9 +183,9 @@ CTS_VARS_LEVEL       = PARTITION SRAM MACRO_LIBS CTS_PAD_BUF CTS_SRAM_BUF CTS_RE
                        CTS_TOLERANCE CTS_SRAM_LEAD CTS_SPLIT_GATES CTS_GATE_GROUP \
                        CTS_HELPERS_SUM
 
-# The clock tree script sources its helpers, which the stage's stamp does
-# not list, so their content enters it as a setting
-CTS_HELPERS_SUM = $(shell sha256sum flow/$(LEVEL)/clock_common.tcl)
+# The clock tree script sources its helpers and the scan reorder, which the
+# stage's stamp does not list, so their content enters it as a setting
+CTS_HELPERS_SUM = $(shell sha256sum flow/$(LEVEL)/clock_common.tcl flow/$(LEVEL)/scan_reorder.tcl)
 
 # Settings of the top's own scripts, beside those that the Makefile exports
 export PARTITION SRAM MACRO_HALO PARTITION_GAP PORT_COLUMN COLUMN_MARGIN RING_CHANNEL SRAM_GAP MIN_BAND

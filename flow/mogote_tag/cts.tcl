@@ -333,4 +333,6 @@ puts [exec cat [report_file clock_tree.txt]]
 
 report_clock_skew -digits 1 > [report_file cts_latency.txt]
 
+source flow/$::env(LEVEL)/scan_reorder.tcl
+
 save_stage 8_cts
