@@ -201,9 +201,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-At an average of about 0.15 um² a cell, 24,000 cells take about 3,650 um²,
-which at 54% needs a core of 6,760 um². At 2.5:1 that is about 52 um wide by
-130 um tall. These are estimates until the first synthesis. The long sides
+The plan started from an estimate of 24,000 cells, about 3,650 um², which at
+54% and 2.5:1 gave a partition of about 52 by 130 um. Synthesis at
+``FIFO_DEPTH`` 12, the largest depth that the specification accepts, gave
+20,551 cells, 14% under that estimate. The cells are larger than estimated,
+mostly because of scan flops, so the partition as built is 62.91 um wide and
+153.90 um tall (9,682 um²) at the same 54% and 2.5:1. This corrected the
+estimate. The design was neither padded nor cut to meet it. The long sides
 face west and east, so the long side faces the top's datapath.
 
 Data flows from west to east. The PCS pins and the link input sit on the
@@ -218,7 +222,8 @@ Top
 
 The four partitions stand in a column on the west edge with ``chan0`` at the
 north and 10 um channels between them, which is within the 12 um allowed.
-The column is 4 × 130 + 3 × 10 = 550 um tall, and it sets the die's height.
+The column is 4 × 130 + 3 × 10 = 550 um tall in the estimate (646 um as
+built, see below), and it sets the die's height.
 ``chan0`` and ``chan1`` are placed R0, and ``chan2`` and ``chan3`` MX.
 
 East of the column, from west to east, lie:
@@ -239,13 +244,20 @@ slice of the write data is registered once in the ring channel and reaches
 both banks over a short distance. The registers and the trigger sit north
 of the SRAM columns, near their pins on the north edge.
 
-The core area follows from the 52% target. The partitions' footprints
-(27,040 um²), the SRAMs (11,236 um²) and about 2,400 um² of the top's own
-cells add up to about 40,700 um², which at 52% needs about 78,200 um². Over
-a height of 550 um that is about 142 um of width, of which the partitions
-take 52 um and the two banks with their channel 53 um. These figures are
-estimates until the first synthesis. The top's own rows are sparse, because
-the partition column sets the height.
+The core area follows from the 52% target. The plan estimated the
+partitions' footprints at 27,040 um², the SRAMs at 11,236 um² and the top's
+own cells at about 2,400 um², which at 52% needed a core of about
+78,200 um². Synthesis gave the top 28,009 cells, of which 9,622 are
+registers: 5,993 in the datapath strip (mostly the channel queues), 1,371 in
+the drain (its 512 output registers among them), 1,038 in the ring, 792 in
+the counters, 410 in the register file and 18 in the trigger and reset
+logic. Flat synthesis does not keep the gates' module names, so the other
+18,399 cells are not split by unit. With the larger partitions the column is
+about 646 um tall, and the top as built is 173.83 um wide and 655.56 um tall
+(113,953 um² of die, 110,389 um² of core) at 52%, with a 6.9 um column of
+port buffers west of the partitions. This corrected the estimate. The design
+was neither padded nor cut to meet it. The top's own rows are sparse,
+because the partition column sets the height.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,6 +291,16 @@ from the link tree to a core tree then sees its clock up to 245 ps late,
 which is why the hold check at its functional input is waived in shift.
 Every scan chain stays within one tree, so no chain crosses trees of
 different depth.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8d8154833efb, once both levels had been through
+the layout flow and the bench passed. The changes made after that commit
+each answer a failing bench run, a sign-off report or a finding of the
+design review: the window end, the drain's output stage, and ``pcsN_xoff``
+held high while ``scan_en`` is. The outlines of both levels in the
+specification's limits are those of the frozen RTL.
 
 Reference model
 ---------------
