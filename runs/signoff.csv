@@ -16,16 +16,16 @@ mogote_chan,timed_endpoints,41930
 mogote_chan,wire_length_um,153109
 mogote_tag,bench_line_rate_pct,100
 mogote_tag,bench_merge_rate_pct,100
-mogote_tag,cell_area_um2,8001.82
+mogote_tag,cell_area_um2,7630.43
 mogote_tag,core_area_um2,110389
 mogote_tag,die_area_um2,113953
 mogote_tag,excepted_endpoints,44
 mogote_tag,exceptions,9
-mogote_tag,hold_slack_ns,0.004113
+mogote_tag,hold_slack_ns,0.006177
 mogote_tag,max_delays_ns,7.5
 mogote_tag,period_ns,0.94118
-mogote_tag,power_mw,103.006
-mogote_tag,setup_slack_ns,0.015549
+mogote_tag,power_mw,102.847
+mogote_tag,setup_slack_ns,0.017974
 mogote_tag,synth_cells,28009
 mogote_tag,timed_endpoints,43006
-mogote_tag,wire_length_um,695480
+mogote_tag,wire_length_um,703198
