@@ -19,8 +19,8 @@ RUN_PNR     = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOKS   = tools/layout_hooks.tcl
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
 
-# Simulation
-RUN_SIM     = $(SIM) sim
+# Simulation. The simulator takes every core unless it is told otherwise.
+RUN_SIM     = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
 
 # Equivalence
