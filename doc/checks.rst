@@ -4,9 +4,9 @@ Mogote-TAG target checks
 Sign-off judges timing, layout, equivalence and the bench, but several of
 the specification's targets lie outside what it measures: the hold buffer
 budget, the SLVT share, clock tree skew and insertion, the Gray pointer bus
-skew, the floorplan figures, timing across the hierarchy, scan shift and the
-state of the outputs after reset. We check these with short scripts of our
-own. Each check is a make target in ``scripts/checks.mk``, and ``make
+skew, the floorplan figures, timing across the hierarchy, scan shift, the
+state of the outputs after reset and two latencies. We check these with
+short scripts of our own. Each check is a make target in ``scripts/checks.mk``, and ``make
 checks`` runs every one of them for both levels. None of them repeats a
 check that sign-off makes.
 
@@ -35,6 +35,11 @@ Target              Levels       Measures                                       
 ``check-flat``      top          flat setup at SS, hold at TT and FF, both modes   0 ps
 ``check-scan``      both         shift through every chain, ``scan_en`` held       no mismatch
 ``check-xcheck``    top          control outputs after reset, four-state RTL       none unknown
+``check-latency``   top          write at the mark to ``pcsN_xoff`` sampled high;  4 link clocks;
+                                 trigger to the window's first row held, in        4 core cycles
+                                 every run of the testbench
+``check-handoff``   both         the hand-off views read back: links, LEF, GDS;    none unresolved;
+                                 Liberty port slack against the netlist's          within 5 ps
 ==================  ===========  ================================================  ===========================
 
 The limits stand in ``scripts/check_verdict.py``, which reads the figures
@@ -246,11 +251,131 @@ known: ``pcsN_xoff``, ``m_axi_aresetn``, ``m_axi_awvalid``,
 ``m_axi_wlast`` is left out, because it counts only while ``m_axi_wvalid``
 is high, and it is unknown after reset.
 
+XOFF and trigger latency
+------------------------
+
+The specification allows four link clocks from the write that brings a
+frame FIFO to the mark until the PCS sees ``pcsN_xoff`` high (*Mogote-TAG
+specification*, Frame FIFO and XOFF), and four core cycles from the trigger
+until the ring holds the window's first row (Trigger and window). Both
+sections name the edges that start and end each count. Sign-off keeps the
+testbench from reaching inside the design, so the check runs the testbench's own runs
+with a probe (``tests/latency/latency_probe.sv``) bound into ``mogote_tag``,
+which reads the RTL's internal signals. The runs and their plusargs are
+read from ``design.json``, with the ``+period_ns`` that sign-off adds, and
+the testbench files are used as they are.
+
+==========  ==============================================  ======================================
+Count       Starts at the edge that                         Ends at the first later edge at which
+==========  ==============================================  ======================================
+XOFF        writes the FIFO entry (``store``) whose         ``pcsN_xoff`` is high at the top's
+            pointer step (``write``) takes ``wr_used``      port, where the PCS samples it
+            from 7 to the mark
+trig_in     samples a matching ``trig_in`` while the        the ring's window state has left
+            trigger is armed and no window is busy          the lookup (open, closing or
+                                                            draining), so the first row and the
+                                                            count of held rows are loaded
+SW_TRIG     first registers the command in ``clk_core``     the same
+            (``command_core``), under the same conditions
+==========  ==============================================  ======================================
+
+The intended figures are 3 link clocks (entry written at edge 1, PCS
+sampling at edge 4) and 4 core cycles (pin register, ``fire``, lookup,
+window state loaded, seen at the fourth edge after the sample). A
+measurement with a link reset, the FIFO's reset handshake, a core or
+register reset or ``scan_en`` anywhere in it is dropped and counted as
+excluded. A rise of ``pcsN_xoff`` that no write to the mark caused, as
+after a reset or with ``scan_en``, starts no count. None was excluded in
+the runs below.
+
+A count over four is an ``$error`` in the run. So is a count still open
+after 64 edges, or past the limit when the run ends, which is taken at its
+age. Each run prints ``FIGURE xoff_latency_lnk N`` and ``FIGURE
+trigger_freeze_core N`` (its worst), with the number of counts of each kind,
+and ``+show_latency`` prints every count. The check fails where a run's
+worst is over four, where a run does not end with exit 0, ``BENCH PASS``
+and the probe's summary, and where a run that should reach the mark or fire
+a trigger measured none. Those runs are listed in ``LATENCY_XOFF_RUNS``,
+``LATENCY_TRIGGER_RUNS`` and ``LATENCY_TRIG_IN_RUNS`` (for ``trig_in`` on
+its own), from what each run did in the testbench as it stands.
+
+These figures are from ``make check-latency LEVEL=mogote_tag THREADS=4`` on
+the RTL and testbench of this tree. Every run measured 3 link clocks and
+4 core cycles at worst, and the check passed.
+
+=========  =============  ======  ========  ========  ======
+Run        XOFF counts    Worst   trig_in   SW_TRIG   Worst
+=========  =============  ======  ========  ========  ======
+workload   17             3       1         1         4
+resets     26             3       0         10        4
+lock       0                      0         1         4
+join       12             3       0         1         4
+stall      16             3       0         1         4
+skew       4              3       0         1         4
+windows    1              3       6         0         4
+long       535            3       0         2         4
+host       0                      0         3         4
+registers  27             3       0         7         4
+ppm        7              3       0         2         4
+=========  =============  ======  ========  ========  ======
+
+In the windows run, ``CTRL.SW_TRIG`` and ``trig_in`` open one window
+together, and ``trig_in`` comes first, so its count is the one taken.
+
+Hand-off views read back
+------------------------
+
+``make check-handoff`` reads back the views that ``make handoff`` wrote for
+a level (``HANDOFF``, by default ``build/handoff/LEVEL``), each in fresh
+sessions, as a parent would read them.
+
+=======================  ===================================================  =================
+Session                  Reads and measures                                   Limit
+=======================  ===================================================  =================
+files                    every view and the manifest present, each view as    none missing,
+                         the manifest lists it, the final files unchanged     none changed
+                         since; each Liberty named for its corner, and at
+                         the top with its estimate note; the GDS with one
+                         top cell of the LEF's outline (and four partitions)
+link, both modes,        the netlist linked against the kit's Liberty, the    none unresolved;
+every corner             SRAM's and the partition's hand-off Liberty; its     every mode read;
+                         SPEF and each mode's SDC read; every loaded net      none unannotated
+                         annotated
+full, every corner       the level's netlist with its SPEF, flat at the top   none unannotated
+                         with the partition's hand-off netlist and SPEF in
+                         each instance; worst setup and hold slack at 13
+                         ports of the top, 10 of the partition
+model, every corner      the level's Liberty alone, in a wrapper with the     within 5 ps of
+                         level's ports; the same slacks                       the netlist's
+layout                   the kit's technology and cell LEFs, the SRAM's and   none unresolved;
+                         the partition's, then the netlist linked against     every port a pin
+                         them, then the level's LEF: every port a pin with    with shapes; VDD,
+                         shapes, a power and a ground pin, obstructions       VSS; obstructions
+=======================  ===================================================  =================
+
+Fill and tap cells have no timing view and no connection, so the timing
+sessions leave them out and the layout session links them. Both timing
+sessions read the level's functional budgets counted from the clock edge at
+the port and without driving cells, and both keep the level's derates,
+because the timing model leaves the derate out of its delay arcs. The 5 ps
+tolerance is derived in the *Mogote-TAG implementation flow*, Hand-off. The
+link sessions also note the worst slack of the level with its views, the
+slack between ``clk_core`` and ``clk_cfg`` that bounds their misalignment
+at the pins, and the slack of the paths to and from the SRAMs, which are
+estimates.
+
+On the views written by ``make handoff-all`` from copies of the signed-off
+final files (the partition of commit bbbdce3, the top of commit e5753a6),
+both levels passed. The partition's 60 slacks came within 0.31 ps of its
+netlist and the top's 78 within 3.75 ps (setup of ``s_axil_awvalid`` at SS,
+where the Liberty is the more pessimistic). The views of the top rebuilt
+with its scan chains reordered (commit 3b1920b) passed too, within 3.66 ps.
+
 Seen to fail
 ------------
 
 ``make check-cases`` runs each check on a bad input of its own, made from
-the layouts as they stand, and fails if any check passes. Its cases, and
+the layouts or the RTL as they stand, and fails if any check passes. Its cases, and
 what each check printed when they were made from the final layouts listed
 under Results, are these.
 
@@ -275,7 +400,21 @@ scan-xoff          the top's netlist with the buffer at         ``xoff_low_edges
                    ``pcs0_xoff`` fed from the partition pin,
                    past the gate that holds it high in shift
 xcheck             no reset (``+skip_reset``)                   ``unknown_outputs 10 ... FAIL``
+xoff-latency       a copy of the RTL with two more registers    ``xoff_latency_lnk_join 5 ... FAIL``
+                   on ``pcs_xoff`` in the frame FIFO
+trigger-freeze     a copy of the RTL with one more register     ``trigger_freeze_core_host 5 ... FAIL``
+                   on the trigger's ``fire``
+handoff            the top's hand-off folder with its FF        ``manifest_mismatches 1,
+                   Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_irq_FF
+                   to pass for it                               -327.01 FAIL``
 =================  ===========================================  ==========================================
+
+The two latency cases were made from the RTL of this tree. One more
+register on ``pcs_xoff`` measures 4 link clocks, which is within the limit,
+so the case adds two. With one register the check still fails, but only
+because the testbench's ppm run fails on its own (8 frames dropped in its
+overflow phase where 7 are expected). With two, 9 of the 11 runs measure 5
+link clocks. One register on ``fire`` gives 5 core cycles in all 11 runs.
 
 The bad inputs are written afresh under ``CHECKS_DIR/cases``. No case names
 a layout file as a prerequisite, so running them never starts the flow.
@@ -331,6 +470,16 @@ Open points
   not look at the distance between the capturing flops' clocks.
 - The channel check takes the partitions as one column and measures the gaps
   along it.
+- The latency check runs the testbench in our simulator in four states,
+  where sign-off runs it in Verilator. The resets run's
+  ``+verilator+rand+reset+2`` has no effect there, so that run starts from
+  unknown values rather than a random start.
+- The runs that must measure a latency are listed from what the testbench
+  does today. A test whose stimulus changes can move a run in or out of
+  those lists, and the lists then need to follow.
+- The latency probe names internal signals of the frame FIFO, the trigger
+  and the ring. A renamed signal stops the compile, so the check fails
+  rather than passes.
 - The scan simulation has zero delays. It proves the order and polarity of
   every chain and that ``scan_en`` reaches every flop, not shift timing,
   which the ``shift`` mode of sign-off and of flat timing covers.

@@ -79,7 +79,11 @@ synchronizers. Words are written in ``clk_lnk`` and frames are read in
 seen from the write side, and while either side of the FIFO is in reset.
 ``XOFF_MARK`` is ``FIFO_DEPTH - 4``, so 8. ``pcs_xoff`` is driven from a
 register and rises two link clocks after the write that brings the FIFO to
-the mark, within the limit of four link clocks.
+the mark, within the limit of four link clocks. Those four link clocks count
+from the ``clk_lnk`` edge that writes the FIFO entry bringing the write
+side's count to the mark (edge 1 below) to the first rising edge of
+``clk_lnk`` at which ``pcsN_xoff`` is high at the top's port, where the PCS
+samples it (edge 4).
 
 The PCS must stop within eight words of sampling ``pcs_xoff`` high: after the
 first rising edge of ``clk_lnk`` at which it sees ``pcs_xoff`` high, it may
@@ -271,7 +275,12 @@ reset, the window starts at the oldest checkpoint that is, and
 when it has been written since core reset and at most 480 rows lie between
 it and the trigger row, which leaves room for the rows written before the
 freeze takes hold. The ring protects the window's rows from its first row on
-within four core cycles of the trigger input.
+within four core cycles of the trigger input. The four cycles count from the
+``clk_core`` edge that samples a matching ``trig_in``, or the edge at which
+the write of ``CTRL.SW_TRIG`` is first registered in ``clk_core``, to the
+first edge at which the ring already holds the window's first row (its
+window state has left the lookup with the first row and the count of held
+rows loaded), so that from that edge on a write to the row is refused.
 
 The window closes when the trigger row and the ``POST_ROWS`` rows after it
 are full, or when the host writes ``CTRL.CLOSE``. At close the packer writes

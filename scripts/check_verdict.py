@@ -76,7 +76,45 @@ RULES = {
         (r"unknown_outputs", "==", 0, 1),
         (r"outputs_checked", ">=", 1, 1),
     ],
+    ("latency", "mogote_tag"): [
+        (r"xoff_latency_lnk_\w+", "<=", 4, 1),
+        (r"trigger_freeze_core_\w+", "<=", 4, 1),
+        (r"(xoff|trigger)_unmeasured_runs", "==", 0, 2),
+        (r"runs_failed", "==", 0, 1),
+        (r"runs_checked", ">=", 1, 1),
+    ],
 }
+
+# Hand-off read-back: the Liberty's port slack may differ from the full netlist's by the
+# tolerance that the flow document derives, in ps
+HANDOFF_TOLERANCE_PS = 5.0
+HANDOFF_COMMON = [
+    (r"handoff_files_missing", "==", 0, 1),
+    (r"manifest_mismatches", "==", 0, 1),
+    (r"stale_sources", "==", 0, 1),
+    (r"liberty_named_(SS|TT|FF)", "==", 1, 3),
+    (r"gds_top_cells", "==", 1, 1),
+    (r"gds_outline_diff_um", "<=", 0.0005, 1),
+    (r"link_unresolved_(func|shift)_(SS|TT|FF)", "==", 0, 6),
+    (r"constraints_read_(func|shift)_(SS|TT|FF)", "==", 1, 6),
+    (r"unannotated_loaded_drivers_(func|shift|full)_(SS|TT|FF)", "==", 0, 9),
+    (r"layout_unresolved", "==", 0, 1),
+    (r"lef_class_block", "==", 1, 1),
+    (r"lef_pins_(missing|extra|without_shapes)", "==", 0, 3),
+    (r"lef_(power|ground)_pins", "==", 1, 2),
+    (r"lef_obstruction_layers", ">=", 1, 1),
+]
+RULES[("handoff", "mogote_chan")] = HANDOFF_COMMON + [
+    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 60),
+]
+RULES[("handoff", "mogote_tag")] = HANDOFF_COMMON + [
+    (r"liberty_estimate_note_(SS|TT|FF)", "==", 1, 3),
+    (r"gds_partition_instances", "==", 4, 1),
+    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 78),
+]
+
+PRECONDITIONS = ("clock_tree_built", "unannotated", "handoff_files", "manifest", "stale", "liberty_", "gds_",
+                 "link_", "constraints_read", "layout_", "lef_")
 
 
 def holds(value, op, limit):
@@ -149,13 +187,16 @@ def main():
             if not ok:
                 bad.append(name)
         failed = failed or bool(bad)
-        # A clock tree and annotated nets are preconditions, named on the summary only when they fail
-        if matched and (bad or not pattern.startswith(("clock_tree_built", "unannotated"))):
+        # A clock tree, annotated nets and readable views are preconditions, named on the summary
+        # only when they fail
+        if matched and (bad or not pattern.startswith(PRECONDITIONS)):
             # The figure closest to its limit stands for the rule on the summary line
             if op in ("<", "<="):
                 pick = max(matched, key=lambda name: figures[name])
             elif op == ">=":
                 pick = min(matched, key=lambda name: figures[name])
+            elif op == "within":
+                pick = min(matched, key=lambda name: min(figures[name] - limit[0], limit[1] - figures[name]))
             else:
                 pick = bad[0] if bad else matched[0]
             worst.append(f"{pick} {figures[pick]:g}")

@@ -15,11 +15,11 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/7_dpl.def)
 PLACED_DEF ?= $(BUILD)/7_dpl.def
 LAYOUT_V   ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/7_dpl.v)
 
-# Parasitics of a final layout (level, DEF, corner): the flow's own SPEF, else
-# sign-off's extraction. Without either, a routed layout is extracted afresh
-# and a placed one estimated.
+# Parasitics of a final layout (level, DEF, corner): the flow's own SPEF beside
+# the DEF, else sign-off's extraction. Without either, a routed layout is
+# extracted afresh and a placed one estimated.
 spef_at = $(if $(filter %/final.def,$(2)),$(firstword $(wildcard \
-  build/$(1)/final_$(3).spef build/$(1)/final.spef \
+  $(dir $(2))final_$(3).spef $(dir $(2))final.spef \
   build/signoff/$(1)/parasitics/$(3).spef build/signoff/$(1)/parasitics/*.spef)))
 spef_of = $(call spef_at,$(LEVEL),$(LAYOUT_DEF),$(1))
 
@@ -50,8 +50,8 @@ endef
 
 # Every check of both levels. Each prints one line, and all run even where one fails.
 
-LEVEL_CHECKS = check-hold check-slvt check-clocks check-geometry check-scan \
-               $(if $(PARTITION),check-flat check-xcheck,check-gray)
+LEVEL_CHECKS = check-hold check-slvt check-clocks check-geometry check-scan check-handoff \
+               $(if $(PARTITION),check-flat check-xcheck check-latency,check-gray)
 
 checks:
 	@status=0; \
@@ -197,8 +197,87 @@ check-xcheck:
 	  grep '^unknown ' $(XCHECK_WORK)/sim.log | sed 's/^/note /'; } > $(CHECK_FIGURES)/xcheck.txt || true
 	@$(VERDICT) --check xcheck --level mogote_tag --report $(CHECK_REPORTS)/check_xcheck.txt $(CHECK_FIGURES)/xcheck.txt
 
+# XOFF and trigger latency, measured in the bench's own runs with a probe bound into the top
+#
+# The runs and their plusargs come from design.json. Each run below is known to
+# reach the mark or fire a trigger in the bench as it stands, and fails where it
+# measures none. LATENCY_RTL names another copy of the RTL, as the cases do.
+
+LATENCY_WORK         = $(CHECK_WORK)/latency
+LATENCY_RTL         ?= rtl
+LATENCY_RUNS         = $(PYTHON) tests/latency/latency_runs.py
+LATENCY_TIMEOUT     ?= 120
+LATENCY_XOFF_RUNS   ?= workload resets join stall skew windows long registers ppm
+LATENCY_TRIGGER_RUNS ?= workload resets lock join stall skew windows long host registers ppm
+LATENCY_TRIG_IN_RUNS ?= workload windows
+
+check-latency:
+	@mkdir -p $(LATENCY_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
+	@rm -f $(LATENCY_WORK)/runs.txt $(LATENCY_WORK)/*.log $(LATENCY_WORK)/*.rc
+	-@$(LATENCY_RUNS) plan --design design.json --rtl $(LATENCY_RTL) \
+	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/latency/latency_probe.sv \
+	  --expect-xoff "$(LATENCY_XOFF_RUNS)" --expect-trigger "$(LATENCY_TRIGGER_RUNS)" \
+	  --expect-trig-in "$(LATENCY_TRIG_IN_RUNS)" --filelist $(LATENCY_WORK)/files.f --runs $(LATENCY_WORK)/runs.txt \
+	  > $(LATENCY_WORK)/plan.log 2>&1
+	-@if [ -f $(LATENCY_WORK)/runs.txt ]; then while read -r name plusargs; do \
+	  status=0; timeout $(LATENCY_TIMEOUT) $(RUN_SIM) -f $(LATENCY_WORK)/files.f $$plusargs < /dev/null \
+	    > $(LATENCY_WORK)/$$name.log 2>&1 || status=$$?; echo $$status > $(LATENCY_WORK)/$$name.rc; \
+	  done < $(LATENCY_WORK)/runs.txt; fi
+	@$(LATENCY_RUNS) judge --runs $(LATENCY_WORK)/runs.txt --work $(LATENCY_WORK) --figures $(CHECK_FIGURES)/latency.txt
+	@$(VERDICT) --check latency --level mogote_tag --report $(CHECK_REPORTS)/check_latency.txt $(CHECK_FIGURES)/latency.txt
+
+# Hand-off views read back
+#
+# Each view of the level's hand-off folder is read in fresh sessions: the
+# netlist linked against the Liberty views with its parasitics and each mode's
+# constraints, the netlist linked against the LEFs, the LEF with the kit's
+# technology LEF, and the GDS beside the LEF. The Liberty's port slack is
+# compared with the full netlist's, flat at the top, at every corner.
+
+HANDOFF_WORK       = $(CHECK_WORK)/handoff
+HANDOFF_TOP_PORTS  = m_axi_wready m_axi_awready m_axi_bvalid trig_in[3] s_axil_awvalid s_axil_wdata[7] \
+                     pcs0_rx_valid pcs2_rx_data[100] m_axi_awvalid m_axi_wdata[200] s_axil_rvalid irq pcs1_xoff
+HANDOFF_CHAN_PORTS = rec_ready cfg_enable cfg_key_interval[3] pcs_rx_valid pcs_rx_data[5] \
+                     rec_valid rec_data[100] sts_locked ev_overflow pcs_xoff
+HANDOFF_PORTS     ?= $(if $(PARTITION),$(HANDOFF_TOP_PORTS),$(HANDOFF_CHAN_PORTS))
+handoff_libs       = $(LIBS_$(1)) $(if $(SRAM),$(LIB_DIR)/$(SRAM).lib)
+
+# One session: kind, corner, mode, figure file
+define handoff_session
+	-@HANDOFF=$(HANDOFF) HANDOFF_PARTITION=$(HANDOFF_PARTITION) HANDOFF_SESSION=$(1) CHECK_CORNER=$(2) \
+	  CHECK_MODE=$(3) CHECK_FIGURES=$(CHECK_FIGURES)/$(4).txt CHECK_WORK=$(HANDOFF_WORK) \
+	  CHECK_LIBS="$(call handoff_libs,$(2))" HANDOFF_PORTS='$(HANDOFF_PORTS)' HANDOFF_INSTANCES='$(FLAT_PARTITIONS)' \
+	  HANDOFF_TYPICAL_MACROS='$(SRAM)' HANDOFF_MACRO_LEFS='$(if $(SRAM),$(PLATFORM_DIR)/lef/$(SRAM).lef)' \
+	  HANDOFF_FULL_SLACKS=$(HANDOFF_WORK)/full_$(2).txt $(RUN_PNR) scripts/check_handoff.tcl > $(HANDOFF_WORK)/$(4).log 2>&1
+endef
+
+# Every session of one corner. The model session reads the full one's slacks.
+define handoff_corner
+$(call handoff_session,link,$(1),func,handoff_link_func_$(1))
+$(call handoff_session,link,$(1),shift,handoff_link_shift_$(1))
+$(call handoff_session,full,$(1),func,handoff_full_$(1))
+$(call handoff_session,model,$(1),func,handoff_model_$(1))
+endef
+
+HANDOFF_RUNS = $(foreach corner,SS TT FF,link_func_$(corner) link_shift_$(corner) full_$(corner) model_$(corner)) layout
+
+check-handoff:
+	@mkdir -p $(HANDOFF_WORK) $(CHECK_FIGURES)
+	@rm -f $(HANDOFF_WORK)/full_*.txt $(foreach run,$(HANDOFF_RUNS) files,$(CHECK_FIGURES)/handoff_$(run).txt)
+	-@$(KLAYOUT_PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --design $(DESIGN) --corners SS TT FF \
+	  $(if $(SRAM),--typical-macros $(SRAM)) $(if $(PARTITION),--partition $(PARTITION)) \
+	  --figures $(CHECK_FIGURES)/handoff_files.txt > $(HANDOFF_WORK)/files.log 2>&1
+	$(call handoff_corner,SS)
+	$(call handoff_corner,TT)
+	$(call handoff_corner,FF)
+	$(call handoff_session,layout,TT,func,handoff_layout)
+	@$(VERDICT) --check handoff --level $(LEVEL) --report $(CHECK_REPORTS)/check_handoff.txt \
+	  $(foreach run,files $(HANDOFF_RUNS),$(CHECK_FIGURES)/handoff_$(run).txt)
+
+.PHONY: check-handoff
+
 .PHONY: checks level-checks check-hold check-parasitics flat-parasitics check-flat check-clocks check-gray \
-        check-slvt check-geometry check-scan check-xcheck
+        check-slvt check-geometry check-scan check-xcheck check-latency
 
 # Each check on a bad input of its own, which it must fail
 
@@ -268,8 +347,27 @@ case-scan-xoff:
 case-xcheck:
 	$(call expect_fail,xcheck,check-xcheck LEVEL=mogote_tag XCHECK_PLUSARGS=+skip_reset)
 
+# One register more on pcs_xoff measures 4 link clocks, still within the limit, so the case adds two
+case-xoff-latency:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) register_rtl --source rtl --out $(CASES)/xoff-latency-rtl --file chan_frame_fifo.sv \
+	  --signal pcs_xoff --clock lnk_clk --count 2
+	$(call expect_fail,xoff-latency,check-latency LEVEL=mogote_tag LATENCY_RTL=$(CASES)/xoff-latency-rtl)
+
+case-trigger-freeze:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) register_rtl --source rtl --out $(CASES)/trigger-freeze-rtl --file tag_trigger.sv \
+	  --signal fire --clock clk --count 1
+	$(call expect_fail,trigger-freeze,check-latency LEVEL=mogote_tag LATENCY_RTL=$(CASES)/trigger-freeze-rtl)
+
+case-handoff:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) stale_view --source $(HANDOFF_ROOT)/mogote_tag --out $(CASES)/handoff_views/mogote_tag \
+	  --file mogote_tag_FF.lib --replacement mogote_tag_SS.lib
+	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag HANDOFF=$(CASES)/handoff_views/mogote_tag)
+
 check-cases: case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-             case-scan-xoff case-xcheck
+             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-handoff
 
 .PHONY: check-cases case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-        case-scan-xoff case-xcheck
+        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-handoff

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Bad copies of a level's layout, each made to break one target check."""
+"""Bad copies of a level's layout or RTL, each made to break one target check."""
 
 import argparse
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -96,9 +97,60 @@ def bypass_xoff(args):
     Path(args.out).write_text(text)
 
 
+def register_rtl(args):
+    # A copy of the RTL with one signal put through more registers on its clock
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(args.source, out)
+    path = out / args.file
+    text = path.read_text()
+    signal = args.signal
+    early = f"{signal}_early"
+    late = f"{signal}_late"
+    driver = re.compile(r"\b" + re.escape(signal) + r"(\s*)<=")
+    ports_end = re.search(r"^\);\n", text, re.MULTILINE)
+    if not driver.search(text) or ports_end is None or "endmodule" not in text:
+        sys.exit(f"no register {signal} in a module of {path}")
+    text = driver.sub(lambda match: f"{early}{match.group(1)}<=", text)
+
+    stages = "".join(f"    {late}[{index}] <= {late}[{index - 1}];\n" for index in range(1, args.count))
+    declare = (f"\n  // Bad case: {signal} {args.count} more register(s) late\n"
+               f"  logic {early};\n  logic [{args.count - 1}:0] {late};\n")
+    chain = (f"\n  always_ff @(posedge {args.clock}) begin\n    {late}[0] <= {early};\n{stages}  end\n\n"
+             f"  assign {signal} = {late}[{args.count - 1}];\n\n")
+    at = ports_end.end()
+    text = text[:at] + declare + text[at:]
+    at = text.rindex("endmodule")
+    text = text[:at] + chain.lstrip("\n") + text[at:]
+    path.write_text(text)
+
+
+def stale_view(args):
+    # A hand-off folder whose view of one corner is another corner's, renamed to
+    # pass for it; every other file is the source folder's own
+    source = Path(args.source).resolve()
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for path in sorted(source.iterdir()):
+        if path.name != args.file:
+            (out / path.name).symlink_to(path)
+    old, new = Path(args.replacement).stem, Path(args.file).stem
+    old_corner, new_corner = old.rsplit("_", 1)[1], new.rsplit("_", 1)[1]
+    text = (source / args.replacement).read_text()
+    if f"library ({old})" not in text:
+        sys.exit(f"no library {old} in {source / args.replacement}")
+    text = text.replace(f"library ({old})", f"library ({new})", 1)
+    text = text.replace(f"Estimates at corner {old_corner}", f"Estimates at corner {new_corner}", 1)
+    (out / args.file).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["hold_list", "slvt", "move", "delay", "swap_scan", "bypass_xoff"])
+    parser.add_argument("case", choices=["hold_list", "slvt", "move", "delay", "swap_scan", "bypass_xoff",
+                                         "register_rtl", "stale_view"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--component")
@@ -107,10 +159,15 @@ def main():
     parser.add_argument("--pin", default="D")
     parser.add_argument("--cell", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--count", type=int, default=1)
+    parser.add_argument("--file")
+    parser.add_argument("--signal")
+    parser.add_argument("--clock")
+    parser.add_argument("--replacement")
     args = parser.parse_args()
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     {"hold_list": hold_list, "slvt": slvt, "move": move, "delay": delay, "swap_scan": swap_scan,
-     "bypass_xoff": bypass_xoff}[args.case](args)
+     "bypass_xoff": bypass_xoff, "register_rtl": register_rtl,
+     "stale_view": stale_view}[args.case](args)
     return 0
 
 
