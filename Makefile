@@ -312,6 +312,63 @@ $(BUILD)/views.sdc: $(SDC_FUNC)
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/views.sdc $(VIEWS_SCRIPT) $(CORNERS_TCL)
 	$(call run_stage,views_$*,VIEW=lib CORNER=$* $(RUN_PNR) $(VIEWS_SCRIPT))
 
+# Hand-off of the signed-off level to chip integration, one folder a level
+#
+# Every file is written from the level's final files alone. Their stamp hashes
+# them instead of naming them as prerequisites, so a hand-off never starts the
+# flow, and any folder that holds a level's final files serves as BUILD
+# (make LEVEL=mogote_tag BUILD=DIR PARTITION_DIR=DIR handoff). The Liberty
+# marks what rests on a macro with a typical view only.
+HANDOFF_ROOT      ?= build/handoff
+HANDOFF           ?= $(HANDOFF_ROOT)/$(LEVEL)
+HANDOFF_PARTITION ?= $(HANDOFF_ROOT)/$(PARTITION)
+HANDOFF_CORNERS    = SS TT FF
+HANDOFF_FINAL      = $(foreach ext,odb def v spef gds,$(BUILD)/final.$(ext))
+HANDOFF_INPUTS     = $(HANDOFF_FINAL) $(SDC_FILES) $(VIEWS_SCRIPT) $(CORNERS_TCL) $(MACRO_LEFS) \
+                     $(sort $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)) \
+                     $(if $(SRAM),signoff/$(DESIGN).limits.toml)
+HANDOFF_VARS       = DESIGN LIBS_SS LIBS_TT LIBS_FF SRAM PNR_VERSION
+HANDOFF_FILES      = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc \
+                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+handoff: $(HANDOFF_FILES) $(HANDOFF)/manifest.txt
+
+$(STAMPS)/handoff: FORCE
+	@for file in $(HANDOFF_FINAL); do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
+	$(call stamp,$(HANDOFF_INPUTS),$(HANDOFF_VARS))
+
+$(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff
+	@mkdir -p $(@D)
+	cp $(BUILD)/final$(suffix $@) $@
+
+$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff
+	$(call run_stage,handoff_lef,VIEW=lef VIEW_DIR=$(HANDOFF) $(RUN_PNR) $(VIEWS_SCRIPT))
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff $(BUILD)/views.sdc
+	$(call run_stage,handoff_$*,VIEW=lib CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_TYPICAL_MACROS='$(SRAM)' \
+	  VIEW_LIMITS=signoff/$(DESIGN).limits.toml $(RUN_PNR) $(VIEWS_SCRIPT))
+
+# Hashes of the sources and of each view, so that a view can be traced to its database
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
+	@{ sha256sum $(HANDOFF_FINAL) $(SDC_FILES) | sed 's/^/source /'; \
+	   cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) | sed 's/^/view /'; } > $@.new
+	@mv $@.new $@
+	@echo "handoff: $(HANDOFF) written from $(BUILD)"
+
+# Both levels, the partition first, since the top's Liberty reads its views
+CHAN_FINAL_BUILD ?= build/mogote_chan
+TOP_FINAL_BUILD  ?= build/mogote_tag
+
+handoff-all:
+	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
+
+.PHONY: handoff handoff-all
+
 # Whole sign-off of the level on its final files
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
@@ -327,9 +384,10 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag
+	rm -rf build/mogote_chan build/mogote_tag $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
+	$(MAKE) handoff-all
 	@mkdir -p build/signoff; status=0; \
 	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_chan \
 	    > build/signoff/mogote_chan.log 2>&1 & chan=$$!; \

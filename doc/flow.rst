@@ -57,7 +57,10 @@ abstract           LEF and SS, TT and FF Liberty of the placed level
 bench, bench-ci    sign-off of lock, design and bench
 model              the Murphi models, from ``murphi/model.mk``
 signoff-run        the level's whole sign-off on its final files
-signoff            both levels from clean, their whole sign-off, then the checks
+handoff            the level's hand-off folder under ``build/handoff`` (see Hand-off)
+handoff-all        both levels' hand-off folders, the partition first
+signoff            both levels from clean, their hand-off, their whole sign-off,
+                   then the checks
 run-script         any layout script on the level's settings (``SCRIPT=...``)
 clean              removes ``build/LEVEL``
 =================  ==============================================================
@@ -153,6 +156,8 @@ fill       ``flow/fill.tcl``           ``13_fill.odb``: fillers in every Vt in u
 final      ``flow/final.tcl``          ``final.odb``, DEF, netlist, SPEF, final timing
 gds        ``flow/gds.py``             ``final.gds``, merged with the cells and macros
 views      ``flow/views.tcl``          ``LEVEL.lef`` and ``LEVEL_{SS,TT,FF}.lib`` for the parent
+handoff    ``flow/views.tcl``          ``build/handoff/LEVEL``: every view of the level for chip
+                                       integration (see Hand-off)
 =========  ==========================  =======================================================
 
 The detailed route and every ECO pass stop with an error when the router
@@ -169,9 +174,10 @@ there stops the resizer. At the top, the stitch stage also keeps a buffer at
 each output that a partition drives (``pcsN_xoff``), in the port column
 west of the partitions.
 
-``make signoff`` removes both build folders, builds the partition through
-its views and the top through its GDS, runs the whole sign-off of the
-partition and then of the top, each into its own folder under
+``make signoff`` removes both build folders and ``build/handoff``, builds
+the partition through its views and the top through its GDS, writes both
+hand-off folders, runs the whole sign-off of the partition and then of the
+top, each into its own folder under
 ``build/signoff/``, and then ``make checks``. It runs every sign-off and the
 checks even where one fails, and fails if any of them did. A whole run of
 the top takes about an hour, so it is not part of CI.
@@ -180,3 +186,88 @@ A level can name scripts of its own in its ``config.mk`` (``FLOORPLAN_SCRIPT``,
 ``PDN_SCRIPT``, ``STITCH_SCRIPT``, ``PICTURE_SCRIPT``, ``CTS_SCRIPT``, with the
 settings that they add in ``FLOORPLAN_VARS_LEVEL`` and the like), as the top
 does for its floorplan, grid, stitch and clock tree.
+
+Hand-off
+--------
+
+Chip integration places the top as a hard block, four times. ``make
+handoff`` writes for one level a folder ``build/handoff/LEVEL`` with every
+view of it, each from the level's final files, and ``make handoff-all``
+writes both, the partition first. ``make signoff`` runs it after the top's
+GDS, so a clean build always leaves the hand-off that matches its sign-off.
+
+=========================  =============================================================
+File                       Written by
+=========================  =============================================================
+``LEVEL.gds``              a copy of ``final.gds``
+``LEVEL.lef``              ``write_abstract_lef -bloat_occupied_layers`` on ``final.odb``:
+                           pins with their layers, supply pins, and obstructions on every
+                           layer in use over the whole outline
+``LEVEL_{SS,TT,FF}.lib``   ``write_timing_model`` on ``final.odb`` with ``final.spef``,
+                           one corner a session
+``LEVEL.v``                a copy of ``final.v``
+``LEVEL.spef``             a copy of ``final.spef``
+``LEVEL.func.sdc``,        copies of the level's constraints
+``LEVEL.shift.sdc``
+``manifest.txt``           the SHA-256 of each view and of the files it was made from
+=========================  =============================================================
+
+The hand-off never starts the flow. Its stamp hashes the final files, the
+constraints, the view script, the partition's views (at the top) and the
+specification's limits, and names none of them as a prerequisite, so a
+folder that holds only a level's final files serves as ``BUILD``, for
+example ``make LEVEL=mogote_tag BUILD=DIR PARTITION_DIR=CHAN_DIR handoff``.
+
+Each Liberty file is written in a session that has loaded one corner only.
+With several corners loaded, the fast view gets the slow corner's clock to
+output, which hides hold misses in the parent. The constraints are the
+functional ones without their ``set_driving_cell`` lines, because the timing
+model counts a clock port's driving cell into every arc, as the partition's
+views already do. The generator writes a header comment into the top's
+Liberty that names what rests on the SRAM, which has a typical view only.
+It traces every port to its first or last registers and lists the ports
+whose paths start or end at an SRAM pin (there are none), names the
+``minimum_period`` of ``clk_core`` as an estimate, and states the SRAM's
+assumed power, which it reads from the specification's limits and without
+which it stops. The partition's hand-off Liberty and LEF came out byte for
+byte equal to its flow views, from the same script.
+
+The kit gives one set of extraction rules (a single density model), and the
+flow extracts with it, so each level has one SPEF and it serves all three
+corners. There is no second RC corner to hand off.
+
+The timing model leaves the 5% derate of the constraints out of its delay
+arcs but keeps it in its setup and hold checks. The read-back check below
+therefore times the model with the level's derates, as a parent must. A
+trial of the check without them found the top's outputs 18.7 to 33.3 ps
+better at SS, and 9.6 to 18.1 ps at FF, than in the netlist, while its
+inputs agreed to the picosecond.
+
+Read-back tolerance
+~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` (see the *Mogote-TAG target checks*) compares the
+port slack of each level's Liberty with that of its netlist with
+parasitics, flat at the top, for setup and hold at every corner. Both
+sessions read the level's functional budgets counted from the clock edge at
+the port, as a parent times the block, without driving cells and with the
+level's derates. The difference may be 5 ps either way, which we derive
+from both ends.
+
+The check is there to catch a view that no longer stands for its netlist.
+The smallest such fault that we know of is the derate above, which moves an
+output by 9.6 ps at FF. A view of another corner moves the ports by 30 to
+327 ps at FF (``make case-handoff``), and a driving cell counted into every
+arc by about 25 ps on ASAP7, as the sign-off command's notes on levels
+give. Half of the smallest is 4.8 ps, which we round to 5 ps, and that
+still catches each of them.
+
+What the model cannot give exactly is small. Its tables are interpolated
+between load points, it holds one arc an edge for all the paths of a port,
+and at the top the PCS paths pass through the partition's own model. On the
+signed-off views the partition's 60 slacks came within 0.31 ps of its
+netlist, and the top's 78 within 3.75 ps, all of them within 0.75 ps on the
+optimistic side. The worst, setup of ``s_axil_awvalid`` at SS, is
+pessimistic. So 5 ps leaves room for the model's own error and is below
+every fault that the check is meant to find. The check covers ``func``
+only, since the Liberty is written in that mode.
