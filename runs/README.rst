@@ -34,12 +34,16 @@ full_pass                   mogote_tag   sign-off    +17.9         0           +
 port_column                 mogote_tag   final       +18.1         0           +4.2       -         0          - / -
                                          timing
 port_column                 mogote_tag   sign-off    +15.5         0           +4.1       -         0          8002 / 59,699
+scan_reorder                mogote_tag   final       +21.6         0           +6.4       -         0          - / -
+                                         timing
+scan_reorder                mogote_tag   sign-off    +18.0         0           +6.2       -         -          7630 / 55,175
+                                         (partial)
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
 two modes, and count as DRC only the markers that sign-off judges, not those
 of the rules that stock ASAP7 blocks break too. The partition's runs are
 described in ``chan_route.rst``, and the top's in ``top_route.rst``,
-``top_close.rst`` and ``port_column.rst``. ``full_pass.rst`` covers the clean
+``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` covers the clean
 rebuild of both levels. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.
