@@ -81,7 +81,12 @@ The global route stage still adds 1,606 hold buffers. The router pads
 endpoints that meet hold by only a few picoseconds against coupling and
 variation, which it reports as 1,900 such endpoints. The chains are about
 9.5 mm longer, since the walk follows the tree's clusters and not a
-serpentine, which adds about 1.4% to the top's wire. All of the project's
-checks of the top passed on the new layout (``make level-checks
-LEVEL=mogote_tag``). The sign-off figures of this layout are those of the
-clean build in the README.
+serpentine, which adds about 1.4% to the top's wire.
+
+All of the project's checks of the top passed on the new layout (``make
+level-checks LEVEL=mogote_tag``). Sign-off's placement, routing, power,
+slack, constrained and exceptions checks were then run on it with
+``--record`` (``--only``, 6 threads, ``build/signoff/tag_record``), and all
+six passed: setup +18.0 ps at SS, hold +6.2 ps at FF, 7,630 um² of cells and
+102.85 mW. Their figures replaced the top's rows in ``runs/signoff.csv``.
+The whole sign-off of this layout is that of the clean build in the README.
