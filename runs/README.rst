@@ -45,5 +45,6 @@ two modes, and count as DRC only the markers that sign-off judges, not those
 of the rules that stock ASAP7 blocks break too. The partition's runs are
 described in ``chan_route.rst``, and the top's in ``top_route.rst``,
 ``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` covers the clean
-rebuild of both levels. The top's ``final timing`` row is the flow's own report on
+rebuild of both levels, and ``mutants.rst`` the bench's tests for the
+mutants that survived it. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.

@@ -20,6 +20,7 @@ module mogote_tb_host (
   int          wready_pct  = 100;
   bit          hold_aw     = 0;
   bit          hold_w      = 0;
+  int          b_delay_min = 0;
   int          b_delay_max = 3;
   logic [1:0]  resp_plan [$];
   logic [39:0] buffer_base = '0;
@@ -36,6 +37,7 @@ module mogote_tb_host (
   bit           reset_applied = 0;
   int unsigned  violations  = 0;
   int unsigned  cut_bursts  = 0;
+  int unsigned  most_unanswered = 0;   // bursts complete and waiting for their response at once
   longint       beat_cycle  = 0;
 
   typedef struct packed {
@@ -154,8 +156,10 @@ module mogote_tb_host (
           if (head.done == head.len) begin
             response_t answer;
             answer.resp = resp_plan.size() != 0 ? resp_plan.pop_front() : 2'b00;
-            answer.due  = cycle + 32'($urandom_range(0, b_delay_max));
+            answer.due  = cycle + 32'($urandom_range(b_delay_min, b_delay_max));
             responses.push_back(answer);
+            if (responses.size() > most_unanswered)
+              most_unanswered = responses.size();
             void'(bursts_open.pop_front());
           end else begin
             head.done = head.done + 1;

@@ -91,6 +91,47 @@
     end
   endtask
 
+  // Four bad CRC in a row, then the relock on the two frames after them
+  task automatic lose_lock(int n);
+    int first_bad = sent[n].size();
+    allow_recent(n, 20);
+    link_bad_crc[n] = 4;
+    while (link_bad_crc[n] != 0)
+      link_step(n);
+    for (int s = first_bad; s < sent[n].size(); s++)
+      if (sent[n][s].bad_crc) begin
+        first_bad = s;
+        break;
+      end
+    must_not_deliver(n, first_bad + 4, first_bad + 5);
+    allow_missing(n, first_bad + 6, first_bad + 20);
+  endtask
+
+  // As lose_lock, and the first two frames after the relock are bad as well
+  task automatic relock_then_bad(int n);
+    int last_bad;
+    lose_lock(n);
+    last_bad = sent[n].size() - 1;
+    while (sent[n].size() < last_bad + 3)
+      link_step(n);
+    link_bad_crc[n] = 2;
+    while (link_bad_crc[n] != 0)
+      link_step(n);
+  endtask
+
+  // Lock is kept over a core reset, but no channel may report it, or take part, before
+  // its FIFO handshake ends. STATUS is sampled six or seven core cycles after
+  // rst_core_n rises, as the offsets of the sweep fall, and the handshakes of this
+  // run end fifteen or sixteen cycles after it.
+  task automatic check_no_early_lock();
+    logic [31:0] status;
+    cfg_step();
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'h00)
+      fail($sformatf("LOCKED %b TAKING_PART %b right after rst_core_n, before the FIFO handshake ended",
+                     status[11:8], status[15:12]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Four links at line rate, a trigger, the drain, and the merge over a backlog
 
@@ -325,6 +366,7 @@
       rst_core_n = 0;
       core_step(16);
       rst_core_n = 1;
+      check_no_early_lock();
       host_setup(host_base, host_size);
       wait_taking_part(4'hF, 400.0);
       for (int n = 0; n < 4; n++)
@@ -371,7 +413,7 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Bad CRC, bad sync, a word slip and false sync in hunt
+  // Bad CRC, bad sync, a word slip, false sync in hunt and bad frames after a relock
 
   task automatic test_lock();
     int            skew [4] = '{0, 3, 6, 9};
@@ -393,7 +435,11 @@
     wait_ns(40.0);
     link_bad_crc[0] = 3;
     wait_ns(50.0);
-    check_counter(chan_reg(REG_BAD_FRAMES, 0), 7, "BAD_FRAMES0");
+
+    // A bad sync word while locked is a bad frame at its own position, not a word to skip
+    link_bad_sync[0] = 1;
+    wait_ns(30.0);
+    check_counter(chan_reg(REG_BAD_FRAMES, 0), 8, "BAD_FRAMES0");
     check_counter(chan_reg(REG_LOCK_LOSSES, 0), 0, "LOCK_LOSSES0");
 
     // Link 1: a bad sync word, then four in a row lose lock
@@ -449,8 +495,21 @@
     check_counter(chan_reg(REG_LOCK_LOSSES, 2), 1, "LOCK_LOSSES2");
     check_counter(chan_reg(REG_BAD_FRAMES, 3), 4, "BAD_FRAMES3");
     check_counter(chan_reg(REG_LOCK_LOSSES, 3), 1, "LOCK_LOSSES3");
-    check_counter(chan_reg(REG_BAD_FRAMES, 0), 7, "BAD_FRAMES0");
+    check_counter(chan_reg(REG_BAD_FRAMES, 0), 8, "BAD_FRAMES0");
     check_counter(chan_reg(REG_LOCK_LOSSES, 0), 0, "LOCK_LOSSES0");
+
+    // Link 0 loses lock too. Link 3 relocks and meets two bad frames at once,
+    // which must not start a run of four.
+    lose_lock(0);
+    relock_then_bad(3);
+    wait_taking_part(4'hF, 400.0);
+    wait_in_step(0, 400.0);
+    wait_in_step(3, 400.0);
+    wait_ns(60.0);
+    check_counter(chan_reg(REG_BAD_FRAMES, 0), 12, "BAD_FRAMES0 after its lock loss");
+    check_counter(chan_reg(REG_LOCK_LOSSES, 0), 1, "LOCK_LOSSES0 after its lock loss");
+    check_counter(chan_reg(REG_BAD_FRAMES, 3), 10, "BAD_FRAMES3 after two bad frames behind a relock");
+    check_counter(chan_reg(REG_LOCK_LOSSES, 3), 2, "LOCK_LOSSES3 after two bad frames behind a relock");
 
     rules = default_rules();
     close_and_check(rules, 3000.0);
@@ -1014,6 +1073,24 @@
     rules.pre = 8;
     rules.post = 32;
     window_check(rules);
+
+    // Late responses: the drain runs four bursts ahead of BRESP, its limit, and each
+    // response must still move HOST_HEAD by its own burst's rows
+    u_host.awready_pct = 100;
+    u_host.wready_pct = 100;
+    u_host.b_delay_min = 120;
+    u_host.b_delay_max = 140;
+    u_host.most_unanswered = 0;
+    wait_ns(100.0);
+    arm_window(48, 8);
+    ctrl_write(4'hF, 1, 1, 0);
+    wait_drained(2000.0);
+    rules = default_rules();
+    rules.pre = 48;
+    rules.post = 8;
+    window_check(rules);
+    if (u_host.most_unanswered < 4)
+      fail($sformatf("at most %0d bursts waited for a late response, not the drain's four", u_host.most_unanswered));
     check_clean("host");
   endtask
 

@@ -73,15 +73,19 @@ Weaknesses found and not closed:
   backlog while the FIFO handshake holds the core side, a settle count of
   one cycle, an overflow raised while the link side is stopped, the record
   register's gate enable stuck on). Each was traced through the RTL, not
-  simulated, and judged invisible at the ports in zero-delay simulation.
-- Five of the top's fifty mutants survive its whole run (90% and 90%): a
-  lock loss event pulse with its core-run gate inverted
-  (`chan_event_sync.sv` line 37), a constant bit of the bad-frame run count
-  (`chan_frame_lock.sv` line 52), the FIFO handshake's core-run flag after
-  core reset stuck at 1 (`chan_fifo_reset.sv` line 92), the drain's response
-  queue written on every cycle (`tag_drain.sv` line 303), and the hunt
-  condition of frame lock (`chan_frame_lock.sv` line 63). They have not been
-  traced or given a better test yet.
+  proved, and judged invisible at the top's ports in zero-delay simulation
+  (runs/mutants.rst gives the reasons).
+- The top's five surviving mutants of its whole run (90% and 90%) each have a
+  directed test now, in the lock, resets and host runs, and a run of the
+  mutation check alone caught 30 of 30 and 20 of 20 (runs/mutants.rst). The
+  whole run with `--record` has not been repeated on the new bench, and
+  gatesim has not run on it.
+- A write of `HOST_SIZE` restarts the host buffer while bursts may still be
+  open, and their responses then move `HOST_HEAD` from 0, so the host can
+  take rows whose burst is still on the bus. Neither the specification nor
+  the interface description defines this case. The host run writes
+  `HOST_SIZE` with two bursts open and passes by its timing alone
+  (runs/mutants.rst).
 - Line rate holds for 28 link cycles of arrival skew from the start of
   traffic (30 in mid-traffic), well under the plan's estimate. At 40 cycles
   the workload measured 98.8%.
