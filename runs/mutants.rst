@@ -98,10 +98,13 @@ The catching runs were:
    97   test=host    window not drained after 2000 ns (STATUS 0000ff03)
    108  test=lock    BAD_FRAMES0 reads 7, expected 8
 
-With no mutant, ``--only lock,design,bench,coverage`` passed every run
-(``build/signoff/h_bench``). Coverage stayed at 99.6% of lines and 99.3% of
-branches. The runs' simulated time grew from 33.4 to 34.5 us, in the lock,
-host and resets runs, and the bench's simulation time stayed at 1.5 s.
+With no mutant, ``--only lock,design,bench,coverage,gatesim`` passed every
+run (``build/signoff/h_bench``), gatesim on the synthesized and final
+netlists that ``build/mogote_tag`` held at the time. Coverage stayed at
+99.6% of lines and 99.3% of branches. The runs' simulated time grew from
+33.4 to 34.5 us, in the lock, host and resets runs, and the bench's
+simulation time stayed at 1.5 s. ``make check-latency``, which binds its
+probe into the same runs, passed on all eleven.
 
 What still survives
 -------------------
@@ -182,7 +185,8 @@ of the read, which we set from this run's timing. A design change that
 lengthens the reset path by a few cycles would move the pulse away from the
 read, and the mutant could survive again without any run failing.
 
-Gate-level simulation (``gatesim``) and the rest of the whole sign-off were
-not run on the new bench. The partition's five survivors were traced, not
-proved. The top's whole run with ``--record`` was not repeated, so
+The rest of the whole sign-off was not run on the new bench. One comment
+in the lock run was reworded after the mutation runs, and the bench and
+gatesim were run again after it. The partition's five survivors were traced,
+not proved. The top's whole run with ``--record`` was not repeated, so
 ``runs/signoff.csv`` and the README's figures still give 90% and 90%.

@@ -78,8 +78,7 @@ Weaknesses found and not closed:
 - The top's five surviving mutants of its whole run (90% and 90%) each have a
   directed test now, in the lock, resets and host runs, and a run of the
   mutation check alone caught 30 of 30 and 20 of 20 (runs/mutants.rst). The
-  whole run with `--record` has not been repeated on the new bench, and
-  gatesim has not run on it.
+  whole run with `--record` has not been repeated on the new bench.
 - A write of `HOST_SIZE` restarts the host buffer while bursts may still be
   open, and their responses then move `HOST_HEAD` from 0, so the host can
   take rows whose burst is still on the bus. Neither the specification nor
