@@ -11,10 +11,11 @@ supplies, clocks, resets, port budgets and scan, and the views that stand
 for it. Ports, registers and formats are in the *Mogote-TAG interface* and the
 *Mogote-TAG specification*.
 
-Unless a row says otherwise, the figures are those of the signed-off top
-(the whole sign-off run on the files of commit e5753a6, which ended
-``SIGNOFF PASS``, recorded in ``runs/signoff.csv``) and of the hand-off
-views written from the same final files by ``make handoff-all``. Each block
+Unless a row says otherwise, the figures are those of the clean build of
+release 1.0 (``make signoff`` on commit 55c2644, whose whole sign-off and
+release runs of both levels ended ``SIGNOFF PASS``, recorded in
+``runs/signoff.csv``) and of the hand-off views that the same run wrote
+with ``make handoff-all``. Each block
 of figures that the next clean build will change is marked in the source of
 this document with a ``refresh`` comment that names where the figure comes
 from.
@@ -103,14 +104,14 @@ of its own for them.
 ======================================  ================  ======  ======================
 Figure                                  Value             Limit   From
 ======================================  ================  ======  ======================
-Static drop in the top's grid, VSS      0.91%, 6.37 mV    2%      sign-off ir
+Static drop in the top's grid, VSS      0.90%, 6.30 mV    2%      sign-off ir
 Static drop in the top's grid, VDD      0.74%, 5.16 mV    2%      sign-off ir
 Static drop inside a partition          0.18%             1%      the partition's ir
-Power at the workload, TT               103.0 mW                  sign-off power
+Power at the workload, TT               102.85 mW                 sign-off power
 Power of the eight SRAMs, in the above  64.1 mW                   an estimate
 Power of the four partitions            21.5 mW                   4 × 5.37 mW, each
                                                                   partition's own run
-Power of the top's own cells            17.4 mW                   the rest
+Power of the top's own cells            17.3 mW                   the rest
 ======================================  ================  ======  ======================
 
 The power is that of the testbench's workload (``test=workload``, 2.55 us
@@ -146,14 +147,14 @@ block already allows. FF binds.
 ======  ==========================  ===========================
 Corner  ``clk_cfg`` late, at most   ``clk_cfg`` early, at most
 ======  ==========================  ===========================
-SS      80.3 ps                     72.2 ps
-TT      48.9 ps                     42.8 ps
-FF      35.7 ps                     21.6 ps
+SS      110.2 ps                    72.3 ps
+TT      66.3 ps                     43.7 ps
+FF      47.4 ps                     23.1 ps
 ======  ==========================  ===========================
 
 A late ``clk_cfg`` eats the hold slack of the paths from ``clk_core`` to
 ``clk_cfg`` and an early one that of the paths back, so each column is the
-smaller of the two slacks on its side (setup slack there is over 270 ps).
+smaller of the two slacks on its side (setup slack there is over 260 ps).
 Each link clock reaches only its own partition, and it enters on the west
 edge among that link's PCS pins.
 
@@ -171,18 +172,18 @@ against the block.
 ===============================================  ========  ========  ========
 Insertion from the pin                           SS        TT        FF
 ===============================================  ========  ========  ========
-``clk_core``, mean over the top's registers      403.3 ps  297.7 ps  239.3 ps
-``clk_cfg``, mean over its registers             432.2 ps  315.1 ps  246.9 ps
-``scan_clk`` in shift, mean                      404.1 ps  298.1 ps  239.5 ps
-``clk_core``, top's registers, earliest-latest   298-391   226-302   186-251
+``clk_core``, mean over the top's registers      406.6 ps  299.0 ps  240.1 ps
+``clk_cfg``, mean over its registers             431.0 ps  314.3 ps  246.4 ps
+``scan_clk`` in shift, mean                      407.2 ps  299.3 ps  240.3 ps
+``clk_core``, top's registers, earliest-latest   300-392   228-303   187-252
 ``clk_lnkN``, earliest-latest                    186-220   139-164   111-132
 ===============================================  ========  ========  ========
 
 The first three rows are sign-off's mean arrivals, and the last two are the
 clock tree path groups of the Liberty view (rising edge, at a sharp edge on
 the pin). Through the hierarchy, the latest of all core registers, the
-partitions' included, is 440 ps from the pin at SS, and their skew is
-54.8 ps (``make check-clocks``, within the specification's 595 ps and
+partitions' included, is 442.7 ps from the pin at SS, and their skew is
+53.2 ps (``make check-clocks``, within the specification's 595 ps and
 100 ps).
 
 Resets
@@ -275,8 +276,8 @@ and they leave 300.94 ps inside the block for setup.
 
 .. refresh: setup and hold slack of sign-off
 
-The signed-off slack with these budgets is +15.5 ps for setup at SS and
-+4.1 ps for hold at FF in ``func``, and +220.8 ps for setup at SS in
+The signed-off slack with these budgets is +18.0 ps for setup at SS and
++6.2 ps for hold at FF in ``func``, and +283.4 ps for setup at SS in
 ``shift``. The paths that start or end at an SRAM are estimates (see Views).
 
 Scan
@@ -358,8 +359,8 @@ the 5 ps that the *Mogote-TAG implementation flow* derives.
 
 .. refresh: make check-handoff, report check_handoff.txt of both levels
 
-On the signed-off views the 78 slacks of the top (13 ports, setup and hold,
-three corners) were within 3.75 ps of the flat netlist's, the worst being
+On the views of the clean build the 78 slacks of the top (13 ports, setup
+and hold, three corners) were within 3.66 ps of the flat netlist's, the worst being
 setup of ``s_axil_awvalid`` at SS, on the safe side, and the partition's 60
 within 0.31 ps.
 
