@@ -38,13 +38,15 @@ scan_reorder                mogote_tag   final       +21.6         0           +
                                          timing
 scan_reorder                mogote_tag   sign-off    +18.0         0           +6.2       -         -          7630 / 55,175
                                          (partial)
+clean_signoff (55c2644)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
+clean_signoff (55c2644)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
 two modes, and count as DRC only the markers that sign-off judges, not those
 of the rules that stock ASAP7 blocks break too. The partition's runs are
 described in ``chan_route.rst``, and the top's in ``top_route.rst``,
-``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` covers the clean
-rebuild of both levels, and ``mutants.rst`` the bench's tests for the
+``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` and ``clean_signoff.rst`` cover the clean
+rebuilds of both levels, and ``mutants.rst`` the bench's tests for the
 mutants that survived it. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.
