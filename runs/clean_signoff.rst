@@ -123,7 +123,7 @@ What failed or was left out
 
 Nothing failed. The whole runs ran in a clone outside the project's usual
 folder, where the specification's lock is not found, so their ``lock`` item
-is N/A ("there is no ../shared/lock"). The release runs ran from a second
+is N/A. The release runs ran from a second
 clone of the same commit, beside the lock, sharing the first clone's build
 folder, and compared the lock (``lock``, 2 of 2 passed). A first start of
 the release runs from the first clone was stopped after a minute for that
