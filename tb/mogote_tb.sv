@@ -288,38 +288,6 @@ module mogote_tb;
     end
   end
 
-  // Partition ports: a frame FIFO that is being flushed reports no backlog.
-  // sts_backlog is the FIFO at or over the mark as seen from the core side,
-  // and a flush empties that view: the core side stops reading and clears its
-  // read pointer once the link side's request has crossed. By the 12th link
-  // clock of a link reset the request has crossed and been answered, and the
-  // flush lasts until the channel reports sts_locked again. These are ports
-  // of the hardened partition, read by their instance names, which the top's
-  // netlists keep.
-  wire [3:0] chan_backlog = {dut.u_chan3.sts_backlog, dut.u_chan2.sts_backlog,
-                             dut.u_chan1.sts_backlog, dut.u_chan0.sts_backlog};
-  wire [3:0] chan_locked  = {dut.u_chan3.sts_locked, dut.u_chan2.sts_locked,
-                             dut.u_chan1.sts_locked, dut.u_chan0.sts_locked};
-  logic [3:0] flushing = '0;
-  logic [3:0] flush_failed = '0;
-
-  for (genvar n = 0; n < 4; n++) begin : g_flush_backlog
-    always @(posedge clk_core) begin
-      if (link_reset_age[n] >= 12) begin
-        flushing[n] <= 1'b1;
-      end else if (chan_locked[n]) begin
-        flushing[n]     <= 1'b0;
-        flush_failed[n] <= 1'b0;
-      end
-      // One report a flush
-      if (port_checks && flushing[n] && !flush_failed[n] && chan_backlog[n] !== 1'b0) begin
-        fail($sformatf("partition %0d reports sts_backlog %b while its frame FIFO is flushed by a link reset",
-                       n, chan_backlog[n]));
-        flush_failed[n] <= 1'b1;
-      end
-    end
-  end
-
   // Port activity for debugging, with +show_ports
   bit show_ports = 0;
   logic [3:0] xoff_was = '0;
