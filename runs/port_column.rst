@@ -95,25 +95,25 @@ the earlier draw, this fault did not show.
 Results
 -------
 
-=================================  ====================  ====================
-Figure                             First full pass       This run
-=================================  ====================  ====================
-whole sign-off, top                OPEN, 3 tool rows     28 passed, levels
-                                                         failed (see below)
-setup, func SS / shift SS          +17.9 / +404.3 ps     +15.5 / +220.8 ps
-hold, worst (FF)                   +4.8 ps               +4.1 ps
-hold, func TT                      +10.4 ps              +9.6 ps
-power at TT                        102.1 mW              103.0 mW
-IR drop                            0.98%                 0.91%
-mutants, all / control             86.7% / 90%           90% / 90%
-cell area                          7,663.8 um2           8,001.8 um2
-ports without a buffer             652                   0
-datapath strip                     42.78 um              36.24 um
-hold cells, top (check-hold)       3.53%                 6.91%
-flat timing, setup SS / hold FF    +20.8 / +3.4 ps       +20.0 / +3.4 ps
-insertion, top root (check-clocks) 412.2 ps              440 ps
-skew through the hierarchy         47.2 ps               54.8 ps
-=================================  ====================  ====================
+==================================  ====================  ====================
+Figure                              First full pass       This run
+==================================  ====================  ====================
+whole sign-off, top                 OPEN, 3 tool rows     28 passed, levels
+                                                          failed (see below)
+setup, func SS / shift SS           +17.9 / +404.3 ps     +15.5 / +220.8 ps
+hold, worst (FF)                    +4.8 ps               +4.1 ps
+hold, func TT                       +10.4 ps              +9.6 ps
+power at TT                         102.1 mW              103.0 mW
+IR drop                             0.98%                 0.91%
+mutants, all / control              86.7% / 90%           90% / 90%
+cell area                           7,663.8 um2           8,001.8 um2
+ports without a buffer              652                   0
+datapath strip                      42.78 um              36.24 um
+hold cells, top (check-hold)        3.53%                 6.91%
+flat timing, setup SS / hold FF     +20.8 / +3.4 ps       +20.0 / +3.4 ps
+insertion, top root (check-clocks)  412.2 ps              440 ps
+skew through the hierarchy          47.2 ps               54.8 ps
+==================================  ====================  ====================
 
 The whole run failed one item, ``levels``:
 
