@@ -5,7 +5,8 @@ Sign-off judges timing, layout, equivalence and the bench, but several of
 the specification's targets lie outside what it measures: the hold buffer
 budget, the SLVT share, clock tree skew and insertion, the Gray pointer bus
 skew, the floorplan figures, timing across the hierarchy, scan shift, the
-state of the outputs after reset and two latencies. We check these with
+state of the outputs after reset, two latencies and one rule of the
+partition's ports that the testbench cannot see from the top's. We check these with
 short scripts of our own. Each check is a make target in ``scripts/checks.mk``, and ``make
 checks`` runs every one of them for both levels. None of them repeats a
 check that sign-off makes.
@@ -37,6 +38,9 @@ Target              Levels       Measures                                       
 ``check-xcheck``    top          control outputs after reset, four-state RTL       none unknown
 ``check-latency``   top          write at the mark to ``pcsN_xoff`` sampled high;  4 link clocks;
                                  trigger to the window's first row held, in        4 core cycles
+                                 every run of the testbench
+``check-flush``     top          ``sts_backlog`` of each partition while its       low in every cycle
+                                 frame FIFO is flushed by a link reset, in
                                  every run of the testbench
 ``check-handoff``   both         the hand-off views read back: links, LEF, GDS;    none unresolved;
                                  Liberty port slack against the netlist's          within 5 ps
@@ -322,6 +326,40 @@ ppm        7              3       0         2         4
 In the windows run, ``CTRL.SW_TRIG`` and ``trig_in`` open one window
 together, and ``trig_in`` comes first, so its count is the one taken.
 
+Backlog during a flush
+----------------------
+
+A partition reports ``sts_backlog`` when its frame FIFO, as the core side
+sees it, is at or over the mark. A flush holds the core side with its read
+pointer cleared, so the partition reports no backlog until it reads again
+(*Mogote-TAG specification*, Resets; *Mogote-TAG interface*, Partition
+ports). The top's merge reads the backlog only of channels that take part,
+and a flushed channel does not, so the testbench at the top's ports cannot
+tell a partition that breaks this rule from one that keeps it. Sign-off's
+mutation check showed that: a partition whose backlog register ignores the
+core side's run flag survived it. Sign-off keeps the testbench at the top's
+ports (its design item fails a testbench that names an instance inside the
+design), so the rule is checked here, in the testbench's own runs, with a
+probe (``tests/flush/flush_probe.sv``) bound into every instance of
+``mogote_chan``. The probe reads only the partition's ports, so it judges the
+hardened block's interface and not its insides. The runs and file list are
+planned as for the latency check.
+
+A flush by a link reset is judged from the 12th ``clk_lnk`` edge of the
+reset, by which the request has crossed and been answered, to the first
+``clk_core`` edge at which the partition reports ``sts_locked`` again. The
+testbench holds every link reset for at least 16 link clocks, the
+specification's minimum. In each of those core cycles ``sts_backlog`` must
+be 0; a 1 or an unknown is a miss, and the probe prints one ``ERROR`` line
+a flush and a summary line for each partition at the end of the run. The
+check fails on any miss, on a run that does not end with exit 0, ``BENCH
+PASS`` and four summaries, on a run in which no flush was judged, and when
+no flush other than the one at power-up was judged.
+
+On the RTL and testbench of this tree, ``make check-flush LEVEL=mogote_tag``
+judged 57 flushes over 18,261 core cycles in the eleven runs with no miss:
+four at power-up in every run, and 13 more in the resets run's link resets.
+
 Hand-off views read back
 ------------------------
 
@@ -404,6 +442,9 @@ xoff-latency       a copy of the RTL with two more registers    ``xoff_latency_l
                    on ``pcs_xoff`` in the frame FIFO
 trigger-freeze     a copy of the RTL with one more register     ``trigger_freeze_core_host 5 ... FAIL``
                    on the trigger's ``fire``
+flush              a copy of the RTL whose backlog register is  ``backlog_during_flush_cycles``
+                   cleared by the core reset only, not by the   ``129 ... FAIL``
+                   core side's run flag
 handoff            the top's hand-off folder with its FF        ``manifest_mismatches 1,
                    Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_irq_FF
                    to pass for it                               -327.01 FAIL``
@@ -416,16 +457,23 @@ because the testbench's ppm run fails on its own (8 frames dropped in its
 overflow phase where 7 are expected). With two, 9 of the 11 runs measure 5
 link clocks. One register on ``fire`` gives 5 core cycles in all 11 runs.
 
+The flush case is the mutant that survived sign-off's mutation check at the
+partition. Its backlog is unknown in the first core cycle that the probe
+judges at power-up, in every run, and it is 1 in 8 of the 9 link resets of
+the resets run (89 cycles there, 129 in all).
+
 The bad inputs are written afresh under ``CHECKS_DIR/cases``. No case names
 a layout file as a prerequisite, so running them never starts the flow.
 
 Results
 -------
 
-These figures are from ``make checks`` on the final layouts of both levels
-as the flow wrote them, each with its own ``final.spef``: the partition's of
-the first full pass (runs/full_pass.rst) and the top's with the port column
-(runs/port_column.rst). Every check passed.
+These figures are from ``make checks`` at the end of the clean build of
+commit 55c2644 (``make signoff`` from a fresh clone and an empty build
+folder, runs/clean_signoff.rst), on the final layouts of both levels, each
+with its own ``final.spef``. Every check passed. The flush check came later
+and did not run in that build: its row is from ``make check-flush`` on the
+RTL and testbench of this tree, which the layouts do not depend on.
 
 =========  ======================================  ===========  ===========  ======
 Level      Figure                                  Value        Limit        Result
@@ -440,23 +488,27 @@ partition  utilization                             53.88%       53 to 55%    pas
 partition  core aspect                             2.498        2.45 to      pass
                                                                 2.55
 partition  chains shifted, unchained flops         4, 0         4, 0         pass
-top        hold cell share                         6.91%        under 10%    pass
-top        hold WNS at TT, func and shift          9.8, 9.8     0 ps         pass
-top        SLVT share                              8.86%        35%          pass
-top        skew of own registers (clk_core, SS)    45.2 ps      80 ps        pass
-top        insertion from the root (SS)            440.0 ps     595 ps       pass
+partition  hand-off port slack against netlist     0.31 ps      5 ps         pass
+top        hold cell share                         2.37%        under 10%    pass
+top        hold WNS at TT, func and shift          11.4, 11.4   0 ps         pass
+top        SLVT share                              9.27%        35%          pass
+top        skew of own registers (clk_core, SS)    48.2 ps      80 ps        pass
+top        insertion from the root (SS)            442.7 ps     595 ps       pass
 top        partition insertion (SS)                202.8 ps     350 ps       pass
-top        skew through the hierarchy (SS)         54.8 ps      100 ps       pass
+top        skew through the hierarchy (SS)         53.2 ps      100 ps       pass
 top        utilization                             51.85%       51 to 53%    pass
 top        channels                                9.97 to      12 um        pass
                                                    10.02 um
-top        flat setup WNS at SS, func and shift    20.0, 223.2  0 ps         pass
+top        flat setup WNS at SS, func and shift    17.7, 293.6  0 ps         pass
 top        flat hold WNS at FF, func and shift     3.4, 3.4     0 ps         pass
-top        flat hold WNS at TT, func and shift     9.8, 9.8     0 ps         pass
+top        flat hold WNS at TT, func and shift     11.4, 11.4   0 ps         pass
 top        chains shifted, unchained flops         20, 0        20, 0        pass
 top        XOFF edges checked in shift, low        6,582, 0     at least     pass
                                                                 1, 0
 top        unknown control outputs after reset     0 of 14      0            pass
+top        XOFF latency, trigger freeze (worst)    3, 4         4, 4         pass
+top        hand-off port slack against netlist     3.66 ps      5 ps         pass
+top        backlog during a flush (57 flushes)     0 cycles     0            pass
 =========  ======================================  ===========  ===========  ======
 
 Open points
@@ -480,6 +532,13 @@ Open points
 - The latency probe names internal signals of the frame FIFO, the trigger
   and the ring. A renamed signal stops the compile, so the check fails
   rather than passes.
+- The flush check judges only flushes by a link reset. A core reset holds
+  the backlog register in reset, so a flush that it starts is not judged,
+  and the probe cannot tell from the ports when such a flush ends. The
+  start of each judged flush, the 12th link clock of the reset, is taken
+  from the reset path's length in the RTL, with margin, not from the
+  specification. Like the latency check, it runs in our four-state
+  simulator, so the power-up flush starts from unknown values.
 - The scan simulation has zero delays. It proves the order and polarity of
   every chain and that ``scan_en`` reaches every flop, not shift timing,
   which the ``shift`` mode of sign-off and of flat timing covers.

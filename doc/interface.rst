@@ -77,7 +77,8 @@ cfg_key_interval[7:0]             in     clk_core  KEY_INTERVAL register
 ev_bad_frame, ev_lock_loss,       out    clk_core  one-cycle event pulses
 ev_overflow
 sts_locked                        out    clk_core  locked, and neither FIFO side in reset
-sts_backlog                       out    clk_core  FIFO at or over the mark, seen from the core
+sts_backlog                       out    clk_core  FIFO at or over the mark, seen from the core;
+                                                   low while a flush holds the core side
 scan_en, scan_in[3:0],            both   scan_clk  four chains
 scan_out[3:0]
 ================================  =====  ========  ========================================
@@ -92,43 +93,43 @@ Registers
 Registers are 32 bits at byte addresses. Bits not listed read 0 and ignore
 writes. Counters are 32 bits, wrap, and clear on core reset.
 
-======  ==============  ====  ==========  ==================================================
-Offset  Register        Type  Reset       Fields
-======  ==============  ====  ==========  ==================================================
-0x000   ID              RO    0x4D544147  block identifier
-0x004   CTRL            RW    0           [3:0] CHAN_EN. [8] ARM, reads 1 while armed.
-                                          [9] SW_TRIG and [10] CLOSE are commands that
-                                          act when written 1 and read 0.
-0x008   STATUS          RO/   0           [2:0] WIN_STATE: 0 idle, 1 armed, 2 open,
-                        W1C               3 draining. [4] ORDER_FAULT, [5] AXI_ERROR,
-                                          [6] REF_INCOMPLETE (sticky, write 1 to clear).
-                                          [7] RING_FULL. [11:8] LOCKED, [15:12]
-                                          TAKING_PART, [19:16] STALLED, one bit a channel.
-0x00C   KEY_INTERVAL    RW    32          [7:0] frames from one key record to the next
-0x010   STALL_LIMIT     RW    4096        [15:0] core cycles
-0x014   TRIGGER         RW    0           [7:0] TRIG_MASK, [15:8] TRIG_MATCH
-0x018   WINDOW          RW    0x00400040  [7:0] PRE_ROWS, [31:16] POST_ROWS
-0x020   HOST_BASE_LO    RW    0           [31:9] address bits 31 to 9
-0x024   HOST_BASE_HI    RW    0           [7:0] address bits 39 to 32
-0x028   HOST_SIZE       RW    0           [23:9] bytes; 0 stops the drain
-0x02C   HOST_HEAD       RO    0           [23:6] next byte offset the drain writes
-0x030   HOST_TAIL       RW    0           [23:6] byte offset up to which the host has read
-0x040   WIN_FIRST       RO    0           [8:0] first row, [19:16] first header offset
-0x044   WIN_LAST        RO    0           [8:0] last row, [20:16] words used in it
-0x048   WIN_ROWS        RO    0           [16:0] rows in the window
-0x04C   WIN_HOST        RO    0           [23:6] byte offset of the window's first row
-0x050   IRQ_ENABLE      RW    0           [0] window drained, [1] AXI error
-0x054   IRQ_STATUS      W1C   0           [0] window drained, [1] AXI error
-0x080   BAD_FRAMES0..3  RO    0           at 0x080 + 16N
-0x084   LOCK_LOSSES0..3 RO    0           at 0x084 + 16N
-0x088   OVERFLOWS0..3   RO    0           at 0x088 + 16N
-0x08C   DISCARDS0..3    RO    0           at 0x08C + 16N, records discarded at join
-0x0C0   STALLS0..3      RO    0           at 0x0C0 + 4N, times a channel left by stall
-0x0D0   MERGED          RO    0           records merged
-0x0D4   ROWS_WRITTEN    RO    0           rows written to the ring
-0x0D8   TRIGGERS        RO    0           triggers that opened a window
-0x0DC   AXI_ERRORS      RO    0           error responses
-======  ==============  ====  ==========  ==================================================
+======  ===============  ====  ==========  ==================================================
+Offset  Register         Type  Reset       Fields
+======  ===============  ====  ==========  ==================================================
+0x000   ID               RO    0x4D544147  block identifier
+0x004   CTRL             RW    0           [3:0] CHAN_EN. [8] ARM, reads 1 while armed.
+                                           [9] SW_TRIG and [10] CLOSE are commands that
+                                           act when written 1 and read 0.
+0x008   STATUS           RO/   0           [2:0] WIN_STATE: 0 idle, 1 armed, 2 open,
+                         W1C               3 draining. [4] ORDER_FAULT, [5] AXI_ERROR,
+                                           [6] REF_INCOMPLETE (sticky, write 1 to clear).
+                                           [7] RING_FULL. [11:8] LOCKED, [15:12]
+                                           TAKING_PART, [19:16] STALLED, one bit a channel.
+0x00C   KEY_INTERVAL     RW    32          [7:0] frames from one key record to the next
+0x010   STALL_LIMIT      RW    4096        [15:0] core cycles
+0x014   TRIGGER          RW    0           [7:0] TRIG_MASK, [15:8] TRIG_MATCH
+0x018   WINDOW           RW    0x00400040  [7:0] PRE_ROWS, [31:16] POST_ROWS
+0x020   HOST_BASE_LO     RW    0           [31:9] address bits 31 to 9
+0x024   HOST_BASE_HI     RW    0           [7:0] address bits 39 to 32
+0x028   HOST_SIZE        RW    0           [23:9] bytes; 0 stops the drain
+0x02C   HOST_HEAD        RO    0           [23:6] next byte offset the drain writes
+0x030   HOST_TAIL        RW    0           [23:6] byte offset up to which the host has read
+0x040   WIN_FIRST        RO    0           [8:0] first row, [19:16] first header offset
+0x044   WIN_LAST         RO    0           [8:0] last row, [20:16] words used in it
+0x048   WIN_ROWS         RO    0           [16:0] rows in the window
+0x04C   WIN_HOST         RO    0           [23:6] byte offset of the window's first row
+0x050   IRQ_ENABLE       RW    0           [0] window drained, [1] AXI error
+0x054   IRQ_STATUS       W1C   0           [0] window drained, [1] AXI error
+0x080   BAD_FRAMES0..3   RO    0           at 0x080 + 16N
+0x084   LOCK_LOSSES0..3  RO    0           at 0x084 + 16N
+0x088   OVERFLOWS0..3    RO    0           at 0x088 + 16N
+0x08C   DISCARDS0..3     RO    0           at 0x08C + 16N, records discarded at join
+0x0C0   STALLS0..3       RO    0           at 0x0C0 + 4N, times a channel left by stall
+0x0D0   MERGED           RO    0           records merged
+0x0D4   ROWS_WRITTEN     RO    0           rows written to the ring
+0x0D8   TRIGGERS         RO    0           triggers that opened a window
+0x0DC   AXI_ERRORS       RO    0           error responses
+======  ===============  ====  ==========  ==================================================
 
 WIN_FIRST, WIN_LAST, WIN_ROWS and WIN_HOST are valid once the window has
 closed, and keep their values until the next window opens.

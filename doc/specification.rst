@@ -355,10 +355,10 @@ rst_lnkN_n        16 clk_lnkN    Returns channel N to hunt and flushes its
 
 The frame FIFO's reset is a handshake, so that the core side never reads a
 stale entry. The side in reset raises a request, which crosses to the other
-side. The core side stops reading and clears its read pointer, and
-acknowledges. The link side clears its write pointer only after the
-acknowledge, and drops its request only after its cleared pointer has had
-time to cross. The core side reads again only after the request has dropped.
+side. The core side stops reading, clears its read pointer and
+acknowledges, and reports no backlog until it reads again. The link side
+clears its write pointer only after the acknowledge, and drops its request
+only after its cleared pointer has had time to cross. The core side reads again only after the request has dropped.
 ``pcs_xoff`` stays high and ``sts_locked`` low until the handshake ends,
 within 24 cycles of the slower clock after the reset pin rises.
 

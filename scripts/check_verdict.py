@@ -83,6 +83,13 @@ RULES = {
         (r"runs_failed", "==", 0, 1),
         (r"runs_checked", ">=", 1, 1),
     ],
+    ("flush", "mogote_tag"): [
+        (r"backlog_during_flush_cycles", "==", 0, 1),
+        (r"flushes_after_power_up", ">=", 1, 1),
+        (r"runs_without_flush", "==", 0, 1),
+        (r"runs_failed", "==", 0, 1),
+        (r"runs_checked", ">=", 1, 1),
+    ],
 }
 
 # Hand-off read-back: the Liberty's port slack may differ from the full netlist's by the

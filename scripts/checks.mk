@@ -51,7 +51,7 @@ endef
 # Every check of both levels. Each prints one line, and all run even where one fails.
 
 LEVEL_CHECKS = check-hold check-slvt check-clocks check-geometry check-scan check-handoff \
-               $(if $(PARTITION),check-flat check-xcheck check-latency,check-gray)
+               $(if $(PARTITION),check-flat check-xcheck check-latency check-flush,check-gray)
 
 checks:
 	@status=0; \
@@ -226,6 +226,28 @@ check-latency:
 	@$(LATENCY_RUNS) judge --runs $(LATENCY_WORK)/runs.txt --work $(LATENCY_WORK) --figures $(CHECK_FIGURES)/latency.txt
 	@$(VERDICT) --check latency --level mogote_tag --report $(CHECK_REPORTS)/check_latency.txt $(CHECK_FIGURES)/latency.txt
 
+# A partition whose frame FIFO is flushed reports no backlog. The bench's own
+# runs, planned as for the latency check, with a probe bound into each
+# partition that reads only the partition's ports.
+
+FLUSH_WORK    = $(CHECK_WORK)/flush
+FLUSH_RTL    ?= rtl
+FLUSH_RUNS    = $(PYTHON) tests/flush/flush_runs.py
+FLUSH_TIMEOUT ?= 120
+
+check-flush:
+	@mkdir -p $(FLUSH_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
+	@rm -f $(FLUSH_WORK)/runs.txt $(FLUSH_WORK)/*.log $(FLUSH_WORK)/*.rc
+	-@$(LATENCY_RUNS) plan --design design.json --rtl $(FLUSH_RTL) \
+	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/flush/flush_probe.sv \
+	  --filelist $(FLUSH_WORK)/files.f --runs $(FLUSH_WORK)/runs.txt > $(FLUSH_WORK)/plan.log 2>&1
+	-@if [ -f $(FLUSH_WORK)/runs.txt ]; then while read -r name plusargs; do \
+	  status=0; timeout $(FLUSH_TIMEOUT) $(RUN_SIM) -f $(FLUSH_WORK)/files.f $$plusargs < /dev/null \
+	    > $(FLUSH_WORK)/$$name.log 2>&1 || status=$$?; echo $$status > $(FLUSH_WORK)/$$name.rc; \
+	  done < $(FLUSH_WORK)/runs.txt; fi
+	@$(FLUSH_RUNS) --runs $(FLUSH_WORK)/runs.txt --work $(FLUSH_WORK) --figures $(CHECK_FIGURES)/flush.txt
+	@$(VERDICT) --check flush --level mogote_tag --report $(CHECK_REPORTS)/check_flush.txt $(CHECK_FIGURES)/flush.txt
+
 # Hand-off views read back
 #
 # Each view of the level's hand-off folder is read in fresh sessions: the
@@ -277,7 +299,7 @@ check-handoff:
 .PHONY: check-handoff
 
 .PHONY: checks level-checks check-hold check-parasitics flat-parasitics check-flat check-clocks check-gray \
-        check-slvt check-geometry check-scan check-xcheck check-latency
+        check-slvt check-geometry check-scan check-xcheck check-latency check-flush
 
 # Each check on a bad input of its own, which it must fail
 
@@ -360,6 +382,13 @@ case-trigger-freeze:
 	  --signal fire --clock clk --count 1
 	$(call expect_fail,trigger-freeze,check-latency LEVEL=mogote_tag LATENCY_RTL=$(CASES)/trigger-freeze-rtl)
 
+# The backlog register's core-run gate removed, so that a flush reports the stale occupancy
+case-flush:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) edit_rtl --source rtl --out $(CASES)/flush-rtl --file chan_frame_fifo.sv \
+	  --find 'if (!core_rst_n || !core_run) begin' --replace 'if (!core_rst_n) begin'
+	$(call expect_fail,flush,check-flush LEVEL=mogote_tag FLUSH_RTL=$(CASES)/flush-rtl)
+
 case-handoff:
 	@mkdir -p $(CASES)
 	@$(MAKE_CASE) stale_view --source $(HANDOFF_ROOT)/mogote_tag --out $(CASES)/handoff_views/mogote_tag \
@@ -367,7 +396,7 @@ case-handoff:
 	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag HANDOFF=$(CASES)/handoff_views/mogote_tag)
 
 check-cases: case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-handoff
+             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-handoff
 
 .PHONY: check-cases case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-handoff
+        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-handoff

@@ -126,6 +126,20 @@ def register_rtl(args):
     path.write_text(text)
 
 
+def edit_rtl(args):
+    # A copy of the RTL with one line of one file changed; the text must occur exactly once
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(args.source, out)
+    path = out / args.file
+    text = path.read_text()
+    count = text.count(args.find)
+    if count != 1:
+        sys.exit(f"'{args.find}' occurs {count} times in {path}, once expected")
+    path.write_text(text.replace(args.find, f"{args.replace}  // bad case: was '{args.find}'", 1))
+
+
 def stale_view(args):
     # A hand-off folder whose view of one corner is another corner's, renamed to
     # pass for it; every other file is the source folder's own
@@ -150,7 +164,7 @@ def stale_view(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["hold_list", "slvt", "move", "delay", "swap_scan", "bypass_xoff",
-                                         "register_rtl", "stale_view"])
+                                         "register_rtl", "edit_rtl", "stale_view"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--component")
@@ -163,10 +177,12 @@ def main():
     parser.add_argument("--signal")
     parser.add_argument("--clock")
     parser.add_argument("--replacement")
+    parser.add_argument("--find")
+    parser.add_argument("--replace")
     args = parser.parse_args()
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     {"hold_list": hold_list, "slvt": slvt, "move": move, "delay": delay, "swap_scan": swap_scan,
-     "bypass_xoff": bypass_xoff, "register_rtl": register_rtl,
+     "bypass_xoff": bypass_xoff, "register_rtl": register_rtl, "edit_rtl": edit_rtl,
      "stale_view": stale_view}[args.case](args)
     return 0
 
