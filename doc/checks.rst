@@ -381,10 +381,13 @@ every corner             SRAM's and the partition's hand-off Liberty; its     ev
                          annotated
 full, every corner       the level's netlist with its SPEF, flat at the top   none unannotated
                          with the partition's hand-off netlist and SPEF in
-                         each instance; worst setup and hold slack at 13
-                         ports of the top, 10 of the partition
+                         each instance; worst setup and hold slack at 73
+                         ports of the top, 23 of the partition (every port
+                         but clocks and scan ports, a bus at both ends)
 model, every corner      the level's Liberty alone, in a wrapper with the     within 5 ps of
-                         level's ports; the same slacks                       the netlist's
+                         level's ports; the same slacks                       the netlist's;
+                                                                              untimed in both
+                                                                              or in neither
 layout                   the kit's technology and cell LEFs, the SRAM's and   none unresolved;
                          the partition's, then the netlist linked against     every port a pin
                          them, then the level's LEF: every port a pin with    with shapes; VDD,
@@ -397,6 +400,10 @@ sessions read the level's functional budgets counted from the clock edge at
 the port and without driving cells, and both keep the level's derates,
 because the timing model leaves the derate out of its delay arcs. The 5 ps
 tolerance is derived in the *Mogote-TAG implementation flow*, Hand-off. The
+comparison counts a bound that ignores clock latency (the resets') with the
+latency, since a Liberty arc holds the clock's insertion inside the block
+and cannot leave it out. A port that the constraints leave untimed must be
+untimed in both sessions, and is listed. The
 link sessions also note the worst slack of the level with its views, the
 slack between ``clk_core`` and ``clk_cfg`` that bounds their misalignment
 at the pins, and the slack of the paths to and from the SRAMs, which are
@@ -408,6 +415,21 @@ both levels passed. The partition's 60 slacks came within 0.31 ps of its
 netlist and the top's 78 within 3.75 ps (setup of ``s_axil_awvalid`` at SS,
 where the Liberty is the more pessimistic). The views of the top rebuilt
 with its scan chains reordered (commit 3b1920b) passed too, within 3.66 ps.
+
+Those runs compared 13 ports of the top and 10 of the partition. The check
+now compares every port but the clocks and the scan ports, each bus at its
+lowest and highest bit. On the views of the clean build of commit 55c2644,
+the partition's 135 slacks (23 ports; hold of ``rst_lnk_n`` is untimed)
+came within 0.31 ps of its netlist and the top's 402 (73 ports; hold of
+``rst_core_n`` and ``rst_cfg_n`` and both sides of each ``rst_lnkN_n`` are
+untimed, since the bounds on the link resets end at the partitions' pins)
+within 3.66 ps, the same worst port as before. The first run of the wider
+list failed: with the resets' bound of 500 ps taken without clock latency,
+as the level's constraints give it, the Liberty read 193 to 370 ps more
+setup slack on ``rst_core_n`` and ``rst_cfg_n`` than the netlist, the
+clock's insertion to the synchronizers. Counted with the latency, the two
+agree to the picosecond. The Liberty cannot carry such a bound, and
+doc/integration.rst says so.
 
 Seen to fail
 ------------
@@ -446,8 +468,8 @@ flush              a copy of the RTL whose backlog register is  ``backlog_during
                    cleared by the core reset only, not by the   ``129 ... FAIL``
                    core side's run flag
 handoff            the top's hand-off folder with its FF        ``manifest_mismatches 1,
-                   Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_irq_FF
-                   to pass for it                               -327.01 FAIL``
+                   Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_s_axil_rdata[0]_FF
+                   to pass for it                               -360.47 FAIL``
 =================  ===========================================  ==========================================
 
 The two latency cases were made from the RTL of this tree. One more

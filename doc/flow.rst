@@ -256,8 +256,9 @@ from both ends.
 
 The check is there to catch a view that no longer stands for its netlist.
 The smallest such fault that we know of is the derate above, which moves an
-output by 9.6 ps at FF. A view of another corner moves the ports by 30 to
-327 ps at FF (``make case-handoff``), and a driving cell counted into every
+output by 9.6 ps at FF. A view of another corner moves most ports by 30 to
+360 ps at FF (120 of the top's 134 slacks there, ``make case-handoff``;
+a few short register-port inputs move less), and a driving cell counted into every
 arc by about 25 ps on ASAP7, as the sign-off command's notes on levels
 give. Half of the smallest is 4.8 ps, which we round to 5 ps, and that
 still catches each of them.
@@ -268,6 +269,13 @@ and at the top the PCS paths pass through the partition's own model. On the
 signed-off views the partition's 60 slacks came within 0.31 ps of its
 netlist, and the top's 78 within 3.75 ps, all of them within 0.75 ps on the
 optimistic side. The worst, setup of ``s_axil_awvalid`` at SS, is
-pessimistic. So 5 ps leaves room for the model's own error and is below
+pessimistic. The check now compares every port but the clocks and the scan
+ports, each bus at both ends. On the views of the clean build of commit
+55c2644 the partition's 135 slacks came within 0.31 ps and the top's 402
+within 3.66 ps, none more than 0.76 ps on the optimistic side (setup of
+``pcs1_rx_data[127]`` at TT). A bound that the constraints set without
+clock latency, as on the resets, is compared with the latency counted,
+since a Liberty arc holds the clock's insertion inside the block; taken
+without it, the two resets of the top read 193 to 370 ps apart. So 5 ps leaves room for the model's own error and is below
 every fault that the check is meant to find. The check covers ``func``
 only, since the Liberty is written in that mode.

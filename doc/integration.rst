@@ -327,8 +327,9 @@ File                      Use                           Does not model
                                                         obstructions
 ``mogote_tag_SS.lib``,    the chip's timing, one file   scan shift (written in ``func`` with
 ``_TT.lib``,              a corner                      ``scan_en`` at 0), power, the OCV derate
-``_FF.lib``                                             on its delay arcs (see below), and the
-                                                        SRAMs at SS and FF
+``_FF.lib``                                             on its delay arcs (see below), the
+                                                        SRAMs at SS and FF, and the resets'
+                                                        bounds to their synchronizers
 ``mogote_tag.v``          LVS, equivalence, simulation  the SRAM's function (a model is needed);
                                                         fill and tap cells appear without ports
 ``mogote_tag.spef``       flat timing of the top with   a second RC corner, since the kit has one
@@ -359,10 +360,23 @@ the 5 ps that the *Mogote-TAG implementation flow* derives.
 
 .. refresh: make check-handoff, report check_handoff.txt of both levels
 
-On the views of the clean build the 78 slacks of the top (13 ports, setup
-and hold, three corners) were within 3.66 ps of the flat netlist's, the worst being
-setup of ``s_axil_awvalid`` at SS, on the safe side, and the partition's 60
-within 0.31 ps.
+On the views of the clean build the 402 slacks of the top (73 ports, every
+one but the clocks and the scan ports with each bus at both ends, setup and
+hold, three corners) were within 3.66 ps of the flat netlist's, the worst
+being setup of ``s_axil_awvalid`` at SS, on the safe side, and the
+partition's 135 within 0.31 ps.
+
+The Liberty gives ``rst_core_n`` and ``rst_cfg_n`` a setup arc to
+``clk_core`` and ``clk_cfg``, whose value holds the clock's insertion to the
+synchronizer. The block's own bound on them, 500 ps from the pin to the
+synchronizer with clock latency left out, has no form in Liberty: timed
+against that bound, the arcs read 193 to 370 ps more slack than the netlist.
+The resets are asynchronous and need no timing at the chip (Resets). A
+chip that wants to hold the block's bound must take it from the block's
+constraints and its netlist, not from the Liberty. The same holds for each
+``rst_lnkN_n`` and its setup arc to ``clk_lnkN``. Its bound ends at the
+partition's pin, which the Liberty does not name, so the read-back leaves
+the link resets out of its comparison.
 
 Estimates
 ~~~~~~~~~

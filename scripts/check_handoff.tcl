@@ -65,6 +65,11 @@ proc read_compare_constraints {} {
     if {[regexp {^\s*set_driving_cell} $line] || [regexp {^\s*set_max_delay .*-to \[get_pins} $line]} {
       continue
     }
+    # A Liberty arc holds the clock's insertion inside the block and cannot
+    # leave it out, so a bound that ignores clock latency is compared with it
+    if {[regexp {^\s*set_max_delay .*-ignore_clock_latency} $line]} {
+      regsub { -ignore_clock_latency} $line {} line
+    }
     puts $target $line
   }
   close $source
@@ -75,7 +80,9 @@ proc read_compare_constraints {} {
   note "constraints $written: the level's functional budgets from the clock at the port"
 }
 
-# Worst slack of the paths from an input port or to an output port, in ps
+# Worst slack of the paths from an input port or to an output port, in ps, or
+# "none" where the constraints time no path there (a false path, or a port
+# without a budget in this mode), which the comparison requires of both views
 proc port_slack {port side} {
   set ports [get_ports -quiet $port]
   if {[llength $ports] != 1} {
@@ -93,7 +100,10 @@ proc port_slack {port side} {
     }
   }
   if {$worst eq ""} {
-    fail "no $side path at port $port"
+    if {[regexp {VIOLATED|MET|slack} $text]} {
+      fail "unparsed report at port $port ($side): [string range $text 0 200]"
+    }
+    return none
   }
   return $worst
 }
@@ -259,6 +269,8 @@ switch $session {
       }
     }
     close $stream
+    set compared 0
+    set untimed {}
     dict for {key slack} $slacks {
       if {![dict exists $full $key]} {
         fail "no slack of the netlist for $key"
@@ -266,8 +278,17 @@ switch $session {
       lassign $key check port
       set netlist [dict get $full $key]
       note "$check $port $corner: Liberty $slack ps, netlist $netlist ps"
-      figure port_slack_diff_ps_${check}_${port}_$corner [format %.2f [expr {$slack - $netlist}]]
+      if {$slack eq "none" && $netlist eq "none"} {
+        lappend untimed "$check $port"
+      } elseif {$slack eq "none" || $netlist eq "none"} {
+        figure port_path_mismatch_${check}_${port}_$corner 1
+      } else {
+        figure port_slack_diff_ps_${check}_${port}_$corner [format %.2f [expr {$slack - $netlist}]]
+        incr compared
+      }
     }
+    note "untimed in both, by the constraints: [expr {[llength $untimed] ? [join $untimed {, }] : {none}}]"
+    figure port_slacks_compared_$corner $compared
   }
 
   layout {

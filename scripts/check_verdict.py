@@ -110,14 +110,15 @@ HANDOFF_COMMON = [
     (r"lef_pins_(missing|extra|without_shapes)", "==", 0, 3),
     (r"lef_(power|ground)_pins", "==", 1, 2),
     (r"lef_obstruction_layers", ">=", 1, 1),
+    (r"port_path_mismatch_\S+", "==", 0, 0),
 ]
 RULES[("handoff", "mogote_chan")] = HANDOFF_COMMON + [
-    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 60),
+    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 135),
 ]
 RULES[("handoff", "mogote_tag")] = HANDOFF_COMMON + [
     (r"liberty_estimate_note_(SS|TT|FF)", "==", 1, 3),
     (r"gds_partition_instances", "==", 4, 1),
-    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 78),
+    (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 402),
 ]
 
 PRECONDITIONS = ("clock_tree_built", "unannotated", "handoff_files", "manifest", "stale", "liberty_", "gds_",

@@ -257,10 +257,23 @@ check-flush:
 # compared with the full netlist's, flat at the top, at every corner.
 
 HANDOFF_WORK       = $(CHECK_WORK)/handoff
-HANDOFF_TOP_PORTS  = m_axi_wready m_axi_awready m_axi_bvalid trig_in[3] s_axil_awvalid s_axil_wdata[7] \
-                     pcs0_rx_valid pcs2_rx_data[100] m_axi_awvalid m_axi_wdata[200] s_axil_rvalid irq pcs1_xoff
-HANDOFF_CHAN_PORTS = rec_ready cfg_enable cfg_key_interval[3] pcs_rx_valid pcs_rx_data[5] \
-                     rec_valid rec_data[100] sts_locked ev_overflow pcs_xoff
+# Every port but the clocks and the scan ports (timed in shift, where the
+# Liberty is not written), each bus at its lowest and highest bit
+HANDOFF_PCS_PORTS  = $(foreach n,0 1 2 3,pcs$(n)_rx_data[0] pcs$(n)_rx_data[127] pcs$(n)_rx_check[0] \
+                       pcs$(n)_rx_check[31] pcs$(n)_rx_valid pcs$(n)_xoff)
+HANDOFF_TOP_PORTS  = rst_core_n rst_cfg_n rst_lnk0_n rst_lnk1_n rst_lnk2_n rst_lnk3_n $(HANDOFF_PCS_PORTS) \
+                     m_axi_aresetn m_axi_awaddr[0] m_axi_awaddr[39] m_axi_awlen[0] m_axi_awlen[7] m_axi_awvalid \
+                     m_axi_awready m_axi_wdata[0] m_axi_wdata[255] m_axi_wlast m_axi_wvalid m_axi_wready \
+                     m_axi_bresp[1] m_axi_bvalid m_axi_bready trig_in[0] trig_in[7] \
+                     s_axil_awaddr[2] s_axil_awaddr[11] s_axil_awvalid s_axil_awready s_axil_wdata[0] \
+                     s_axil_wdata[31] s_axil_wstrb[0] s_axil_wstrb[3] s_axil_wvalid s_axil_wready s_axil_bresp[0] \
+                     s_axil_bresp[1] s_axil_bvalid s_axil_bready s_axil_araddr[2] s_axil_araddr[11] s_axil_arvalid \
+                     s_axil_arready s_axil_rdata[0] s_axil_rdata[31] s_axil_rresp[0] s_axil_rresp[1] s_axil_rvalid \
+                     s_axil_rready irq
+HANDOFF_CHAN_PORTS = rst_lnk_n rst_core_n pcs_rx_data[0] pcs_rx_data[127] pcs_rx_check[0] pcs_rx_check[31] \
+                     pcs_rx_valid pcs_xoff rec_valid rec_data[0] rec_data[511] rec_len[0] rec_len[4] rec_ready \
+                     cfg_enable cfg_rekey cfg_key_interval[0] cfg_key_interval[7] ev_bad_frame ev_lock_loss \
+                     ev_overflow sts_locked sts_backlog
 HANDOFF_PORTS     ?= $(if $(PARTITION),$(HANDOFF_TOP_PORTS),$(HANDOFF_CHAN_PORTS))
 handoff_libs       = $(LIBS_$(1)) $(if $(SRAM),$(LIB_DIR)/$(SRAM).lib)
 
