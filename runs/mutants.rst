@@ -109,8 +109,12 @@ probe into the same runs, passed on all eleven.
 What still survives
 -------------------
 
-The partition's five survivors stay, each for the reason below. None of
-them can fail a run of the top's bench, which sees only the top's ports.
+The partition's five survivors stay in sign-off's figures, each for the
+reason below. None of them can fail a run of the top's bench, which sees
+only the top's ports. One of them, 27, breaks a rule of the partition's own
+ports, and a check of our own now catches it (below). The other four
+change nothing at the partition's ports in zero-delay simulation, or only
+what the interface leaves free.
 
 **13**, ``u_fifo.g_entry[5]``'s clock gate on the inverted link clock
 (``clk_gate.sv:9``). Entry 5 then loads on the falling edge of ``clk_lnk``,
@@ -133,13 +137,45 @@ reset, and ``sts_locked`` stays low until ``core_run`` rises again. With
 real synchronizers the two crossings could resolve a cycle apart, which
 zero-delay simulation cannot show.
 
+A later pass put a test on 27. The specification's handshake has the core
+side stop reading and clear its read pointer, so a flushed FIFO is not at
+the mark as the core side sees it, and the specification and the interface
+now say that the partition reports no backlog until it reads again, as the
+RTL did. The first test was an assertion in the bench on each partition's
+``sts_backlog`` during a link reset. It failed the mutant in the resets
+run, but sign-off's design item refused it:
+
+.. code-block:: text
+
+   fail bench/inside: 8 places where the bench reaches inside the design: tb/mogote_tb.sv:299 dut.u_chan3, ...
+
+So the bench was put back as it was, and the same rule became ``make
+check-flush`` (doc/checks.rst, Backlog during a flush): the bench's eleven
+runs with a probe bound into every ``mogote_chan`` instance that reads only
+its ports. On the RTL it judged 57 flushes with no miss. On a copy of the RTL
+with this mutant (``make case-flush``) it fails, with the backlog at 1 in 8
+of the 9 link resets of the resets run and unknown at power-up in every run:
+
+.. code-block:: text
+
+   ERROR 331.4 ns: mogote_tb.dut.u_chan2.u_flush_probe: sts_backlog 1 while the frame FIFO is flushed by a link reset
+   check-flush mogote_tag: backlog_during_flush_cycles 129, flushes_after_power_up 13, ...  FAIL
+
+Sign-off's mutation check still counts 27 as a survivor, since its bench
+cannot hold the probe, so its figures stay at 28 of 30 and 17 of 20.
+
 **96**, ``settle[1]`` stuck at 1 (``chan_fifo_reset.sv:77``). The link side
 then drops its request one link cycle after ``lnk_clear`` instead of three.
 The request crosses through the same two core flops as the cleared write
 pointer and drops a link cycle after it, so the core side still sees the
 cleared pointer before it runs. The only change at the ports is a handshake
 two link cycles shorter, and the specification gives only its upper bound
-of 24 cycles. The settle count is margin for metastable crossings.
+of 24 cycles. The settle count is margin for metastable crossings. Even if
+either crossing resolved a core cycle late, the core side sets ``core_run``
+only in the cycle after it sees the request drop, by which the cleared
+pointer has crossed, so we found no rule of the ports that the mutant
+breaks. A test would have to fix the handshake's length, which the
+specification leaves free below its bound.
 
 **100**, overflow while the link side is stopped
 (``chan_frame_fifo.sv:107``). The link side stops only in a FIFO handshake.
@@ -149,6 +185,9 @@ event, but ``lnk_clear`` then forces the toggle to 0
 (``chan_event_sync.sv:20``), and the core side ignores the event while
 ``core_rst_n`` or ``core_run`` is low (``chan_event_sync.sv:37``). That lasts
 until after ``lnk_clear`` has ended, so ``OVERFLOWS`` never counts it.
+From the end of ``lnk_clear`` until the link side runs again, both pointers
+are clear, so the FIFO is not full and no false overflow can come after the
+clear.
 
 **108**, the record register's gate enabled whenever the output is free
 (``chan_rec_out.sv:57``). The register then loads while no record is valid,
@@ -185,7 +224,9 @@ of the read, which we set from this run's timing. A design change that
 lengthens the reset path by a few cycles would move the pulse away from the
 read, and the mutant could survive again without any run failing.
 
-The rest of the whole sign-off was not run on the new bench. One comment
+For the directed tests of the top's survivors, the rest of the whole
+sign-off was not run on the new bench; the clean build of commit 55c2644
+(runs/clean_signoff.rst) later ran all of it. One comment
 in the lock run was reworded after the mutation runs, and the bench and
 gatesim were run again after it. The partition's five survivors were traced,
 not proved. The top's whole run with ``--record`` was not repeated, so
