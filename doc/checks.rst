@@ -40,7 +40,8 @@ Target              Levels       Measures                                       
                                  trigger to the window's first row held, in        4 core cycles
                                  every run of the testbench
 ``check-flush``     top          ``sts_backlog`` of each partition while its       low in every cycle
-                                 frame FIFO is flushed by a link reset, in
+                                 frame FIFO is flushed by a link reset, and
+                                 ``sts_locked`` right after a core reset, in
                                  every run of the testbench
 ``check-handoff``   both         the hand-off views read back: links, LEF, GDS;    none unresolved;
                                  Liberty port slack against the netlist's          within 5 ps
@@ -326,8 +327,8 @@ ppm        7              3       0         2         4
 In the windows run, ``CTRL.SW_TRIG`` and ``trig_in`` open one window
 together, and ``trig_in`` comes first, so its count is the one taken.
 
-Backlog during a flush
-----------------------
+Partition ports through a flush
+-------------------------------
 
 A partition reports ``sts_backlog`` when its frame FIFO, as the core side
 sees it, is at or over the mark. A flush holds the core side with its read
@@ -356,9 +357,23 @@ check fails on any miss, on a run that does not end with exit 0, ``BENCH
 PASS`` and four summaries, on a run in which no flush was judged, and when
 no flush other than the one at power-up was judged.
 
+The same probe holds a second rule. ``sts_locked`` stays low until the flush
+has ended (Resets), and the flush that a core reset starts cannot end before
+the release has crossed to the link side and the link side's answer has
+crossed back, each through a two-flop synchronizer, after the partition's
+own retiming of the reset. So ``sts_locked`` must be low in the first 6
+``clk_core`` cycles after the partition's ``rst_core_n`` rises. The
+testbench's test of this rule reads ``STATUS`` at one cycle after the reset,
+set from the reset timing of today's RTL (runs/mutants.rst); the probe
+judges every cycle at the partition's ports. The check fails on any cycle
+with ``sts_locked`` not low there, and when no core reset other than the one
+at power-up was judged.
+
 On the RTL and testbench of this tree, ``make check-flush LEVEL=mogote_tag``
 judged 57 flushes over 18,261 core cycles in the eleven runs with no miss:
 four at power-up in every run, and 13 more in the resets run's link resets.
+It judged 80 releases of a partition's core reset (44 at power-up) with
+``sts_locked`` low in each of their first 6 cycles.
 
 Hand-off views read back
 ------------------------
@@ -467,6 +482,9 @@ trigger-freeze     a copy of the RTL with one more register     ``trigger_freeze
 flush              a copy of the RTL whose backlog register is  ``backlog_during_flush_cycles``
                    cleared by the core reset only, not by the   ``129 ... FAIL``
                    core side's run flag
+flush-lock         a copy of the RTL whose core side sets its   ``lock_after_core_reset_cycles``
+                   run flag during a core reset instead of      ``32 ... FAIL``
+                   clearing it
 handoff            the top's hand-off folder with its FF        ``manifest_mismatches 1,
                    Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_s_axil_rdata[0]_FF
                    to pass for it                               -360.47 FAIL``
@@ -480,7 +498,11 @@ overflow phase where 7 are expected). With two, 9 of the 11 runs measure 5
 link clocks. One register on ``fire`` gives 5 core cycles in all 11 runs.
 
 The flush case is the mutant that survived sign-off's mutation check at the
-partition. Its backlog is unknown in the first core cycle that the probe
+partition, and the flush-lock case the mutant of the top's draw that the
+testbench catches only by the cycle of its ``STATUS`` read. In the flush-lock
+case ``sts_locked`` is high in the 3rd cycle after every core reset of the
+resets run, in all four partitions, and the testbench's own read fails that
+run too. Its backlog is unknown in the first core cycle that the probe
 judges at power-up, in every run, and it is 1 in 8 of the 9 link resets of
 the resets run (89 cycles there, 129 in all).
 
@@ -531,6 +553,7 @@ top        unknown control outputs after reset     0 of 14      0            pas
 top        XOFF latency, trigger freeze (worst)    3, 4         4, 4         pass
 top        hand-off port slack against netlist     3.66 ps      5 ps         pass
 top        backlog during a flush (57 flushes)     0 cycles     0            pass
+top        lock right after a core reset (80)      0 cycles     0            pass
 =========  ======================================  ===========  ===========  ======
 
 Open points
@@ -559,8 +582,9 @@ Open points
   and the probe cannot tell from the ports when such a flush ends. The
   start of each judged flush, the 12th link clock of the reset, is taken
   from the reset path's length in the RTL, with margin, not from the
-  specification. Like the latency check, it runs in our four-state
-  simulator, so the power-up flush starts from unknown values.
+  specification. So is the bound of 6 core cycles after a core reset, from
+  the depth of the synchronizers. Like the latency check, it runs in our
+  four-state simulator, so the power-up flush starts from unknown values.
 - The scan simulation has zero delays. It proves the order and polarity of
   every chain and that ``scan_en`` reaches every flop, not shift timing,
   which the ``shift`` mode of sign-off and of flat timing covers.

@@ -86,6 +86,8 @@ RULES = {
     ("flush", "mogote_tag"): [
         (r"backlog_during_flush_cycles", "==", 0, 1),
         (r"flushes_after_power_up", ">=", 1, 1),
+        (r"lock_after_core_reset_cycles", "==", 0, 1),
+        (r"core_releases_after_power_up", ">=", 1, 1),
         (r"runs_without_flush", "==", 0, 1),
         (r"runs_failed", "==", 0, 1),
         (r"runs_checked", ">=", 1, 1),

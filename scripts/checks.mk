@@ -402,6 +402,13 @@ case-flush:
 	  --find 'if (!core_rst_n || !core_run) begin' --replace 'if (!core_rst_n) begin'
 	$(call expect_fail,flush,check-flush LEVEL=mogote_tag FLUSH_RTL=$(CASES)/flush-rtl)
 
+# The core side's run flag set, not cleared, during a core reset, so that sts_locked pulses as it ends
+case-flush-lock:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) edit_rtl --source rtl --out $(CASES)/flush-lock-rtl --file chan_fifo_reset.sv \
+	  --line 93 --find "core_run <= 1'b0;" --replace "core_run <= 1'b1;"
+	$(call expect_fail,flush-lock,check-flush LEVEL=mogote_tag FLUSH_RTL=$(CASES)/flush-lock-rtl)
+
 case-handoff:
 	@mkdir -p $(CASES)
 	@$(MAKE_CASE) stale_view --source $(HANDOFF_ROOT)/mogote_tag --out $(CASES)/handoff_views/mogote_tag \
@@ -409,7 +416,7 @@ case-handoff:
 	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag HANDOFF=$(CASES)/handoff_views/mogote_tag)
 
 check-cases: case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-handoff
+             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-flush-lock case-handoff
 
 .PHONY: check-cases case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-handoff
+        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-flush-lock case-handoff

@@ -127,17 +127,26 @@ def register_rtl(args):
 
 
 def edit_rtl(args):
-    # A copy of the RTL with one line of one file changed; the text must occur exactly once
+    # A copy of the RTL with one line of one file changed. The text must occur
+    # exactly once in the file, or, with --line, exactly once on that line.
     out = Path(args.out)
     if out.exists():
         shutil.rmtree(out)
     shutil.copytree(args.source, out)
     path = out / args.file
-    text = path.read_text()
-    count = text.count(args.find)
+    lines = path.read_text().split("\n")
+    if args.line:
+        candidates = [args.line - 1] if 0 < args.line <= len(lines) else []
+    else:
+        candidates = range(len(lines))
+    hits = [index for index in candidates if args.find in lines[index]]
+    count = sum(lines[index].count(args.find) for index in hits)
     if count != 1:
-        sys.exit(f"'{args.find}' occurs {count} times in {path}, once expected")
-    path.write_text(text.replace(args.find, f"{args.replace}  // bad case: was '{args.find}'", 1))
+        where = f"line {args.line} of {path}" if args.line else str(path)
+        sys.exit(f"'{args.find}' occurs {count} times in {where}, once expected")
+    index = hits[0]
+    lines[index] = lines[index].replace(args.find, args.replace) + f"  // bad case: was '{args.find}'"
+    path.write_text("\n".join(lines))
 
 
 def stale_view(args):
@@ -179,6 +188,7 @@ def main():
     parser.add_argument("--replacement")
     parser.add_argument("--find")
     parser.add_argument("--replace")
+    parser.add_argument("--line", type=int, default=0)
     args = parser.parse_args()
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     {"hold_list": hold_list, "slvt": slvt, "move": move, "delay": delay, "swap_scan": swap_scan,

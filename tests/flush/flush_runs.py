@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 PARTITIONS = 4
-SUMMARY = re.compile(r"^FLUSH (\S+) flushes (\d+) cycles (\d+) misses (\d+)\s*$")
+SUMMARY = re.compile(r"^FLUSH (\S+) flushes (\d+) cycles (\d+) misses (\d+) core_releases (\d+) lock_misses (\d+)\s*$")
 
 
 def judge(args):
@@ -32,6 +32,7 @@ def judge(args):
     failed = []
     without_flush = []
     flushes = cycles = misses = later = 0
+    releases = lock_misses = later_releases = 0
     for name in runs:
         log = work / f"{name}.log"
         status = work / f"{name}.rc"
@@ -50,7 +51,7 @@ def judge(args):
                 if match is None:
                     problems.append(f"unparsed summary: {line.strip()}")
                     continue
-                summaries[match.group(1)] = [int(match.group(k)) for k in (2, 3, 4)]
+                summaries[match.group(1)] = [int(match.group(k)) for k in (2, 3, 4, 5, 6)]
         if len(summaries) != PARTITIONS:
             problems.append(f"{len(summaries)} partition summaries, {PARTITIONS} expected")
 
@@ -60,17 +61,23 @@ def judge(args):
         cycles += sum(value[1] for value in summaries.values())
         misses += run_misses
         later += sum(max(value[0] - 1, 0) for value in summaries.values())
+        run_releases = sum(value[3] for value in summaries.values())
+        run_lock_misses = sum(value[4] for value in summaries.values())
+        releases += run_releases
+        lock_misses += run_lock_misses
+        later_releases += sum(max(value[3] - 1, 0) for value in summaries.values())
         if summaries and run_flushes == 0:
             without_flush.append(name)
         # The first miss of each value (an unknown, a 1)
         shown = set()
         for line in text.splitlines():
-            value = re.search(r"u_flush_probe: sts_backlog (\S+) ", line)
-            if line.startswith("ERROR") and value and value.group(1) not in shown:
-                shown.add(value.group(1))
+            value = re.search(r"u_flush_probe: (sts_backlog|sts_locked) (\S+) ", line)
+            if line.startswith("ERROR") and value and value.groups() not in shown:
+                shown.add(value.groups())
                 out.append(f"note {name}: {line.strip()}")
         out.append(f"note {name}: {run_flushes} flushes over {sum(v[1] for v in summaries.values())} core cycles, "
-                   f"{run_misses} cycles with sts_backlog not low")
+                   f"{run_misses} cycles with sts_backlog not low; {run_releases} core reset releases, "
+                   f"{run_lock_misses} cycles with sts_locked not low right after one")
         if problems:
             failed.append(name)
             out.append(f"note {name}: run failed ({', '.join(problems)}), see {log}")
@@ -81,6 +88,9 @@ def judge(args):
     out.append(f"figure flushes_checked {flushes}")
     out.append(f"figure flushes_after_power_up {later}")
     out.append(f"figure flush_cycles_checked {cycles}")
+    out.append(f"figure lock_after_core_reset_cycles {lock_misses}")
+    out.append(f"figure core_releases_checked {releases}")
+    out.append(f"figure core_releases_after_power_up {later_releases}")
     out.append(f"figure runs_without_flush {len(without_flush)}")
     out.append(f"figure runs_checked {len(runs) - len(failed)}")
     out.append(f"figure runs_failed {len(failed)}")
