@@ -222,7 +222,13 @@ description says what a ``HOST_SIZE`` write does to bursts in flight.
 The check that ``STATUS`` is clear after a core reset depends on the cycle
 of the read, which we set from this run's timing. A design change that
 lengthens the reset path by a few cycles would move the pulse away from the
-read, and the mutant could survive again without any run failing.
+read, and the mutant could survive again without any run failing. A later
+pass added the rule to ``make check-flush``: its probe judges the
+partitions' ``sts_locked`` in each of the first 6 core cycles after their
+``rst_core_n`` rises, and on a copy of the RTL with this mutant in every
+partition (``make case-flush-lock``) it found ``sts_locked`` high in the 3rd
+cycle after each core reset of the resets run. That check is the project's
+own and stands outside sign-off's mutation check.
 
 For the directed tests of the top's survivors, the rest of the whole
 sign-off was not run on the new bench; the clean build of commit 55c2644
