@@ -19,15 +19,21 @@ ended `SIGNOFF PASS`. The release runs (`signoff run --release`) of both
 levels on the same commit and build also ended `SIGNOFF PASS`, with
 nothing pending. The figures below are from that build (runs/clean_signoff.rst),
 and the picture is drawn from a final DEF byte for byte equal to its own.
-The commits after 55c2644 change only documents and run records. CI
-(`.ci/run`) passed 8 of 8 on a fresh clone of commit 6c1e398 with an empty
-`HOME`.
+The commits after 55c2644 change documents, run records and the project's
+own checks (one more, `make check-flush`, and a wider hand-off read-back),
+and no input of either sign-off: the RTL, testbench, constraints, sign-off
+configurations, flow and Makefile are as they were (`git diff 55c2644 --
+rtl tb constraints signoff flow design.json designs Makefile` is empty), and
+tools/ differs only in its README.
 
 ## Targets and results
 
 Every figure is from the clean build of commit 55c2644: sign-off's figures
 from its whole runs (`build/signoff/mogote_chan`, `build/signoff/mogote_tag`),
-the others from `make checks` at the end of the same `make signoff`. The
+the others from `make checks` at the end of the same `make signoff`, except
+two: the flush row, whose check came later and was run on its own, and the
+hand-off row, whose check now compares every port and was run again on that
+build's views (doc/checks.rst, Results and Hand-off views read back). The
 layouts are byte for byte those of the working builds that the run records
 describe.
 
@@ -55,11 +61,12 @@ describe.
 | Trigger to the ring's freeze of the window's first row | <= 4 core cycles | | 4 | make check-latency |
 | Bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | sign-off bench |
 | Coverage, lines / branches | >= 90% | 100% / 99.0% | 99.6% / 99.3% | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85% | 100% / 100% | sign-off mutants |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (one more survivor caught by make check-flush) | 100% / 100% | sign-off mutants |
+| Partition ports through a flush: no backlog, no lock right after a core reset | 0 cycles | | 0 in 57 flushes and 80 core resets, 11 runs | make check-flush |
 | Flat timing across the hierarchy | >= 0 | | setup +17.7 ps (SS), hold +3.4 ps (FF) | make check-flat |
 | Scan shift, chains and XOFF held | all | 4 chains | 20 chains, XOFF high on 6,582 edges | make check-scan |
 | Control outputs unknown after reset | 0 | | 0 of 14 | make check-xcheck |
-| Hand-off views read back, port slack against the netlist | within 5 ps | 0.31 ps | 3.66 ps | make check-handoff |
+| Hand-off views read back, port slack against the netlist | within 5 ps | 0.31 ps (135 slacks) | 3.66 ps (402 slacks) | make check-handoff |
 
 Figures marked *estimate* rest on the SRAM's typical-only timing view or on
 the 5 mW that each SRAM is assumed to draw (the specification's limits
@@ -72,7 +79,8 @@ views and arcs this touches.
 Closed: every sign-off item at both levels, both in the whole runs and in
 the release runs, and every target check of the project's own. Each of those
 checks fails on its bad input: `make check-cases`, run on the same layouts
-after the clean build, saw all 13 cases fail as they must.
+after the clean build, saw all 13 cases fail as they must. Run again
+with the flush check's case added, all 14 failed.
 `signoff/pending` is empty.
 This release closed the last open points of the first pass:
 
@@ -84,6 +92,10 @@ This release closed the last open points of the first pass:
   core cycles after the trigger (`make check-latency`, doc/checks.rst).
 - Every surviving mutant of the top has a directed test, and the top's
   mutation check catches 30 of 30 and 20 of 20 (runs/mutants.rst).
+- Of the partition's five survivors, the one whose backlog ignores the FIFO
+  flush now fails `make check-flush`, a probe of the partitions' ports in the
+  testbench's runs. Sign-off's bench may not reach inside the design, so
+  sign-off's own figure still counts it as a survivor (runs/mutants.rst).
 - Hand-off views of both levels are built by `make handoff-all` and read back
   by `make check-handoff`. doc/integration.rst is written for the engineer
   who places the block.
@@ -94,15 +106,20 @@ This release closed the last open points of the first pass:
 
 Weaknesses that stand:
 
-- The partition's five surviving mutants (entry 5's clock gate on the
-  falling edge, backlog while the FIFO handshake holds the core side, a
-  settle count of one cycle, an overflow raised while the link side is
-  stopped, the record register's gate enable stuck on) were traced through
-  the RTL and judged invisible at the top's ports in zero-delay simulation.
-  That is a reading, not a proof (runs/mutants.rst).
-- The test that catches the top's mutant in the FIFO reset handshake reads
-  `STATUS` at a cycle set from today's reset timing. A longer reset path
-  could let that mutant survive again without any run failing.
+- Four of the partition's surviving mutants (entry 5's clock gate on the
+  falling edge, a settle count of one cycle, an overflow raised while the
+  link side is stopped, the record register's gate enable stuck on) were
+  traced through the RTL and judged to change nothing at the partition's
+  ports in zero-delay simulation, or only what the interface leaves free.
+  That is a reading, not a proof (runs/mutants.rst). The fifth (backlog
+  during a flush) is caught only by the project's own check, not by
+  sign-off's bench.
+- The bench's test that catches the top's mutant in the FIFO reset
+  handshake reads `STATUS` at a cycle set from today's reset timing. A
+  longer reset path could let that mutant survive sign-off's mutation check
+  again. `make check-flush` judges the same rule at the partitions' ports in
+  every cycle and fails on that mutant, but it is the project's own check,
+  outside sign-off.
 - A write of `HOST_SIZE` while bursts are open restarts the host buffer, and
   the open bursts' responses then move `HOST_HEAD` from 0, so the host can
   take rows whose burst is still on the bus. Neither the specification nor
@@ -117,9 +134,16 @@ Weaknesses that stand:
   typical-only view and its assumed 5 mW, so they are estimates.
 - The hand-off has one SPEF for all corners, since the kit has one set of
   extraction rules. The Liberty's clock-to-output arcs leave out the 5%
-  derate, which the parent must apply. The read-back compares 13 of the
-  top's ports in `func` only, and the views are read back by the same tool
-  that writes them.
+  derate, which the parent must apply. The Liberty cannot carry the
+  resets' bound of 500 ps to their synchronizers, which leaves out clock
+  latency: its arcs for them hold the clock's insertion (doc/integration.rst).
+  The read-back compares every port but the clocks and the scan ports, each
+  bus at both ends only, in `func` only, and the views are read back by the
+  same tool that writes them.
+- The flush check judges the backlog only in flushes by a link reset. It
+  starts judging at a cycle of the reset taken from the RTL's reset path,
+  with margin, and its 6 cycles after a core reset come from the
+  synchronizers' depth, not from a figure of the specification.
 - The latency check runs the bench's runs in the project's simulator, with
   four-state values, and its lists of runs expected to reach the mark follow
   the bench as it is.
@@ -163,8 +187,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 `.ci/run` runs the landing checks: the reference model's self-check, sign-off
 of lock, design, bench, coverage and mutants, the partition's flow through
 placement with its constraint and supply checks, equivalence of that netlist
-with the RTL, early sign-off of both levels, the floorplan and scan targets
-and the latency targets.
+with the RTL, early sign-off of both levels, the floorplan and scan targets,
+the latency targets and the flush check.
 
 ## Hold buffers and hold at TT
 
