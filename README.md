@@ -24,7 +24,8 @@ own checks (one more, `make check-flush`, and a wider hand-off read-back),
 and no input of either sign-off: the RTL, testbench, constraints, sign-off
 configurations, flow and Makefile are as they were (`git diff 55c2644 --
 rtl tb constraints signoff flow design.json designs Makefile` is empty), and
-tools/ differs only in its README.
+tools/ differs only in its README. CI (`.ci/run`) passed 9 of 9 on a fresh
+clone of commit cbfbc27 with an empty `HOME`.
 
 ## Targets and results
 
@@ -80,7 +81,8 @@ Closed: every sign-off item at both levels, both in the whole runs and in
 the release runs, and every target check of the project's own. Each of those
 checks fails on its bad input: `make check-cases`, run on the same layouts
 after the clean build, saw all 13 cases fail as they must. Run again
-with the flush check's case added, all 14 failed.
+at commit cbfbc27, with the flush check's two cases added, all 15 failed, and
+`make checks` passed on the same layouts.
 `signoff/pending` is empty.
 This release closed the last open points of the first pass:
 
