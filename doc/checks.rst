@@ -363,9 +363,10 @@ the release has crossed to the link side and the link side's answer has
 crossed back, each through a two-flop synchronizer, after the partition's
 own retiming of the reset. So ``sts_locked`` must be low in the first 6
 ``clk_core`` cycles after the partition's ``rst_core_n`` rises. The
-testbench's test of this rule reads ``STATUS`` at one cycle after the reset,
-set from the reset timing of today's RTL (runs/mutants.rst); the probe
-judges every cycle at the partition's ports. The check fails on any cycle
+testbench's test of this rule reads ``STATUS`` once, six or seven core
+cycles after the top's ``rst_core_n`` rises, a cycle set from the reset
+timing of today's RTL (runs/mutants.rst); the probe judges every cycle at
+the partition's ports. The check fails on any cycle
 with ``sts_locked`` not low there, and when no core reset other than the one
 at power-up was judged.
 
