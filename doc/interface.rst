@@ -111,7 +111,8 @@ Offset  Register         Type  Reset       Fields
 0x018   WINDOW           RW    0x00400040  [7:0] PRE_ROWS, [31:16] POST_ROWS
 0x020   HOST_BASE_LO     RW    0           [31:9] address bits 31 to 9
 0x024   HOST_BASE_HI     RW    0           [7:0] address bits 39 to 32
-0x028   HOST_SIZE        RW    0           [23:9] bytes; 0 stops the drain
+0x028   HOST_SIZE        RW    0           [23:9] bytes; 0 holds the drain. Written only
+                                           while WIN_STATE is idle
 0x02C   HOST_HEAD        RO    0           [23:6] next byte offset the drain writes
 0x030   HOST_TAIL        RW    0           [23:6] byte offset up to which the host has read
 0x040   WIN_FIRST        RO    0           [8:0] first row, [19:16] first header offset

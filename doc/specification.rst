@@ -309,6 +309,15 @@ writes only while at least one row stays free, so ``HOST_HEAD`` never catches
 ``HOST_TAIL``. An error response sets the sticky ``STATUS.AXI_ERROR``, is
 counted, and the drain goes on.
 
+A write of ``HOST_SIZE`` restarts the host buffer: ``HOST_HEAD`` and the
+drain's next row go to offset 0, and while ``HOST_SIZE`` is 0 the drain
+waits. The host writes ``HOST_BASE`` and ``HOST_SIZE`` only while
+``STATUS.WIN_STATE`` is idle, when no burst is open, since a window is
+drained only once its last response has come back. A write at any other
+time is outside this specification: the responses of bursts still open
+would move ``HOST_HEAD`` on from 0, past rows that those bursts did not
+write.
+
 Clocks, resets and modes
 ------------------------
 

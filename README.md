@@ -124,9 +124,12 @@ Weaknesses that stand:
   outside sign-off.
 - A write of `HOST_SIZE` while bursts are open restarts the host buffer, and
   the open bursts' responses then move `HOST_HEAD` from 0, so the host can
-  take rows whose burst is still on the bus. Neither the specification nor
-  the interface description defines this case. The bench writes `HOST_SIZE`
-  with two bursts open and passes by its timing alone.
+  take rows whose burst is still on the bus. The specification now
+  restricts writes of `HOST_BASE` and `HOST_SIZE` to an idle `WIN_STATE`,
+  when no burst is open, as the integration notes already did, and leaves
+  other writes undefined; the design does not guard against them. The
+  bench's host run still writes `HOST_SIZE` 0 with two bursts open, outside
+  that rule, and passes by its timing alone.
 - The trigger's freeze measures exactly the limit of 4 core cycles, so it has
   no margin. XOFF has one link clock.
 - Line rate holds for 28 link cycles of arrival skew from the start of
