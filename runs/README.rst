@@ -40,6 +40,8 @@ scan_reorder                mogote_tag   sign-off    +18.0         0           +
                                          (partial)
 clean_signoff (55c2644)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
 clean_signoff (55c2644)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
+clean_signoff (e6bb4ca)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
+clean_signoff (e6bb4ca)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the

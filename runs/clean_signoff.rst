@@ -131,3 +131,26 @@ reason and started again. The release runs took 3 threads each beside the
 whole runs' 6, so their times are longer than alone. CI (``.ci/run``, empty
 ``HOME``) passed 8 of 8 on a fresh clone of commit 6c1e398, which differs
 from 55c2644 only in documents.
+
+Second clean build (commit e6bb4ca)
+-----------------------------------
+
+The commits after 55c2644 add the flush check, widen the hand-off
+read-back and change documents, and change no input of either sign-off.
+``make signoff`` was run again on commit e6bb4ca in a fresh clone beside
+the specification's lock, with an empty build folder, so that the whole
+runs compare the lock too. It ended with exit 0 after 1:19:46 (wall clock,
+peak memory 14.7 GB).
+
+.. code-block:: text
+
+   SIGNOFF PASS mogote_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mogote_tag: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The final DEF, netlist and GDS of both levels have the same SHA-256 as in
+the build of 55c2644 above, and each run's figure line is the same (top:
+setup +17.97 ps, hold +6.18 ps, 102.85 mW; partition: +106.09 ps,
++3.67 ps, 5.37 mW). Every check of ``make checks`` passed, the flush
+check (no miss in 57 flushes and 80 core reset releases) and the hand-off
+read-back over every port (within 3.66 ps at the top, 0.31 ps at the
+partition) among them. The release runs were not repeated on this commit.
