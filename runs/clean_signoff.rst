@@ -153,4 +153,7 @@ setup +17.97 ps, hold +6.18 ps, 102.85 mW; partition: +106.09 ps,
 +3.67 ps, 5.37 mW). Every check of ``make checks`` passed, the flush
 check (no miss in 57 flushes and 80 core reset releases) and the hand-off
 read-back over every port (within 3.66 ps at the top, 0.31 ps at the
-partition) among them. The release runs were not repeated on this commit.
+partition) among them. The release runs, repeated on this commit and build
+(6 threads each, side by side, after the whole runs), both ended
+``SIGNOFF PASS`` with nothing pending, in 21 and 66 minutes; their check
+lines are in ``runs/release_1_0_e6bb4ca.txt``.

@@ -24,7 +24,13 @@ own checks (one more, `make check-flush`, and a wider hand-off read-back),
 and no input of either sign-off: the RTL, testbench, constraints, sign-off
 configurations, flow and Makefile are as they were (`git diff 55c2644 --
 rtl tb constraints signoff flow design.json designs Makefile` is empty), and
-tools/ differs only in its README. CI (`.ci/run`) passed 9 of 9 on a fresh
+tools/ differs only in its README. A second clean `make signoff`, on commit
+e6bb4ca in a fresh clone beside the specification's lock, rebuilt both
+layouts byte for byte equal to those of 55c2644, and both whole runs ended
+`SIGNOFF PASS` with the lock compared (28 and 30 items), with every figure
+the same; every check passed, the flush check and the wider read-back among
+them (runs/clean_signoff.rst). The release runs, repeated on e6bb4ca, also
+ended `SIGNOFF PASS` with nothing pending (runs/release_1_0_e6bb4ca.txt). CI (`.ci/run`) passed 9 of 9 on a fresh
 clone of commit cbfbc27 with an empty `HOME`.
 
 ## Targets and results
@@ -154,10 +160,6 @@ Weaknesses that stand:
   the bench as it is.
 - The global route stage still pads 1,606 hold buffers on endpoints that meet
   hold narrowly. The reordered chains are 9.5 mm longer than the old ones.
-- The whole runs of the clean build ran in a clone outside the project's
-  usual folder, where the specification's lock could not be found, so their
-  `lock` item is N/A. The release runs of the same commit compared it and
-  passed, as does `signoff lock` in the working copy.
 
 ## Layout of the repository
 
