@@ -431,10 +431,14 @@ Register programming
 The host reaches the registers through the AXI4-Lite slave in ``clk_cfg``.
 A normal capture runs as follows.
 
-#. Read ``HOST_HEAD`` and write the same offset to ``HOST_TAIL``, so that
-   the buffer starts empty.
-#. Write ``HOST_BASE_LO``, ``HOST_BASE_HI`` and then ``HOST_SIZE``. Both base
-   and size are multiples of 512. The drain waits while ``HOST_SIZE`` is 0.
+#. With ``STATUS.WIN_STATE`` idle, write ``HOST_BASE_LO``, ``HOST_BASE_HI``
+   and then ``HOST_SIZE``. Both base and size are multiples of 512. The
+   ``HOST_SIZE`` write restarts ``HOST_HEAD`` at 0. The drain waits while
+   ``HOST_SIZE`` is 0, and a window that opens then waits until a core reset.
+   Outside idle these writes are refused with SLVERR.
+#. Write ``HOST_TAIL`` to 0, so that the buffer starts empty. A later capture
+   into the same buffer skips these two steps, and after a core reset only
+   ``HOST_TAIL`` is written to 0 again.
 #. Write ``KEY_INTERVAL`` (32 by default) and ``WINDOW`` (``PRE_ROWS`` and
    ``POST_ROWS``, 64 each by default). ``TRIGGER`` sets the hardware
    trigger's mask and match.
@@ -444,7 +448,8 @@ A normal capture runs as follows.
    write must carry the channel bits again.
 #. Wait until the window has drained, either on ``irq`` with
    ``IRQ_ENABLE[0]`` set or by polling ``STATUS.WIN_STATE`` until it
-   returns to idle.
+   returns to idle. Both come at the same core edge, but ``WIN_STATE``
+   reads armed instead of idle if ``ARM`` was written during the drain.
 #. Read ``WIN_FIRST``, ``WIN_LAST``, ``WIN_ROWS`` and ``WIN_HOST``, and check
    ``STATUS`` for ``REF_INCOMPLETE``, ``ORDER_FAULT`` and ``AXI_ERROR``.
 #. Read ``WIN_ROWS`` rows of 64 bytes from ``HOST_BASE + WIN_HOST``,
@@ -455,5 +460,6 @@ A normal capture runs as follows.
 A window can be longer than the host buffer. The host must then copy rows
 out and advance ``HOST_TAIL`` while the window drains, because the drain
 stops when only one row is free, and the ring then fills and throttles the
-links. ``HOST_BASE`` and ``HOST_SIZE`` should only be changed while
-``WIN_STATE`` is idle.
+links. ``HOST_BASE`` and ``HOST_SIZE`` can only be changed while
+``WIN_STATE`` is idle: clear ``CTRL.ARM`` first. The host's AXI4-Lite master
+must be reset with ``rst_cfg_n``, which is the reset of that port.

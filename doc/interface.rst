@@ -55,7 +55,9 @@ The AXI4-Lite slave accepts the address and data of a write in any order and
 answers each transfer with one response. Reads and writes are independent.
 A read and a write that complete in the same cycle on one register return
 the old value to the read. Unmapped addresses answer SLVERR on read and
-write; a write to a read-only register is ignored and answers OKAY.
+write; a write to a read-only register is ignored and answers OKAY. A write
+of a host buffer register outside idle is refused and answers SLVERR (see
+Host buffer writes).
 
 Partition ports
 ---------------
@@ -91,7 +93,11 @@ Registers
 ---------
 
 Registers are 32 bits at byte addresses. Bits not listed read 0 and ignore
-writes. Counters are 32 bits, wrap, and clear on core reset.
+writes. Counters are 32 bits, wrap, and clear on core reset. The reset value
+of ``HOST_HEAD``, ``WIN_FIRST`` to ``WIN_HOST``, the counters and the core
+fields of ``STATUS`` (``WIN_STATE``, ``RING_FULL``, ``LOCKED``,
+``TAKING_PART``, ``STALLED``) is their core reset value, and a register reset
+alone leaves them.
 
 ======  ===============  ====  ==========  ==================================================
 Offset  Register         Type  Reset       Fields
@@ -109,10 +115,13 @@ Offset  Register         Type  Reset       Fields
 0x010   STALL_LIMIT      RW    4096        [15:0] core cycles
 0x014   TRIGGER          RW    0           [7:0] TRIG_MASK, [15:8] TRIG_MATCH
 0x018   WINDOW           RW    0x00400040  [7:0] PRE_ROWS, [31:16] POST_ROWS
-0x020   HOST_BASE_LO     RW    0           [31:9] address bits 31 to 9
-0x024   HOST_BASE_HI     RW    0           [7:0] address bits 39 to 32
-0x028   HOST_SIZE        RW    0           [23:9] bytes; 0 holds the drain. Written only
-                                           while WIN_STATE is idle
+0x020   HOST_BASE_LO     RW    0           [31:9] address bits 31 to 9. Written only while
+                                           WIN_STATE is idle
+0x024   HOST_BASE_HI     RW    0           [7:0] address bits 39 to 32. Written only while
+                                           WIN_STATE is idle
+0x028   HOST_SIZE        RW    0           [23:9] bytes; 0 holds the drain. A write restarts
+                                           the host buffer. Written only while WIN_STATE
+                                           is idle
 0x02C   HOST_HEAD        RO    0           [23:6] next byte offset the drain writes
 0x030   HOST_TAIL        RW    0           [23:6] byte offset up to which the host has read
 0x040   WIN_FIRST        RO    0           [8:0] first row, [19:16] first header offset
@@ -135,6 +144,107 @@ Offset  Register         Type  Reset       Fields
 WIN_FIRST, WIN_LAST, WIN_ROWS and WIN_HOST are valid once the window has
 closed, and keep their values until the next window opens.
 
+``WIN_STATE`` reads open from the core cycle after a trigger fires, while the
+ring is still idle, so it never reads idle between armed and open.
+
+Host buffer writes
+------------------
+
+``HOST_BASE_LO``, ``HOST_BASE_HI`` and ``HOST_SIZE`` are written only while
+``WIN_STATE`` is idle. A write in any other state is refused: it answers
+SLVERR, the register keeps its value and the drain sees nothing of it, not
+even the restart of a ``HOST_SIZE`` write. To change the host buffer, the
+host clears ``CTRL.ARM``, waits for ``WIN_STATE`` to read idle, and writes.
+
+A write is judged at its write edge, the rising ``clk_cfg`` edge at which
+``s_axil_bvalid`` rises. It sees the state of the ``clk_core`` cycle that ends
+at that edge, which is the ``WIN_STATE`` that a ``STATUS`` read returns when
+its data is registered at the same edge. Since every ``clk_cfg`` edge is also
+a ``clk_core`` edge, a change of state at core edge C is seen by writes whose
+edge is C + 1 or later, counted in core cycles, and a write at edge C still
+sees the state before C.
+
+An accepted write acts in the core as follows, with E its write edge and
+edges counted in core cycles:
+
+======  ================================================================
+Edge    Effect
+======  ================================================================
+E       The register holds the new value. A read registered at E returns
+        the old one.
+E + 1   The drain plans bursts with the new ``HOST_BASE`` and
+        ``HOST_SIZE``.
+E + 2   After a ``HOST_SIZE`` write, ``HOST_HEAD`` and the drain's next
+        row are 0. A read of ``HOST_HEAD`` registered at E + 2 still
+        returns the old value, one registered at E + 4 or later returns 0.
+======  ================================================================
+
+Two writes complete at least two ``clk_cfg`` cycles apart, so an accepted
+write has acted before a later write (``CTRL.ARM`` or ``CTRL.SW_TRIG``) can
+reach the trigger. The cases where a write meets a change of state:
+
+==============================  ==================================================
+Case                            Outcome
+==============================  ==================================================
+Trigger input or ``SW_TRIG``    A trigger fires only while armed, and the state
+fires near the write            reads armed before it and open after it, so the
+                                write is refused whichever cycle it meets.
+``ARM`` written just before     The trigger is armed from the ``ARM`` write's
+or after                        edge + 2, so a host buffer write at the next
+                                possible write edge (edge + 4) is refused. A host
+                                buffer write before the ``ARM`` write is accepted
+                                if ``WIN_STATE`` reads idle at its edge, and has
+                                then acted first.
+Last write response of a drain  With B the core edge that samples the last
+                                ``m_axi_bvalid``, ``HOST_HEAD`` holds its final
+                                value from B + 2. ``WIN_STATE`` leaves draining
+                                and ``IRQ_STATUS[0]`` is set at B + 4, and ``irq``
+                                rises at the first ``clk_cfg`` edge after B + 4.
+                                A write whose edge is B + 4 or earlier is refused,
+                                one at B + 5 or later is accepted if the trigger
+                                is not armed. An armed trigger takes the state to
+                                armed, and the write stays refused.
+``CLOSE``                       The window goes from open to draining and the
+                                write is refused on either side.
+``ARM`` cleared                 The trigger is disarmed from the clear's edge
+                                + 2, so with no window open or draining a host
+                                buffer write at the next possible write edge
+                                (edge + 4) is accepted.
+Core reset                      A core reset ends any window and disarms the
+                                trigger. ``WIN_STATE`` reads idle from the core
+                                edge at which ``m_axi_aresetn`` falls, so a write
+                                whose edge is one or more cycles later, while
+                                ``m_axi_aresetn`` is low or after it rises, is
+                                accepted until the host arms again. The reset
+                                clears ``HOST_HEAD`` and the drain's next row
+                                itself, so a restart that it absorbs changes
+                                nothing. ``HOST_TAIL`` keeps its value, so the
+                                host writes it to 0 after a core reset.
+Register reset                  ``rst_cfg_n`` is the reset of the AXI4-Lite
+                                port, so a write in progress when it is asserted
+                                is abandoned by the slave and by the host's
+                                master, which is reset with it. A write presented
+                                during the reset is taken after it and judged
+                                then. ``HOST_BASE`` and ``HOST_SIZE`` return to 0
+                                in every state, so an open or draining window
+                                then waits with ``HOST_SIZE`` 0. The window state,
+                                ``HOST_HEAD`` and the other core fields keep their
+                                values, and the responses of bursts already
+                                addressed still move ``HOST_HEAD`` on, without a
+                                wrap while ``HOST_SIZE`` is 0. The window stays
+                                open or draining, and host buffer writes are
+                                refused, until a core reset.
+==============================  ==================================================
+
+A window that opens while ``HOST_SIZE`` is 0 waits in the same way until a
+core reset, since ``HOST_SIZE`` can no longer be written. The host therefore
+writes ``HOST_SIZE`` before it arms, and after a register reset it restores
+``HOST_SIZE`` before it writes ``CTRL``.
+
+A ``HOST_SIZE`` write restarts ``HOST_HEAD`` but not ``HOST_TAIL``, so the
+host writes ``HOST_TAIL`` to 0 after it, or the drain counts the rows up to
+the old ``HOST_TAIL`` as still unread.
+
 Where requests meet
 -------------------
 
@@ -151,6 +261,7 @@ cycle
 CLOSE with no open window         ignored
 Register write during traffic     takes effect in the core within four core cycles; a record
                                   in flight keeps the settings that it was made with
+Host buffer write outside idle    refused with SLVERR; see Host buffer writes
 CHAN_EN cleared for a channel     it stops taking part at once; its queued records are
                                   discarded and counted
 AXI4-Lite write and read on one   independent; the read returns the value before the write

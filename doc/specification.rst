@@ -311,12 +311,22 @@ counted, and the drain goes on.
 
 A write of ``HOST_SIZE`` restarts the host buffer: ``HOST_HEAD`` and the
 drain's next row go to offset 0, and while ``HOST_SIZE`` is 0 the drain
-waits. The host writes ``HOST_BASE`` and ``HOST_SIZE`` only while
-``STATUS.WIN_STATE`` is idle, when no burst is open, since a window is
-drained only once its last response has come back. A write at any other
-time is outside this specification: the responses of bursts still open
-would move ``HOST_HEAD`` on from 0, past rows that those bursts did not
-write.
+waits. ``HOST_BASE_LO``, ``HOST_BASE_HI`` and ``HOST_SIZE`` are written only
+while ``STATUS.WIN_STATE`` is idle. A write in any other state (armed, open
+or draining) is refused: it is answered SLVERR, the register keeps its value
+and nothing reaches the drain. While a window is open or draining, bursts
+are open or can be planned, and a restart would let their responses move
+``HOST_HEAD`` past rows that they did not write. While armed, a trigger can
+open a window in any core cycle, so the host could not tell whether a write
+had acted before the window's first burst. The host therefore disarms
+before it changes the host buffer, and sets ``HOST_SIZE`` before it arms,
+since a window that opens with ``HOST_SIZE`` 0 waits until a core reset. A
+core reset ends any window and disarms the trigger.
+The *Mogote-TAG interface*, section Host buffer writes, gives the outcome
+cycle by cycle.
+
+Release 1.0 accepts these writes in every state, and its specification
+leaves a write outside idle undefined.
 
 Clocks, resets and modes
 ------------------------
@@ -354,8 +364,11 @@ rst_core_n        16 clk_core    Clears the top's queues, merge, packer, ring,
                                  registers keep their values.
 rst_cfg_n         8 clk_cfg      Returns every register to its reset value,
                                  which disables every channel and disarms the
-                                 trigger. The AXI4-Lite slave drops nothing:
-                                 it accepts no transfer during reset.
+                                 trigger. It is the reset of the AXI4-Lite
+                                 port, so the host's master is reset with it
+                                 and a transfer in progress is abandoned on
+                                 both sides. The slave accepts no transfer
+                                 during reset.
 rst_lnkN_n        16 clk_lnkN    Returns channel N to hunt and flushes its
                                  frame FIFO by handshake. The channel stops
                                  taking part, and joins again after it locks.
