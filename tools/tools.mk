@@ -17,6 +17,7 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 # own commands through the procedures of PNR_HOOKS.
 RUN_PNR     = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOKS   = tools/layout_hooks.tcl
+ECO_HOOKS   = tools/eco_hooks.tcl
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
 
 # Simulation. The simulator takes every core unless it is told otherwise.
