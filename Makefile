@@ -205,6 +205,9 @@ $(STAMPS)/drt: $(BUILD)/10_grt.odb FORCE
 $(BUILD)/11_drt.odb: $(STAMPS)/drt
 	$(call run_stage,11_drt,$(RUN_PNR) $(DRT_SCRIPT))
 
+# A functional ECO level (ECO_OF set) makes its 12_eco from the routed level
+# that it patches, in eco/eco.mk
+ifeq ($(ECO_OF),)
 $(STAMPS)/eco: $(BUILD)/11_drt.odb FORCE
 	$(call stamp,$< $(SDC_FILES) $(ECO_SCRIPT) $(CORNERS_TCL) $(RCX_RULES) $(MACRO_LIBS),$(ECO_VARS))
 
@@ -214,6 +217,7 @@ ECO_PASSES = from=11_drt; for corner in $(ECO_CORNERS); do \
 
 $(BUILD)/12_eco.odb: $(STAMPS)/eco
 	$(call run_stage,12_eco,$(SHELL) -c '$(ECO_PASSES)')
+endif
 
 $(STAMPS)/fill: $(BUILD)/12_eco.odb FORCE
 	$(call stamp,$< $(FILL_SCRIPT) $(COMMON_TCL),$(FILL_VARS))
@@ -359,13 +363,16 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	@mv $@.new $@
 	@echo "handoff: $(HANDOFF) written from $(BUILD)"
 
-# Both levels, the partition first, since the top's Liberty reads its views
+# Every level, the partition first, since the tops' Liberty reads its views.
+# Release 1.1 hands off the ECO top, whose views stand beside the 1.0 top's.
 CHAN_FINAL_BUILD ?= build/mogote_chan
 TOP_FINAL_BUILD  ?= build/mogote_tag
+ECO_FINAL_BUILD  ?= build/mogote_tag_eco
 
 handoff-all:
 	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
 	$(MAKE) LEVEL=mogote_tag BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag_eco BUILD=$(ECO_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 
 .PHONY: handoff handoff-all
 
@@ -375,27 +382,32 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Both levels rebuilt from clean build folders, both levels' whole sign-off
-# side by side (each log beside its report folder), then the project's own
-# checks. Every sign-off and the checks run even where one of them fails, and
-# the target fails if any of them did.
-# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv, one run
-# after the other, since both write that file.
-SIGNOFF_FLAGS ?=
+# Every level rebuilt from clean build folders: the partition, the 1.0 top and
+# the ECO top on it. Then the three whole sign-offs side by side (each log
+# beside its report folder), on 3, 6 and 6 of the machine's 15 cores, and the
+# project's own checks. Every sign-off and the checks run even where one of
+# them fails, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
+# after the other, since each writes that file.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_LEVELS   = mogote_chan mogote_tag mogote_tag_eco
+SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=6
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag $(HANDOFF_ROOT)
+	rm -rf build/mogote_chan build/mogote_tag build/mogote_tag_eco build/eco $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
+	$(MAKE) LEVEL=mogote_tag_eco gds
 	$(MAKE) handoff-all
-	@mkdir -p build/signoff; status=0; \
-	  $(SIGNOFF) run signoff/mogote_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_chan \
-	    > build/signoff/mogote_chan.log 2>&1 & chan=$$!; \
-	  if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$chan || status=1; chan=; fi; \
-	  $(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mogote_tag \
-	    > build/signoff/mogote_tag.log 2>&1 & top=$$!; \
-	  if [ -n "$$chan" ]; then wait $$chan || status=1; fi; tail -3 build/signoff/mogote_chan.log; \
-	  wait $$top || status=1; tail -3 build/signoff/mogote_tag.log; \
+	@mkdir -p build/signoff; status=0; pids=; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    threads=$$(for pair in $(SIGNOFF_THREADS); do [ "$${pair%=*}" = $$level ] && echo $${pair#*=}; done); \
+	    $(SIGNOFF) run signoff/$$level.toml -j $$threads $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	      > build/signoff/$$level.log 2>&1 & pid=$$!; \
+	    if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for level in $(SIGNOFF_LEVELS); do tail -3 build/signoff/$$level.log; done; \
 	  $(MAKE) checks || status=1; \
 	  exit $$status
 
@@ -410,6 +422,7 @@ bench bench-ci:
 
 -include murphi/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)
