@@ -1,0 +1,100 @@
+# Top level after the functional ECO of release 1.1: the 1.0 top's routed
+# database with the host buffer registers refused outside idle. The RTL and
+# bench are the 1.0 ones with eco/ applied, copied under build/eco/src.
+include = "signoff/mogote_tag.limits.toml"
+design = "build/eco/src/design.json"
+patience = 3
+
+[files]
+synth = "build/mogote_tag_eco/synth.v"
+def = "build/mogote_tag_eco/final.def"
+gds = "build/mogote_tag_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mogote_tag.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mogote_tag.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "mogote_chan"
+lef = "build/mogote_chan/mogote_chan.lef"
+gds = "build/mogote_chan/final.gds"
+lib = { SS = "build/mogote_chan/mogote_chan_SS.lib", TT = "build/mogote_chan/mogote_chan_TT.lib", FF = "build/mogote_chan/mogote_chan_FF.lib" }
+
+# Port budgets beyond the specification's
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous core and register resets, each synchronized by a sync_2ff in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lnk*_n"]
+to = ["u_chan*.rst_lnk_n"]
+modes = ["func"]
+reason = "link resets go straight to the partitions, whose own sign-off checks the synchronizer behind the pin"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "OKAY and EXOKAY pass and SLVERR and DECERR are errors, so bit 1 alone decides"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is not decoded"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The 1.0 top's final layout stands. The ECO adds cells in free sites only.
+[frozen]
+start = "build/mogote_tag/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 1.0 gates of the old write enables of the host buffer registers, whose
+# function the patch replaces, and the repair buffer that drove one of them
+except = ["_34166_", "_34168_", "_34169_", "_34171_", "_34172_", "_34173_", "_34174_", "_34282_", "_34303_", "_34304_", "_34308_", "_37659_", "rebuffer15519"]
+reason = "release 1.1 is a functional ECO on the signed-off 1.0 top; the cells excepted are the gates that the patch removes, which no longer drive anything"
+
+# The ECO's own targets, from the patch's estimate (runs/eco_1_1.rst)
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
