@@ -150,11 +150,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--rules", help="judge by the limits of this level")
     parser.add_argument("--report", required=True)
     parser.add_argument("figures", nargs="+")
     args = parser.parse_args()
 
-    rules = RULES.get((args.check, args.level)) or RULES.get((args.check, "*"))
+    rules = RULES.get((args.check, args.rules or args.level)) or RULES.get((args.check, "*"))
     if rules is None:
         print(f"check-{args.check} {args.level}: no limits for this level  FAIL")
         return 1

@@ -5,7 +5,9 @@ CHECKS_DIR    ?= build/checks
 CHECK_WORK    ?= $(CHECKS_DIR)/$(LEVEL)
 CHECK_FIGURES ?= $(CHECK_WORK)/figures
 CHECK_REPORTS ?= $(REPORTS)
-VERDICT       = $(PYTHON) scripts/check_verdict.py
+# A level may be judged by another level's limits, as a functional ECO is by its base level's
+CHECK_RULES  ?=
+VERDICT       = $(PYTHON) scripts/check_verdict.py $(if $(CHECK_RULES),--rules $(CHECK_RULES))
 
 # The geometry check imports the floorplan check, and no byte code is left beside them
 export PYTHONDONTWRITEBYTECODE = 1
@@ -13,6 +15,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 # Layout under check: the final files once they exist, else the placed ones
 LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/7_dpl.def)
 PLACED_DEF ?= $(BUILD)/7_dpl.def
+SCAN_ORDER ?= $(REPORTS)/scan_order.txt
 LAYOUT_V   ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/7_dpl.v)
 
 # Parasitics of a final layout (level, DEF, corner): the flow's own SPEF beside
@@ -57,6 +60,7 @@ checks:
 	@status=0; \
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_chan PARTITION= level-checks || status=1; \
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag level-checks || status=1; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag_eco level-checks || status=1; \
 	  exit $$status
 
 level-checks: $(LEVEL_CHECKS)
@@ -133,7 +137,7 @@ check-gray:
 
 # Vt shares, utilization, shape, channels and routing layers, from the DEF
 
-layout_check = @mkdir -p $(CHECK_FIGURES) && $(PYTHON) scripts/check_geometry.py $(1) --level $(LEVEL) \
+layout_check = @mkdir -p $(CHECK_FIGURES) && $(PYTHON) scripts/check_geometry.py $(1) --level $(or $(CHECK_RULES),$(LEVEL)) \
   --def $(LAYOUT_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --figures $(CHECK_FIGURES)/$(1).txt
 
 check-slvt:
@@ -167,7 +171,7 @@ check-scan: $(CELL_MODELS)
 	@mkdir -p $(SCAN_WORK) $(CHECK_FIGURES)
 	@rm -f $(SCAN_WORK)/obj/scan_sim $(SCAN_WORK)/sim.log
 	@$(PYTHON) scripts/check_scan.py prepare --figures $(CHECK_FIGURES)/scan.txt \
-	  --netlist $(scan_netlists) --stripped $(scan_stripped) --order $(REPORTS)/scan_order.txt \
+	  --netlist $(scan_netlists) --stripped $(scan_stripped) --order $(SCAN_ORDER) \
 	  $(if $(PARTITION),--partition-order $(PARTITION_DIR)/reports/scan_order.txt --partitions 4) \
 	  --chains $(SCAN_CHAINS_ALL) --plusargs $(SCAN_WORK)/plusargs.txt
 	-@$(RUN_VERILATE) --binary --timing -O1 -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
@@ -183,8 +187,10 @@ check-scan: $(CELL_MODELS)
 
 XCHECK_WORK  = $(CHECK_WORK)/xcheck
 XCHECK_SEED ?= 1
-XCHECK_FILES = rtl/mogote_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/ram_256x128.sv $(sort $(wildcard rtl/chan_*.sv)) \
-               $(sort $(wildcard rtl/tag_*.sv)) rtl/mogote_chan.sv rtl/mogote_tag.sv \
+XCHECK_RTL  ?= rtl
+XCHECK_FILES = $(addprefix $(XCHECK_RTL)/,mogote_pkg.sv sync_2ff.sv clk_gate.sv ram_256x128.sv) \
+               $(sort $(wildcard $(XCHECK_RTL)/chan_*.sv)) $(sort $(wildcard $(XCHECK_RTL)/tag_*.sv)) \
+               $(XCHECK_RTL)/mogote_chan.sv $(XCHECK_RTL)/mogote_tag.sv \
                tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/xcheck/xcheck_tb.sv
 
 check-xcheck:
@@ -195,7 +201,7 @@ check-xcheck:
 	@{ grep -E '^(figure|note) ' $(XCHECK_WORK)/sim.log; grep -q '^xcheck done' $(XCHECK_WORK)/sim.log || \
 	  echo "error the simulation did not finish, see $(XCHECK_WORK)/sim.log"; \
 	  grep '^unknown ' $(XCHECK_WORK)/sim.log | sed 's/^/note /'; } > $(CHECK_FIGURES)/xcheck.txt || true
-	@$(VERDICT) --check xcheck --level mogote_tag --report $(CHECK_REPORTS)/check_xcheck.txt $(CHECK_FIGURES)/xcheck.txt
+	@$(VERDICT) --check xcheck --level $(LEVEL) --report $(CHECK_REPORTS)/check_xcheck.txt $(CHECK_FIGURES)/xcheck.txt
 
 # XOFF and trigger latency, measured in the bench's own runs with a probe bound into the top
 #
@@ -204,6 +210,7 @@ check-xcheck:
 # measures none. LATENCY_RTL names another copy of the RTL, as the cases do.
 
 LATENCY_WORK         = $(CHECK_WORK)/latency
+CHECK_DESIGN        ?= design.json
 LATENCY_RTL         ?= rtl
 LATENCY_RUNS         = $(PYTHON) tests/latency/latency_runs.py
 LATENCY_TIMEOUT     ?= 120
@@ -214,7 +221,7 @@ LATENCY_TRIG_IN_RUNS ?= workload windows
 check-latency:
 	@mkdir -p $(LATENCY_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
 	@rm -f $(LATENCY_WORK)/runs.txt $(LATENCY_WORK)/*.log $(LATENCY_WORK)/*.rc
-	-@$(LATENCY_RUNS) plan --design design.json --rtl $(LATENCY_RTL) \
+	-@$(LATENCY_RUNS) plan --design $(CHECK_DESIGN) --rtl $(LATENCY_RTL) \
 	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/latency/latency_probe.sv \
 	  --expect-xoff "$(LATENCY_XOFF_RUNS)" --expect-trigger "$(LATENCY_TRIGGER_RUNS)" \
 	  --expect-trig-in "$(LATENCY_TRIG_IN_RUNS)" --filelist $(LATENCY_WORK)/files.f --runs $(LATENCY_WORK)/runs.txt \
@@ -224,7 +231,7 @@ check-latency:
 	    > $(LATENCY_WORK)/$$name.log 2>&1 || status=$$?; echo $$status > $(LATENCY_WORK)/$$name.rc; \
 	  done < $(LATENCY_WORK)/runs.txt; fi
 	@$(LATENCY_RUNS) judge --runs $(LATENCY_WORK)/runs.txt --work $(LATENCY_WORK) --figures $(CHECK_FIGURES)/latency.txt
-	@$(VERDICT) --check latency --level mogote_tag --report $(CHECK_REPORTS)/check_latency.txt $(CHECK_FIGURES)/latency.txt
+	@$(VERDICT) --check latency --level $(LEVEL) --report $(CHECK_REPORTS)/check_latency.txt $(CHECK_FIGURES)/latency.txt
 
 # A partition whose frame FIFO is flushed reports no backlog. The bench's own
 # runs, planned as for the latency check, with a probe bound into each
@@ -238,7 +245,7 @@ FLUSH_TIMEOUT ?= 120
 check-flush:
 	@mkdir -p $(FLUSH_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
 	@rm -f $(FLUSH_WORK)/runs.txt $(FLUSH_WORK)/*.log $(FLUSH_WORK)/*.rc
-	-@$(LATENCY_RUNS) plan --design design.json --rtl $(FLUSH_RTL) \
+	-@$(LATENCY_RUNS) plan --design $(CHECK_DESIGN) --rtl $(FLUSH_RTL) \
 	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/flush/flush_probe.sv \
 	  --filelist $(FLUSH_WORK)/files.f --runs $(FLUSH_WORK)/runs.txt > $(FLUSH_WORK)/plan.log 2>&1
 	-@if [ -f $(FLUSH_WORK)/runs.txt ]; then while read -r name plusargs; do \
@@ -246,7 +253,7 @@ check-flush:
 	    > $(FLUSH_WORK)/$$name.log 2>&1 || status=$$?; echo $$status > $(FLUSH_WORK)/$$name.rc; \
 	  done < $(FLUSH_WORK)/runs.txt; fi
 	@$(FLUSH_RUNS) --runs $(FLUSH_WORK)/runs.txt --work $(FLUSH_WORK) --figures $(CHECK_FIGURES)/flush.txt
-	@$(VERDICT) --check flush --level mogote_tag --report $(CHECK_REPORTS)/check_flush.txt $(CHECK_FIGURES)/flush.txt
+	@$(VERDICT) --check flush --level $(LEVEL) --report $(CHECK_REPORTS)/check_flush.txt $(CHECK_FIGURES)/flush.txt
 
 # Hand-off views read back
 #
