@@ -226,8 +226,11 @@ Register reset                  ``rst_cfg_n`` is the reset of the AXI4-Lite
                                 master, which is reset with it. A write presented
                                 during the reset is taken after it and judged
                                 then. ``HOST_BASE`` and ``HOST_SIZE`` return to 0
-                                in every state, so an open or draining window
-                                then waits with ``HOST_SIZE`` 0. The window state,
+                                in every state. The drain addresses no burst
+                                from the second core edge after the synchronized
+                                register reset begins, so none goes outside the
+                                host buffer, and an open or draining window then
+                                waits with ``HOST_SIZE`` 0. The window state,
                                 ``HOST_HEAD`` and the other core fields keep their
                                 values, and the responses of bursts already
                                 addressed still move ``HOST_HEAD`` on, without a

@@ -1,6 +1,14 @@
 --- a/rtl/mogote_tag.sv
 +++ b/rtl/mogote_tag.sv
-@@ -456,6 +456,7 @@
+@@ -373,6 +373,7 @@
+     .host_size_rows  (host_size_rows),
+     .host_tail_rows  (host_tail_rows),
+     .host_restart    (cmd_host_restart),
++    .cfg_reset       (cfg_reset),
+     .drain_start     (drain_start),
+     .drain_first_row (drain_first_row),
+     .drain_rows      (drain_rows),
+@@ -456,6 +457,7 @@
      .cmd_host_restart   (cmd_host_restart),
      .cfg_reset          (cfg_reset),
      .armed              (armed),
@@ -8,6 +16,30 @@
      .window_state       (window_state),
      .ring_full          (ring_full),
      .sts_locked         (sts_locked),
+--- a/rtl/tag_drain.sv
++++ b/rtl/tag_drain.sv
+@@ -14,6 +14,7 @@
+   input  logic [17:0]  host_size_rows,
+   input  logic [17:0]  host_tail_rows,
+   input  logic         host_restart,
++  input  logic         cfg_reset,
+ 
+   // Window from the ring
+   input  logic         drain_start,
+@@ -156,7 +157,12 @@
+     plan_issue_next <= (issue_sum == host_size_rows) ? 18'd0 : issue_sum;
+   end
+ 
+-  assign plan = plan_ok && active && (plan_hold == 3'd0) && !m_axi_awvalid && (w_open < 2'd2) && (b_queue_count < 3'd4);
++  // A register reset takes HOST_BASE and HOST_SIZE to 0 under plans made with
++  // the old ones, which would address a burst outside the host buffer. The
++  // reset's own flag holds planning from before the settings change until
++  // the pipeline has seen HOST_SIZE 0.
++  assign plan = plan_ok && active && (plan_hold == 3'd0) && !m_axi_awvalid && (w_open < 2'd2) && (b_queue_count < 3'd4) &&
++                !cfg_reset;
+ 
+   // Address channel
+   always_ff @(posedge clk) begin
 --- a/rtl/tag_regs.sv
 +++ b/rtl/tag_regs.sv
 @@ -51,6 +51,7 @@

@@ -181,31 +181,44 @@ foreach net_name [dict keys $touched_nets] {
   }
 }
 
-# Each new cell starts at the centre of the cells that it connects
-foreach inst $new_cells {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst && [dict exists $start_places [$neighbour getName]]} {
-        lassign [$neighbour getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# Each new cell starts at the centre of the cells that it connects. A cell
+# that connects only new cells waits for a later pass, when they have a place.
+set placed [dict create]
+set waiting $new_cells
+while {[llength $waiting] > 0} {
+  set next {}
+  foreach inst $waiting {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$neighbour ne $inst && ([dict exists $start_places $name] || [dict exists $placed $name])} {
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
     }
+    if {[llength $xs] == 0} {
+      lappend next $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
   }
-  if {[llength $xs] == 0} {
-    error "eco: new cell [$inst getName] connects no 1.0 cell"
+  if {[llength $next] == [llength $waiting]} {
+    error "eco: new cells [lmap inst $next {$inst getName}] connect no placed cell"
   }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set waiting $next
 }
 
 # Legalization moves the new cells alone: every 1.0 cell is held in place

@@ -73,10 +73,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [frozen]
 start = "build/mogote_tag/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 1.0 gates of the old write enables of the host buffer registers, whose
-# function the patch replaces, and the repair buffer that drove one of them
-except = ["_34166_", "_34168_", "_34169_", "_34171_", "_34172_", "_34173_", "_34174_", "_34282_", "_34303_", "_34304_", "_34308_", "_37659_", "rebuffer15519"]
-reason = "release 1.1 is a functional ECO on the signed-off 1.0 top; the cells excepted are the gates that the patch removes, which no longer drive anything"
+reason = "release 1.1 is a functional ECO on the signed-off 1.0 top, which adds cells and removes none"
 
 # The ECO's own targets, from the patch's estimate (runs/eco_1_1.rst)
 [[goal]]
