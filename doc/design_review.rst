@@ -301,3 +301,122 @@ the plan.
      - Only the west edge's outputs (``pcsN_xoff``) get a buffer there,
        at the height of their pin.
      - Stitch report (4 buffers added), top sign-off electrical, pass.
+
+Review of the host buffer write refusal
+---------------------------------------
+
+Release 1.1 refuses a write of ``HOST_BASE_LO``, ``HOST_BASE_HI`` or
+``HOST_SIZE`` outside idle (specification, Host buffer and drain; interface,
+Host buffer writes). The change was reviewed in the same way as the plan, by
+a reviewer who had only the specification, the interface, the integration
+notes and the change to them, and none of the RTL. The reviewer worked 30
+cases through them, and 23 held as written. The seven faults below were
+found, and each was fixed in the documents before the bench's tests were
+written against them. H0 was found while the change was written, before the
+review, and H8 by the bench's new run on the first RTL patch. The RTL patch
+fixes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H0
+     - A trigger fires at core edge F. The trigger is disarmed from F on,
+       but the ring leaves idle only at F + 1, so ``WIN_STATE`` reads idle
+       for one core cycle. A ``HOST_SIZE`` write with its edge at F + 1
+       would be accepted, restart the drain at F + 3 and leave the window's
+       ``WIN_HOST`` at the offset from before the restart.
+     - serious
+     - ``WIN_STATE`` reads open from the cycle after a trigger fires, and
+       the refusal is judged on that state (RTL patch).
+     - test=host_writes, writes around a ``trig_in`` trigger and ``SW_TRIG``, pass.
+   * - H1
+     - A write is in progress when ``rst_cfg_n`` is asserted. The change
+       said that it is lost without a response, while the specification
+       said the slave drops nothing, and nothing reset the host's master,
+       which would wait for ever.
+     - serious
+     - ``rst_cfg_n`` is the reset of the AXI4-Lite port, so the host's
+       master is reset with it and the transfer is abandoned on both sides
+       (specification, Clocks, resets and modes; integration, Register
+       programming).
+     - test=host_writes, 32 ``rst_cfg_n`` trials in mid-drain, pass.
+   * - H2
+     - The host arms with ``HOST_SIZE`` 0, or a register reset takes
+       ``HOST_SIZE`` to 0 during a window. The window waits, every
+       ``HOST_SIZE`` write is refused, and only a core reset ends it. With
+       ``HOST_SIZE`` 0 at the window's start no burst was sent, so a write
+       then would have been safe.
+     - serious
+     - No RTL change. An exit needs either a copy of the host buffer in the
+       drain or a count of the window's bursts in the refusal, which is
+       more than this ECO carries. The outcome and the recovery by core
+       reset are specified, and the host writes ``HOST_SIZE`` before it
+       arms. Listed as a weakness.
+     - test=host_writes, 32 ``rst_cfg_n`` trials in mid-drain, pass.
+   * - H3
+     - The integration notes copied ``HOST_HEAD`` to ``HOST_TAIL`` and then
+       wrote ``HOST_SIZE``. The restart took ``HOST_HEAD`` to 0 and left
+       ``HOST_TAIL`` at 130 rows, so a second window of 130 rows stopped
+       one row short and never drained.
+     - serious
+     - The programming sequence writes the host buffer first and
+       ``HOST_TAIL`` to 0 after it, and again after a core reset
+       (integration, Register programming; interface, Host buffer writes).
+       The behaviour is that of release 1.0.
+     - test=host_writes, windows after accepted ``HOST_SIZE`` writes, pass.
+   * - H4
+     - The core reset row did not say that a core reset disarms the
+       trigger, had no end to "after it", and was timed from an edge that
+       no port shows.
+     - moderate
+     - The row is timed from the edge at which ``m_axi_aresetn`` falls,
+       says that the trigger is disarmed, and ends when the host arms
+       again.
+     - test=host_writes, four ``rst_core_n`` trials in mid-drain, pass.
+   * - H5
+     - The register table gave ``HOST_HEAD`` and ``WIN_STATE`` a reset value
+       of 0, which read as a register reset taking them to 0 in mid-drain,
+       and ``HOST_HEAD`` had no wrap rule for ``HOST_SIZE`` 0.
+     - moderate
+     - The core-owned fields take their core reset value and keep their
+       values over a register reset. With ``HOST_SIZE`` 0, ``HOST_HEAD``
+       advances without a wrap (interface, Registers and Host buffer
+       writes).
+     - test=host_writes, 32 ``rst_cfg_n`` trials in mid-drain, pass.
+   * - H6
+     - The drained interrupt was not placed against ``WIN_STATE``, so a
+       host that answers ``irq`` could not know whether its host buffer
+       write would be accepted.
+     - moderate
+     - ``IRQ_STATUS[0]`` is set at the same core edge at which
+       ``WIN_STATE`` leaves draining (B + 4), and ``irq`` rises at the next
+       ``clk_cfg`` edge.
+     - test=host_writes, writes from B - 5 to B + 8 with the ``irq`` edge, pass.
+   * - H7
+     - Two rows of the case table said "accepted" where a draining window
+       refuses.
+     - minor
+     - Both rows name the condition (idle at the edge, no window open or
+       draining).
+     - test=host_writes, writes around ``ARM`` set and cleared, pass.
+   * - H8
+     - A register reset in mid-drain takes ``HOST_BASE`` and ``HOST_SIZE``
+       to 0 while the drain's three-stage burst planning still holds a plan
+       made with the old ``HOST_SIZE``. That plan takes the new base, and a
+       16-beat burst went to address 0x0C00, outside the host buffer. The
+       same burst was seen on the 1.0 RTL.
+     - serious
+     - The drain plans no burst while the register reset's flag is up,
+       which is from the second core edge of the synchronized reset for at
+       least 16 core cycles, longer than the planning pipeline. A guard on
+       ``HOST_SIZE`` 0 itself missed setup by 86.5 ps at SS on the plan's
+       fan-out and was dropped (runs/eco_1_1.rst).
+     - test=host_writes, ``rst_cfg_n`` swept from 10 edges before to 5
+       after a held burst address, pass; it failed with 7 errors before
+       the fix.

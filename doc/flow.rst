@@ -174,18 +174,60 @@ there stops the resizer. At the top, the stitch stage also keeps a buffer at
 each output that a partition drives (``pcsN_xoff``), in the port column
 west of the partitions.
 
-``make signoff`` removes both build folders and ``build/handoff``, builds
-the partition through its views and the top through its GDS, writes both
-hand-off folders, runs the whole sign-off of the partition and then of the
-top, each into its own folder under
-``build/signoff/``, and then ``make checks``. It runs every sign-off and the
-checks even where one fails, and fails if any of them did. A whole run of
-the top takes about an hour, so it is not part of CI.
+``make signoff`` removes the build folders of both levels, of the ECO and
+``build/handoff``, builds the partition through its views, the 1.0 top and
+the ECO top (see Functional ECO) through their GDS, writes the three
+hand-off folders, runs the three whole sign-offs side by side, on 3, 6 and 6
+threads, each into its own folder under ``build/signoff/``, and then ``make
+checks``, which runs every own check on the partition, the 1.0 top and the
+ECO top. It runs every sign-off and the checks even where one fails, and
+fails if any of them did. A whole run of a top takes more than an hour, so
+it is not part of CI.
 
 A level can name scripts of its own in its ``config.mk`` (``FLOORPLAN_SCRIPT``,
 ``PDN_SCRIPT``, ``STITCH_SCRIPT``, ``PICTURE_SCRIPT``, ``CTS_SCRIPT``, with the
 settings that they add in ``FLOORPLAN_VARS_LEVEL`` and the like), as the top
 does for its floorplan, grid, stitch and clock tree.
+
+Functional ECO
+--------------
+
+Release 1.1 changes one register rule (host buffer writes outside idle are
+refused) as an ECO on the routed 1.0 top, which stays as it was: ``make
+LEVEL=mogote_tag gds`` still builds release 1.0 byte for byte. The level
+``mogote_tag_eco`` (``flow/mogote_tag_eco/config.mk``) takes every setting of
+the top and builds in ``build/mogote_tag_eco``.
+
+=================  ==========================  ===============================================
+Target             Script                      Result
+=================  ==========================  ===============================================
+eco-source         ``eco/eco.mk``              ``build/eco/src``: ``rtl/``, ``tb/`` and
+                                               ``design.json`` with ``eco/rtl.patch`` and
+                                               ``eco/tb.patch`` applied
+synth              ``tools/synth.tcl``         ``1_synth.v`` of the patched RTL, by the same
+                                               step as 1.0
+patch              ``flow/eco_derive.tcl``,    ``patch/patch.tcl``: the 1.0 synthesis netlist
+                   ``flow/eco_patch.py``       taken to the new one in a scratch session, and
+                                               the cells added, removed and rewired
+eco                ``flow/eco_apply.tcl``      ``12_eco.odb``: the patch on the 1.0 top's
+                                               ``final.odb``, placed and routed
+fill, final, gds   as for the other levels     ``final.*`` of the ECO top
+=================  ==========================  ===============================================
+
+Both netlists of the patch stage come straight from synthesis, so they
+differ in function only, not in scan, clock tree or repair. The ECO stage
+replays the patch on the routed database by cell and net name. It sweeps
+the gates that drive nothing afterwards, takes the fill out, puts each new
+cell at the centre of the cells that it connects and legalizes the new cells
+with every 1.0 cell held (status ``FIRM``). It fails if any 1.0 cell moved.
+Only the nets whose pins changed lose their wires, and the incremental
+global route and the detailed route wire them again. The fill stage then
+fills the rows as before, and a gap that no new cell touched gets the same
+filler cells under the same names. A patch that needed a new flop would have
+to be stitched into the nearest chain by hand, since the stage adds no scan;
+this one adds none. The ECO is signed off by
+``signoff/mogote_tag_eco.toml``, whose ``[frozen]`` table starts from the
+1.0 top's final DEF (runs/eco_1_1.rst).
 
 Hand-off
 --------
@@ -193,7 +235,8 @@ Hand-off
 Chip integration places the top as a hard block, four times. ``make
 handoff`` writes for one level a folder ``build/handoff/LEVEL`` with every
 view of it, each from the level's final files, and ``make handoff-all``
-writes both, the partition first. ``make signoff`` runs it after the top's
+writes the partition's, the 1.0 top's and the ECO top's, the partition
+first. Release 1.1 hands off ``build/handoff/mogote_tag_eco``. ``make signoff`` runs it after the top's
 GDS, so a clean build always leaves the hand-off that matches its sign-off.
 
 =========================  =============================================================

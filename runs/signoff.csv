@@ -29,3 +29,18 @@ mogote_tag,setup_slack_ns,0.017974
 mogote_tag,synth_cells,28009
 mogote_tag,timed_endpoints,43006
 mogote_tag,wire_length_um,703198
+mogote_tag_eco,bench_line_rate_pct,100
+mogote_tag_eco,bench_merge_rate_pct,100
+mogote_tag_eco,cell_area_um2,7631.52
+mogote_tag_eco,core_area_um2,110389
+mogote_tag_eco,die_area_um2,113953
+mogote_tag_eco,excepted_endpoints,44
+mogote_tag_eco,exceptions,9
+mogote_tag_eco,hold_slack_ns,0.006177
+mogote_tag_eco,max_delays_ns,7.5
+mogote_tag_eco,period_ns,0.94118
+mogote_tag_eco,power_mw,102.848
+mogote_tag_eco,setup_slack_ns,0.017953
+mogote_tag_eco,synth_cells,28089
+mogote_tag_eco,timed_endpoints,43006
+mogote_tag_eco,wire_length_um,704023
