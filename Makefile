@@ -401,7 +401,7 @@ signoff:
 	$(MAKE) handoff-all
 	@mkdir -p build/signoff; status=0; pids=; \
 	  for level in $(SIGNOFF_LEVELS); do \
-	    threads=$$(for pair in $(SIGNOFF_THREADS); do [ "$${pair%=*}" = $$level ] && echo $${pair#*=}; done); \
+	    threads=$$(echo " $(SIGNOFF_THREADS) " | sed "s/.* $$level=\([0-9]*\) .*/\1/"); \
 	    $(SIGNOFF) run signoff/$$level.toml -j $$threads $(SIGNOFF_FLAGS) --out build/signoff/$$level \
 	      > build/signoff/$$level.log 2>&1 & pid=$$!; \
 	    if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
