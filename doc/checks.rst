@@ -8,8 +8,12 @@ skew, the floorplan figures, timing across the hierarchy, scan shift, the
 state of the outputs after reset, two latencies and one rule of the
 partition's ports that the testbench cannot see from the top's. We check these with
 short scripts of our own. Each check is a make target in ``scripts/checks.mk``, and ``make
-checks`` runs every one of them for both levels. None of them repeats a
-check that sign-off makes.
+checks`` runs every one of them for both levels and for the ECO top of
+release 1.1 (``LEVEL=mogote_tag_eco``). The ECO top is judged by the top's
+limits (``CHECK_RULES``), with the 1.0 top's scan order and placed DEF,
+since the ECO adds no flop and moves no cell, and its four-state, latency
+and flush benches read the patched copy under ``build/eco/src``. None of
+them repeats a check that sign-off makes.
 
 Every check prints one line that ends in ``PASS`` or ``FAIL`` with the
 figure nearest its limit, and writes a short report to

@@ -10,6 +10,9 @@ ECO_SOURCE = build/eco/src
 ECO_START  = build/$(ECO_OF)/final.odb
 RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 
+# The top's own picture script draws the ECO top too
+PICTURE_SCRIPT = flow/$(ECO_OF)/picture.tcl
+
 # The copy is made before synthesis reads it
 $(BUILD)/stamps/synth: eco-source
 
