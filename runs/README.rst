@@ -42,6 +42,16 @@ clean_signoff (55c2644)     mogote_chan  sign-off    +106.1        0           +
 clean_signoff (55c2644)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
 clean_signoff (e6bb4ca)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
 clean_signoff (e6bb4ca)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
+eco_1_1 (first patch)       ECO top      final       +21.6         0           +6.4       -         0          - / -
+                                         timing
+eco_1_1 (first patch)       ECO top      sign-off    +18.0         0           +6.2       -         0          7632 / 55,192
+eco_1_1 (HOST_SIZE guard)   ECO top      final       -86.5         -777.8      +6.4       -         0          - / -
+                                         timing
+eco_1_1 (final patch)       ECO top      final       +18.8         0           +6.4       -         0          - / -
+                                         timing
+clean_signoff (5176d4d)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
+clean_signoff (5176d4d)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
+clean_signoff (5176d4d)     ECO top      sign-off    +14.7         0           +6.2       -         0          7632 / 55,191
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
@@ -50,5 +60,6 @@ of the rules that stock ASAP7 blocks break too. The partition's runs are
 described in ``chan_route.rst``, and the top's in ``top_route.rst``,
 ``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` and ``clean_signoff.rst`` cover the clean
 rebuilds of both levels, and ``mutants.rst`` the bench's tests for the
-mutants that survived it. The top's ``final timing`` row is the flow's own report on
+mutants that survived it. ``eco_1_1.rst`` records the functional ECO of
+release 1.1 and its clean build, and ``eco_tests.rst`` its bench. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.
