@@ -10,43 +10,58 @@ cycle-tag order, packs them into a ring of 512 rows of 512 bits held in eight
 fakeram_256x128 macros, and drains a trigger window to host memory over a
 256-bit AXI4 write master. Registers sit on an AXI4-Lite slave.
 
-<img src="doc/images/mogote_tag_routed.png" alt="routed top: four partitions west, two SRAM columns east" width="160">
+<img src="doc/images/mogote_tag_eco_routed.png" alt="routed top of release 1.1: four partitions west, two SRAM columns east" width="160">
 
-**Version 1.0.** Both levels are signed off. On commit 55c2644, `make signoff`
-in a fresh clone with an empty build folder rebuilt both levels, their
-hand-off views and the project's checks, and each level's whole sign-off
-ended `SIGNOFF PASS`. The release runs (`signoff run --release`) of both
-levels on the same commit and build also ended `SIGNOFF PASS`, with
-nothing pending. The figures below are from that build (runs/clean_signoff.rst),
-and the picture is drawn from a final DEF byte for byte equal to its own.
-The commits after 55c2644 change documents, run records and the project's
-own checks (one more, `make check-flush`, and a wider hand-off read-back),
-and no input of either sign-off: the RTL, testbench, constraints, sign-off
-configurations, flow and Makefile are as they were (`git diff 55c2644 --
-rtl tb constraints signoff flow design.json designs Makefile` is empty), and
-tools/ differs only in its README. A second clean `make signoff`, on commit
-e6bb4ca in a fresh clone beside the specification's lock, rebuilt both
-layouts byte for byte equal to those of 55c2644, and both whole runs ended
-`SIGNOFF PASS` with the lock compared (28 and 30 items), with every figure
-the same; every check passed, the flush check and the wider read-back among
-them (runs/clean_signoff.rst). The release runs, repeated on e6bb4ca, also
-ended `SIGNOFF PASS` with nothing pending (runs/release_1_0_e6bb4ca.txt). CI (`.ci/run`) passed 9 of 9 on a fresh
-clone of commit cbfbc27 with an empty `HOME`.
+**Version 1.1.** Release 1.1 is a functional ECO on the signed-off 1.0 top.
+A write of `HOST_BASE_LO`, `HOST_BASE_HI` or `HOST_SIZE` while
+`STATUS.WIN_STATE` is not idle is now refused with SLVERR, the register
+keeps its value and the drain sees nothing of it. In 1.0 such a write
+restarted the host buffer under open bursts, whose responses then moved
+`HOST_HEAD` past rows they had not written. Two more changes came with it:
+`WIN_STATE` reads open from the cycle after a trigger fires (it read idle
+for one cycle), and the drain plans no burst during a register reset, which
+in 1.0 could address one burst outside the host buffer. The specification
+gives every case cycle by cycle (doc/interface.rst, Host buffer writes), and
+a design review of the change is in doc/design_review.rst. The ECO adds 16
+cells in free sites of the 1.0 layout and moves none (runs/eco_1_1.rst).
+The hand-off of release 1.1 is `build/handoff/mogote_tag_eco`.
+
+Every level is signed off. On commit 5176d4d, `make signoff` in a fresh
+clone beside the specification's lock, with an empty build folder, rebuilt
+the partition, the 1.0 top and the ECO top, their hand-off views and the
+project's checks, and all three whole sign-offs ended `SIGNOFF PASS` (the
+ECO's with 31 items passed, its frozen table and goals among them). The
+partition's and the 1.0 top's final DEF, netlist and GDS came out byte for
+byte those of release 1.0, and the ECO top's those of the working build
+that the run records describe. The partition's release run (`signoff run --release`) on the same commit and
+build ended `SIGNOFF PASS` with nothing pending (runs/release_1_1.txt). The
+ECO top's release run had not ended when this was written; a first try of
+it beside the three whole runs was stopped when the machine ran out of
+memory, and it was started again alone. The figures below are from
+that build (runs/eco_1_1.rst, Clean build), and the picture is drawn from
+the ECO top's final DEF. The commits after 5176d4d change documents, run
+records, tools/README.rst, the picture and the ECO level's picture setting,
+and no input of any sign-off.
+
+Release 1.0 stands as it was: its RTL, testbench, constraints and the
+scripts and settings of its stages are unchanged (`git diff 55c2644 -- rtl
+tb constraints design.json designs` is empty), and `make` rebuilds its
+layouts byte for byte (runs/clean_signoff.rst).
+The ECO's RTL and bench changes are patches in eco/, applied to a copy under
+build/eco/src.
 
 ## Targets and results
 
-Every figure is from the clean build of commit 55c2644: sign-off's figures
-from its whole runs (`build/signoff/mogote_chan`, `build/signoff/mogote_tag`),
-the others from `make checks` at the end of the same `make signoff`, except
-two: the flush row, whose check came later and was run on its own, and the
-hand-off row, whose check now compares every port and was run again on that
-build's views (doc/checks.rst, Results and Hand-off views read back). The
-layouts are byte for byte those of the working builds that the run records
-describe.
+Every figure is from the clean build of commit 5176d4d: sign-off's
+figures from its whole runs (`build/signoff/mogote_chan`,
+`build/signoff/mogote_tag_eco`), the others from `make checks` at the end of
+the same `make signoff`. The partition column is unchanged from release 1.0.
+Where the ECO top differs from the 1.0 top, the 1.0 figure follows in
+brackets.
 
-| Target | Limit | Partition | Top | From |
+| Target | Limit | Partition | Top, release 1.1 (ECO) | From |
 |---|---|---|---|---|
-| Setup slack, SS, func / shift | >= 0 | +106.1 / +443.4 ps | +18.0 / +283.4 ps (SRAM paths: *estimate*) | sign-off slack |
+| Setup slack, SS, func / shift | >= 0 | +106.1 / +443.4 ps | +14.7 (+18.0) / +283.4 ps (SRAM paths: *estimate*) | sign-off slack |
 | Hold slack, worst corner | >= 0 | +3.7 ps (FF) | +6.2 ps (FF) (SRAM paths: *estimate*) | sign-off slack |
 | Hold buffers, share of cell area | < 8% / < 10% | 5.76% | 2.37% | make check-hold |
 | Hold slack at TT | >= 0 | +12.2 ps | +11.4 ps | make check-hold |
@@ -54,7 +69,7 @@ describe.
 | Skew through the hierarchy | <= 100 ps | | 53.2 ps (SS) | make check-clocks |
 | Insertion delay | <= 350 ps / <= 595 ps from the top root | 230 ps | 442.7 ps (partitions 202.8 ps) | make check-clocks |
 | Gray pointer bus skew | < 470 ps | 93.8 ps | | make check-gray |
-| SLVT share of cells | <= 35% | 0.09% | 9.27% | make check-slvt |
+| SLVT share of cells | <= 35% | 0.09% | 9.26% (9.27%) | make check-slvt |
 | Utilization (plan's definition, placed) | 54% / 52% | 53.9% | 51.9% | make check-geometry |
 | Outline, goal of the frozen RTL | 9,590-9,780 / 112,800-115,100 um² | 9,682 um² | 113,953 um² | sign-off goals |
 | Aspect ratio, channels between partitions | 2.5:1, <= 12 um | 2.498 | 9.97 to 10.02 um | make check-geometry |
@@ -63,17 +78,20 @@ describe.
 | Power, workload at TT | | 5.37 mW | 102.85 mW *estimate* | sign-off power |
 | Router and DRC markers | 0 | 0 / 0 | 0 / 0 | sign-off routing, drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 28,009 | sign-off size |
+| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 27,972 (28,009) | sign-off size |
 | XOFF after the write that reaches the mark | <= 4 link clocks | | 3 | make check-latency |
 | Trigger to the ring's freeze of the window's first row | <= 4 core cycles | | 4 | make check-latency |
 | Bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | sign-off bench |
 | Coverage, lines / branches | >= 90% | 100% / 99.0% | 99.6% / 99.3% | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (one more survivor caught by make check-flush) | 100% / 100% | sign-off mutants |
-| Partition ports through a flush: no backlog, no lock right after a core reset | 0 cycles | | 0 in 57 flushes and 80 core resets, 11 runs | make check-flush |
-| Flat timing across the hierarchy | >= 0 | | setup +17.7 ps (SS), hold +3.4 ps (FF) | make check-flat |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (one more survivor caught by make check-flush) | 100% / 100% on the patched RTL | sign-off mutants |
+| Partition ports through a flush: no backlog, no lock right after a core reset | 0 cycles | | 0 in 61 flushes and 228 core resets, 12 runs | make check-flush |
+| Flat timing across the hierarchy | >= 0 | | setup +18.8 (+17.7) ps (SS), hold +3.4 ps (FF) | make check-flat |
 | Scan shift, chains and XOFF held | all | 4 chains | 20 chains, XOFF high on 6,582 edges | make check-scan |
 | Control outputs unknown after reset | 0 | | 0 of 14 | make check-xcheck |
-| Hand-off views read back, port slack against the netlist | within 5 ps | 0.31 ps (135 slacks) | 3.66 ps (402 slacks) | make check-handoff |
+| Hand-off views read back, port slack against the netlist | within 5 ps | 0.31 ps (135 slacks) | 3.65 (3.66) ps (402 slacks) | make check-handoff |
+| ECO: cells added, removed, moved, resized | goals 40, 20, 0, 0 | | 16, 0, 0, 0 | sign-off frozen, goals |
+| ECO: nets rerouted | goal 150 | | 46 | sign-off frozen |
+| ECO: 1.0 layout kept (ports, pins, order, outline, placement, clock tree) | unchanged | | pass, 6 of 6 items | sign-off frozen |
 
 Figures marked *estimate* rest on the SRAM's typical-only timing view or on
 the 5 mW that each SRAM is assumed to draw (the specification's limits
@@ -83,34 +101,29 @@ views and arcs this touches.
 
 ## What is closed and what is open
 
-Closed: every sign-off item at both levels, both in the whole runs and in
-the release runs, and every target check of the project's own. Each of those
-checks fails on its bad input: `make check-cases`, run on the same layouts
-after the clean build, saw all 13 cases fail as they must. Run again
-at commit cbfbc27, with the flush check's two cases added, all 15 failed, and
-`make checks` passed on the same layouts.
-`signoff/pending` is empty.
-This release closed the last open points of the first pass:
+Closed: every sign-off item at every level (the partition, the 1.0 top and
+the ECO top) in the clean build's whole runs, and every target check of the
+project's own on all three. `signoff/pending` is empty. Release 1.1 closed
+the host buffer write that 1.0 left undefined: it is refused outside idle,
+every case where it meets a change of state is specified and tested at the
+ports (`test=host_writes`), and the bench's host run now checks the refusal
+instead of relying on timing. The change's design review and its tests found seven
+faults in the documents and two in the RTL, all fixed (doc/design_review.rst,
+H0 to H8). Each own check still fails on its bad input: `make check-cases`, run on the
+working build after the clean build, saw all 15 cases fail as they must. CI
+(`.ci/run`, now 11 steps with the ECO configuration's lock, design, bench,
+coverage and mutants) passed 11 of 11 on a fresh clone of commit afb4411
+with an empty `HOME`.
 
-- The top's hold cells were traced to scan hops between clock leaves that
-  part near the root. The chains are now reordered along the clock tree,
-  which took the hold share from 6.91% to 2.37% (runs/scan_reorder.rst).
-- The two latency targets have a figure: XOFF rises 3 link clocks after the
-  write that reaches the mark, and the ring holds the window's first row 4
-  core cycles after the trigger (`make check-latency`, doc/checks.rst).
-- Every surviving mutant of the top has a directed test, and the top's
-  mutation check catches 30 of 30 and 20 of 20 (runs/mutants.rst).
-- Of the partition's five survivors, the one whose backlog ignores the FIFO
-  flush now fails `make check-flush`, a probe of the partitions' ports in the
-  testbench's runs. Sign-off's bench may not reach inside the design, so
-  sign-off's own figure still counts it as a survivor (runs/mutants.rst).
-- Hand-off views of both levels are built by `make handoff-all` and read back
-  by `make check-handoff`. doc/integration.rst is written for the engineer
-  who places the block.
-- The RTL was frozen at commit 8d81548. The changes after it (window end,
-  drain output stage, XOFF held high in scan shift) each answer a failing
-  bench run, a sign-off report or the design review (doc/plan.rst, RTL
-  freeze).
+Release 1.0 closed the last open points of its first pass: the top's hold
+cells, traced to scan hops between clock leaves and cut from 6.91% to 2.37%
+by reordering the chains along the clock tree (runs/scan_reorder.rst); the
+two latency targets (XOFF 3 link clocks, trigger freeze 4 core cycles,
+`make check-latency`); a directed test for every surviving mutant of the top
+(runs/mutants.rst); the partition's backlog during a flush, caught by
+`make check-flush`; the hand-off views, built by `make handoff-all` and read
+back by `make check-handoff`. The RTL was frozen at commit 8d81548 (doc/plan.rst,
+RTL freeze).
 
 Weaknesses that stand:
 
@@ -128,14 +141,25 @@ Weaknesses that stand:
   again. `make check-flush` judges the same rule at the partitions' ports in
   every cycle and fails on that mutant, but it is the project's own check,
   outside sign-off.
-- A write of `HOST_SIZE` while bursts are open restarts the host buffer, and
-  the open bursts' responses then move `HOST_HEAD` from 0, so the host can
-  take rows whose burst is still on the bus. The specification now
-  restricts writes of `HOST_BASE` and `HOST_SIZE` to an idle `WIN_STATE`,
-  when no burst is open, as the integration notes already did, and leaves
-  other writes undefined; the design does not guard against them. The
-  bench's host run still writes `HOST_SIZE` 0 with two bursts open, outside
-  that rule, and passes by its timing alone.
+- A window that opens while `HOST_SIZE` is 0, or that is open when a
+  register reset takes `HOST_SIZE` to 0, waits until a core reset, since
+  `HOST_SIZE` can no longer be written. The specification says so and the
+  bench tests it, but a programming slip can stop the links' capture until
+  `rst_core_n` (doc/design_review.rst, H2). An exit would need a copy of the
+  host buffer in the drain, more than this ECO carries.
+- Sign-off's mutant draw has no mutant on the lines that the ECO adds. The
+  bench's record changed each of those 11 lines by hand and ran every run:
+  5 were caught without the new run and 11 with it (runs/eco_tests.rst).
+  That is our own trial, not sign-off's figure.
+- The new run's register reset sweep depends on the host model holding a
+  burst address; a drain that planned at other cycles could move the
+  critical cycle out of the sweep (runs/eco_tests.rst).
+- Release 1.0 keeps the faults that 1.1 fixes: the host buffer write under
+  open bursts, the idle cycle of `WIN_STATE` after a trigger and the burst
+  that a register reset can address outside the host buffer.
+- The rerouted nets of the ECO were not estimated before its first run, and
+  its worst setup path at SS (`u_ring.ring_full`, through the drain's plan)
+  lost about 3 ps to the register reset guard.
 - The trigger's freeze measures exactly the limit of 4 core cycles, so it has
   no margin. XOFF has one link clock.
 - Line rate holds for 28 link cycles of arrival skew from the start of
@@ -167,6 +191,7 @@ Weaknesses that stand:
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
+| eco/ | release 1.1's RTL and bench patches and their make rules |
 | model/ | Python reference model (`python3 model/test_model.py`) |
 | murphi/ | Murphi models of the merge protocol (`make model`) |
 | constraints/ | SDC by level and mode |
@@ -183,16 +208,23 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 the tools listed in tools/README.rst, and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
 
-    make LEVEL=mogote_chan gds views     # partition to GDS and its views for the top
-    make LEVEL=mogote_tag gds            # top, on the partition's views
-    make handoff-all                     # hand-off views of both levels, under build/handoff
-    make signoff                         # all of the above from empty folders, both sign-offs, own checks
+    make LEVEL=mogote_chan gds views     # partition to GDS and its views for the tops
+    make LEVEL=mogote_tag gds            # release 1.0 top, on the partition's views
+    make LEVEL=mogote_tag_eco gds        # release 1.1 top: the ECO on the 1.0 top's final database
+    make handoff-all                     # hand-off views of every level, under build/handoff
+    make signoff                         # all of the above from empty folders, three sign-offs, own checks
     make checks                          # the project's own target checks
     make check-cases                     # each own check on its bad input, where it must fail
     make model                           # Murphi models of the merge (outside CI)
 
+Release 1.0 is `make LEVEL=mogote_tag gds` and `build/handoff/mogote_tag`;
+release 1.1 is `make LEVEL=mogote_tag_eco gds`, which builds the 1.0 top
+first when it is missing, and `build/handoff/mogote_tag_eco`. Its sign-off
+configuration is `signoff/mogote_tag_eco.toml`.
+
 `.ci/run` runs the landing checks: the reference model's self-check, sign-off
-of lock, design, bench, coverage and mutants, the partition's flow through
+of lock, design, bench, coverage and mutants for release 1.0 and for the
+ECO's patched copy, the partition's flow through
 placement with its constraint and supply checks, equivalence of that netlist
 with the RTL, early sign-off of both levels, the floorplan and scan targets,
 the latency targets and the flush check.
@@ -215,10 +247,12 @@ partition's views from `PARTITION_DIR`, and `CHECK_WORK` takes its logs.
     make check-hold LEVEL=mogote_chan PARTITION= BUILD=build/mogote_chan CHECK_WORK=build/checks/chan_hold
     make check-hold LEVEL=mogote_tag BUILD=build/mogote_tag PARTITION_DIR=build/mogote_chan CHECK_WORK=build/checks/top_hold
 
-Its output in the clean build of commit 55c2644:
+The ECO top takes `LEVEL=mogote_tag_eco BUILD=build/mogote_tag_eco`. Its
+output in the clean build of commit 5176d4d:
 
     check-hold mogote_chan: hold_share_pct 5.76, hold_wns_ps_func_TT 12.2  PASS
     check-hold mogote_tag: hold_share_pct 2.365, hold_wns_ps_func_TT 11.4  PASS
+    check-hold mogote_tag_eco: hold_share_pct 2.365, hold_wns_ps_func_TT 11.4  PASS
 
 Each call prints one line and fails if a limit is broken or anything could
 not be read (a missing file, a session that stopped, a net without
