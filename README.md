@@ -33,11 +33,11 @@ project's checks, and all three whole sign-offs ended `SIGNOFF PASS` (the
 ECO's with 31 items passed, its frozen table and goals among them). The
 partition's and the 1.0 top's final DEF, netlist and GDS came out byte for
 byte those of release 1.0, and the ECO top's those of the working build
-that the run records describe. The partition's release run (`signoff run --release`) on the same commit and
-build ended `SIGNOFF PASS` with nothing pending (runs/release_1_1.txt). The
-ECO top's release run had not ended when this was written; a first try of
-it beside the three whole runs was stopped when the machine ran out of
-memory, and it was started again alone. The figures below are from
+that the run records describe. The release runs (`signoff run --release`) of the partition and of the ECO
+top on the same commit and build also ended `SIGNOFF PASS`, with nothing
+pending (runs/release_1_1.txt). A first try of the ECO top's release run
+beside the three whole runs was stopped when the machine ran out of memory,
+and it was run again alone. The figures below are from
 that build (runs/eco_1_1.rst, Clean build), and the picture is drawn from
 the ECO top's final DEF. The commits after 5176d4d change documents, run
 records, tools/README.rst, the picture and the ECO level's picture setting,
