@@ -325,12 +325,13 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/views.
 # marks what rests on a macro with a typical view only.
 HANDOFF_ROOT      ?= build/handoff
 HANDOFF           ?= $(HANDOFF_ROOT)/$(LEVEL)
-HANDOFF_PARTITION ?= $(HANDOFF_ROOT)/$(PARTITION)
+HANDOFF_PARTITION ?= $(HANDOFF_ROOT)/$(PARTITION_LEVEL)
 HANDOFF_CORNERS    = SS TT FF
 HANDOFF_FINAL      = $(foreach ext,odb def v spef gds,$(BUILD)/final.$(ext))
+SPEC_LIMITS       ?= signoff/$(DESIGN).limits.toml
 HANDOFF_INPUTS     = $(HANDOFF_FINAL) $(SDC_FILES) $(VIEWS_SCRIPT) $(CORNERS_TCL) $(MACRO_LEFS) \
                      $(sort $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)) \
-                     $(if $(SRAM),signoff/$(DESIGN).limits.toml)
+                     $(if $(SRAM),$(SPEC_LIMITS))
 HANDOFF_VARS       = DESIGN LIBS_SS LIBS_TT LIBS_FF SRAM PNR_VERSION
 HANDOFF_FILES      = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc \
                        $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
@@ -345,7 +346,12 @@ $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(STA
 	@mkdir -p $(@D)
 	cp $(BUILD)/final$(suffix $@) $@
 
-$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+# The level's own constraints, under the design's name
+$(HANDOFF)/$(DESIGN).func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).shift.sdc: $(SDC_SHIFT)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -354,7 +360,7 @@ $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff $(BUILD)/views.sdc
 	$(call run_stage,handoff_$*,VIEW=lib CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_TYPICAL_MACROS='$(SRAM)' \
-	  VIEW_LIMITS=signoff/$(DESIGN).limits.toml $(RUN_PNR) $(VIEWS_SCRIPT))
+	  VIEW_LIMITS=$(SPEC_LIMITS) $(RUN_PNR) $(VIEWS_SCRIPT))
 
 # Hashes of the sources and of each view, so that a view can be traced to its database
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
@@ -365,16 +371,23 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 
 # Every level, the partition first, since the tops' Liberty reads its views.
 # Release 1.1 hands off the ECO top, whose views stand beside the 1.0 top's.
-CHAN_FINAL_BUILD ?= build/mogote_chan
-TOP_FINAL_BUILD  ?= build/mogote_tag
-ECO_FINAL_BUILD  ?= build/mogote_tag_eco
+# Speed grade 2's top reads the grade's partition.
+CHAN_FINAL_BUILD        ?= build/mogote_chan
+TOP_FINAL_BUILD         ?= build/mogote_tag
+ECO_FINAL_BUILD         ?= build/mogote_tag_eco
+GRADE2_CHAN_FINAL_BUILD ?= build/mogote_chan_grade2
+GRADE2_TOP_FINAL_BUILD  ?= build/mogote_tag_grade2
 
-handoff-all:
+handoff-all: handoff-grade1
+	$(MAKE) LEVEL=mogote_chan_grade2 BUILD=$(GRADE2_CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag_grade2 BUILD=$(GRADE2_TOP_FINAL_BUILD) PARTITION_DIR=$(GRADE2_CHAN_FINAL_BUILD) handoff
+
+handoff-grade1:
 	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
 	$(MAKE) LEVEL=mogote_tag BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 	$(MAKE) LEVEL=mogote_tag_eco BUILD=$(ECO_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 
-.PHONY: handoff handoff-all
+.PHONY: handoff handoff-all handoff-grade1
 
 # Whole sign-off of the level on its final files
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
@@ -382,11 +395,11 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Every level rebuilt from clean build folders: the partition, the 1.0 top and
-# the ECO top on it. Then the three whole sign-offs side by side (each log
-# beside its report folder), on 3, 6 and 6 of the machine's 15 cores, and the
-# project's own checks. Every sign-off and the checks run even where one of
-# them fails, and the target fails if any of them did.
+# Every level of grade 1 rebuilt from clean build folders: the partition, the
+# 1.0 top and the ECO top on it. Then the three whole sign-offs side by side
+# (each log beside its report folder), on 3, 6 and 6 of the machine's 15 cores,
+# and the project's own checks of those levels. Every sign-off and the checks
+# run even where one of them fails, and the target fails if any of them did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
@@ -398,7 +411,7 @@ signoff:
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
 	$(MAKE) LEVEL=mogote_tag_eco gds
-	$(MAKE) handoff-all
+	$(MAKE) handoff-grade1
 	@mkdir -p build/signoff; status=0; pids=; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    threads=$$(echo " $(SIGNOFF_THREADS) " | sed "s/.* $$level=\([0-9]*\) .*/\1/"); \
@@ -408,7 +421,7 @@ signoff:
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  for level in $(SIGNOFF_LEVELS); do tail -3 build/signoff/$$level.log; done; \
-	  $(MAKE) checks || status=1; \
+	  $(MAKE) checks-grade1 || status=1; \
 	  exit $$status
 
 # A script of one's own on the level's settings, such as a look at a saved stage
@@ -423,6 +436,7 @@ bench bench-ci:
 -include murphi/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include grade2/grade2.mk
 
 clean:
 	rm -rf $(BUILD)

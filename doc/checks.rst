@@ -12,8 +12,9 @@ checks`` runs every one of them for both levels and for the ECO top of
 release 1.1 (``LEVEL=mogote_tag_eco``). The ECO top is judged by the top's
 limits (``CHECK_RULES``), with the 1.0 top's scan order and placed DEF,
 since the ECO adds no flop and moves no cell, and its four-state, latency
-and flush benches read the patched copy under ``build/eco/src``. None of
-them repeats a check that sign-off makes.
+and flush benches read the patched copy under ``build/eco/src``. The two
+levels of speed grade 2 follow, which are described under Speed grade 2.
+None of the checks repeats a check that sign-off makes.
 
 Every check prints one line that ends in ``PASS`` or ``FAIL`` with the
 figure nearest its limit, and writes a short report to
@@ -34,7 +35,7 @@ Target              Levels       Measures                                       
 ``check-clocks``    both         skew and insertion per clock; at the top,         80 ps; 350 ps (partition),
                                  through the hierarchy, flat                       595 ps (top root); 100 ps
 ``check-gray``      partition    spread of arrival of each Gray pointer's bits     under 470 ps
-                                 at their first synchronizer stages
+                                 at their first synchronizer stages                (442 ps at grade 2)
 ``check-geometry``  both         utilization, partition shape, channels,           see below
                                  routing layers
 ``check-flat``      top          flat setup at SS, hold at TT and FF, both modes   0 ps
@@ -56,7 +57,7 @@ that each script writes and judges them. A check is run on its own with,
 for example, ``make check-hold LEVEL=mogote_tag``.
 
 The slew on clock paths needs a check of its own only where an SDC sets
-``set_max_transition -clock_path``. None of the four SDCs does, so there is
+``set_max_transition -clock_path``. None of the SDCs does, so there is
 no clock-path slew check. Sign-off's own clock check holds the slew at the
 clock pins.
 
@@ -201,12 +202,15 @@ the partition's SPEF into each instance (``read_spef -path u_chanN``).
 Each mode is timed in a session of its own at each corner: setup at SS,
 hold at TT and FF. The top's SDC leaves the partitions' own crossings to
 the partition's SDC, so ``scripts/flat_partitions.sdc`` repeats them on
-every instance: the bounds of 941.18 ps on link-to-core paths and 300 ps to
-the synchronizer first stages, the hold false paths between the
-asynchronous clocks, and in ``shift`` the hold exceptions between the link
-and core trees. It also bounds each link reset from its port to the
-synchronizer inside with the two levels' 500 ps each, because the top's
-bound ends at the partition pin, which the flat netlist does not hold.
+every instance: the bounds on link-to-core paths and to the synchronizer
+first stages (941.18 ps and 300 ps at grade 1), the hold false paths between
+the asynchronous clocks, and in ``shift`` the hold exceptions between the
+link and core trees. It also bounds each link reset from its port to the
+synchronizer inside with the sum of the two levels' bounds (500 ps each at
+grade 1), because the top's bound ends at the partition pin, which the flat
+netlist does not hold. Every one of these figures is read from the SDC of
+the partition's level and of the top in that mode, and the check fails
+unless each is found exactly once.
 
 The top's port budgets count from the mean clock arrival at its own
 registers. Read on the flat netlist, the same SDC takes that mean over the
@@ -252,7 +256,9 @@ Four-state reset check
 The top's RTL is simulated in four states from an unknown start
 (``tests/xcheck/xcheck_tb.sv``). Each reset is held for its minimum length
 (16 core, 8 register and 16 link cycles, with up to four more drawn from
-the seed), so the resets end in a random order. From then on, for 200 core
+the seed), so the resets end in a random order. The clocks run at the
+periods that the level's design description gives ``clk_core`` and
+``clk_lnk0``. From then on, for 200 core
 cycles, every control output is sampled between core edges and must be
 known: ``pcsN_xoff``, ``m_axi_aresetn``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_bready``, ``s_axil_awready``, ``s_axil_wready``,
@@ -306,7 +312,8 @@ worst is over four, where a run does not end with exit 0, ``BENCH PASS``
 and the probe's summary, and where a run that should reach the mark or fire
 a trigger measured none. Those runs are listed in ``LATENCY_XOFF_RUNS``,
 ``LATENCY_TRIGGER_RUNS`` and ``LATENCY_TRIG_IN_RUNS`` (for ``trig_in`` on
-its own), from what each run did in the testbench as it stands.
+its own), from what each run did in the testbench as it stands. The report
+ends with the margin of each count, the limit less the worst run's figure.
 
 These figures are from ``make check-latency LEVEL=mogote_tag THREADS=4`` on
 the RTL and testbench of this tree. Every run measured 3 link clocks and
@@ -451,6 +458,48 @@ clock's insertion to the synchronizers. Counted with the latency, the two
 agree to the picosecond. The Liberty cannot carry such a bound, and
 doc/integration.rst says so.
 
+Speed grade 2
+-------------
+
+The grade's partition (``mogote_chan_grade2``) and top
+(``mogote_tag_grade2``) are judged by the limits of grade 1's partition and
+top (``CHECK_RULES``), with one exception: the Gray pointer bus skew must
+stay under 442 ps instead of 470 ps, because the grade bounds the
+synchronizer inputs at 282 ps (*Mogote-TAG speed grade 2*, Crossings). A
+level's own limits in ``scripts/check_verdict.py`` stand before those of the
+level that it is judged by, and the grade's partition has its own only for
+this one. The latency limits stay at 4 link clocks and 4 core cycles, since
+the grade keeps the clock ratios.
+
+Each check reads the grade's own inputs. The timing checks read the grade's
+SDCs, and the top reads the grade partition's views, layout and checks
+folder (``PARTITION_DIR`` and ``PARTITION_LEVEL``), so flat timing bounds
+the crossings inside the partitions as the grade partition's SDC does. The
+top's four-state, latency, flush and scan checks read the grade's copy of
+the RTL, testbench and models under ``build/grade2/src``, which ``make
+grade2-source`` brings up to date first. Its design description gives the
+testbench's runs and the four-state testbench the grade's periods. Whether a
+check treats a level as a top follows from its partition (``PARTITION``),
+not from its name.
+
+The runs that must measure a latency are grade 1's lists. On the grade's
+copy made from this tree, whose RTL is still release 1.1's, ``make
+check-latency LEVEL=mogote_tag_grade2`` failed: the windows and registers
+runs passed the testbench but measured no XOFF, where release 1.1 at
+grade 1 measures 1 and 20. Every count that was measured came to 3 link
+clocks and 4 core cycles at worst. The testbench waits a fixed time in nanoseconds in many places, so
+at the grade's clocks its stimulus is not the same in cycles, and which
+wait keeps these two runs from the mark was not traced. ``make check-flush
+LEVEL=mogote_tag_grade2`` passed on the same copy, with 61 flushes judged as
+at grade 1.
+
+``make handoff-all`` also writes ``build/handoff/mogote_chan_grade2`` and
+``build/handoff/mogote_tag_grade2`` with the grade's SDCs, the top's Liberty
+written on the grade partition's views, and ``make check-handoff`` reads
+them back, the top beside the grade partition's hand-off. ``make signoff``
+rebuilds and signs off grade 1 only, so it runs ``make handoff-grade1`` and
+``make checks-grade1``, the same targets without the grade's levels.
+
 Seen to fail
 ------------
 
@@ -469,6 +518,9 @@ slvt               the partition's DEF with every RVT cell      ``slvt_share_pct
 clocks             the placed partition, with no tree           ``no clock tree to measure FAIL``
 gray               30 buffers put in front of one write         ``gray_skew_ps_wr_ptr_SS 933.9 FAIL``
                    pointer bit's first stage (clock tree DEF)
+gray-grade2        the same in the grade's partition; the case  ``gray_skew_ps_wr_ptr_SS 919.1 FAIL``
+                   fails too unless the report judged by
+                   442 ps
 geometry           the top's DEF with ``u_chan1`` moved         ``channel_um_3 14.972 ... FAIL``
                    5 um south
 flat               the placed top, with no tree                 ``clock_tree_built_func_FF 0 ... FAIL``
@@ -494,6 +546,11 @@ handoff            the top's hand-off folder with its FF        ``manifest_misma
                    Liberty replaced by its SS one, renamed      port_slack_diff_ps_setup_s_axil_rdata[0]_FF
                    to pass for it                               -360.47 FAIL``
 =================  ===========================================  ==========================================
+
+The gray-grade2 line is from ``make case-gray-grade2`` on the clock tree
+DEF that the grade partition's final layout was built on. The bad
+skew passes at FF (425.8 ps) and fails at TT and SS, far over either grade's
+limit, so only the report shows which limit was applied.
 
 The two latency cases were made from the RTL of this tree. One more
 register on ``pcs_xoff`` measures 4 link clocks, which is within the limit,

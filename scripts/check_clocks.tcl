@@ -2,7 +2,7 @@
 
 source scripts/check_common.tcl
 set corner $::env(CHECK_CORNER)
-set flat [expr {$::env(LEVEL) ne "mogote_chan"}]
+set flat $::env(CHECK_FLAT)
 if {$flat} {
   read_flat
   read_flat_parasitics

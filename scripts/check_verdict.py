@@ -43,6 +43,13 @@ RULES = {
         (r"unannotated_loaded_drivers_func_(SS|TT|FF)", "==", 0, 3),
         (r"gray_skew_ps_(wr_ptr|rd_ptr)_(SS|TT|FF)", "<", 470.0, 6),
     ],
+    # The one limit of speed grade 2 that differs from grade 1's. The grade's levels take the others
+    # from grade 1's levels (--rules).
+    ("gray", "mogote_chan_grade2"): [
+        (r"clock_tree_built_func_(SS|TT|FF)", "==", 1, 3),
+        (r"unannotated_loaded_drivers_func_(SS|TT|FF)", "==", 0, 3),
+        (r"gray_skew_ps_(wr_ptr|rd_ptr)_(SS|TT|FF)", "<", 442.0, 6),
+    ],
     ("geometry", "mogote_chan"): [
         (r"utilization_pct", "within", (53.0, 55.0), 1),
         (r"core_aspect", "within", (2.45, 2.55), 1),
@@ -123,6 +130,12 @@ RULES[("handoff", "mogote_tag")] = HANDOFF_COMMON + [
     (r"port_slack_diff_ps_\S+", "within", (-HANDOFF_TOLERANCE_PS, HANDOFF_TOLERANCE_PS), 402),
 ]
 
+# Latencies whose margin, the limit less the worst figure, the report states: pattern, name, unit
+MARGINS = {
+    "latency": [(r"xoff_latency_lnk_\w+", "XOFF", "link clocks"),
+                (r"trigger_freeze_core_\w+", "trigger to freeze", "core cycles")],
+}
+
 PRECONDITIONS = ("clock_tree_built", "unannotated", "handoff_files", "manifest", "stale", "liberty_", "gds_",
                  "link_", "constraints_read", "layout_", "lef_")
 
@@ -155,7 +168,9 @@ def main():
     parser.add_argument("figures", nargs="+")
     args = parser.parse_args()
 
-    rules = RULES.get((args.check, args.rules or args.level)) or RULES.get((args.check, "*"))
+    # A level's own limits stand before those of the level that it is judged by
+    rules = (RULES.get((args.check, args.level)) or RULES.get((args.check, args.rules or args.level)) or
+             RULES.get((args.check, "*")))
     if rules is None:
         print(f"check-{args.check} {args.level}: no limits for this level  FAIL")
         return 1
@@ -212,10 +227,22 @@ def main():
                 pick = bad[0] if bad else matched[0]
             worst.append(f"{pick} {figures[pick]:g}")
 
+    margins = []
+    for pattern, name, unit in MARGINS.get(args.check, []):
+        limit = next(rule[2] for rule in rules if rule[0] == pattern)
+        matched = [figure for figure in figures if re.fullmatch(pattern, figure)]
+        if not matched:
+            margins.append(f"margin {name}: nothing measured, limit {limit:g} {unit}")
+            continue
+        pick = max(matched, key=lambda figure: figures[figure])
+        margins.append(f"margin {name}: worst {figures[pick]:g} {unit} ({pick}) against the limit of {limit:g}, "
+                       f"margin {limit - figures[pick]:g}")
+
     verdict = "FAIL" if failed else "PASS"
     report = [f"check-{args.check} {args.level}", ""]
     report += [f"note  {note}" for note in notes]
     report += [""] + lines + [""]
+    report += margins + ([""] if margins else [])
     report += [f"error {error}" for error in errors]
     report += [f"verdict {verdict}"]
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)

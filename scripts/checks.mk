@@ -28,6 +28,10 @@ spef_of = $(call spef_at,$(LEVEL),$(LAYOUT_DEF),$(1))
 
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Level of the partition that a top stands on, whose constraints and checks
+# folders its own checks read. A grade's top names its grade's partition.
+PARTITION_LEVEL ?= $(PARTITION)
+
 # Cells and macros of one corner. The SRAM has a typical view only.
 check_libs = $(LIBS_$(1)) $(if $(PARTITION),$(LIB_DIR)/$(SRAM).lib $(PARTITION_DIR)/$(PARTITION)_$(1).lib)
 flat_libs  = $(LIBS_$(1)) $(LIB_DIR)/$(SRAM).lib
@@ -38,7 +42,8 @@ HOLD_CELL_LIST ?= $(REPORTS)/hold_cells.txt
 
 # Settings that every timing session reads
 check_env = CHECK_WORK=$(CHECK_WORK) CHECK_DEF=$(LAYOUT_DEF) CHECK_SDC_FUNC=$(SDC_FUNC) \
-  CHECK_SDC_SHIFT=$(SDC_SHIFT) CHECK_CLOCK_PORTS="$(CLOCKS)" RCX_RULES=$(RCX_RULES)
+  CHECK_SDC_SHIFT=$(SDC_SHIFT) CHECK_CLOCK_PORTS="$(CLOCKS)" RCX_RULES=$(RCX_RULES) \
+  CHECK_FLAT=$(if $(PARTITION),1,0)
 
 # One timing session of the level's layout: script, corner, mode, figure file.
 # A session that stops leaves its figures incomplete, which the verdict fails.
@@ -51,12 +56,20 @@ define timing_check
 	  $(RUN_PNR) $(1) > $(CHECK_WORK)/$(4).log 2>&1
 endef
 
-# Every check of both levels. Each prints one line, and all run even where one fails.
+# Every check of every level. Each prints one line, and all run even where one fails.
 
 LEVEL_CHECKS = check-hold check-slvt check-clocks check-geometry check-scan check-handoff \
                $(if $(PARTITION),check-flat check-xcheck check-latency check-flush,check-gray)
 
 checks:
+	@status=0; \
+	  $(MAKE) -s -k --no-print-directory checks-grade1 || status=1; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_chan_grade2 PARTITION= level-checks || status=1; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag_grade2 level-checks || status=1; \
+	  exit $$status
+
+# The levels of releases 1.0 and 1.1, which make signoff checks
+checks-grade1:
 	@status=0; \
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_chan PARTITION= level-checks || status=1; \
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag level-checks || status=1; \
@@ -80,7 +93,8 @@ check-hold:
 
 PARTITION_DEF  ?= $(firstword $(wildcard $(PARTITION_DIR)/final.def) $(PARTITION_DIR)/7_dpl.def)
 PARTITION_V    ?= $(firstword $(wildcard $(PARTITION_DIR)/final.v) $(PARTITION_DIR)/7_dpl.v)
-PARTITION_SPEF ?= $(firstword $(call spef_at,$(PARTITION),$(PARTITION_DEF),SS) $(CHECKS_DIR)/$(PARTITION)/parasitics.spef)
+PARTITION_SPEF ?= $(firstword $(call spef_at,$(PARTITION_LEVEL),$(PARTITION_DEF),SS) \
+                    $(CHECKS_DIR)/$(PARTITION_LEVEL)/parasitics.spef)
 TOP_SPEF       ?= $(firstword $(call spef_of,SS) $(CHECK_WORK)/parasitics.spef)
 FLAT_PARTITIONS = u_chan0 u_chan1 u_chan2 u_chan3
 
@@ -90,14 +104,18 @@ check-parasitics:
 	  { tail -5 $(CHECK_WORK)/parasitics.log; exit 1; }
 
 flat-parasitics:
-	@if [ -z "$(call spef_at,$(PARTITION),$(PARTITION_DEF),SS)" ]; then $(MAKE) -s LEVEL=$(PARTITION) PARTITION= LAYOUT_DEF=$(PARTITION_DEF) \
-	    CHECK_WORK=$(CHECKS_DIR)/$(PARTITION) CHECK_FIGURES=$(CHECKS_DIR)/$(PARTITION) check-parasitics; fi
+	@if [ -z "$(call spef_at,$(PARTITION_LEVEL),$(PARTITION_DEF),SS)" ]; then $(MAKE) -s LEVEL=$(PARTITION_LEVEL) PARTITION= \
+	    LAYOUT_DEF=$(PARTITION_DEF) CHECK_WORK=$(CHECKS_DIR)/$(PARTITION_LEVEL) CHECK_FIGURES=$(CHECKS_DIR)/$(PARTITION_LEVEL) \
+	    check-parasitics; fi
 	@if [ -z "$(call spef_of,SS)" ]; then $(MAKE) -s LEVEL=$(LEVEL) check-parasitics; fi
 
-# One flat session: script, corner, mode, figure file
+# One flat session: script, corner, mode, figure file. The partition's crossings
+# are bounded as its own constraints bound them.
 define flat_check
 	-@$(check_env) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_FIGURES=$(CHECK_FIGURES)/$(4).txt \
 	  CHECK_LIBS="$(call flat_libs,$(2))" FLAT_TOP_V=$(LAYOUT_V) FLAT_PARTITION_V=$(PARTITION_V) \
+	  CHECK_PARTITION_SDC_FUNC=constraints/$(PARTITION_LEVEL).func.sdc \
+	  CHECK_PARTITION_SDC_SHIFT=constraints/$(PARTITION_LEVEL).shift.sdc \
 	  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PARTITION_SPEF=$(PARTITION_SPEF) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
 	  $(RUN_PNR) $(1) > $(CHECK_WORK)/$(4).log 2>&1
 endef
@@ -153,6 +171,9 @@ check-geometry:
 # The cells are modelled from their Liberty functions, which leave out the
 # clock gate, so its model is our own.
 
+# Simulation models of the SRAM and the clock gate, beside the level's bench
+CHECK_MODELS ?= tb/models
+
 YOSYS        ?= yosys
 RUN_VERILATE ?= $(SIM) verilate
 CELL_MODELS  = $(CHECKS_DIR)/cells/cells_tt.v
@@ -176,7 +197,7 @@ check-scan: $(CELL_MODELS)
 	  --chains $(SCAN_CHAINS_ALL) --plusargs $(SCAN_WORK)/plusargs.txt
 	-@$(RUN_VERILATE) --binary --timing -O1 -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
 	  --x-assign unique --x-initial unique $(SCAN_DEFINES) --top-module scan_tb --Mdir $(SCAN_WORK)/obj -o scan_sim \
-	  $(CELL_MODELS) tests/scan/icg_cells.v $(if $(PARTITION),tb/models/$(SRAM).sv) $(scan_stripped) \
+	  $(CELL_MODELS) tests/scan/icg_cells.v $(if $(PARTITION),$(CHECK_MODELS)/$(SRAM).sv) $(scan_stripped) \
 	  tests/scan/scan_tb.sv > $(SCAN_WORK)/build.log 2>&1
 	-@$(SCAN_WORK)/obj/scan_sim $$(cat $(SCAN_WORK)/plusargs.txt) +seed=$(SCAN_SEED) $(SCAN_PLUSARGS) \
 	  +verilator+rand+reset+2 > $(SCAN_WORK)/sim.log 2>&1
@@ -184,6 +205,9 @@ check-scan: $(CELL_MODELS)
 	@$(VERDICT) --check scan --level $(LEVEL) --report $(CHECK_REPORTS)/check_scan.txt $(CHECK_FIGURES)/scan.txt
 
 # Four-state reset check of the top RTL
+#
+# The bench runs clk_core and the links at the periods of the level's design
+# description, clk_core's as the latency check takes it.
 
 XCHECK_WORK  = $(CHECK_WORK)/xcheck
 XCHECK_SEED ?= 1
@@ -191,13 +215,15 @@ XCHECK_RTL  ?= rtl
 XCHECK_FILES = $(addprefix $(XCHECK_RTL)/,mogote_pkg.sv sync_2ff.sv clk_gate.sv ram_256x128.sv) \
                $(sort $(wildcard $(XCHECK_RTL)/chan_*.sv)) $(sort $(wildcard $(XCHECK_RTL)/tag_*.sv)) \
                $(XCHECK_RTL)/mogote_chan.sv $(XCHECK_RTL)/mogote_tag.sv \
-               tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/xcheck/xcheck_tb.sv
+               $(CHECK_MODELS)/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS)/fakeram_256x128.sv tests/xcheck/xcheck_tb.sv
 
 check-xcheck:
 	@mkdir -p $(XCHECK_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
 	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_WORK)/files.f
-	-@$(RUN_SIM) -f $(XCHECK_WORK)/files.f --top xcheck_tb --seed $(XCHECK_SEED) $(XCHECK_PLUSARGS) \
-	  > $(XCHECK_WORK)/sim.log 2>&1
+	-@core=$$($(LATENCY_RUNS) period --design $(CHECK_DESIGN) 2> $(XCHECK_WORK)/sim.log) && \
+	  link=$$($(LATENCY_RUNS) period --design $(CHECK_DESIGN) --port clk_lnk0 2> $(XCHECK_WORK)/sim.log) && \
+	  $(RUN_SIM) -f $(XCHECK_WORK)/files.f --top xcheck_tb --seed $(XCHECK_SEED) +period_ns=$$core \
+	  +link_period_ns=$$link $(XCHECK_PLUSARGS) > $(XCHECK_WORK)/sim.log 2>&1
 	@{ grep -E '^(figure|note) ' $(XCHECK_WORK)/sim.log; grep -q '^xcheck done' $(XCHECK_WORK)/sim.log || \
 	  echo "error the simulation did not finish, see $(XCHECK_WORK)/sim.log"; \
 	  grep '^unknown ' $(XCHECK_WORK)/sim.log | sed 's/^/note /'; } > $(CHECK_FIGURES)/xcheck.txt || true
@@ -222,7 +248,7 @@ check-latency:
 	@mkdir -p $(LATENCY_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
 	@rm -f $(LATENCY_WORK)/runs.txt $(LATENCY_WORK)/*.log $(LATENCY_WORK)/*.rc
 	-@$(LATENCY_RUNS) plan --design $(CHECK_DESIGN) --rtl $(LATENCY_RTL) \
-	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/latency/latency_probe.sv \
+	  --models $(CHECK_MODELS)/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS)/fakeram_256x128.sv --probe tests/latency/latency_probe.sv \
 	  --expect-xoff "$(LATENCY_XOFF_RUNS)" --expect-trigger "$(LATENCY_TRIGGER_RUNS)" \
 	  --expect-trig-in "$(LATENCY_TRIG_IN_RUNS)" --filelist $(LATENCY_WORK)/files.f --runs $(LATENCY_WORK)/runs.txt \
 	  > $(LATENCY_WORK)/plan.log 2>&1
@@ -246,7 +272,7 @@ check-flush:
 	@mkdir -p $(FLUSH_WORK) $(CHECK_FIGURES) $(CHECK_REPORTS)
 	@rm -f $(FLUSH_WORK)/runs.txt $(FLUSH_WORK)/*.log $(FLUSH_WORK)/*.rc
 	-@$(LATENCY_RUNS) plan --design $(CHECK_DESIGN) --rtl $(FLUSH_RTL) \
-	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv --probe tests/flush/flush_probe.sv \
+	  --models $(CHECK_MODELS)/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS)/fakeram_256x128.sv --probe tests/flush/flush_probe.sv \
 	  --filelist $(FLUSH_WORK)/files.f --runs $(FLUSH_WORK)/runs.txt > $(FLUSH_WORK)/plan.log 2>&1
 	-@if [ -f $(FLUSH_WORK)/runs.txt ]; then while read -r name plusargs; do \
 	  status=0; timeout $(FLUSH_TIMEOUT) $(RUN_SIM) -f $(FLUSH_WORK)/files.f $$plusargs < /dev/null \
@@ -318,7 +344,7 @@ check-handoff:
 
 .PHONY: check-handoff
 
-.PHONY: checks level-checks check-hold check-parasitics flat-parasitics check-flat check-clocks check-gray \
+.PHONY: checks checks-grade1 level-checks check-hold check-parasitics flat-parasitics check-flat check-clocks check-gray \
         check-slvt check-geometry check-scan check-xcheck check-latency check-flush
 
 # Each check on a bad input of its own, which it must fail
@@ -364,6 +390,18 @@ case-gray:
 	@$(MAKE_CASE) delay --source $(CHAN_TREE) --out $(CASES)/gray.def \
 	  --component 'u_fifo.u_wr_ptr_sync.g_bit[2].u_sync.meta$$_DFF_P_' --pin D --count 30
 	$(call expect_fail,gray,check-gray LEVEL=mogote_chan PARTITION= LAYOUT_DEF=$(CASES)/gray.def)
+
+# The grade's partition and its own limit. The case also fails unless the
+# report judged the skew by that limit, so that grade 1's limit cannot stand in.
+GRADE2_CHAN_TREE = build/mogote_chan_grade2/8_cts.def
+
+case-gray-grade2:
+	@mkdir -p $(CASES)
+	@$(MAKE_CASE) delay --source $(GRADE2_CHAN_TREE) --out $(CASES)/gray-grade2.def \
+	  --component 'u_fifo.u_wr_ptr_sync.g_bit[2].u_sync.meta$$_DFF_P_' --pin D --count 30
+	$(call expect_fail,gray-grade2,check-gray LEVEL=mogote_chan_grade2 PARTITION= LAYOUT_DEF=$(CASES)/gray-grade2.def)
+	@grep -Eq '^gray_skew_ps_(wr|rd)_ptr_(SS|TT|FF) .* limit < 442 ' $(CASES)/gray-grade2/check_gray.txt || \
+	  { echo "case gray-grade2: the skew was not judged by the grade's limit of 442 ps  FAIL"; exit 1; }
 
 case-geometry:
 	@mkdir -p $(CASES)
@@ -422,8 +460,10 @@ case-handoff:
 	  --file mogote_tag_FF.lib --replacement mogote_tag_SS.lib
 	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag HANDOFF=$(CASES)/handoff_views/mogote_tag)
 
-check-cases: case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-             case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-flush-lock case-handoff
+check-cases: case-hold case-slvt case-clocks case-gray case-gray-grade2 case-geometry case-flat case-scan \
+             case-scan-enable case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush \
+             case-flush-lock case-handoff
 
-.PHONY: check-cases case-hold case-slvt case-clocks case-gray case-geometry case-flat case-scan case-scan-enable \
-        case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush case-flush-lock case-handoff
+.PHONY: check-cases case-hold case-slvt case-clocks case-gray case-gray-grade2 case-geometry case-flat case-scan \
+        case-scan-enable case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush \
+        case-flush-lock case-handoff

@@ -2,20 +2,41 @@
 #
 # The top's constraints leave the partitions' own crossings to the partition's
 # constraints, so flat timing repeats them on every instance. They follow the
-# partition's functional and shift constraints.
+# partition's functional and shift constraints, and each bound is read from
+# them, so that a grade's top is timed with its grade's partition bounds.
 
 set partitions [get_cells u_chan*]
+set partition_sdc $::env(CHECK_PARTITION_SDC_[string toupper $::flat_mode])
+set top_sdc $::env(CHECK_SDC_[string toupper $::flat_mode])
+
+# The delay of the one bound in an SDC that matches the pattern
+proc sdc_bound {path pattern} {
+  require_file $path
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline -line "^\\s*set_max_delay (\[0-9.\]+) -ignore_clock_latency $pattern\\s*$" $text]
+  if {[llength $found] != 2} {
+    fail "[expr {[llength $found] / 2}] bounds -ignore_clock_latency $pattern in $path, one expected"
+  }
+  return [lindex $found 1]
+}
 
 if {$::flat_mode eq "func"} {
+  set link_core [sdc_bound $partition_sdc {-from \[get_clocks clk_lnk\] -to \[get_clocks clk_core\]}]
+  set link_meta [sdc_bound $partition_sdc {-from \[get_clocks clk_lnk\] -to \[get_pins \*\.meta\*/D\]}]
+  set core_meta [sdc_bound $partition_sdc {-from \[get_clocks clk_core\] -to \[get_pins \*\.meta\*/D\]}]
+  note "flat func: from $partition_sdc, link to core $link_core ps, to the first stages $link_meta and $core_meta ps"
+
   foreach partition $partitions {
     set name [get_name $partition]
     set link [get_clocks clk_lnk[string range $name end end]]
     set meta_pins [get_pins $name/*.meta*/D]
 
     # Link to core through the frame FIFO and the synchronizers
-    set_max_delay 941.18 -ignore_clock_latency -from $link -to [get_clocks clk_core]
-    set_max_delay 300 -ignore_clock_latency -from $link -to $meta_pins
-    set_max_delay 300 -ignore_clock_latency -from [get_clocks clk_core] -to $meta_pins
+    set_max_delay $link_core -ignore_clock_latency -from $link -to [get_clocks clk_core]
+    set_max_delay $link_meta -ignore_clock_latency -from $link -to $meta_pins
+    set_max_delay $core_meta -ignore_clock_latency -from [get_clocks clk_core] -to $meta_pins
 
     # Asynchronous clocks have no hold relation
     set_false_path -hold -from $link -to [get_clocks clk_core]
@@ -38,7 +59,11 @@ if {$::flat_mode eq "shift"} {
 
 # Link resets
 # The top's bound ends at the partition pin, which a flat netlist does not hold, so each reset is
-# bounded from its port to the synchronizer inside, with the top's and the partition's 500 ps each.
+# bounded from its port to the synchronizer inside, with the top's and the partition's bounds added.
+set top_reset [sdc_bound $top_sdc {-from \[get_ports rst_lnk\*_n\] -to \[get_pins \*/rst_lnk_n\]}]
+set partition_reset [sdc_bound $partition_sdc {-from \[get_ports rst_lnk_n\]}]
+set link_reset [expr {$top_reset + $partition_reset}]
+note "flat $::flat_mode: link resets bounded at $top_reset + $partition_reset = $link_reset ps"
 foreach index {0 1 2 3} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_lnk${index}_n]
+  set_max_delay $link_reset -ignore_clock_latency -from [get_ports rst_lnk${index}_n]
 }

@@ -20,6 +20,22 @@ def run_name(plusargs, taken):
     return name
 
 
+def core_period(design):
+    return design["clocks"][0]["period_ns"]
+
+
+def period(args):
+    # One clock's period, for a bench of our own that runs at the level's clocks
+    design = json.loads(Path(args.design).read_text())
+    if not args.port:
+        print(f"{core_period(design):g}")
+        return
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == args.port]
+    if len(periods) != 1:
+        sys.exit(f"{args.design} gives {len(periods)} clocks on port {args.port}, one expected")
+    print(f"{periods[0]:g}")
+
+
 def plan(args):
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
@@ -40,7 +56,7 @@ def plan(args):
     Path(args.filelist).write_text("\n".join(lines) + "\n")
 
     # One line a run: its name, then its plusargs as sign-off gives them
-    period = design["clocks"][0]["period_ns"]
+    period = core_period(design)
     expect = {"xoff": args.expect_xoff.split(), "trigger": args.expect_trigger.split(),
               "trig_in": args.expect_trig_in.split()}
     runs = []
@@ -138,13 +154,17 @@ def main():
     planner.add_argument("--filelist", required=True)
     planner.add_argument("--runs", required=True)
 
+    periods = commands.add_parser("period")
+    periods.add_argument("--design", required=True)
+    periods.add_argument("--port", help="the clock's port, else the bench's own +period_ns")
+
     judger = commands.add_parser("judge")
     judger.add_argument("--runs", required=True)
     judger.add_argument("--work", required=True)
     judger.add_argument("--figures", required=True)
 
     args = parser.parse_args()
-    {"plan": plan, "judge": judge}[args.command](args)
+    {"plan": plan, "period": period, "judge": judge}[args.command](args)
     return 0
 
 

@@ -81,12 +81,24 @@ module xcheck_tb;
   );
 
   // clk_cfg is clk_core divided by two and rises with it; each link has a phase of its own
-  always #0.47059 clk_core = ~clk_core;
+  real core_half_ns = 0.47059;
+  real link_half_ns = 0.5;
+
+  initial begin : core_clock
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_half_ns = period_ns / 2.0;
+    if ($value$plusargs("link_period_ns=%f", period_ns))
+      link_half_ns = period_ns / 2.0;
+    $display("note clk_core period %0.5f ns, links %0.5f ns", 2.0 * core_half_ns, 2.0 * link_half_ns);
+    forever #(core_half_ns) clk_core = ~clk_core;
+  end
+
   always @(posedge clk_core) clk_cfg <= ~clk_cfg;
   for (genvar n = 0; n < 4; n++) begin : g_link
     initial begin
       #(0.137 * n + 0.05);
-      forever #0.5 clk_lnk[n] = ~clk_lnk[n];
+      forever #(link_half_ns) clk_lnk[n] = ~clk_lnk[n];
     end
   end
 

@@ -1,0 +1,35 @@
+# Top level, speed grade 2
+#
+# Release 1.1 at the grade's clocks, with the grade's RTL changes, on grade
+# 1's floorplan, grid, clock and scan plan. The RTL is the grade's copy under
+# GRADE2_SOURCE, and the partition is the grade's own.
+
+include flow/mogote_tag/config.mk
+
+GRADE2_SOURCE = build/grade2/src
+RTL_FILES    := $(patsubst rtl/%,$(GRADE2_SOURCE)/rtl/%,$(RTL_FILES))
+SDC_FUNC      = constraints/mogote_tag_grade2.func.sdc
+SDC_SHIFT     = constraints/mogote_tag_grade2.shift.sdc
+PARTITION_DIR = build/$(PARTITION)_grade2
+
+# The copy is made before synthesis reads it
+$(BUILD)/stamps/synth: grade2-source
+
+# The top's own scripts serve the grade unchanged. The clock tree script
+# sources its scan reorder from the level's folder, where a link stands.
+FLOORPLAN_SCRIPT = flow/mogote_tag/floorplan.tcl
+PDN_SCRIPT       = flow/mogote_tag/pdn.tcl
+STITCH_SCRIPT    = flow/mogote_tag/scan_stitch.tcl
+PICTURE_SCRIPT   = flow/mogote_tag/picture.tcl
+CTS_SCRIPT       = flow/mogote_tag/cts.tcl
+CTS_HELPERS_SUM  = $(shell sha256sum flow/mogote_tag/clock_common.tcl flow/mogote_tag/scan_reorder.tcl)
+
+# Own checks, by the top's limits, on the grade's partition. The four-state,
+# latency, flush and scan checks read the grade's copy, made first.
+CHECK_RULES     = mogote_tag
+PARTITION_LEVEL = $(PARTITION)_grade2
+CHECK_DESIGN    = $(GRADE2_SOURCE)/design.json
+XCHECK_RTL      = $(GRADE2_SOURCE)/rtl
+CHECK_MODELS    = $(GRADE2_SOURCE)/tb/models
+SPEC_LIMITS     = signoff/$(LEVEL).limits.toml
+check-xcheck check-latency check-flush check-scan: grade2-source
