@@ -299,3 +299,44 @@ state, not that every fair path does. A fault that shuts a joining channel out
 only under a fixed arrival skew, such as a merge that does not wait for a
 joining channel, passes them. That case needs a testbench run in which a
 channel relocks behind the others and must get back in step.
+
+Speed grade 2
+-------------
+
+At grade 2 the pick reads registered order bits, one for each pair of queue
+entries of different channels, and waits a cycle for a head that entered its
+queue at the last edge (*Mogote-TAG speed grade 2*, Merge pick).
+``merge_pipeline_grade2.m`` is the pipeline model brought to that pick. Its
+order bits are loaded at every step from the entries as they stand after it,
+a bit between an entry written in the step and any other is left undefined,
+and the pick may read an undefined bit only in a check of the model itself.
+It checks the properties of the pipeline model above, and in addition that
+every bit between two entries not written in the last step matches their
+tags.
+
+The model has three switches, changed only to check it. ``LOOK_AHEAD``
+false loads the bits from the heads of the step before, ``STALL_NEW`` false
+lets the merge pick a head written in the last step, and
+``GARBAGE_CHOICES`` 2 lets an undefined bit take either value. ``make
+model`` runs it at both sizes and its bound runs as for the pipeline model,
+and three runs that must each find a wrong pick: bits a step stale without
+the stall, no stall, and bits left stale after a pop with the stall in
+place. One ``make model`` on the project machine (4 jobs of 2 threads):
+
+======================================  ========  ======  ==================
+Run                                     States    Time    Result
+======================================  ========  ======  ==================
+merge_pipeline_grade2                   241,985   84 s    no error
+merge_pipeline_grade2_three             214,687   123 s   no error
+merge_pipeline_grade2_bound             29,621    1 s     wrong pick found
+merge_pipeline_grade2_three_bound       126,261   12 s    wrong pick found
+merge_pipeline_grade2_stale             756       0 s     wrong pick found
+merge_pipeline_grade2_no_stall          636       0 s     wrong pick found
+merge_pipeline_grade2_stale_after_pop   37,819    1 s     wrong pick found
+======================================  ========  ======  ==================
+
+Like the pipeline model, it judges a joining head in the step in which it is
+the head, where the RTL uses the verdict a cycle later, and it does not model
+the split compares of the join judgement and the order check, which are
+identities of the arithmetic.
+

@@ -9,10 +9,26 @@ MODEL_CC      ?= cc
 MODEL_RUNS := merge_messages merge_pipeline merge_pipeline_three \
               merge_pipeline_bound merge_pipeline_three_bound
 
+# Speed grade 2's pick on registered order bits, with its stall for a new head
+MODEL_GRADE2_RUNS := merge_pipeline_grade2 merge_pipeline_grade2_three \
+                     merge_pipeline_grade2_bound merge_pipeline_grade2_three_bound \
+                     merge_pipeline_grade2_stale merge_pipeline_grade2_no_stall \
+                     merge_pipeline_grade2_stale_after_pop
+MODEL_RUNS += $(MODEL_GRADE2_RUNS)
+
 # The bound runs widen the tag window one past the exact range of the pick,
 # and pass only when the checker finds the wrong pick.
 MODEL_EXPECT_merge_pipeline_bound       := pick differs from the tag order
 MODEL_EXPECT_merge_pipeline_three_bound := pick differs from the tag order
+
+# The grade 2 model is also run with its order bits a cycle stale, without the
+# stall, or stale after a pop, and passes only when the checker finds the
+# wrong pick in each.
+MODEL_EXPECT_merge_pipeline_grade2_bound           := pick differs from the tag order
+MODEL_EXPECT_merge_pipeline_grade2_three_bound     := pick differs from the tag order
+MODEL_EXPECT_merge_pipeline_grade2_stale           := pick differs from the tag order
+MODEL_EXPECT_merge_pipeline_grade2_no_stall        := pick differs from the tag order
+MODEL_EXPECT_merge_pipeline_grade2_stale_after_pop := pick differs from the tag order
 
 MODEL_SET = -e 's/^  $(1) *:.*;/  $(1) : $(2);/'
 MODEL_HAS = grep -q '^  $(1) : $(2);' $@.tmp
@@ -50,6 +66,47 @@ $(MODEL_DIR)/merge_pipeline_three_bound.m: murphi/merge_pipeline.m | $(MODEL_DIR
 	sed $(MODEL_THREE) $(call MODEL_SET,WINDOW,3) $< > $@.tmp
 	$(call MODEL_HAS,NCHAN,3)
 	$(call MODEL_HAS,WINDOW,3)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_three.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(MODEL_THREE) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,WINDOW,2)
+	$(call MODEL_HAS,PICK_BITS,2)
+	$(call MODEL_HAS,FULL_BITS,3)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_bound.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,WINDOW,5) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,5)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_three_bound.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(MODEL_THREE) $(call MODEL_SET,WINDOW,3) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,WINDOW,3)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_stale.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,LOOK_AHEAD,false) $(call MODEL_SET,STALL_NEW,false) \
+	  $(call MODEL_SET,GARBAGE_CHOICES,2) $< > $@.tmp
+	$(call MODEL_HAS,LOOK_AHEAD,false)
+	$(call MODEL_HAS,STALL_NEW,false)
+	$(call MODEL_HAS,GARBAGE_CHOICES,2)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_no_stall.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,STALL_NEW,false) $(call MODEL_SET,GARBAGE_CHOICES,2) $< > $@.tmp
+	$(call MODEL_HAS,STALL_NEW,false)
+	$(call MODEL_HAS,GARBAGE_CHOICES,2)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_stale_after_pop.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,LOOK_AHEAD,false) $< > $@.tmp
+	$(call MODEL_HAS,LOOK_AHEAD,false)
 	mv $@.tmp $@
 
 # Checker build

@@ -1,0 +1,478 @@
+-- Mogote-TAG merge pipeline at speed grade 2, one core cycle a step
+
+-- NCHAN may be 2 or 3. Every pair of live tags is at most WINDOW - 1 apart.
+-- LOOK_AHEAD, STALL_NEW and GARBAGE_CHOICES are changed only to check the
+-- model itself. With LOOK_AHEAD false the order bits compare the heads of the
+-- cycle before, and with STALL_NEW false the merge does not wait for a head
+-- that entered its queue at the last edge. GARBAGE_CHOICES 2 then lets an
+-- order bit that was never written hold either value.
+const
+  NCHAN           : 2;
+  WINDOW          : 4;
+  PICK_BITS       : 3;
+  FULL_BITS       : 4;
+  QUEUE_DEPTH     : 2;
+  LOOK_AHEAD      : true;
+  STALL_NEW       : true;
+  GARBAGE_CHOICES : 1;
+  OFFERS          : WINDOW + 1;
+  CHOICES         : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
+  EVENTS          : NCHAN + 2;
+
+type
+  chan_t   : 0..NCHAN-1;
+  entry_t  : 0..QUEUE_DEPTH-1;
+  tag_t    : 0..WINDOW-1;
+  diff_t   : -8..7;
+  offer_t  : 0..OFFERS-1;
+  rec_t    : record
+               tag : tag_t;
+               key : boolean;
+             end;
+
+var
+  -- partition
+  out_valid   : array [chan_t] of boolean;
+  out_rec     : array [chan_t] of rec_t;
+  rekey_seen  : array [chan_t] of boolean;
+
+  -- top
+  member      : array [chan_t] of boolean;  -- enabled and locked
+  joining     : array [chan_t] of boolean;
+  ready       : array [chan_t] of boolean;
+  queue       : array [chan_t] of array [entry_t] of rec_t;
+  queue_count : array [chan_t] of 0..QUEUE_DEPTH;
+  ring_full   : boolean;
+  last_valid  : boolean;
+  last_tag    : tag_t;
+  last_chan   : chan_t;
+
+  -- order bits, [a][i][b][j] for a < b: entry i of channel a is before
+  -- entry j of channel b
+  order       : array [chan_t] of array [entry_t] of array [chan_t] of array [entry_t] of boolean;
+  fresh       : array [chan_t] of array [entry_t] of boolean;
+
+  -- checker
+  was_waiting : array [chan_t] of boolean;
+
+
+-- Tag compares
+
+-- Signed difference of the low bits, as the hardware forms it. Tags are held
+-- relative to the oldest live tag, which changes no difference modulo
+-- 2^bits, so every position of the wrap is covered.
+function signed_diff(a : tag_t; b : tag_t; bits : 1..FULL_BITS) : diff_t;
+var
+  span : 0..16;
+  d    : 0..15;
+begin
+  span := 1 << bits;
+  d := (a - b + span) % span;
+  if d >= span / 2 then
+    return d - span;
+  endif;
+  return d;
+end;
+
+function pick_before(a_tag : tag_t; a : chan_t; b_tag : tag_t; b : chan_t) : boolean;
+var
+  d : diff_t;
+begin
+  d := signed_diff(a_tag, b_tag, PICK_BITS);
+  return d < 0 | (d = 0 & a < b);
+end;
+
+function truly_before(a : chan_t; b : chan_t) : boolean;
+begin
+  return queue[a][0].tag < queue[b][0].tag
+         | (queue[a][0].tag = queue[b][0].tag & a < b);
+end;
+
+-- A head equal to the last merged pair can only be a repeat, so the join
+-- drops it with the heads that are behind.
+function not_after_last(tag : tag_t; c : chan_t) : boolean;
+var
+  d : diff_t;
+begin
+  if !last_valid then
+    return false;
+  endif;
+  d := signed_diff(tag, last_tag, FULL_BITS);
+  return d < 0 | (d = 0 & c <= last_chan);
+end;
+
+function in_step(c : chan_t) : boolean;
+begin
+  return member[c] & !joining[c];
+end;
+
+function idle(c : chan_t) : boolean;
+begin
+  return !out_valid[c] & queue_count[c] = 0;
+end;
+
+-- Tags of one channel rise. With nothing of the channel in flight, only a
+-- channel in step has a past tag that matters, the last merged one.
+function newer_than_channel(c : chan_t; t : tag_t) : boolean;
+begin
+  if out_valid[c] then
+    return t > out_rec[c].tag;
+  elsif queue_count[c] > 0 then
+    return t > queue[c][queue_count[c] - 1].tag;
+  elsif in_step(c) & last_valid then
+    return t > last_tag;
+  endif;
+  return true;
+end;
+
+
+-- Order bits
+
+-- The bit between the heads of a and b, as the pick reads it. A bit that was
+-- never written for the two entries is an error in the design, and in a
+-- check of the model it holds whatever the environment chooses.
+function head_before(a : chan_t; b : chan_t; garbage : boolean) : boolean;
+var
+  low  : chan_t;
+  high : chan_t;
+  bit  : boolean;
+begin
+  low := (a < b ? a : b);
+  high := (a < b ? b : a);
+  if isundefined(order[low][0][high][0]) then
+    assert GARBAGE_CHOICES > 1 "pick read an order bit that was not written";
+    bit := garbage;
+  else
+    bit := order[low][0][high][0];
+  endif;
+  if a < b then
+    return bit;
+  endif;
+  return !bit;
+end;
+
+
+-- Offers
+
+function offer_of(choice : 0..CHOICES-1; c : chan_t) : offer_t;
+var
+  rest : 0..CHOICES-1;
+begin
+  rest := choice;
+  for i : chan_t do
+    if i < c then
+      rest := rest / OFFERS;
+    endif;
+  endfor;
+  return rest % OFFERS;
+end;
+
+-- An offer is taken only when the output register loads, and carries a
+-- newer tag.
+function offer_allowed(c : chan_t; offer : offer_t) : boolean;
+begin
+  if offer = 0 then
+    return true;
+  endif;
+  if out_valid[c] & !ready[c] then
+    return false;
+  endif;
+  return newer_than_channel(c, offer - 1);
+end;
+
+
+-- Queue pop
+
+procedure pop_head(c : chan_t);
+begin
+  for i : entry_t do
+    if i + 1 < queue_count[c] then
+      queue[c][i] := queue[c][i+1];
+    endif;
+  endfor;
+  queue_count[c] := queue_count[c] - 1;
+  undefine queue[c][queue_count[c]];
+end;
+
+
+-- Relative tags
+
+procedure normalize();
+var
+  low : 0..WINDOW;
+begin
+  low := WINDOW;
+  for c : chan_t do
+    if out_valid[c] & out_rec[c].tag < low then
+      low := out_rec[c].tag;
+    endif;
+    for i : entry_t do
+      if i < queue_count[c] & queue[c][i].tag < low then
+        low := queue[c][i].tag;
+      endif;
+    endfor;
+  endfor;
+  if last_valid & last_tag < low then
+    low := last_tag;
+  endif;
+  if low = WINDOW | low = 0 then
+    return;
+  endif;
+
+  for c : chan_t do
+    if out_valid[c] then
+      out_rec[c].tag := out_rec[c].tag - low;
+    endif;
+    for i : entry_t do
+      if i < queue_count[c] then
+        queue[c][i].tag := queue[c][i].tag - low;
+      endif;
+    endfor;
+  endfor;
+  if last_valid then
+    last_tag := last_tag - low;
+  endif;
+end;
+
+
+-- Reset
+
+startstate "core reset"
+begin
+  for c : chan_t do
+    out_valid[c] := false;
+    undefine out_rec[c];
+    rekey_seen[c] := true;
+    member[c] := false;
+    joining[c] := true;
+    ready[c] := false;
+    undefine queue[c];
+    queue_count[c] := 0;
+    undefine order[c];
+    for i : entry_t do
+      fresh[c][i] := false;
+    endfor;
+    was_waiting[c] := false;
+  endfor;
+  ring_full := false;
+  last_valid := false;
+  undefine last_tag;
+  undefine last_chan;
+end;
+
+
+-- One core cycle
+
+-- choice holds one offer a channel in base OFFERS. Offer 0 is no record,
+-- offer 1 + tag is a record, a key exactly when the partition sees
+-- cfg_rekey. event 0 changes nothing, event c + 1 turns channel c in or out
+-- of the merge (lock or CHAN_EN), and event NCHAN + 1 fills or frees the
+-- ring. garbage is the value of an unwritten order bit in a check of the
+-- model.
+ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1; garbage_choice : 0..GARBAGE_CHOICES-1 do
+rule "core cycle"
+  forall c : chan_t do offer_allowed(c, offer_of(choice, c)) endforall
+==>
+var
+  offer      : array [chan_t] of offer_t;
+  taking     : array [chan_t] of boolean;
+  head       : array [chan_t] of boolean;
+  head_tag   : array [chan_t] of tag_t;
+  transfer   : array [chan_t] of boolean;
+  popped     : array [chan_t] of boolean;
+  before     : array [chan_t] of 0..QUEUE_DEPTH;
+  picked     : array [chan_t] of boolean;
+  discarded  : boolean;
+  all_heads  : boolean;
+  any_taking : boolean;
+  any_new    : boolean;
+  pick       : chan_t;
+  picks      : 0..NCHAN;
+  garbage    : boolean;
+begin
+  garbage := garbage_choice = 1;
+  for c : chan_t do
+    offer[c] := offer_of(choice, c);
+    transfer[c] := out_valid[c] & ready[c];
+  endfor;
+
+  for c : chan_t do
+    taking[c] := member[c];
+    head[c] := queue_count[c] > 0;
+    before[c] := queue_count[c];
+    popped[c] := false;
+    undefine head_tag[c];
+    if head[c] then
+      head_tag[c] := queue[c][0].tag;
+    endif;
+    if !taking[c] then
+      joining[c] := true;
+    endif;
+  endfor;
+
+  -- A record waiting a cycle ago has reached the queue
+  for c : chan_t do
+    if was_waiting[c] then
+      assert head[c] "queue starved with a record waiting";
+    endif;
+  endfor;
+
+  -- Channels out of the merge
+  for c : chan_t do
+    if !taking[c] & head[c] then
+      pop_head(c);
+      popped[c] := true;
+    endif;
+  endfor;
+
+  -- Join discards
+  discarded := false;
+  for c : chan_t do
+    if taking[c] & joining[c] & head[c] then
+      if !queue[c][0].key | not_after_last(queue[c][0].tag, c) then
+        pop_head(c);
+        popped[c] := true;
+        discarded := true;
+      endif;
+    endif;
+  endfor;
+
+  -- Pick on the registered order bits and pop in the same cycle. A head
+  -- that entered its queue at the last edge has no order bits yet.
+  all_heads := true;
+  any_taking := false;
+  any_new := false;
+  for c : chan_t do
+    if taking[c] then
+      any_taking := true;
+      all_heads := all_heads & head[c];
+      if head[c] & fresh[c][0] then
+        any_new := true;
+      endif;
+    endif;
+  endfor;
+  if !discarded & !ring_full & any_taking & all_heads & !(STALL_NEW & any_new) then
+    undefine pick;
+    picks := 0;
+    for c : chan_t do
+      picked[c] := taking[c];
+      for d : chan_t do
+        if taking[c] & taking[d] & c != d then
+          picked[c] := picked[c] & head_before(c, d, garbage);
+        endif;
+      endfor;
+      if picked[c] then
+        pick := c;
+        picks := picks + 1;
+      endif;
+    endfor;
+    assert picks = 1 "pick differs from the tag order";
+    for c : chan_t do
+      if taking[c] & c != pick then
+        assert truly_before(pick, c) "pick differs from the tag order";
+      endif;
+    endfor;
+
+    if last_valid then
+      assert queue[pick][0].tag > last_tag
+             | (queue[pick][0].tag = last_tag & pick > last_chan)
+             "merged out of order";
+    endif;
+    if joining[pick] then
+      assert queue[pick][0].key "join merged a delta";
+      joining[pick] := false;
+    endif;
+    last_valid := true;
+    last_tag := queue[pick][0].tag;
+    last_chan := pick;
+    pop_head(pick);
+    popped[pick] := true;
+  endif;
+
+  -- Record moves on rec_valid and rec_ready, and the output register reloads
+  for c : chan_t do
+    was_waiting[c] := out_valid[c];
+    for i : entry_t do
+      fresh[c][i] := false;
+    endfor;
+    if transfer[c] then
+      assert before[c] < QUEUE_DEPTH "ready let the queue overflow";
+      queue[c][queue_count[c]] := out_rec[c];
+      fresh[c][queue_count[c]] := true;
+      queue_count[c] := queue_count[c] + 1;
+      out_valid[c] := false;
+      undefine out_rec[c];
+    endif;
+    if offer[c] > 0 then
+      out_rec[c].key := rekey_seen[c];
+      out_rec[c].tag := offer[c] - 1;
+      out_valid[c] := true;
+    endif;
+  endfor;
+
+  -- Order bits for the next cycle. Each bit compares two entries as they
+  -- were held in this cycle, so an entry written at this edge has none.
+  undefine order;
+  for a : chan_t do
+    for b : chan_t do
+      if a < b then
+        if LOOK_AHEAD then
+          for i : entry_t do
+            for j : entry_t do
+              if i < queue_count[a] & j < queue_count[b] then
+                if !fresh[a][i] & !fresh[b][j] then
+                  order[a][i][b][j] := pick_before(queue[a][i].tag, a, queue[b][j].tag, b);
+                endif;
+              endif;
+            endfor;
+          endfor;
+        elsif head[a] & head[b] then
+          order[a][0][b][0] := pick_before(head_tag[a], a, head_tag[b], b);
+        endif;
+      endif;
+    endfor;
+  endfor;
+
+  -- Registered ready counts this cycle's pop
+  for c : chan_t do
+    ready[c] := queue_count[c] < QUEUE_DEPTH;
+    if transfer[c] & popped[c] then
+      assert ready[c] "queue pushed and popped in one cycle went not ready";
+    endif;
+    rekey_seen[c] := joining[c];
+  endfor;
+
+  -- Lock, enable and ring changes seen from the next cycle
+  if event > 0 & event <= NCHAN then
+    member[event - 1] := !member[event - 1];
+  elsif event = NCHAN + 1 then
+    ring_full := !ring_full;
+  endif;
+
+  normalize();
+end;
+endruleset;
+
+
+-- Properties
+
+invariant "ready counts the queue"
+  forall c : chan_t do
+    ready[c] -> queue_count[c] < QUEUE_DEPTH
+  endforall;
+
+invariant "an idle channel in step was merged last"
+  forall c : chan_t do
+    (in_step(c) & idle(c)) -> (last_valid & last_chan = c)
+  endforall;
+
+invariant "order bits match the entries"
+  LOOK_AHEAD ->
+  forall a : chan_t do forall b : chan_t do forall i : entry_t do forall j : entry_t do
+    (a < b & i < queue_count[a] & j < queue_count[b] & !fresh[a][i] & !fresh[b][j])
+    -> (!isundefined(order[a][i][b][j])
+        & order[a][i][b][j] = pick_before(queue[a][i].tag, a, queue[b][j].tag, b))
+  endforall endforall endforall endforall;
+
+liveness "every queue can drain"
+  forall c : chan_t do idle(c) endforall;
