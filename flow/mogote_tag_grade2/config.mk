@@ -33,3 +33,8 @@ XCHECK_RTL      = $(GRADE2_SOURCE)/rtl
 CHECK_MODELS    = $(GRADE2_SOURCE)/tb/models
 SPEC_LIMITS     = signoff/$(LEVEL).limits.toml
 check-xcheck check-latency check-flush check-scan: grade2-source
+
+# Runs that reach the XOFF mark. The bench waits in ns, which at the grade's
+# clocks are fewer core and link cycles, and the windows and registers runs
+# then no longer fill a frame FIFO to the mark (grade 1: 1 and 20 crossings).
+LATENCY_XOFF_RUNS = workload resets join stall skew long ppm
