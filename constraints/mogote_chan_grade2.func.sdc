@@ -61,7 +61,7 @@ set_input_delay {*}$core -min 0 [get_ports rec_ready]
 # rst_lnk_n is asynchronous and goes straight to the link reset synchronizer. Half a link period bounds
 # the wire to its first stage, and the top takes the other half. No clock launches it, so there is no
 # hold to check.
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports rst_lnk_n]
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_lnk_n]
 set_false_path -hold -from [get_ports rst_lnk_n]
 
 # Crossings between clk_lnk and clk_core

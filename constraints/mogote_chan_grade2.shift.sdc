@@ -34,7 +34,7 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # Link reset
 # rst_lnk_n is asynchronous in shift too, and is bounded as in functional mode. No clock launches it,
 # so there is no hold to check.
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports rst_lnk_n]
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_lnk_n]
 set_false_path -hold -from [get_ports rst_lnk_n]
 
 # Paths between the trees

@@ -78,11 +78,10 @@ foreach index {0 1 2 3} {
 
 # Resets
 # All resets are asynchronous at the pins. rst_core_n and rst_cfg_n enter the top's synchronizers, and
-# each rst_lnkN_n goes to its partition, which synchronizes it within another 470.59 ps, half a link
-# period each. No clock launches
-# them, so there is no hold to check.
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
+# each rst_lnkN_n goes to its partition, which synchronizes it within another 470 ps. Each bound is half
+# a link period, rounded down. No clock launches them, so there is no hold to check.
+set_max_delay 470 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_lnk*_n}]
 
 # Scan outputs

@@ -65,6 +65,6 @@ set_input_delay -clock scan_clk -min 0 $pcs_inputs
 # Resets
 # The resets stay asynchronous in shift and are bounded as in functional mode. No clock launches them,
 # so there is no hold to check.
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 470.59 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
+set_max_delay 470 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_lnk*_n}]

@@ -420,3 +420,188 @@ fixes both.
      - test=host_writes, ``rst_cfg_n`` swept from 10 edges before to 5
        after a held burst address, pass; it failed with 7 errors before
        the fix.
+
+Review of speed grade 2
+-----------------------
+
+Speed grade 2 (*Mogote-TAG speed grade 2*) was reviewed twice. When the
+grade was planned, five faults were found in the plan itself (G1 to G5).
+The RTL change was then reviewed from its documents alone, before any of its
+RTL was written, by a reviewer who had the grade's chapter, the
+specification, the interface and the integration notes, and none of the
+RTL. The reviewer worked 60 cases through them, and 48 held as written. The
+twelve faults G6 to G17 were fixed in the documents before the RTL was
+written, and none of them needs the RTL to differ from the documents. The
+reviewer also ran the grade's pick model, which gave the state counts of the
+*Merge protocol models* (Speed grade 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Sign-off runs the workload at the design description's periods and
+       needs the clock with the most registers within 1% of the
+       constraints'. The bench of releases 1.0 and 1.1 fixes ``clk_core``
+       at 0.94118 ns and the links at 1 ns, 6.25% slow for the grade, so
+       power gives no figure and IR drop has no input at either level.
+     - serious
+     - The grade's bench patch changes only the clock generation
+       (``clk_core`` from ``+period_ns``, links at 17/16, ``clk_cfg`` at
+       twice, ppm offsets relative to the link), and the grade's design
+       descriptions give its periods as both period and target.
+     - The grade's whole sign-off runs (bench, power and IR drop).
+   * - G2
+     - The binding paths of the plan were read from the 1.0 top. Release
+       1.1's worst register path is ``u_ring.state`` to
+       ``u_ring.ring_full``, 26 levels at +18.8 ps, about -35 ps at grade 2,
+       and its worst host path at sign-off is +14.65 ps, not +21.6 ps.
+     - serious
+     - The ring's full flag is computed a cycle ahead from registered counts
+       without a cycle more to the freeze, and every path of release 1.1
+       under about 54 ps was looked at (Where grade 1 binds).
+     - The grade's placed timing at SS, and ``make check-latency`` on the
+       grade top (freeze within four core cycles).
+   * - G3
+     - The 612 ps of the host ports come from the bridge's distance across
+       the die, which a faster clock does not shorten. Scaled to 576 ps (65%
+       of the grade's period), they would leave the chip's path 36 ps short
+       while both sides sign off.
+     - moderate
+     - The grade keeps 612 ps, in the limits too, and the host master
+       change is sized for the 53.7 ps that the block loses.
+     - The grade top's sign-off slack on the ``m_axi_`` ports.
+   * - G4
+     - Setup uncertainties of 28.2 and 53.1 ps are below 3% of the link and
+       ``clk_cfg`` periods (28.235 and 53.149 ps), to which the limits round
+       up.
+     - moderate
+     - 26.58, 28.24 and 53.15 ps, and ``clk_cfg`` exactly twice
+       ``clk_core`` (885.82 and 1771.64 ps).
+     - The sdc checks of both grade levels.
+   * - G5
+     - The partition bounded its synchronizer inputs at 300 ps, and
+       300 + 80 + 80 = 460 ps is over the grade's Gray pointer bus skew of
+       442 ps.
+     - minor
+     - The bound is 282 ps at the grade.
+     - ``make check-gray`` on the grade partition.
+   * - G6
+     - The output buffer is empty and the host holds ``m_axi_wready``
+       high. Read literally, the pin-high next value cleared the entry at
+       the read pointer with no condition on ``m_axi_wvalid``, so a first
+       beat that fills an empty buffer would be cleared at once and the
+       window never drained. The register table said otherwise.
+     - moderate
+     - The clear and ``w_open``'s decrement are conditional on a take
+       (valid and ready), and a fill and a take never meet on one entry
+       (Host write master, Output buffer).
+     - The drain unit bench with ``m_axi_wready`` high from reset. The
+       sign-off bench's host run at a ready share of 100%.
+   * - G7
+     - The plan address was said to be ready at X - 2 from the inputs
+       after X - 3, while by its own table it rests on those after X - 4.
+       The address was right, but the argument named the wrong edge.
+     - minor
+     - X - 4, and a plan at P holds the next one off until P + 4, which both
+       the free rows and the address need.
+     - The drain unit bench with plans at the shortest spacing and across a
+       ``HOST_SIZE`` wrap. The sign-off bench's host and host_writes runs.
+   * - G8
+     - The host holds ``m_axi_awready`` low after a plan. The chapter
+       stated only the ``w_open`` term of the plan condition, which would
+       let a second plan change the address and length while the first is
+       waiting, against AXI4 and the interface's one address ahead of data.
+     - minor
+     - The whole plan condition is stated, with no plan while
+       ``m_axi_awvalid`` is high, as release 1.1 has it (Host write master,
+       Address channel).
+     - The drain unit bench with ``m_axi_awready`` held low across two plan
+       spacings.
+   * - G9
+     - A partial row left by a close is still being filled when a trigger
+       fires and fills in the lookup. ``held`` then counts it twice, and
+       ``RING_FULL`` rises with five rows free for that window.
+     - minor
+     - Release 1.1 counts it the same way and the grade keeps release 1.1's
+       count, which only stops the merge a row early. The chapter now says
+       so (Ring full flag, Key checkpoint lookup).
+     - The ring lockstep unit bench against release 1.1, with this case
+       counted.
+   * - G10
+     - A key record that starts in row 16k - 1 runs into checkpoint row
+       16k. Read as any row that holds part of it, the key ages would name
+       checkpoint k as the channel's key checkpoint, and a window starting
+       there could not decode that channel.
+     - moderate
+     - The rule names the row in which the key record starts, as the
+       specification's checkpoints do, and a first key record in the
+       arriving row offers 1 (Ring full flag, Key ages).
+     - The ring lockstep unit bench, comparing the table entries. The
+       sign-off bench's windows run, decoding every channel from the
+       window's start.
+   * - G11
+     - The pop condition named a flush hold and an eligible head as release
+       1.1's, and no document defined either.
+     - minor
+     - Both are defined in the chapter (Merge pick, Order bits and the
+       pick): the packer's hold while it writes a closing window's partial
+       row, under which discards go on, and a head that is there and, when
+       joining, judged and kept.
+     - The merge unit bench, with the flush request raised during joins.
+   * - G12
+     - The chapter gave XOFF and stalls as one cycle sooner. A FIFO's count
+       rises only at a write, so a read moved a core cycle later can let a
+       write reach the mark where release 1.1 did not: XOFF can rise a frame
+       sooner or where release 1.1 had none.
+     - minor
+     - Both rows restated in those terms (Merge pick, At the ports).
+     - ``make check-latency`` on the grade top, with its list of runs that
+       reach the mark. The sign-off bench's stall and skew runs.
+   * - G13
+     - Each unit's outcomes at the ports were written for that unit alone
+       and read as the grade's, so they contradicted each other once all
+       three changes are combined.
+     - minor
+     - Each unit's claim is for the same inputs to that unit, and one table
+       of the grade's outcomes is in the *Mogote-TAG interface*, Speed grade
+       2.
+     - The lockstep unit benches of the ring and the drain. The sign-off
+       bench at the grade.
+   * - G14
+     - The chapter said that the top's chains hold one flop fewer, while the
+       output buffer alone adds about 268 flops, and the integration notes'
+       chain lengths and budgets do not hold at the grade.
+     - minor
+     - The ring has one flop fewer. The integration notes say which of their
+       figures change at the grade and where the grade's come from.
+     - ``make check-scan`` and ``make check-handoff`` on the grade top.
+   * - G15
+     - The bench section said that every run checks exactly what it checks
+       at grade 1, while its waits are in ns and two runs no longer reach the
+       XOFF mark. If the workload's skew were a wait in ns, its 26 link
+       cycles would become 27.6, over the grade's estimate of 27.
+     - moderate
+     - The bench section says which stimulus is in cycles (the arrival skew
+       is in link cycles, so the workload stays at 26) and which in ns, and
+       what changes.
+     - The sign-off bench at the grade (workload line rate 100%), and
+       ``make check-latency`` on the grade top.
+   * - G16
+     - The interface gave ``DISCARDS`` as records discarded at join, while
+       the specification also counts those of a channel that does not take
+       part, on which the grade's ``DISCARDS`` row rests.
+     - minor
+     - The interface's register table names both.
+     - The sign-off bench's join and lock runs.
+   * - G17
+     - The reset bound of 470.59 ps broke the chapter's rule that a share
+       is rounded toward the stricter side.
+     - minor
+     - 470 ps in the chapter and in the grade's constraints.
+     - The sign-off sdc check of both grade levels.

@@ -7,7 +7,8 @@ registers, ports, outline and partition column. The clock ratios are those of
 grade 1 (the core at 17/16 of the link, ``clk_cfg`` at half the core), so
 every rate, queue depth and cycle count of the *Mogote-TAG specification*
 holds unchanged, ``FIFO_DEPTH`` included, except where the merge pick below
-adds a stall. Releases 1.0 and 1.1 stay as they are, at grade 1.
+adds a stall. The cycles at the ports that move are listed under At the
+ports of the grade. Releases 1.0 and 1.1 stay as they are, at grade 1.
 
 ==============  ==========================  ===============================
 Clock           Grade 1                     Grade 2
@@ -45,7 +46,7 @@ Hold uncertainty                          10            10
 ``s_axil_`` and ``irq`` delays            750           706
 Gray pointer bus skew                     under 470     under 442
 Synchronizer input bound                  300           282
-Reset bound, port to synchronizer         500           470.59
+Reset bound, port to synchronizer         500           470
 XOFF after the write that crosses         4 link        4 link
 the mark                                  clocks        clocks
 Trigger to ring freeze                    4 core        4 core
@@ -236,10 +237,13 @@ Each flop driven by ``m_axi_wready`` gets two next values computed from
 registers, one for the pin low and one for it high, and the pin only selects
 between them. With the pin low, ``entry_read`` and ``entry_select`` keep
 their values, ``entry_full[i]`` is set by a fill of entry i and ``w_open``
-adds a plan. With the pin high, ``entry_read`` and the ``entry_select``
-copies also toggle if ``m_axi_wvalid`` is high, the entry at the read pointer
-is cleared, and ``w_open`` subtracts one if that entry holds a valid last
-beat. The reset term goes into both values. So the pin drives 13 flops
+adds a plan. With the pin high and ``m_axi_wvalid`` high, which is a take,
+``entry_read`` and the ``entry_select`` copies also toggle, the entry at the
+read pointer is cleared, and ``w_open`` subtracts one if that entry holds a
+last beat. With the pin high and ``m_axi_wvalid`` low, nothing is taken and
+the next values are those of the pin low. A fill and a take never meet on
+one entry, since a fill needs an entry that was empty at the start of the
+cycle and a take a full one. The reset term goes into both values. So the pin drives 13 flops
 through one 2:1 mux each: ``entry_read``, the eight ``entry_select`` copies,
 the two ``entry_full`` flags and the two bits of ``w_open``. The eight copies
 are there for the output path (see Timing of the host ports). Four copies
@@ -283,6 +287,15 @@ registers, and reaches ``m_axi_awvalid`` through the logic it already
 had. The first beat of a burst can be on the port at the edge after its
 address handshake, as in release 1.1.
 
+The plan condition is release 1.1's. A burst is planned when the planner's
+third stage offers one, a window is being drained, no plan was made in the
+three cycles before, ``m_axi_awvalid`` is low (no address waits to be
+taken), fewer than two planned bursts have their last beat outstanding
+(``w_open``), fewer than four responses are outstanding, and no register
+reset is under way. So the address and length never change while
+``m_axi_awvalid`` is high, and at most one burst address is ahead of its
+data.
+
 Burst planning
 ~~~~~~~~~~~~~~
 
@@ -313,10 +326,11 @@ below the tail, release 1.1 wraps the used rows by ``HOST_SIZE`` and gets
 tail - issue - 1, and otherwise it gets size + tail - issue - 1. Both are now
 formed in stage 1, and stage 2 picks one by the sign of the first.
 
-``plan_addr`` is now ready at X - 2 from the inputs after X - 3, where
-release 1.1 had it at X - 1 from the inputs after X - 2. Both give the same
-address. ``issue_row`` changes only at a plan, which holds the next plan off
-for three cycles, or at a restart, which comes only while no window is open.
+A plan at P holds the next one off until P + 4, which both the free rows and
+the address need. ``plan_addr`` is now ready at X - 2 from the inputs after
+X - 4, where release 1.1 had it at X - 1 from the inputs after X - 2. Both
+give the same address, since ``issue_row`` changes only at a plan or at a
+restart, which comes only while no window is open.
 ``host_base`` changes only in idle or by a register reset, and a register
 reset holds the plans from its second core edge for at least 16 cycles.
 ``HOST_BASE`` is a multiple of 512 bytes, which is eight rows, so the low
@@ -450,7 +464,8 @@ may change at 0 ps. The layout must do the following:
 At the ports
 ~~~~~~~~~~~~
 
-Nothing that the *Mogote-TAG interface* gives changes. The bursts, their addresses and
+For the same inputs to the drain, nothing that the *Mogote-TAG interface*
+gives changes. The bursts, their addresses and
 lengths, the beats, their order, ``m_axi_wlast`` and the response handling
 are release 1.1's, and so are these outcomes.
 
@@ -592,8 +607,12 @@ row are then ``16 * start_distance + trigger_row[3:0]``, plus one when a
 full row arrives in the lookup. ``start_distance`` is at most 30
 checkpoints, and at most 29 unless the trigger row is a checkpoint row, so
 this count is at most 481 rows. ``unread`` and ``window_rows`` take it, and
-``held`` takes it plus one for a row already written in part at a close,
-at most 482. ``first_row`` is checkpoint ``trigger_row[8:4] -
+``held`` takes it plus one when the row being filled was written in part at
+a close, at most 482. When that partial row fills in the lookup itself, it
+is then counted twice, so ``RING_FULL`` rises with five rows free instead of
+four for that window. Release 1.1 counts it the same way, and the grade
+keeps that count, since it only stops the merge a row early and loses
+nothing. ``first_row`` is checkpoint ``trigger_row[8:4] -
 start_distance``, as before.
 
 Key ages
@@ -604,12 +623,14 @@ of the taking-part channels. Release 1.1 kept each channel's age in
 checkpoints, incremented it in the cycle that begins a checkpoint, and took
 the largest of the four ages in a chain. At grade 2 each channel keeps
 ``key_age_at_begin``, the age that its last key record will have when the
-next checkpoint is begun, up to 32. A row that holds a key record of the
-channel loads it with 1 when the row arrives, or with 2 when the row's
-arrival also begins a checkpoint. Every other cycle that begins a
+next checkpoint is begun, up to 32. A row in which a key record of the
+channel starts loads it with 1 when the row arrives, or with 2 when the
+row's arrival also begins a checkpoint. The rest of a key record that runs
+into the next row does not count, as the specification's checkpoints have
+it. Every other cycle that begins a
 checkpoint adds one, up to 32. At a checkpoint's start each taking-part
 channel that has sent a key record since core reset offers
-``key_age_at_begin``, or 1 when its key record is in the row that arrives
+``key_age_at_begin``, or 1 when a key record of it starts in the row that arrives
 in that cycle. The table records the largest offer, taken in pairs and then
 between the pairs, or 0 when no channel offers. The entries are those of
 release 1.1.
@@ -676,7 +697,7 @@ clock gives the figures that count.
 At the ports
 ~~~~~~~~~~~~
 
-No outcome at the ports differs from release 1.1. ``ring_full`` is high in
+For the same inputs to the ring, no outcome differs from release 1.1. ``ring_full`` is high in
 exactly the cycles in which it is high in release 1.1, so
 ``STATUS.RING_FULL`` reads the same, the merge stops and resumes at the
 same edges, and ``rec_ready``, ``pcsN_xoff``, the counters and every row
@@ -693,8 +714,8 @@ otherwise. The interface lets a register write take effect within four core
 cycles (interface, Where requests meet), but grade 2 keeps release 1.1's
 edge.
 
-In scan shift the top's own chains hold one flop fewer in all, which the
-chains of the grade 2 layout take up. The interface fixes no chain length.
+The ring's scan chains lose one flop. The interface fixes no chain length,
+and the grade's chain lengths are those of its own layout.
 
 Merge pick
 ----------
@@ -754,9 +775,14 @@ then those of release 1.1, with one more condition on the merge:
 
 - A channel is picked when it takes part and its head is before the head
   of every other taking-part channel.
-- The merge pops the picked head when release 1.1 would pop (started, ring
-  not full, no flush hold, every taking-part channel eligible) and, in
-  addition, no taking-part channel's head is a new entry.
+- The merge pops the picked head when release 1.1 would pop and, in
+  addition, no taking-part channel's head is a new entry. Release 1.1 pops
+  when the merge has started, the ring is not full, the packer holds no
+  flush, and every taking-part channel's head is eligible. The packer holds
+  a flush while it writes the partial row of a closing window (the ring's
+  flush request meets a record in the select, or the flush is pending), and
+  discards go on under it as under a full ring. A head is eligible when it
+  is there and, for a joining channel, has been judged and kept.
 - Join discards, the discards of channels that do not take part, the stall
   timers and ``rec_ready`` see the heads as in release 1.1. A new entry is
   a head for all of them.
@@ -898,11 +924,15 @@ Trigger window                  the trigger row is the row being filled when the
                                 the trigger to the freeze are unchanged.
 ``ORDER_FAULT``                 set two edges after the merge edge, as in release
                                 1.1
-``rec_ready``, ``pcsN_xoff``    a queue can stay full a cycle longer, so a frame FIFO
-                                can reach the mark one core cycle sooner and
-                                ``pcsN_xoff`` can rise one link clock earlier. The
-                                four link clocks from the write that reaches the mark
-                                to ``pcsN_xoff`` are unchanged.
+``rec_ready``, ``pcsN_xoff``    a queue can stay full a cycle longer. A frame FIFO's
+                                count rises only at a write, so a read that moves one
+                                core cycle later can let a write reach the mark where
+                                release 1.1 stayed below it. ``pcsN_xoff`` can then
+                                rise a frame sooner, or in a run where release 1.1
+                                never raised it, and fall up to a link clock later
+                                (see the line-rate row). The four link clocks from the
+                                write that reaches the mark to ``pcsN_xoff`` are
+                                unchanged.
 Line rate against arrival       the leading channels hold their records one core
 skew                            cycle longer. A frame is merged up to one link cycle
                                 later than the 13 to 16 link cycles after its last
@@ -927,16 +957,18 @@ ports)                          kept key record is merged, so one cycle later wi
                                 judges its entries against a last merged pair that can
                                 be one cycle older, so the records that it discards
                                 can differ by the records merged in that cycle.
-``STALLS``                      the stall timers see the heads as before, but a
-                                channel's backlog as seen from the core can begin a
-                                cycle sooner, so a stall can come a cycle sooner
+``STALLS``                      the stall timers see the heads as before, but
+                                ``sts_backlog`` changes with the FIFO counts as in
+                                the row above, so a stall can come a frame sooner or
+                                where release 1.1 had none
 ==============================  ======================================================
 
-Nothing else at the ports changes. Frame lock, the frame FIFO and its
-XOFF rule, the compressor, the ring's banks and checkpoints, the trigger,
-the drain, the host interface with its host buffer writes, the registers,
-the resets and scan keep their logic, and they see the merge only through
-the outcomes above.
+For the same inputs to the merge, nothing else changes. Frame lock, the
+frame FIFO and its XOFF rule, the compressor, the ring's banks and
+checkpoints, the trigger, the registers and the resets keep their logic, and
+they see the merge only through the outcomes above. The grade's outcomes at
+the ports with all three changes together are listed under At the ports of
+the grade below.
 
 The pipeline model of the merge (*Merge protocol models*, Model of the pick,
 pop and refill) has a grade 2 form, ``merge_pipeline_grade2.m``, with the
@@ -947,6 +979,15 @@ stall. Like the release 1.1 model, it judges a joining head in the cycle it
 is head, where the RTL uses the verdict a cycle later. The Python reference
 model is exact in content and order and approximate in time, and it needs
 no change.
+
+At the ports of the grade
+-------------------------
+
+Each unit's section above gives its outcomes for the same inputs to that
+unit. The cycles that move at the ports with all three changes together
+are given in the *Mogote-TAG interface*, Speed grade 2. Every outcome that
+the interface fixes, among them the host buffer writes, the last write
+response and the register and reset rules, is unchanged.
 
 Bench
 -----
@@ -959,5 +1000,14 @@ more patch to its copy of the bench, which changes only the clock
 generation: ``clk_core`` comes from the ``+period_ns`` that sign-off passes
 (0.88582 ns when none is given), each link clock runs at 17/16 of it, and
 the link offsets of the ``ppm`` run count from that link period.
-``clk_cfg`` stays at twice the core period, as in every grade. Since the
-ratios are kept, every run checks exactly what it checks at grade 1.
+``clk_cfg`` stays at twice the core period, as in every grade.
+
+Since the ratios are kept, the bench's clocked stimulus and its checks are
+those of grade 1. Its arrival skew is given in link cycles (26 in the
+workload run, and the ``skew`` run's offsets), so it stays the same in
+cycles. Its waits and time limits are given in ns, and at the grade's
+clocks a wait is 6.25% more cycles. Every run passes its checks at both
+grades, but the runs differ in what they reach: at grade 2 the
+``windows`` and ``registers`` runs no longer fill a frame FIFO to the XOFF
+mark, where grade 1's did once and 20 times (*Mogote-TAG target checks*,
+Speed grade 2).

@@ -463,3 +463,18 @@ stops when only one row is free, and the ring then fills and throttles the
 links. ``HOST_BASE`` and ``HOST_SIZE`` can only be changed while
 ``WIN_STATE`` is idle: clear ``CTRL.ARM`` first. The host's AXI4-Lite master
 must be reset with ``rst_cfg_n``, which is the reset of that port.
+
+Speed grade 2
+-------------
+
+The grade 2 block (*Mogote-TAG speed grade 2*) has the outline, pins, power
+pins, ports and registers of release 1.1 and is integrated in the same way.
+Its clocks are 885.82 ps for ``clk_core``, 941.18 ps for each
+``clk_lnkN`` and 1771.64 ps for ``clk_cfg``, and its port budgets are those
+of the grade's chapter (Budgets), among them 424 ps on the PCS ports, 443 ps
+on ``trig_in`` and 706 ps on the register slave and ``irq``. The host ports
+keep 612 ps. The figures of this document that come from the layout (clock
+insertion, the ``clk_cfg`` offsets, scan chain lengths, power) are release
+1.1's. Those of the grade come from its own layout and hand-off views
+(``build/handoff/mogote_tag_grade2``), whose Liberty and manifest stand for
+them.

@@ -133,7 +133,8 @@ Offset  Register         Type  Reset       Fields
 0x080   BAD_FRAMES0..3   RO    0           at 0x080 + 16N
 0x084   LOCK_LOSSES0..3  RO    0           at 0x084 + 16N
 0x088   OVERFLOWS0..3    RO    0           at 0x088 + 16N
-0x08C   DISCARDS0..3     RO    0           at 0x08C + 16N, records discarded at join
+0x08C   DISCARDS0..3     RO    0           at 0x08C + 16N, records discarded at join or
+                                            while the channel does not take part
 0x0C0   STALLS0..3       RO    0           at 0x0C0 + 4N, times a channel left by stall
 0x0D0   MERGED           RO    0           records merged
 0x0D4   ROWS_WRITTEN     RO    0           rows written to the ring
@@ -274,3 +275,41 @@ AXI4 error response               counted and sticky; HOST_HEAD still advances a
 Core reset during a burst         m_axi_aresetn falls; the bridge drops the burst and any
                                   pending response
 ================================  ============================================================
+
+Speed grade 2
+-------------
+
+The grade 2 block (*Mogote-TAG speed grade 2*) has the ports, registers and
+outcomes above at its own clocks. Its changes to the drain, the ring and the
+merge move cycles at the ports in these ways, and in no other. None of them
+is a cycle that this interface fixes, and every rule of the specification
+holds in each.
+
+=================================  =================================================
+Outcome                            At grade 2
+=================================  =================================================
+Records merged, rows written,      one core cycle later than release 1.1 while the
+``MERGED``, ``ROWS_WRITTEN``       merge runs behind it (Merge pick, At the ports)
+``RING_FULL``, ``rec_ready``,      follow the merge and the drain's ring reads, so
+``pcsN_xoff``, ``STALLS``          they can move by some cycles, and XOFF and stalls
+                                   can come a frame sooner or where release 1.1 had
+                                   none
+Trigger window (``WIN_FIRST``,     follow the trigger row, which can be the row before
+``WIN_LAST``, ``WIN_ROWS``,        release 1.1's when the trigger fires in the cycle
+``WIN_HOST``, ``REF_INCOMPLETE``)  that begins a row. The freeze comes four core
+                                   cycles after the trigger, as before.
+Beats, bursts and ring reads       the same cycles as release 1.1 for the same ring
+of the drain                       contents and a host that never holds
+                                   ``m_axi_wready`` low under a valid beat. After a
+                                   host stall, beats can leave earlier. Since the
+                                   merge moves the ring's rows, a drain at grade 2
+                                   is never cycle for cycle release 1.1's.
+Line rate against arrival skew     may drop by one link cycle, to 27 from the start
+                                   of traffic and 29 in mid-traffic, against 28 and
+                                   30 at grade 1 (an estimate in the grade's chapter,
+                                   Merge pick)
+``DISCARDS``, ``cfg_rekey``        as the grade's chapter gives them (Merge pick)
+Host buffer writes, the last       unchanged, as the interface gives them
+write response, ``HOST_HEAD``,
+registers, resets
+=================================  =================================================
