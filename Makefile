@@ -395,33 +395,43 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Every level of grade 1 rebuilt from clean build folders: the partition, the
-# 1.0 top and the ECO top on it. Then the three whole sign-offs side by side
-# (each log beside its report folder), on 3, 6 and 6 of the machine's 15 cores,
-# and the project's own checks of those levels. Every sign-off and the checks
-# run even where one of them fails, and the target fails if any of them did.
+# Every level rebuilt from clean build folders: the partition, the 1.0 top and
+# the ECO top on it, then grade 2's partition and top. Then the five whole
+# sign-offs, each log beside its report folder, in two waves that fit the
+# machine's 15 cores and 47 GB: grade 1's three side by side on 3, 6 and 6
+# threads, then grade 2's two on 4 and 8. Five at once ran out of memory.
+# Then the project's own checks on all five. Every sign-off and the checks run
+# even where one of them fails, and the target fails if any of them did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_LEVELS   = mogote_chan mogote_tag mogote_tag_eco
-SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=6
+SIGNOFF_WAVES    = mogote_chan,mogote_tag,mogote_tag_eco mogote_chan_grade2,mogote_tag_grade2
+SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
+SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=6 mogote_chan_grade2=4 mogote_tag_grade2=8
+comma := ,
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag build/mogote_tag_eco build/eco $(HANDOFF_ROOT)
+	rm -rf build/mogote_chan build/mogote_tag build/mogote_tag_eco build/eco \
+	  build/mogote_chan_grade2 build/mogote_tag_grade2 build/grade2 $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
 	$(MAKE) LEVEL=mogote_tag gds
 	$(MAKE) LEVEL=mogote_tag_eco gds
-	$(MAKE) handoff-grade1
-	@mkdir -p build/signoff; status=0; pids=; \
-	  for level in $(SIGNOFF_LEVELS); do \
-	    threads=$$(echo " $(SIGNOFF_THREADS) " | sed "s/.* $$level=\([0-9]*\) .*/\1/"); \
-	    $(SIGNOFF) run signoff/$$level.toml -j $$threads $(SIGNOFF_FLAGS) --out build/signoff/$$level \
-	      > build/signoff/$$level.log 2>&1 & pid=$$!; \
-	    if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
+	$(MAKE) LEVEL=mogote_chan_grade2 gds views
+	$(MAKE) LEVEL=mogote_tag_grade2 gds
+	$(MAKE) handoff-all
+	@mkdir -p build/signoff; status=0; \
+	  for wave in $(SIGNOFF_WAVES); do \
+	    pids=; \
+	    for level in $$(echo $$wave | tr , ' '); do \
+	      threads=$$(echo " $(SIGNOFF_THREADS) " | sed "s/.* $$level=\([0-9]*\) .*/\1/"); \
+	      $(SIGNOFF) run signoff/$$level.toml -j $$threads $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	        > build/signoff/$$level.log 2>&1 & pid=$$!; \
+	      if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$pid || status=1; else pids="$$pids $$pid"; fi; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
 	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  for level in $(SIGNOFF_LEVELS); do tail -3 build/signoff/$$level.log; done; \
-	  $(MAKE) checks-grade1 || status=1; \
+	  $(MAKE) checks || status=1; \
 	  exit $$status
 
 # A script of one's own on the level's settings, such as a look at a saved stage

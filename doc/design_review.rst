@@ -578,8 +578,10 @@ reviewer also ran the grade's pick model, which gave the state counts of the
        output buffer alone adds about 268 flops, and the integration notes'
        chain lengths and budgets do not hold at the grade.
      - minor
-     - The ring has one flop fewer. The integration notes say which of their
-       figures change at the grade and where the grade's come from.
+     - The flop counts are stated per unit (the ring has two flops more, as
+       its RTL was written with the flush flags). The integration notes say
+       which of their figures change at the grade and where the grade's come
+       from.
      - ``make check-scan`` and ``make check-handoff`` on the grade top.
    * - G15
      - The bench section said that every run checks exactly what it checks
@@ -605,3 +607,28 @@ reviewer also ran the grade's pick model, which gave the state counts of the
      - minor
      - 470 ps in the chapter and in the grade's constraints.
      - The sign-off sdc check of both grade levels.
+   * - G18
+     - Found by the drain unit bench's lockstep run against release 1.1, on
+       the grade's RTL. With a host that never stalls, the chapter said the
+       host ports are release 1.1's in every cycle. While no beat is valid,
+       ``m_axi_wdata`` and ``m_axi_wlast`` show the entry at the read
+       pointer, where release 1.1 held the beat it last sent, in 996,239
+       cycles of two runs.
+     - minor
+     - The chapter states the exception, which AXI4 ignores, and the ports
+       are equal in every cycle with a valid beat (Host write master, At the
+       ports). Matching release 1.1 there would need a select register other
+       than the reviewed one.
+     - The drain unit bench, comparing data and last while a beat is valid.
+   * - G19
+     - Found by the merge unit bench on the grade's RTL. The chapter said
+       that the merge runs one cycle behind release 1.1 from the first
+       record after core reset. The first records after reset, merged while
+       the channels join, came in release 1.1's cycles (5 of 13,978 in one
+       seed), since a join's judgement costs the same cycle as the stall.
+     - minor
+     - The chapter says the merge falls behind at its first wait that ends
+       with a new head (Merge pick, At the ports).
+     - The merge unit bench, judging the delay from the first new-head
+       stall.
+

@@ -327,10 +327,10 @@ tail - issue - 1, and otherwise it gets size + tail - issue - 1. Both are now
 formed in stage 1, and stage 2 picks one by the sign of the first.
 
 A plan at P holds the next one off until P + 4, which both the free rows and
-the address need. ``plan_addr`` is now ready at X - 2 from the inputs after
-X - 4, where release 1.1 had it at X - 1 from the inputs after X - 2. Both
-give the same address, since ``issue_row`` changes only at a plan or at a
-restart, which comes only while no window is open.
+the address need. ``plan_addr`` is now ready at X - 2, a cycle earlier than
+in release 1.1, from ``host_base`` and ``issue_row`` as they stand from
+X - 4 to X - 1. Both give the same address, since ``issue_row`` changes
+only at a plan or at a restart, which comes only while no window is open.
 ``host_base`` changes only in idle or by a register reset, and a register
 reset holds the plans from its second core edge for at least 16 cycles.
 ``HOST_BASE`` is a multiple of 512 bytes, which is eight rows, so the low
@@ -492,7 +492,11 @@ are release 1.1's, and so are these outcomes.
 
 In a drain where the host never holds ``m_axi_wready`` low while
 ``m_axi_wvalid`` is high, the host ports are release 1.1's in each cycle, as
-long as the ring writes its rows in the same cycles as in release 1.1. The
+long as the ring writes its rows in the same cycles as in release 1.1, with
+one exception that AXI4 ignores. While no beat is valid, ``m_axi_wdata``
+and ``m_axi_wlast`` show the entry at the read pointer, which is the other
+entry, where release 1.1 held the beat it last sent. They are equal in
+every cycle in which ``m_axi_wvalid`` is high. The
 drain then fills in the cycles where release 1.1 loaded, because the entry at
 the write pointer is always empty at the start of a cycle, and so it also
 reads the ring in the same cycles. The bench's host is of this kind whenever
@@ -654,12 +658,28 @@ Registers
    * - ``key_age_at_begin``
      - 4x6
      - every cycle, in place of ``key_age``
+   * - ``idle``, ``last_if_full``, ``last_if_none``
+     - 3
+     - every cycle, from the next state; in core reset ``idle`` is set and
+       the others cleared
    * - ``held``, ``unread``, ``first_row``, ``window_rows``
      -
      - as in release 1.1, with the lookup's values formed as above
 
 The state register keeps its encoding and names, and the ring's other
-registers are unchanged. The ring has one flop fewer than in release 1.1.
+registers are unchanged. The ring has two flops more than release 1.1.
+
+The flush request to the packer is also formed from registers where it can
+be. Release 1.1 decoded it from the state in the cycle of use, and at grade 2
+global route that path reached the record select's clock gate through the
+merge's pop at -48 ps. These three flags hold the state's part a cycle
+ahead: the state is idle, and the request that a full row or no full row
+would raise in open or lookup. The request is then ``close_flush``, or idle
+with ``fire`` and ``POST_ROWS`` 0, or the flag that the cycle's arrival
+selects, the same value as release 1.1's in every cycle after the first core
+reset. ``fire``, ``POST_ROWS`` and the packer's row come from other units'
+registers, whose next values the ring does not see, so they stay in the
+cycle of use.
 
 Paths
 ~~~~~
@@ -714,7 +734,7 @@ otherwise. The interface lets a register write take effect within four core
 cycles (interface, Where requests meet), but grade 2 keeps release 1.1's
 edge.
 
-The ring's scan chains lose one flop. The interface fixes no chain length,
+The ring's scan chains gain two flops. The interface fixes no chain length,
 and the grade's chain lengths are those of its own layout.
 
 Merge pick
@@ -906,7 +926,9 @@ record is merged. The new stall delays a merge by one cycle where release
 1.1 merged a head in the first cycle after its record moved. When the merge
 waits for the channel whose frames arrive last, every wait ends with such a
 head, so in steady traffic the merge runs one core cycle behind release 1.1
-from the first record after core reset on. It catches up when it waits with
+from the first such wait on. The first records after core reset, merged
+while the channels join, can come in release 1.1's cycles, since a join's
+judgement costs the same cycle as the stall. It catches up when it waits with
 every head already older, as when the ring frees a row, and falls one more
 cycle behind for every two records of a back-to-back run of one channel.
 

@@ -24,6 +24,14 @@ PICTURE_SCRIPT   = flow/mogote_tag/picture.tcl
 CTS_SCRIPT       = flow/mogote_tag/cts.tcl
 CTS_HELPERS_SUM  = $(shell sha256sum flow/mogote_tag/clock_common.tcl flow/mogote_tag/scan_reorder.tcl)
 
+# Clock gates copied by the tree script, one copy for each 16 nearby
+# registers. The grade's drain has a gate for each output buffer entry and
+# one for the high half in place of grade 1's output gate. The record
+# select's gate is copied too, since its enable, the merge's pop, comes late
+# in the cycle.
+CTS_SPLIT_GATES = u_drain.u_entry_gate0.u_icg u_drain.u_entry_gate1.u_icg u_drain.u_high_gate.u_icg \
+                  u_drain.u_buffer_gate.u_icg u_datapath.u_select.u_gate.u_icg
+
 # Own checks, by the top's limits, on the grade's partition. The four-state,
 # latency, flush and scan checks read the grade's copy, made first.
 CHECK_RULES     = mogote_tag
