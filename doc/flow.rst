@@ -229,6 +229,39 @@ this one adds none. The ECO is signed off by
 ``signoff/mogote_tag_eco.toml``, whose ``[frozen]`` table starts from the
 1.0 top's final DEF (runs/eco_1_1.rst).
 
+Speed grade 2
+-------------
+
+The grade's two levels, ``mogote_chan_grade2`` and ``mogote_tag_grade2``
+(*Mogote-TAG speed grade 2*), build in their own folders with the stages and
+scripts of grade 1. Each level's ``config.mk`` includes grade 1's and changes
+only what the grade needs: the constraints, and at the top the sources, the
+partition it reads (``build/mogote_chan_grade2``), the clock gates that the
+tree script copies and the own checks' settings. The partition's RTL is
+grade 1's. Its placement hold margin is 1 ps, since with grade 1's 3 ps
+its hold repair spent 8.2% of the cell area against the 8% limit.
+
+The grade's sources are made, not kept as a copy, so that they follow
+release 1.1 and show the grade's change whole. ``make grade2-source``
+(``grade2/grade2.mk``) copies release 1.1's sources from ``build/eco/src``,
+lays the grade's modules from ``grade2/rtl`` over them, applies
+``grade2/tb.patch`` to the bench and writes both design descriptions at the
+grade's periods with ``grade2/design.py``, into ``build/grade2/src``. It
+remakes the copy only when the content of an input changes. We keep the
+changed modules whole, not as a patch, because they are new
+microarchitecture that a reader reviews as modules, and ``make grade2-diff``
+shows each against release 1.1's. The bench patch changes only the clock
+generation, and the design descriptions give each clock's period as both
+period and target, since sign-off runs the workload at those periods for
+power and IR drop. The patch in full:
+
+.. include:: ../grade2/tb.patch
+   :literal:
+
+The grade's unit benches (``make grade2-tests``, ``tests/grade2``) run the
+changed units against release 1.1's, and ``make grade2-test-cases`` shows
+each of them failing on a copy of its unit with one fault.
+
 Hand-off
 --------
 
