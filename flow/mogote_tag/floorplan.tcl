@@ -102,6 +102,9 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 
 proc core_sites {content} {
   global rows row_height site_width utilization
+  if {$::env(CORE_SITES) ne ""} {
+    return $::env(CORE_SITES)
+  }
   return [expr {round($content / $utilization / ($rows * $row_height) / $site_width)}]
 }
 

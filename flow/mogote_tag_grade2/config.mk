@@ -15,6 +15,11 @@ PARTITION_DIR = build/$(PARTITION)_grade2
 # The copy is made before synthesis reads it
 $(BUILD)/stamps/synth: grade2-source
 
+# Outline
+# The grade keeps grade 1's outline, 3,139 sites of core width. Sized by
+# utilization, its 640 more cells at synthesis widened the core by 14 sites.
+CORE_SITES = 3139
+
 # The top's own scripts serve the grade unchanged. The clock tree script
 # sources its scan reorder from the level's folder, where a link stands.
 FLOORPLAN_SCRIPT = flow/mogote_tag/floorplan.tcl
