@@ -140,10 +140,42 @@ grade2-case-merge-delay:
 	  --find 'head_new[c] = entry_new[c][read_slot[c]];' --replace 'head_new[c] = |entry_new[c];'
 	$(call grade2_expect_fail,merge-delay,merge,at another delay than)
 
+# The two mutants of the grade's lines that survived sign-off's draw on its
+# bench, which the unit benches must kill: the ring's arrival case of the
+# full flag taken for every other case, and channel 3's second entry judged
+# as never behind when the borrow is taken
+grade2-case-mutant-full:
+	@mkdir -p $(GRADE2_CASES)
+	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/mutant-full-rtl --file tag_ring.sv \
+	  --find '2'"'"'b10:   full_after = full_after_arrival;' \
+	  --replace '2'"'"'b10:   full_after = full_if_unchanged; 2'"'"'b01, 2'"'"'b00, 2'"'"'b11: full_after = full_after_arrival;'
+	$(call grade2_expect_fail,mutant-full,ring,cycles differ from release 1.1)
+
+grade2-case-mutant-verdict:
+	@mkdir -p $(GRADE2_CASES)
+	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/mutant-verdict-rtl --file tag_merge.sv \
+	  --find '~slot_key[c][s] | behind_with_borrow;' \
+	  --replace '~slot_key[c][s] | (behind_with_borrow && !(c == 3 && s == 1));'
+	$(call grade2_expect_fail,mutant-verdict,merge,not discarded at the join,ORDER_FAULT|out of .* order)
+
+# The same mutant on every other channel and entry, and on the verdict without
+# the borrow: verdict-BORROW-CHANNEL-ENTRY, with BORROW "with" or "without"
+GRADE2_VERDICT_CASES = $(filter-out verdict-with-3-1,$(foreach borrow,with without,$(foreach channel,0 1 2 3,\
+                         $(foreach entry,0 1,verdict-$(borrow)-$(channel)-$(entry)))))
+grade2_verdict_part  = $(word $(1),$(subst -, ,$*))
+
+grade2-case-verdict-%:
+	@mkdir -p $(GRADE2_CASES)
+	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/verdict-$*-rtl --file tag_merge.sv \
+	  --find '~slot_key[c][s] | behind_$(call grade2_verdict_part,1)_borrow;' \
+	  --replace '~slot_key[c][s] | (behind_$(call grade2_verdict_part,1)_borrow && !(c == $(call grade2_verdict_part,2) && s == $(call grade2_verdict_part,3)));'
+	$(call grade2_expect_fail,verdict-$*,merge,not discarded at the join,ORDER_FAULT|out of .* order)
+
 grade2-test-cases:
-	@status=0; for case in ring drain merge merge-delay; do \
+	@status=0; for case in ring drain merge merge-delay mutant-full mutant-verdict $(GRADE2_VERDICT_CASES); do \
 	  $(MAKE) -s --no-print-directory grade2-case-$$case GRADE2_TEST_WORK=$(grade2_work) || status=1; done; \
 	  exit $$status
 
 .PHONY: grade2-test-ring grade2-test-drain grade2-test-merge grade2-tests grade2-tests-release \
-        grade2-case-ring grade2-case-drain grade2-case-merge grade2-case-merge-delay grade2-test-cases
+        grade2-case-ring grade2-case-drain grade2-case-merge grade2-case-merge-delay \
+        grade2-case-mutant-full grade2-case-mutant-verdict grade2-test-cases

@@ -180,11 +180,10 @@ module merge_tb;
   // After a relock the link can send its last frames again, as key records.
   // Only frames that have left the partitions are sent again, since the join
   // judges a repeat against the pairs merged before it, not against an entry
-  // still queued.
-  task automatic repeat_frames(int c);
-    int count;
+  // still queued. The repeats of a directed join are marked for the judge,
+  // which requires each of them to be discarded at the join.
+  task automatic repeat_frames(int c, int count, bit directed = 1'b0);
     int first;
-    count = $urandom_range(3, 1);
     first = records[c].size() - count;
     for (int k = first < 0 ? 0 : first; k < first + count; k++) begin
       record_t record;
@@ -194,6 +193,8 @@ module merge_tb;
       record.earliest = last_earliest[c] + 1;
       last_earliest[c] = record.earliest;
       add_record(c, record, 1'b1);
+      if (directed)
+        note($sformatf("J %0d %0d", c, records[c].size() - 1));
     end
     first_after_gap[c] = 1'b0;
   endtask
@@ -346,7 +347,7 @@ module merge_tb;
   end
 
   // Phases
-  typedef enum int {PHASE_LATE, PHASE_STEADY, PHASE_BACKLOG, PHASE_RANDOM, PHASE_END} phase_t;
+  typedef enum int {PHASE_LATE, PHASE_STEADY, PHASE_BACKLOG, PHASE_JOIN, PHASE_RANDOM, PHASE_END} phase_t;
   phase_t phase;
   longint phase_end = 0;
   int     backlog_left = 0;
@@ -361,6 +362,94 @@ module merge_tb;
       skew[c]   = $urandom_range(skew_most);
       offset[c] = ties ? 0 : $urandom_range(4) - 2;
     end
+  endtask
+
+  // Directed joins around a carry into tag bit 24
+  // Each round drops every link and brings the tags back 32 below a multiple of
+  // 2**24. One group of channels leaves below it and rejoins above it with its
+  // last frames again, which are behind the last merged pair with higher low 24
+  // bits, so the judgement's low half borrows. The other group then does the
+  // same within the block, where it does not. The groups swap for the second round.
+  int          join_round = 0;
+  int          join_step = 0;
+  logic [3:0]  join_group;
+  logic [47:0] join_carry;
+  longint      join_wait;
+
+  function automatic bit tag_reached(logic [47:0] mark);
+    logic [47:0] difference;
+    difference = slot_tag - mark;
+    return !difference[47];
+  endfunction
+
+  function automatic bit group_holding(logic [3:0] group);
+    for (int c = 0; c < CHANNELS; c++)
+      if (group[c] && holding(c))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic relock_group(logic [3:0] group);
+    for (int c = 0; c < CHANNELS; c++)
+      if (group[c]) begin
+        sts_locked[c] <= 1'b1;
+        repeat_frames(c, 3, 1'b1);
+      end
+  endtask
+
+  task automatic join_phase();
+    case (join_step)
+      // Every link down
+      0: begin
+        sts_locked <= 4'h0;
+        join_step = 1;
+      end
+      1: if (!group_holding(4'hF)) begin
+        join_wait = cycle + 16;
+        join_step = 2;
+      end
+
+      // Back below the next carry
+      2: if (cycle >= join_wait) begin
+        join_carry = (slot_tag + 48'd64) | 48'hFF_FFFF;
+        join_carry += 48'd1;
+        slot_tag   = join_carry - 48'd32;
+        sts_locked <= 4'hF;
+        join_step  = 3;
+      end
+
+      // One group across the carry
+      3: if (tag_reached(join_carry - 48'd8)) begin
+        sts_locked <= sts_locked & ~join_group;
+        join_step  = 4;
+      end
+      4: if (tag_reached(join_carry + 48'd24) && !group_holding(join_group)) begin
+        relock_group(join_group);
+        join_step = 5;
+      end
+
+      // The other group above it
+      5: if (tag_reached(join_carry + 48'd64)) begin
+        sts_locked <= sts_locked & join_group;
+        join_step  = 6;
+      end
+      6: if (tag_reached(join_carry + 48'd96) && !group_holding(~join_group)) begin
+        relock_group(~join_group);
+        join_step = 7;
+      end
+
+      // Next round
+      7: if (tag_reached(join_carry + 48'd128)) begin
+        note($sformatf("W join %0d", cycle + 1));
+        join_round++;
+        join_group = ~join_group;
+        join_step  = 0;
+        if (join_round == 2) begin
+          phase = PHASE_RANDOM;
+          random_phase();
+        end
+      end
+    endcase
   endtask
 
   task automatic random_phase();
@@ -413,10 +502,11 @@ module merge_tb;
               phase_end    = full_until + 200;
               note($sformatf("W backlog %0d", full_until + 1));
             end else begin
-              phase = PHASE_RANDOM;
-              random_phase();
+              phase     = PHASE_JOIN;
+              phase_end = cycles;
             end
           end
+          PHASE_JOIN: ;
           PHASE_RANDOM:
             random_phase();
           PHASE_END: begin
@@ -426,6 +516,9 @@ module merge_tb;
           end
         endcase
       end
+
+      if (phase == PHASE_JOIN)
+        join_phase();
 
       // The last streams are even, so that every queue drains but the last slots'
       if (phase == PHASE_RANDOM && cycle + 8000 >= cycles) begin
@@ -449,7 +542,7 @@ module merge_tb;
           sts_locked[c]  <= 1'b1;
           absent_until[c] = 0;
           if (absent_unlock[c] && phase != PHASE_END && chance(50) && !holding(c))
-            repeat_frames(c);
+            repeat_frames(c, $urandom_range(3, 1));
         end else if (absent_until[c] == 0 && chance(event_share, 10000)) begin
           absent_until[c]  = cycle + $urandom_range(3000, 50);
           absent_unlock[c] = chance(50);
@@ -539,6 +632,11 @@ module merge_tb;
       absent_until[c]    = 0;
     end
     set_streams(100, 12, 1'b1);
+    case ($urandom_range(2))
+      0:       join_group = 4'b0011;
+      1:       join_group = 4'b0101;
+      default: join_group = 4'b1001;
+    endcase
 
     // A late channel joins once the others are merging
     if (late_channel >= 0) begin

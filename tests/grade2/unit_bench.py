@@ -185,8 +185,9 @@ class Side:
 
 def read_events(path):
     records = defaultdict(dict)
+    directed = set()
     sides = [Side(), Side()]
-    windows = {"steady": [], "backlog": [], "late": [], "drain": []}
+    windows = {"steady": [], "backlog": [], "late": [], "join": [], "drain": []}
     shared = []
     end = None
     for line in path.read_text().splitlines():
@@ -196,6 +197,8 @@ def read_events(path):
         kind = words[0]
         if kind == "L":
             records[int(words[1])][int(words[2])] = (int(words[3], 16), words[4] == "1")
+        elif kind == "J":
+            directed.add((int(words[1]), int(words[2])))
         elif kind == "P":
             sides[int(words[1])].pushes[int(words[2])].append((int(words[3]), int(words[4])))
         elif kind == "M":
@@ -222,7 +225,7 @@ def read_events(path):
             end = int(words[1])
     for side in sides:
         side.state_cycles = [state[0] for state in side.states]
-    return records, sides, windows, shared, end
+    return records, directed, sides, windows, shared, end
 
 
 def bit(word, channel):
@@ -230,7 +233,12 @@ def bit(word, channel):
     return word[3 - channel] == "1"
 
 
-def merge_side(records, side, end, failures, label):
+def low_borrow(last, record):
+    """The join judgement's low half: {tag[23:0], channel} of the last merged pair below the record's."""
+    return ((last[0] & 0xFFFFFF) << 2 | last[1]) < ((record[0] & 0xFFFFFF) << 2 | record[1])
+
+
+def merge_side(records, directed, side, end, failures, label):
     """One side against the specification's merge rules. Returns each merged record's merge cycle."""
     merged_at = {}
     if side.unknown:
@@ -263,7 +271,8 @@ def merge_side(records, side, end, failures, label):
 
     # Each channel's pops in push order, each discard justified at its pop's cycle.
     # Records merged after the last row write have no identity, so as many more
-    # may stay behind in a queue at the end.
+    # may stay behind in a queue at the end. A queue writes its two entries in
+    # turn from core reset, so a record's entry is the parity of its push.
     merge_pops = [entry[3] - 1 for entry in stream]
     fates = {}
     reasons = Counter()
@@ -277,7 +286,7 @@ def merge_side(records, side, end, failures, label):
         if len(pops) > len(pushes):
             failures.append(f"{label}: channel {channel} popped {len(pops)} records of {len(pushes)} pushed")
             continue
-        for (pop, kind, index), (pushed, pushed_at) in zip(pops, pushes):
+        for number, ((pop, kind, index), (pushed, pushed_at)) in enumerate(zip(pops, pushes)):
             if pushed_at >= pop:
                 failures.append(f"{label}: channel {channel} record {pushed} left its queue at cycle {pop} "
                                 f"before it arrived at {pushed_at}")
@@ -309,6 +318,8 @@ def merge_side(records, side, end, failures, label):
                     reasons["discard at join, behind"] += 1
                     if stream[last][:2] == (tag, channel):
                         reasons["discard at join, repeat of the last merged"] += 1
+                    borrow = "with" if low_borrow(stream[last][:2], (tag, channel)) else "without"
+                    reasons[f"discard at join, behind {borrow} borrow, channel {channel} entry {number % 2}"] += 1
                     fates[(channel, pushed)] = "discarded at join"
                     continue
             failures.append(f"{label}: channel {channel} record {pushed} (tag {tag:012x}) discarded at cycle {pop} "
@@ -320,6 +331,15 @@ def merge_side(records, side, end, failures, label):
             fates[(channel, pushed)] = "queued at the end"
         if left > 2 + len(unwritten):
             failures.append(f"{label}: channel {channel} holds {left} records in a queue of two at the end")
+
+    # Every record sent again at a directed join is behind the last merged pair
+    # by the stimulus, so it must be discarded and counted there, never merged
+    kept = sorted(key for key in directed if fates.get(key) != "discarded at join")
+    if kept:
+        channel, index = kept[0]
+        failures.append(f"{label}: {len(kept)} of {len(directed)} records sent behind the last merged pair at a "
+                        f"directed join were not discarded at the join, first channel {channel} record {index} "
+                        f"({fates.get(kept[0], 'never reached its queue')})")
     return merged_at, {"fates": fates, "reasons": reasons, "stream": stream, "pops": pop_cycles}
 
 
@@ -391,15 +411,18 @@ def judge_merge(args, work, runs, notes):
             notes += [f"{name}: {line}" for line in reports[:5]]
             continue
         cycles += figures.get("cycles", 0)
-        records, sides, windows, shared, end = read_events(events)
+        records, directed, sides, windows, shared, end = read_events(events)
         if end is None:
             failures.append(f"{name}: the events file ends early")
             continue
+        if len(windows["join"]) != 2 or not directed:
+            failures.append(f"{name}: {len(windows['join'])} of 2 rounds of directed joins finished, with "
+                            f"{len(directed)} records sent again")
         results = []
         run_failures = []
         for number, side in enumerate(sides):
             label = f"{name} {'release 1.1' if number == 0 else 'grade'}"
-            results.append(merge_side(records, side, end, run_failures, label))
+            results.append(merge_side(records, directed, side, end, run_failures, label))
         failures += run_failures
         if run_failures:
             continue
@@ -519,6 +542,8 @@ def judge_merge(args, work, runs, notes):
                 "flush_req_rises", "late_channel_merged", "discard, not taking part",
                 "discard at join, delta record", "discard at join, behind",
                 "discard at join, repeat of the last merged"]
+    required += [f"discard at join, behind {borrow} borrow, channel {channel} entry {entry}"
+                 for borrow in ("with", "without") for channel in range(4) for entry in range(2)]
     for name in required:
         notes.append(f"point {name.replace(', ', '_').replace(' ', '_')} {totals[name]}")
     unreached = [name for name in required if totals[name] == 0]
