@@ -52,6 +52,21 @@ eco_1_1 (final patch)       ECO top      final       +18.8         0           +
 clean_signoff (5176d4d)     mogote_chan  sign-off    +106.1        0           +3.7       0         0          5405 / 26,812
 clean_signoff (5176d4d)     mogote_tag   sign-off    +18.0         0           +6.2       -         0          7630 / 55,175
 clean_signoff (5176d4d)     ECO top      sign-off    +14.7         0           +6.2       -         0          7632 / 55,191
+grade2 (1.1 RTL)            top g2       detailed    -34.1 est.    -3345.0     +18 est.   -         -          7269 / 59,835
+                                         placement
+grade2 (1.1 RTL)            top g2       global      -18.8 est.    -2642.2     +6.3 est.  -         -          8252 / -
+                                         route
+grade2 (hold margin 3)      chan g2      final       +80.6         0           +5.6       -         0          5624 / -
+                                         timing
+grade2 (hold margin 1)      chan g2      final       +81.0         0           +5.3       -         0          - / -
+                                         timing
+grade2 (reset bound 470)    chan g2      sign-off    +71.1         0           +2.9       0         0          5360 / 26,192
+grade2 (grade RTL)          top g2       detailed    +30.7 est.    0           +18 est.   -         -          7497 / 61,024
+                                         placement
+grade2 (grade RTL)          top g2       global      +3.1 est.     0           +6.2 est.  -         -          8542 / -
+                                         route
+grade2 (grade 1 outline)    top g2       final       +25.5         0           +2.5       -         0          8583 / -
+                                         timing
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
@@ -61,5 +76,7 @@ described in ``chan_route.rst``, and the top's in ``top_route.rst``,
 ``top_close.rst``, ``port_column.rst`` and ``scan_reorder.rst``. ``full_pass.rst`` and ``clean_signoff.rst`` cover the clean
 rebuilds of both levels, and ``mutants.rst`` the bench's tests for the
 mutants that survived it. ``eco_1_1.rst`` records the functional ECO of
-release 1.1 and its clean build, and ``eco_tests.rst`` its bench. The top's ``final timing`` row is the flow's own report on
+release 1.1 and its clean build, and ``eco_tests.rst`` its bench.
+``grade2.rst`` records speed grade 2, from release 1.1's RTL at the grade's
+clocks to the grade's signed-off levels. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.

@@ -14,6 +14,21 @@ mogote_chan,setup_slack_ns,0.106094
 mogote_chan,synth_cells,20551
 mogote_chan,timed_endpoints,41930
 mogote_chan,wire_length_um,153109
+mogote_chan_grade2,bench_line_rate_pct,100
+mogote_chan_grade2,bench_merge_rate_pct,100
+mogote_chan_grade2,cell_area_um2,5359.62
+mogote_chan_grade2,core_area_um2,9218.2
+mogote_chan_grade2,die_area_um2,9681.85
+mogote_chan_grade2,excepted_endpoints,1560
+mogote_chan_grade2,exceptions,14
+mogote_chan_grade2,hold_slack_ns,0.002937
+mogote_chan_grade2,max_delays_ns,8.63782
+mogote_chan_grade2,period_ns,0.88582
+mogote_chan_grade2,power_mw,5.77513
+mogote_chan_grade2,setup_slack_ns,0.071146
+mogote_chan_grade2,synth_cells,20551
+mogote_chan_grade2,timed_endpoints,41930
+mogote_chan_grade2,wire_length_um,153990
 mogote_tag,bench_line_rate_pct,100
 mogote_tag,bench_merge_rate_pct,100
 mogote_tag,cell_area_um2,7630.43
@@ -44,3 +59,18 @@ mogote_tag_eco,setup_slack_ns,0.017953
 mogote_tag_eco,synth_cells,28089
 mogote_tag_eco,timed_endpoints,43006
 mogote_tag_eco,wire_length_um,704023
+mogote_tag_grade2,bench_line_rate_pct,100
+mogote_tag_grade2,bench_merge_rate_pct,100
+mogote_tag_grade2,cell_area_um2,7855.78
+mogote_tag_grade2,core_area_um2,110389
+mogote_tag_grade2,die_area_um2,113953
+mogote_tag_grade2,excepted_endpoints,44
+mogote_tag_grade2,exceptions,9
+mogote_tag_grade2,hold_slack_ns,0.005763
+mogote_tag_grade2,max_delays_ns,7.47
+mogote_tag_grade2,period_ns,0.88582
+mogote_tag_grade2,power_mw,106.911
+mogote_tag_grade2,setup_slack_ns,0.020292
+mogote_tag_grade2,synth_cells,28600
+mogote_tag_grade2,timed_endpoints,44396
+mogote_tag_grade2,wire_length_um,704950

@@ -1,0 +1,144 @@
+Speed grade 2
+=============
+
+Grade 2 is release 1.1 at 885.82 ps for ``clk_core`` (*Mogote-TAG speed
+grade 2*). It takes 55.4 ps from every core path and keeps the host ports'
+612 ps. This record follows the grade from release 1.1's layout to the
+grade's routed levels, path class by path class. Slack is setup at SS in
+``func`` unless a line says otherwise.
+
+Where grade 1 binds
+-------------------
+
+A timing session on release 1.1's final ECO top (``build/mogote_tag_eco``
+final DEF, netlist and SPEF, grade 1 constraints, one corner) listed every
+path group under 60 ps. The script loads the level's final files with the
+flow's ``open_modes`` and ``read_spef`` and lists
+``find_timing_paths -slack_max 80 -unique_paths_to_endpoint``, one line an
+endpoint, grouped by start and end register name. The list and what the
+grade did with each class are in the chapter (Where grade 1 binds).
+
+Release 1.1's RTL at the grade's clocks
+---------------------------------------
+
+Before any RTL change, release 1.1's sources went through the grade top's
+flow with the grade's constraints, to see what the flow alone would do.
+
+=========================  ===============  ==================================
+Stage                      Setup, SS        Failing endpoints
+=========================  ===============  ==================================
+Placed (ideal clocks)      -34.1 ps         247, all on the drain's host paths
+Global route               -18.8 ps         320 (TNS -2,642 ps)
+=========================  ===============  ==================================
+
+At global route the worst groups were the SRAM address from
+``u_ring.wr_bank`` (-69.7 ps, through two hold buffers and nine repeaters to
+bank 0's slice 3, where grade 1's global route had +88.8 ps on the same
+path), ``u_ring.state`` through the flush request and the merge's pop to the
+record select's clock gate (-48.3 ps), the merge pick from the queues'
+``head_tag`` to ``sel_record`` (-36.5 ps, 185 endpoints), ``m_axi_wready``
+to the drain's 512 data flops (-28.3 ps), the join verdict from
+``slot_valid`` (-23.2 ps) and the planner's ``free_rows`` (-16.9 ps). So
+flow settings alone did not close it, as the plan expected.
+
+The grade's RTL
+---------------
+
+Each class was changed at its cause (the chapter gives the logic). The
+figures are the grade top's own reports, before with release 1.1's RTL at
+the grade's clocks (global route) and after with the grade's RTL (final,
+extracted), both from the flow at SS.
+
+===========================================  ==================  ==================  ====================================
+Path class                                   Before (grt)        After (final)       Change
+===========================================  ==================  ==================  ====================================
+Ring full flag, ``state`` to ``ring_full``   -2.7 ps             over +80 ps         compare of ``held`` with constants
+Flush request to the record select's gate    -48.3 ps            over +80 ps         state part registered a cycle ahead,
+                                                                                     select gate copied at the tree
+Merge pick, head to ``sel_record``           -36.5 ps (185)      +43.8 ps            registered order bits, new-head
+                                                                                     stall
+Join verdict                                 -23.2 ps            +34.3 ps            split compare at tag bit 24
+``m_axi_wready`` to the drain's flops        -28.3 ps (513)      +34.7 ps (8)        two-entry output buffer, 13 flops
+``m_axi_awready`` to ``w_granted``           -16.9 ps            +27.3 ps            two registered next values
+Write data output                            +11.3 ps            +25.6 ps            select copies at the output mux
+Planner, ``issue_row`` to the free rows      -16.9 ps            +54.7 ps            two candidates in stage 1
+``HOST_HEAD`` update                         -4.4 ps             over +80 ps         8-row aligned sum
+Key checkpoint lookup                        -3.9 ps             +39.8 ps            table index registered, read in
+                                                                                     the lookup
+SRAM address from ``wr_bank``                -69.7 ps            over +80 ps         none in the RTL; the grade's
+                                                                                     placement put it back to grade 1's
+===========================================  ==================  ==================  ====================================
+
+The grade's global route met setup (+3.1 ps) where release 1.1's RTL had
+-18.8 ps, and the final layout has +25.5 ps at SS in the flow's own
+extraction (build 78649db). Its worst paths are now the write data outputs
+(+25.6 ps from the ``entry_select`` copies) and the address channel's
+outputs (+27 to +31 ps), which leave from registers at the pins.
+
+Where the top's cells sit
+-------------------------
+
+Release 1.1's top went from 27,972 cells at synthesis to 55,203 in its final
+layout. Counted by the name that the flow gives each cell it adds, the final
+DEFs of release 1.1's ECO top and of the grade top hold:
+
+=====================  ===========  ===========  ======================================
+Cells                  Release 1.1  Grade 2      Where (x in um; partitions below 72)
+=====================  ===========  ===========  ======================================
+From synthesis         17,994       17,931       gates
+Registers              9,622        9,943        flops
+Slew buffers           11,580       11,755       8,455 in the datapath strip (72 to 100)
+Timing buffers         10,993       10,838       6,613 in the strip
+Hold cells             2,243        2,398        1,086 in the strip, 478 in the drain band
+Port buffers           681          679          at the pins
+Total                  55,203       56,145
+=====================  ===========  ===========  ======================================
+
+Three quarters of the added buffers sit in the datapath strip, where the
+eight 512-bit queue entries feed the record select and the packer, so they
+follow the width of the records, not the grade's period. The grade adds 321
+flops (the drain's output buffer and the planner's split stages, less the
+merge's head copies) and 942 cells in all, and its timing buffers are fewer
+than release 1.1's. Its hold cells moved toward the drain band, where the
+output buffer's flops capture the host's ready inputs, which may change at
+0 ps in ``shift``.
+
+Partition
+---------
+
+The partition's RTL is grade 1's. With the grade's constraints and grade 1's
+settings it routed with margin (+81.0 ps), but its hold repair hit its 20%
+buffer limit (RSZ-0060 after 4,998 buffers), and with that limit raised it
+spent 8.23% of the cell area on hold cells, over the 8% target. After the
+tree it had 1,479 chain paths (QN to SI) within the 3 ps hold margin at FF,
+where grade 1 had 734, with the same netlist and similar tree latency. The
+placement at the shorter period put chain neighbours closer. A margin of
+1 ps pads only the closest ones, and the ECO stage repairs what routing tips
+over.
+
+========================  ============  ===========  =================
+Partition run             Setup, SS     Hold, FF     Hold cells
+========================  ============  ===========  =================
+Hold margin 3 ps          +80.6 ps      +5.6 ps      8.23%
+Hold margin 1 ps          +81.0 ps      +5.3 ps      5.81%
+Reset bound 470 ps (G17)  +65.1 ps      +4.0 ps      4.67%
+========================  ============  ===========  =================
+
+The last row is the partition that the grade top reads.
+
+The bench at the grade's clocks
+-------------------------------
+
+The grade's bench is the locked bench with release 1.1's patch and one
+more, which changes only the clock generation (``grade2/tb.patch``, in full
+in the *Mogote-TAG implementation flow*, Speed grade 2). With release 1.1's
+RTL, a whole sign-off of the grade partition passed every item but the
+record (27 passed), bench, power and IR drop included, which needed the
+clocks at the design description's periods (G1).
+
+The bench patch in full (``grade2/tb.patch``), applied to the locked bench
+after release 1.1's patch:
+
+.. include:: ../grade2/tb.patch
+   :literal:
+
