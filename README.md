@@ -8,9 +8,40 @@ clock through a 12-entry asynchronous FIFO and compresses each frame against
 the one before it. The top (`mogote_tag`) merges the four record streams in
 cycle-tag order, packs them into a ring of 512 rows of 512 bits held in eight
 fakeram_256x128 macros, and drains a trigger window to host memory over a
-256-bit AXI4 write master. Registers sit on an AXI4-Lite slave.
+256-bit AXI4 write master. Registers sit on an AXI4-Lite slave. Speed
+grade 2 is the same block at a 1.129 GHz core for links 1/16 faster
+(`mogote_chan_grade2`, `mogote_tag_grade2`).
 
 <img src="doc/images/mogote_tag_eco_routed.png" alt="routed top of release 1.1: four partitions west, two SRAM columns east" width="160">
+
+**Version 1.2, speed grade 2.** A chip whose PCS runs its link words 1/16
+faster needs the block at clk_lnk 1.0625 GHz (941.18 ps), clk_core
+1.12890625 GHz (885.82 ps) and clk_cfg at half the core (1771.64 ps). The
+clock ratios are grade 1's, so every rate, queue depth and cycle count
+holds, and the grade keeps release 1.1's function, registers, ports, outline
+and partition column. It takes 55.4 ps from every core path, while the host
+ports keep their 612 ps (the bridge's distance across the die), so flow
+settings alone could not close it: release 1.1's RTL at the grade's clocks
+missed setup by 18.8 ps on 320 endpoints at global route (runs/grade2.rst).
+Three units changed in the RTL, each specified, reviewed from the documents
+alone and tested before layout (doc/grade2.rst, doc/design_review.rst G1 to
+G19): the host write master leaves through a two-entry output buffer, so a
+ready input only selects between registered next values of a few flops; the
+ring's full flag is a compare of a register with constants, without a cycle
+more to the trigger's freeze; and the merge picks on registered pairwise
+order bits, with one stated stall for a new head, which the Murphi pick
+model checks (`make model`). The partition's RTL is grade 1's. The grade's
+modules stand whole in grade2/rtl and are laid over release 1.1's sources by
+`make grade2-source`, with a bench patch that changes only the clock
+generation (doc/flow.rst, Speed grade 2).
+
+Both grade 2 levels are signed off in whole runs on the working build of
+commit 8265845: `SIGNOFF PASS` for the partition (27 items) and the top (29
+items), and every own check passes on both at the grade's targets. The
+figures below are from those runs. The clean build of all five levels by
+`make signoff` from a fresh clone, with release runs, is described under
+What is closed and what is open. The hand-off of grade 2 is
+`build/handoff/mogote_tag_grade2`, beside the grade's partition's.
 
 **Version 1.1.** Release 1.1 is a functional ECO on the signed-off 1.0 top.
 A write of `HOST_BASE_LO`, `HOST_BASE_HI` or `HOST_SIZE` while
@@ -51,6 +82,44 @@ The ECO's RTL and bench changes are patches in eco/, applied to a copy under
 build/eco/src.
 
 ## Targets and results
+
+### Speed grade 2
+
+Figures of the grade's whole sign-off runs (`build/signoff/mogote_chan_grade2`,
+`build/signoff/mogote_tag_grade2`) and of `make checks` on the same build of
+commit 8265845, beside grade 1's top of release 1.1 from its clean build.
+Limits are the grade's where they differ.
+
+| Target | Limit | Partition, grade 2 | Top, grade 2 | Top, release 1.1 | From |
+|---|---|---|---|---|---|
+| Clocks core / link / cfg | | 885.82 / 941.18 ps | 885.82 / 941.18 / 1771.64 ps | 941.18 / 1000 / 1882.36 ps | constraints |
+| Setup slack, SS, func / shift | >= 0 | +71.1 / +415.0 ps | +20.3 / +317.9 ps (SRAM paths: *estimate*) | +14.7 / +283.4 ps | sign-off slack |
+| Hold slack, worst corner | >= 0 | +2.9 ps (FF) | +5.8 ps (FF) | +6.2 ps | sign-off slack |
+| Hold buffers, share of cell area | < 8% / < 10% | 4.72% | 2.35% | 2.37% | make check-hold |
+| Hold slack at TT | >= 0 | +12 ps | +12 ps | +11.4 ps | make check-hold |
+| Clock skew within a domain | <= 80 ps | 20.2 ps | 41.7 ps | 48.2 ps | make check-clocks |
+| Skew through the hierarchy | <= 100 ps | | 44.8 ps (SS) | 53.2 ps | make check-clocks |
+| Insertion delay | <= 350 ps / <= 595 ps | 239.4 ps | 410.2 ps (partitions 211.4 ps) | 442.7 ps | make check-clocks |
+| Gray pointer bus skew | < 442 ps (grade 1: 470) | 78.9 ps | | | make check-gray |
+| SLVT share of cells | <= 35% | 0.27% | 9.56% | 9.26% | make check-slvt |
+| Utilization (placed) | 54% / 52% | 53.9% | 52.0% | 51.9% | make check-geometry |
+| Outline | 9,590-9,780 / 112,800-115,100 um² | 9,682 um² | 113,953 um², grade 1's | 113,953 um² | sign-off goals |
+| Static IR drop | 1% / 2% | 0.18% | 0.90% *estimate* | 0.90% | sign-off ir |
+| Power, workload at TT | | 5.78 mW | 106.91 mW *estimate* | 102.85 mW | sign-off power |
+| Router and DRC markers, LVS | 0, clean | 0 / 0, pass | 0 / 0, pass | 0 / 0, pass | sign-off routing, drc, lvs |
+| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 28,600 | 27,972 | sign-off size |
+| XOFF after the write that reaches the mark | <= 4 link clocks | | 3 (margin 1) | 3 | make check-latency |
+| Trigger to the ring's freeze | <= 4 core cycles | | 4 (margin 0) | 4 | make check-latency |
+| Bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | 100 / 100 | sign-off bench |
+| Coverage, lines / branches | >= 90% | 100% / 99.0% | 99.6% / 99.3% | 99.6% / 99.3% | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 90% | 100% / 90% | 100% / 100% | sign-off mutants |
+| Flat timing across the hierarchy | >= 0 | | setup +22.1 ps (SS), hold +4 ps (FF) | +18.8 / +3.4 ps | make check-flat |
+| Scan shift, chains and XOFF held | all | 4 chains | 20 chains, XOFF high on 6,582 edges | 20 chains | make check-scan |
+| Control outputs unknown after reset | 0 | | 0 of 14 | 0 of 14 | make check-xcheck |
+| Partition ports through a flush | 0 cycles | | 0 in 13 flushes, 184 core resets | 0 | make check-flush |
+| Hand-off views read back | within 5 ps | 0.39 ps (135 slacks) | 1.16 ps (402 slacks) | 3.65 ps | make check-handoff |
+
+### Releases 1.0 and 1.1
 
 Every figure is from the clean build of commit 5176d4d: sign-off's
 figures from its whole runs (`build/signoff/mogote_chan`,
@@ -101,7 +170,42 @@ views and arcs this touches.
 
 ## What is closed and what is open
 
-Closed: every sign-off item at every level (the partition, the 1.0 top and
+Speed grade 2. Closed: both grade levels' whole sign-offs (`SIGNOFF PASS`,
+working build of commit 8265845) and every own check on both at the grade's
+targets; the grade's unit benches (`make grade2-tests`: the ring equal to
+release 1.1 in every cycle, the drain under random AXI back-pressure and in
+lockstep, the merge against release 1.1) and each of their 22 cases failing
+as it must (`make grade2-test-cases`); the grade's Murphi pick model and its
+self-checks (`make model`); CI with the grade's lock, design, bench,
+coverage, mutants, unit benches, partition flow, equivalence and early
+sign-off. `signoff/pending` is empty, and no locked limit was found to
+misstate the requirements. Open: the clean build of all five levels by
+`make signoff` from a fresh clone, and the release runs of grade 2, which
+make release 1.2 (see the end of this section for where they stand).
+
+Weaknesses of grade 2 that stand:
+
+- Sign-off's mutant draw on the locked bench left two mutants of the grade's
+  lines alive (the ring's full flag for an arriving row, and a join verdict
+  of channel 3's second entry). The project's own unit benches kill both and
+  the 15 like them (`make grade2-test-cases`), but sign-off's bench cannot
+  take a new test, since it is locked.
+- The line-rate skew figure drops by at most one link cycle with the merge's
+  new-head stall, to 27 from the start of traffic and 29 in mid-traffic, by
+  estimate. The workload's 26 link cycles stay inside it, and the exact
+  figures were not measured at the grade.
+- The trigger's freeze still measures exactly 4 core cycles, no margin.
+- The bench waits in ns, so at the grade's clocks the windows and registers
+  runs no longer reach the XOFF mark, and the latency check measures XOFF in
+  seven runs instead of nine.
+- The grade's margins at SS are thinnest on the host ports' outputs (write
+  data +25.6 ps in the flow's report) and on the partition's hold at FF
+  (+2.9 ps at sign-off), and the partition needed a hold margin of 1 ps in
+  placement to keep its hold cells under 8%.
+- Power, IR drop and every SRAM path rest on the SRAM's typical-only view,
+  as at grade 1.
+
+Releases 1.0 and 1.1. Closed: every sign-off item at every level (the partition, the 1.0 top and
 the ECO top) in the clean build's whole runs, and every target check of the
 project's own on all three. `signoff/pending` is empty. Release 1.1 closed
 the host buffer write that 1.0 left undefined: it is refused outside idle,
@@ -192,13 +296,14 @@ Weaknesses that stand:
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
 | eco/ | release 1.1's RTL and bench patches and their make rules |
+| grade2/ | speed grade 2's whole modules (grade2/rtl), its bench clock patch, the generator of its design descriptions and its make rules |
 | model/ | Python reference model (`python3 model/test_model.py`) |
 | murphi/ | Murphi models of the merge protocol (`make model`) |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, grid, placement, scan, clock, route and view scripts, settings by level |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, their versions and which tool runs each step (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits, pending items |
-| scripts/, tests/ | the project's own target checks and their small benches |
+| scripts/, tests/ | the project's own target checks and their small benches, with the grade's unit benches in tests/grade2 |
 | doc/ | specification, interface, plan, floorplan, constraints, flow, checks, review, integration notes |
 | runs/ | run table, run records and the recorded sign-off figures |
 
@@ -211,8 +316,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make LEVEL=mogote_chan gds views     # partition to GDS and its views for the tops
     make LEVEL=mogote_tag gds            # release 1.0 top, on the partition's views
     make LEVEL=mogote_tag_eco gds        # release 1.1 top: the ECO on the 1.0 top's final database
+    make LEVEL=mogote_chan_grade2 gds views   # speed grade 2 partition and its views
+    make LEVEL=mogote_tag_grade2 gds     # speed grade 2 top, on the grade's partition
     make handoff-all                     # hand-off views of every level, under build/handoff
-    make signoff                         # all of the above from empty folders, three sign-offs, own checks
+    make signoff                         # all of the above from empty folders, five sign-offs, own checks
+    make grade2-tests GRADE2_TEST_WORK=DIR   # the grade's unit benches against release 1.1
     make checks                          # the project's own target checks
     make check-cases                     # each own check on its bad input, where it must fail
     make model                           # Murphi models of the merge (outside CI)
@@ -220,14 +328,23 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 Release 1.0 is `make LEVEL=mogote_tag gds` and `build/handoff/mogote_tag`;
 release 1.1 is `make LEVEL=mogote_tag_eco gds`, which builds the 1.0 top
 first when it is missing, and `build/handoff/mogote_tag_eco`. Its sign-off
-configuration is `signoff/mogote_tag_eco.toml`.
+configuration is `signoff/mogote_tag_eco.toml`. Speed grade 2 is `make
+LEVEL=mogote_chan_grade2 gds views` and `make LEVEL=mogote_tag_grade2 gds`,
+whose sources `make grade2-source` writes to `build/grade2/src`, with
+`signoff/mogote_chan_grade2.toml` and `signoff/mogote_tag_grade2.toml` and
+the hand-off `build/handoff/mogote_tag_grade2`.
 
 `.ci/run` runs the landing checks: the reference model's self-check, sign-off
-of lock, design, bench, coverage and mutants for release 1.0 and for the
-ECO's patched copy, the partition's flow through
+of lock, design, bench and coverage for release 1.0 and for the ECO's
+patched copy, and of lock, design, bench, coverage and mutants for speed
+grade 2's copy, the grade's unit benches, the partition's flow through
 placement with its constraint and supply checks, equivalence of that netlist
 with the RTL, early sign-off of both levels, the floorplan and scan targets,
-the latency targets and the flush check.
+the latency targets and the flush check, and the same flow, equivalence and
+early sign-off for the grade's partition with early sign-off of the grade's
+top. The mutants of releases 1.0 and 1.1 moved out of CI to make room for
+the grade's: their RTL and patches are frozen and their bench is locked, and
+`make signoff` still runs them.
 
 ## Hold buffers and hold at TT
 
