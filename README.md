@@ -13,6 +13,7 @@ grade 2 is the same block at a 1.129 GHz core for links 1/16 faster
 (`mogote_chan_grade2`, `mogote_tag_grade2`).
 
 <img src="doc/images/mogote_tag_eco_routed.png" alt="routed top of release 1.1: four partitions west, two SRAM columns east" width="160">
+<img src="doc/images/mogote_tag_grade2_routed.png" alt="routed top of speed grade 2, on grade 1's floorplan" width="160">
 
 **Version 1.2, speed grade 2.** A chip whose PCS runs its link words 1/16
 faster needs the block at clk_lnk 1.0625 GHz (941.18 ps), clk_core
@@ -41,7 +42,9 @@ items), and every own check passes on both at the grade's targets. The
 figures below are from those runs. The clean build of all five levels by
 `make signoff` from a fresh clone, with release runs, is described under
 What is closed and what is open. The hand-off of grade 2 is
-`build/handoff/mogote_tag_grade2`, beside the grade's partition's.
+`build/handoff/mogote_tag_grade2`, beside the grade's partition's. The
+second picture is the grade top's final DEF, drawn by the top's picture
+script (`make LEVEL=mogote_tag_grade2 picture-routed`).
 
 **Version 1.1.** Release 1.1 is a functional ECO on the signed-off 1.0 top.
 A write of `HOST_BASE_LO`, `HOST_BASE_HI` or `HOST_SIZE` while
