@@ -455,7 +455,8 @@ reviewer also ran the grade's pick model, which gave the state counts of the
        (``clk_core`` from ``+period_ns``, links at 17/16, ``clk_cfg`` at
        twice, ppm offsets relative to the link), and the grade's design
        descriptions give its periods as both period and target.
-     - The grade's whole sign-off runs (bench, power and IR drop).
+     - The grade's whole sign-off runs (bench, power and IR drop), pass at
+       both levels (5.78 and 106.91 mW).
    * - G2
      - The binding paths of the plan were read from the 1.0 top. Release
        1.1's worst register path is ``u_ring.state`` to
@@ -465,8 +466,8 @@ reviewer also ran the grade's pick model, which gave the state counts of the
      - The ring's full flag is computed a cycle ahead from registered counts
        without a cycle more to the freeze, and every path of release 1.1
        under about 54 ps was looked at (Where grade 1 binds).
-     - The grade's placed timing at SS, and ``make check-latency`` on the
-       grade top (freeze within four core cycles).
+     - The grade's placed timing at SS (+30.7 ps), and ``make
+       check-latency`` on the grade top (freeze in 4 core cycles), pass.
    * - G3
      - The 612 ps of the host ports come from the bridge's distance across
        the die, which a faster clock does not shorten. Scaled to 576 ps (65%
@@ -475,7 +476,8 @@ reviewer also ran the grade's pick model, which gave the state counts of the
      - moderate
      - The grade keeps 612 ps, in the limits too, and the host master
        change is sized for the 53.7 ps that the block loses.
-     - The grade top's sign-off slack on the ``m_axi_`` ports.
+     - The grade top's sign-off slack on the ``m_axi_`` ports, pass (worst
+       setup +20.3 ps at SS).
    * - G4
      - Setup uncertainties of 28.2 and 53.1 ps are below 3% of the link and
        ``clk_cfg`` periods (28.235 and 53.149 ps), to which the limits round
@@ -483,14 +485,14 @@ reviewer also ran the grade's pick model, which gave the state counts of the
      - moderate
      - 26.58, 28.24 and 53.15 ps, and ``clk_cfg`` exactly twice
        ``clk_core`` (885.82 and 1771.64 ps).
-     - The sdc checks of both grade levels.
+     - The sdc checks of both grade levels, pass.
    * - G5
      - The partition bounded its synchronizer inputs at 300 ps, and
        300 + 80 + 80 = 460 ps is over the grade's Gray pointer bus skew of
        442 ps.
      - minor
      - The bound is 282 ps at the grade.
-     - ``make check-gray`` on the grade partition.
+     - ``make check-gray`` on the grade partition, pass (78.9 ps).
    * - G6
      - The output buffer is empty and the host holds ``m_axi_wready``
        high. Read literally, the pin-high next value cleared the entry at
