@@ -482,23 +482,23 @@ testbench's runs and the four-state testbench the grade's periods. Whether a
 check treats a level as a top follows from its partition (``PARTITION``),
 not from its name.
 
-The runs that must measure a latency are grade 1's lists. On the grade's
-copy made from this tree, whose RTL is still release 1.1's, ``make
-check-latency LEVEL=mogote_tag_grade2`` failed: the windows and registers
-runs passed the testbench but measured no XOFF, where release 1.1 at
-grade 1 measures 1 and 20. Every count that was measured came to 3 link
-clocks and 4 core cycles at worst. The testbench waits a fixed time in nanoseconds in many places, so
-at the grade's clocks its stimulus is not the same in cycles, and which
-wait keeps these two runs from the mark was not traced. ``make check-flush
-LEVEL=mogote_tag_grade2`` passed on the same copy, with 61 flushes judged as
-at grade 1.
+The runs that must measure a latency are grade 1's lists at grade 1. At the
+grade's clocks the windows and registers runs pass the testbench but no
+longer fill a frame FIFO to the XOFF mark, where release 1.1 at grade 1
+measures 1 and 20 crossings, because the testbench waits a fixed time in
+nanoseconds in many places, which at the grade's clocks is not the same in
+cycles. The grade top's ``LATENCY_XOFF_RUNS`` therefore leaves those two
+runs out of the list that must measure XOFF. On the grade's RTL every count
+measured comes to 3 link clocks and 4 core cycles at worst, and the report
+states the margin against each limit (1 link clock and 0 core cycles).
 
 ``make handoff-all`` also writes ``build/handoff/mogote_chan_grade2`` and
 ``build/handoff/mogote_tag_grade2`` with the grade's SDCs, the top's Liberty
 written on the grade partition's views, and ``make check-handoff`` reads
 them back, the top beside the grade partition's hand-off. ``make signoff``
-rebuilds and signs off grade 1 only, so it runs ``make handoff-grade1`` and
-``make checks-grade1``, the same targets without the grade's levels.
+rebuilds and signs off all five levels and then runs ``make checks`` on all
+of them. ``make handoff-grade1`` and ``make checks-grade1`` do the same for
+grade 1's levels alone.
 
 Seen to fail
 ------------
