@@ -397,19 +397,21 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 
 # Every level rebuilt from clean build folders: the partition, the 1.0 top and
 # the ECO top on it, then grade 2's partition and top. Then the five whole
-# sign-offs, each log beside its report folder, in two waves that fit the
-# machine's 15 cores and 47 GB: grade 2's two side by side on 4 and 8
-# threads, then grade 1's three on 3, 6 and 6. Five at once ran out of
-# memory. Grade 2 goes first because its levels are the ones that change,
-# while grade 1's are frozen.
+# sign-offs, each log beside its report folder, in three waves that fit the
+# machine's 15 cores and 47 GB: the two partitions on 4 and 3 threads, then
+# grade 2's top beside the 1.0 top on 8 and 6, then the ECO top on 8. Five
+# at once ran out of memory. A top reads its partition's run for its power
+# and levels checks, so every partition's run must end before a top starts:
+# a 1.0 top started beside its partition's run looked for it 40 s too early
+# and failed both.
 # Then the project's own checks on all five. Every sign-off and the checks run
 # even where one of them fails, and the target fails if any of them did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WAVES    = mogote_chan_grade2,mogote_tag_grade2 mogote_chan,mogote_tag,mogote_tag_eco
+SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag mogote_tag_eco
 SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=6 mogote_chan_grade2=4 mogote_tag_grade2=8
+SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=8 mogote_chan_grade2=4 mogote_tag_grade2=8
 comma := ,
 
 signoff:
