@@ -67,6 +67,10 @@ grade2 (grade RTL)          top g2       global      +3.1 est.     0           +
                                          route
 grade2 (grade 1 outline)    top g2       final       +25.5         0           +2.5       -         0          8583 / -
                                          timing
+grade2 (8265845)            chan g2      sign-off    +71.1         0           +2.9       0         0          5360 / 26,192
+grade2 (8265845)            top g2       sign-off    +20.3         0           +5.8       -         0          7856 / 56,133
+clean_signoff (4c8348c)     chan g2      release     +71.1         0           +2.9       0         0          5360 / 26,192
+clean_signoff (4c8348c)     top g2       release     +20.3         0           +5.8       -         0          7856 / 56,133
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the

@@ -142,3 +142,59 @@ after release 1.1's patch:
 .. include:: ../grade2/tb.patch
    :literal:
 
+
+Sign-off
+--------
+
+The whole runs on the working build of commit 8265845 (``--record``,
+which wrote the figures to ``runs/signoff.csv``) ended ``SIGNOFF PASS``:
+the grade partition with 27 items (setup +71.1 ps at SS, hold +2.9 ps at
+FF, 5.78 mW, mutants 93.3% and 90% of control) and the grade top with 29
+(setup +20.3 ps at SS, hold +5.8 ps, 106.91 mW, IR drop 0.90%). Sign-off's
+mutant draw left two mutants of the grade's lines alive on the locked bench;
+the unit benches kill both (``make grade2-test-cases``).
+
+Clean build
+-----------
+
+On commit 4c8348c, ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh
+clone beside the specification's lock, with an empty build folder. It
+rebuilt the five levels in 13 minutes, and every final DEF, netlist and GDS
+came out byte for byte as in the working build, release 1.0's and 1.1's as
+in their run records (top ``f024f943…``, ``d7b78151…``, ``4fd990f5…``; ECO
+top ``115bd2f5…``, ``59d6d068…``, ``a7387192…``; partition ``5bad855d…``,
+``bb8b8dd2…``, ``0c357e65…``). The grade's files are the partition's
+``f3567e0c…``, ``b4f08ad0…``, ``f36b4ba0…`` and the top's ``992cc80a…``,
+``29cc76dc…``, ``0f90c80d…`` (SHA-256 of final DEF, netlist and GDS).
+
+The grade's wave of release runs came first: the grade partition ended
+``SIGNOFF PASS`` with 28 items and the grade top with 30, ``record`` among
+them (17 figures each, equal to those recorded). Their check lines are in
+``runs/release_1_2.txt``.
+
+Grade 1's wave followed, its three release runs side by side. The partition
+and the ECO top ended ``SIGNOFF PASS`` (28 and 31 items). The 1.0 top ended
+``SIGNOFF FAIL`` on two items that read the partition's run:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mogote_chan: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 81.358, recorded as 102.85 (within 2.06)
+
+The 1.0 top's power step ended 1,260 s into its run, at 17:53, and the
+partition's run, started at the same time, wrote its report 40 s later. The
+top then counted no power of its own for the four partitions (81.358 mW
+against 102.85 mW recorded) and found no run of the partition. The ECO top,
+whose power step came at 2,894 s, passed both. ``signoff run --only levels``
+on the same build, after the partition's run had ended, passed. So the
+miss is the make target's order, not the layout: ``make signoff`` now runs
+the two partitions first, then the grade top beside the 1.0 top, then the
+ECO top, so that no top starts before its partition's run has ended. That
+order has not run yet, and the 1.0 top's release run is to be made again.
+
+``make checks`` at the end of the same run passed every one of its 44
+checks on the five levels, and the run took 2 h 25 min in all, of which 13
+minutes were the rebuild. The target exited 1 for the 1.0 top's release run
+alone.

@@ -36,12 +36,24 @@ modules stand whole in grade2/rtl and are laid over release 1.1's sources by
 `make grade2-source`, with a bench patch that changes only the clock
 generation (doc/flow.rst, Speed grade 2).
 
-Both grade 2 levels are signed off in whole runs on the working build of
-commit 8265845: `SIGNOFF PASS` for the partition (27 items) and the top (29
-items), and every own check passes on both at the grade's targets. The
-figures below are from those runs. The clean build of all five levels by
-`make signoff` from a fresh clone, with release runs, is described under
-What is closed and what is open. The hand-off of grade 2 is
+Both grade 2 levels are signed off. On commit 4c8348c, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone beside the specification's lock,
+with an empty build folder, rebuilt all five levels (the partition, the 1.0
+top, the ECO top and grade 2's partition and top) byte for byte as the
+working build and their run records, and the release runs of grade 2 ended
+`SIGNOFF PASS` with nothing pending: the partition with 28 items and the top
+with 30 (runs/release_1_2.txt, runs/grade2.rst). In the same run the grade 1 partition and the ECO top ended `SIGNOFF PASS`
+(28 and 31 items), but the 1.0 top ended `SIGNOFF FAIL` on its levels and
+record items: it started beside the partition's run and looked for it 40 s
+before that run ended, so it counted no partition power and found no run of
+its partition. `signoff run --only levels` on the same build passed once the
+partition's run had ended. Every own check passed on all five levels at the end of that run (44
+checks). `make signoff` now runs the partitions first; that
+order has not yet been run, so the clean build of all five levels, and with
+it release 1.2, is still open. The figures
+below are those of the grade's runs, which equal the whole runs' on the
+working build of commit 8265845 (`runs/signoff.csv`). Commits after 4c8348c
+change only documents, run records, tools/README.rst and the picture. The hand-off of grade 2 is
 `build/handoff/mogote_tag_grade2`, beside the grade's partition's. The
 second picture is the grade top's final DEF, drawn by the top's picture
 script (`make LEVEL=mogote_tag_grade2 picture-routed`).
@@ -88,9 +100,11 @@ build/eco/src.
 
 ### Speed grade 2
 
-Figures of the grade's whole sign-off runs (`build/signoff/mogote_chan_grade2`,
-`build/signoff/mogote_tag_grade2`) and of `make checks` on the same build of
-commit 8265845, beside grade 1's top of release 1.1 from its clean build.
+Figures of the grade's release runs in the clean build of commit 4c8348c
+(`build/signoff/mogote_chan_grade2`, `build/signoff/mogote_tag_grade2`),
+equal to its whole runs on the working build, and of `make checks` on the
+working build, whose layouts are byte for byte the clean build's; beside
+grade 1's top of release 1.1 from its clean build.
 Limits are the grade's where they differ.
 
 | Target | Limit | Partition, grade 2 | Top, grade 2 | Top, release 1.1 | From |
@@ -182,9 +196,15 @@ as it must (`make grade2-test-cases`); the grade's Murphi pick model and its
 self-checks (`make model`); CI with the grade's lock, design, bench,
 coverage, mutants, unit benches, partition flow, equivalence and early
 sign-off. `signoff/pending` is empty, and no locked limit was found to
-misstate the requirements. Open: the clean build of all five levels by
-`make signoff` from a fresh clone, and the release runs of grade 2, which
-make release 1.2 (see the end of this section for where they stand).
+misstate the requirements. The grade's release runs on the clean build of
+commit 4c8348c ended `SIGNOFF PASS` with nothing pending (28 and 30 items,
+runs/release_1_2.txt). CI passed 18 of 18 on a fresh clone of 4c8348c in 18
+minutes. Open: one clean `make signoff` of all five levels that ends with
+every sign-off passing. In the first, on 4c8348c, the 1.0 top's release run
+failed its levels and record items because it started beside its
+partition's run (runs/grade2.rst, Clean build), and `make signoff` was
+changed to run the partitions first. Release 1.2 is declared once that run
+passes.
 
 Weaknesses of grade 2 that stand:
 
