@@ -174,13 +174,16 @@ there stops the resizer. At the top, the stitch stage also keeps a buffer at
 each output that a partition drives (``pcsN_xoff``), in the port column
 west of the partitions.
 
-``make signoff`` removes the build folders of both levels, of the ECO and
-``build/handoff``, builds the partition through its views, the 1.0 top and
-the ECO top (see Functional ECO) through their GDS, writes the three
-hand-off folders, runs the three whole sign-offs side by side, on 3, 6 and 6
-threads, each into its own folder under ``build/signoff/``, and then ``make
-checks``, which runs every own check on the partition, the 1.0 top and the
-ECO top. It runs every sign-off and the checks even where one fails, and
+``make signoff`` removes the build folders of every level, of the ECO's
+and the grade's sources and ``build/handoff``, builds the partition through
+its views, the 1.0 top and the ECO top (see Functional ECO) through their
+GDS, then grade 2's partition and top (see Speed grade 2), writes the five
+hand-off folders and runs the five whole sign-offs, each into its own folder
+under ``build/signoff/``, in three waves that fit the machine's cores and
+memory: the two partitions, then the grade top beside the 1.0 top, then the
+ECO top. A top reads its partition's run for its power and levels checks, so
+no top starts before the partitions' runs have ended. It then runs ``make
+checks``, which runs every own check on all five levels. It runs every sign-off and the checks even where one fails, and
 fails if any of them did. A whole run of a top takes more than an hour, so
 it is not part of CI.
 
