@@ -451,6 +451,7 @@ bench bench-ci:
 -include scripts/checks.mk
 -include eco/eco.mk
 -include grade2/grade2.mk
+-include scripts/skew_probe.mk
 
 clean:
 	rm -rf $(BUILD)
