@@ -458,6 +458,43 @@ clock's insertion to the synchronizers. Counted with the latency, the two
 agree to the picosecond. The Liberty cannot carry such a bound, and
 doc/integration.rst says so.
 
+Line-rate arrival skew
+----------------------
+
+``make skew-probe`` measures the arrival skew at which line rate holds, on
+the RTL of release 1.0, of release 1.1 and of speed grade 2, each with its
+own testbench. It is a measurement of the RTL, not of a layout, so it stands
+outside ``make checks`` and ``make signoff``, and CI runs it.
+
+The probe copies the testbench under ``build/skew_probe`` and gives the
+copy's workload run four more plusargs: a start delay for each link, and a
+pause of one link in mid-traffic, 50 link cycles after line rate starts to
+be measured, taken when that link's current frame ends. The testbench itself
+is not changed. For each link in turn, the probe runs the workload with only
+that link late from the start of traffic, and then with all links starting
+together and only that link paused, at each skew from 20 to 40 link cycles:
+504 runs for the three releases, about three minutes in all. A skew holds
+where the run prints ``FIGURE line_rate_pct 100.00``. The figure is the
+largest skew at which it and every smaller skew held, and the release's
+figure is the least over the four links.
+
+Each release must reach the figures of *Mogote-TAG specification* (Sizes): 28 link
+cycles from the start of traffic and 28 in mid-traffic for releases 1.0 and
+1.1, and 27 and 30 at speed grade 2 (*Mogote-TAG speed grade 2*, At the
+ports). The judge fails a release where a run did not exit 0, did not print
+``BENCH PASS`` or printed no single line-rate figure, where the sweep's
+smallest skew already lost line rate, where no link lost it inside the
+sweep, or where a figure is under the one expected. ``make
+skew-probe-cases`` runs the judge on two bad inputs, which it must fail:
+the grade's runs held to one link cycle more than they measured, and a copy
+of those runs with one log cut short.
+
+The probe runs the testbench in our simulator, as the latency check does,
+where sign-off runs it in Verilator. Its link clocks start at the
+testbench's fixed phases, and the links run at exactly one period, so a
+phase or a frequency offset between links that the probe does not try can
+move a figure by a link cycle.
+
 Speed grade 2
 -------------
 

@@ -58,7 +58,8 @@ Review of the architecture plan
        frames of buffering, so XOFF throttles them and line rate is lost.
      - serious
      - The specification states the skew for which line rate holds: 28 link
-       cycles from the start of traffic and 30 in mid-traffic. A channel
+       cycles from the start of traffic and 28 in mid-traffic (it said 30
+       in mid-traffic, by reasoning, until the skew probe measured it). A channel
        holds 11 frames below the mark, and about 4 of them already at zero
        skew while the lagging channel's frame of the same tag crosses its
        FIFO, compressor and queue, so the figure is well under the plan's
@@ -67,7 +68,10 @@ Review of the architecture plan
      - test=workload at a skew of 26 link cycles (line rate 100%),
        test=stall (XOFF after the 12th held frame) and test=skew at about
        2,000 tag cycles, pass. At 40 link cycles the workload measured
-       98.8%, which is outside the figure.
+       98.8%, which is outside the figure. ``make skew-probe`` (each link
+       lagging in turn, from the start and in mid-traffic, 20 to 40 link
+       cycles) measured 28 and 28 on releases 1.0 and 1.1, pass against
+       the corrected figures.
    * - O4
      - A fifth trailer word for the CRC makes a frame five words long. The
        core clock is the word rate plus 1/16, which only works with

@@ -304,10 +304,9 @@ of the drain                       contents and a host that never holds
                                    host stall, beats can leave earlier. Since the
                                    merge moves the ring's rows, a drain at grade 2
                                    is never cycle for cycle release 1.1's.
-Line rate against arrival skew     may drop by one link cycle, to 27 from the start
-                                   of traffic and 29 in mid-traffic, against 28 and
-                                   30 at grade 1 (an estimate in the grade's chapter,
-                                   Merge pick)
+Line rate against arrival skew     27 link cycles from the start of traffic and 30
+                                   in mid-traffic, against 28 and 28 at grade 1, as
+                                   ``make skew-probe`` measures them
 ``DISCARDS``, ``cfg_rekey``        as the grade's chapter gives them (Merge pick)
 Host buffer writes, the last       unchanged, as the interface gives them
 write response, ``HOST_HEAD``,

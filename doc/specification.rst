@@ -428,6 +428,15 @@ So line rate holds from the start of traffic while the channels' frames
 arrive within 28 link cycles of each other, whichever channel lags. At 29
 link cycles the leading links are throttled when channel 0 lags, since the
 others' records then wait behind its own. A skew that arises in mid-traffic,
-as when the lagging link pauses, is taken up to 30 link cycles. A larger
-skew, up to the 2,048 cycles of tag distance that the channels are allowed,
-keeps order and loses nothing, but XOFF then throttles the leading links.
+as when the lagging link pauses, is also taken up to 28 link cycles: at 29
+the leading links are throttled when link 0 pauses, while a pause of link 1,
+2 or 3 is taken up to 32, 33 and 35 link cycles. A larger skew, up to the
+2,048 cycles of tag distance that the channels are allowed, keeps order and
+loses nothing, but XOFF then throttles the leading links.
+
+These figures are measured by ``make skew-probe``, which runs the workload
+with each link lagging in turn, late from the start of traffic and paused
+in mid-traffic, and reads the line rate at each skew. An earlier edition of
+this section gave 30 link cycles in mid-traffic. That figure was reasoned,
+not measured, and the probe found it two link cycles too high for a pause
+of link 0.

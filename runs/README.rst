@@ -82,5 +82,7 @@ rebuilds of both levels, and ``mutants.rst`` the bench's tests for the
 mutants that survived it. ``eco_1_1.rst`` records the functional ECO of
 release 1.1 and its clean build, and ``eco_tests.rst`` its bench.
 ``grade2.rst`` records speed grade 2, from release 1.1's RTL at the grade's
-clocks to the grade's signed-off levels. The top's ``final timing`` row is the flow's own report on
+clocks to the grade's signed-off levels. ``skew_probe.rst`` records the
+line-rate arrival skew measured on the RTL of each release, which has no
+row here since it is no layout. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.

@@ -24,7 +24,8 @@ the lagging channel's frame of the same tag crosses its FIFO, compressor and
 queue. The specification now gives 11 frames and 28 link cycles of arrival
 skew at line rate from the start of traffic (30 in mid-traffic), and the
 workload's skew of {13, 0, 26, 6} link cycles runs at 100% line rate. At the
-old figure's 40 cycles it measured 98.8%.
+old figure's 40 cycles it measured 98.8%. (A later measurement, in ``skew_probe.rst``, found the
+mid-traffic figure to be 28, not 30; the specification was corrected.)
 
 With every bench run passing, coverage and mutants could run. The partition
 caught 27 of 30 mutants (90%). A new check in the stall run, which holds

@@ -213,10 +213,11 @@ Weaknesses of grade 2 that stand:
   of channel 3's second entry). The project's own unit benches kill both and
   the 15 like them (`make grade2-test-cases`), but sign-off's bench cannot
   take a new test, since it is locked.
-- The line-rate skew figure drops by at most one link cycle with the merge's
-  new-head stall, to 27 from the start of traffic and 29 in mid-traffic, by
-  estimate. The workload's 26 link cycles stay inside it, and the exact
-  figures were not measured at the grade.
+- Line rate at the grade holds for 27 link cycles of arrival skew from the
+  start of traffic, one less than release 1.1, and 30 in mid-traffic, as
+  `make skew-probe` measured them (runs/skew_probe.rst). The workload's 26
+  link cycles stay inside both. The probe runs in our simulator, at the
+  testbench's fixed clock phases and with no frequency offset between links.
 - The trigger's freeze still measures exactly 4 core cycles, no margin.
 - The bench waits in ns, so at the grade's clocks the windows and registers
   runs no longer reach the XOFF mark, and the latency check measures XOFF in
@@ -290,8 +291,10 @@ Weaknesses that stand:
 - The trigger's freeze measures exactly the limit of 4 core cycles, so it has
   no margin. XOFF has one link clock.
 - Line rate holds for 28 link cycles of arrival skew from the start of
-  traffic (30 in mid-traffic), well under the plan's estimate. At 40 cycles
-  the workload measured 98.8%.
+  traffic and 28 in mid-traffic, well under the plan's estimate, as `make
+  skew-probe` measured them (runs/skew_probe.rst). The specification gave 30
+  in mid-traffic, by reasoning, until the probe measured 28 with link 0
+  paused; it has been corrected. At 40 cycles the workload measured 98.8%.
 - Power, IR drop and every path through an SRAM rest on the SRAM's
   typical-only view and its assumed 5 mW, so they are estimates.
 - The hand-off has one SPEF for all corners, since the kit has one set of
@@ -346,6 +349,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make grade2-tests GRADE2_TEST_WORK=DIR   # the grade's unit benches against release 1.1
     make checks                          # the project's own target checks
     make check-cases                     # each own check on its bad input, where it must fail
+    make skew-probe                      # line-rate arrival skew of each release's RTL (skew-probe-cases: its judge's bad inputs)
     make model                           # Murphi models of the merge (outside CI)
 
 Release 1.0 is `make LEVEL=mogote_tag gds` and `build/handoff/mogote_tag`;
@@ -360,7 +364,8 @@ the hand-off `build/handoff/mogote_tag_grade2`.
 `.ci/run` runs the landing checks: the reference model's self-check, sign-off
 of lock, design, bench and coverage for release 1.0 and for the ECO's
 patched copy, and of lock, design, bench, coverage and mutants for speed
-grade 2's copy, the grade's unit benches, the partition's flow through
+grade 2's copy, the grade's unit benches, the line-rate skew probe of each
+release with its judge's bad inputs, the partition's flow through
 placement with its constraint and supply checks, equivalence of that netlist
 with the RTL, early sign-off of both levels, the floorplan and scan targets,
 the latency targets and the flush check, and the same flow, equivalence and
