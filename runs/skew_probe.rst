@@ -76,7 +76,10 @@ changed; the workload's skew of 26 stays inside the corrected figure.
 At speed grade 2 the mid-traffic figure is 30, two link cycles more than
 release 1.1 and one more than the chapter's estimate of 29, while the pauses
 of links 1 to 3 are taken up to one to two cycles less than at release 1.1.
-The probe reads only the line-rate figure, so it does not show why; the
+In each first run that lost line rate with link 0 lagging, one link was
+held by XOFF for one link cycle: link 1 in both sweeps of releases 1.0 and
+1.1 and from the start of traffic at the grade, but link 3 in mid-traffic at
+the grade (its ``free to send`` notes). The probe reads only these figures, so it does not show why; the
 merge's registered order bits change which cycle a resumed channel's first
 record is picked in, which may account for it, but that was not traced. The
 grade's chapter (At the ports) and the interface (Speed grade 2) give the
