@@ -278,6 +278,8 @@ passed the ``func`` entries. That netlist has no scan flops yet, so its
 placed partition, which has its scan flops, was not searched in ``shift``,
 and the top's layout is expected to behave the same.
 
-Nothing has been judged on a routed layout yet. Slack, clock latencies, the
-reference pins after the tree, and what each port delay then counts from are
-still open.
+The runs above were made before any layout was routed. Slack, clock
+latencies, the reference pins after the tree and what each port delay then
+counts from were judged later, on the routed layouts, by the whole and
+release sign-off runs of every level (the README's targets tables, and the
+run records in runs/).

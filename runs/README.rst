@@ -71,6 +71,11 @@ grade2 (8265845)            chan g2      sign-off    +71.1         0           +
 grade2 (8265845)            top g2       sign-off    +20.3         0           +5.8       -         0          7856 / 56,133
 clean_signoff (4c8348c)     chan g2      release     +71.1         0           +2.9       0         0          5360 / 26,192
 clean_signoff (4c8348c)     top g2       release     +20.3         0           +5.8       -         0          7856 / 56,133
+clean_signoff (41ab0ac)     mogote_chan  release     +106.1        0           +3.7       0         0          5405 / 26,812
+clean_signoff (41ab0ac)     mogote_tag   release     +18.0         0           +6.2       -         0          7630 / 55,175
+clean_signoff (41ab0ac)     ECO top      release     +14.7         0           +6.2       -         0          7632 / 55,191
+clean_signoff (41ab0ac)     chan g2      release     +71.1         0           +2.9       0         0          5360 / 26,192
+clean_signoff (41ab0ac)     top g2       release     +20.3         0           +5.8       -         0          7856 / 56,133
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the

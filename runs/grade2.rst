@@ -192,9 +192,37 @@ on the same build, after the partition's run had ended, passed. So the
 miss is the make target's order, not the layout: ``make signoff`` now runs
 the two partitions first, then the grade top beside the 1.0 top, then the
 ECO top, so that no top starts before its partition's run has ended. That
-order has not run yet, and the 1.0 top's release run is to be made again.
+order ran in the second clean build, below.
 
 ``make checks`` at the end of the same run passed every one of its 44
 checks on the five levels, and the run took 2 h 25 min in all, of which 13
 minutes were the rebuild. The target exited 1 for the 1.0 top's release run
 alone.
+
+The second clean build, of commit 41ab0ac, ran ``make signoff
+SIGNOFF_FLAGS=--release`` the same way, in a fresh clone beside the
+specification's lock with an empty build folder, with the partitions'
+release runs first. It exited 0 after 2 h 37 min:
+
+==============================  ======  =====================================================
+Step                            Took    Result
+==============================  ======  =====================================================
+rebuild of the five levels and  12 min  every final DEF, netlist and GDS byte for byte as
+their hand-off views                    in the first clean build (the SHA-256 prefixes above)
+wave 1: ``mogote_chan_grade2``  21 min  ``SIGNOFF PASS``, 28 items each
+beside ``mogote_chan``
+wave 2: ``mogote_tag_grade2``   56 min  ``SIGNOFF PASS``, 30 items each, ``levels`` and
+beside ``mogote_tag``                   ``record`` among them
+wave 3: ``mogote_tag_eco``      57 min  ``SIGNOFF PASS``, 31 items
+``make checks``                 11 min  44 of 44 checks pass on the five levels
+==============================  ======  =====================================================
+
+Nothing was pending (``signoff/pending`` is empty), and each ``record``
+item found its 17 figures equal to those of ``runs/signoff.csv``. The 1.0
+top, which failed ``levels`` and ``record`` in the first clean build, now
+started after its partition's run had ended and passed both (102.85 mW, as
+recorded). The verdict lines of all five release runs are in
+``runs/release_1_2.txt``. The ECO top's release run shared the machine with
+a CI run (``.ci/run``, 19 of 19 passed in 19 min 50 s on a fresh clone of
+commit e2fb327, whose changes after 41ab0ac are the line-rate skew probe and
+documents), and both passed.

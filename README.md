@@ -36,27 +36,29 @@ modules stand whole in grade2/rtl and are laid over release 1.1's sources by
 `make grade2-source`, with a bench patch that changes only the clock
 generation (doc/flow.rst, Speed grade 2).
 
-Both grade 2 levels are signed off. On commit 4c8348c, `make signoff
+Release 1.2 is signed off. On commit 41ab0ac, `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone beside the specification's lock,
 with an empty build folder, rebuilt all five levels (the partition, the 1.0
 top, the ECO top and grade 2's partition and top) byte for byte as the
-working build and their run records, and the release runs of grade 2 ended
-`SIGNOFF PASS` with nothing pending: the partition with 28 items and the top
-with 30 (runs/release_1_2.txt, runs/grade2.rst). In the same run the grade 1 partition and the ECO top ended `SIGNOFF PASS`
-(28 and 31 items), but the 1.0 top ended `SIGNOFF FAIL` on its levels and
-record items: it started beside the partition's run and looked for it 40 s
-before that run ended, so it counted no partition power and found no run of
-its partition. `signoff run --only levels` on the same build passed once the
-partition's run had ended. Every own check passed on all five levels at the end of that run (44
-checks). `make signoff` now runs the partitions first; that
-order has not yet been run, so the clean build of all five levels, and with
-it release 1.2, is still open. The figures
-below are those of the grade's runs, which equal the whole runs' on the
-working build of commit 8265845 (`runs/signoff.csv`). Commits after 4c8348c
-change only documents, run records, tools/README.rst and the picture. The hand-off of grade 2 is
-`build/handoff/mogote_tag_grade2`, beside the grade's partition's. The
-second picture is the grade top's final DEF, drawn by the top's picture
-script (`make LEVEL=mogote_tag_grade2 picture-routed`).
+working build and their run records, and ran the release run of each, the
+two partitions first, then the grade top beside the 1.0 top, then the ECO
+top. All five ended `SIGNOFF PASS` with nothing pending: grade 2's
+partition with 28 items and its top with 30, grade 1's partition with 28,
+the 1.0 top with 30 and the ECO top with 31. Every own check passed on all
+five levels at the end of that run (44 checks), and the target exited 0
+after 2 h 37 min (runs/release_1_2.txt, runs/grade2.rst, Clean build). The
+first clean build, of commit 4c8348c, had failed only the 1.0 top's levels
+and record items, because that top started beside its partition's run;
+the waves of `make signoff` fixed that. The figures below are those of the
+grade's runs, which equal the whole runs' on the working build of commit
+8265845 (`runs/signoff.csv`). The commits after 41ab0ac add the line-rate
+skew probe (`make skew-probe`, runs/skew_probe.rst), correct the
+specification's mid-traffic skew figure from 30 to the measured 28, and
+change documents and run records; no input of the flow or of any sign-off
+changed. The hand-off of grade 2 is `build/handoff/mogote_tag_grade2`,
+beside the grade's partition's. The second picture is the grade top's final
+DEF, drawn by the top's picture script (`make LEVEL=mogote_tag_grade2
+picture-routed`).
 
 **Version 1.1.** Release 1.1 is a functional ECO on the signed-off 1.0 top.
 A write of `HOST_BASE_LO`, `HOST_BASE_HI` or `HOST_SIZE` while
@@ -100,8 +102,9 @@ build/eco/src.
 
 ### Speed grade 2
 
-Figures of the grade's release runs in the clean build of commit 4c8348c
+Figures of the grade's release runs in the clean build of commit 41ab0ac
 (`build/signoff/mogote_chan_grade2`, `build/signoff/mogote_tag_grade2`),
+the same as in that of 4c8348c,
 equal to its whole runs on the working build, and of `make checks` on the
 working build, whose layouts are byte for byte the clean build's; beside
 grade 1's top of release 1.1 from its clean build.
@@ -196,15 +199,17 @@ as it must (`make grade2-test-cases`); the grade's Murphi pick model and its
 self-checks (`make model`); CI with the grade's lock, design, bench,
 coverage, mutants, unit benches, partition flow, equivalence and early
 sign-off. `signoff/pending` is empty, and no locked limit was found to
-misstate the requirements. The grade's release runs on the clean build of
-commit 4c8348c ended `SIGNOFF PASS` with nothing pending (28 and 30 items,
-runs/release_1_2.txt). CI passed 18 of 18 on a fresh clone of 4c8348c in 18
-minutes. Open: one clean `make signoff` of all five levels that ends with
-every sign-off passing. In the first, on 4c8348c, the 1.0 top's release run
-failed its levels and record items because it started beside its
-partition's run (runs/grade2.rst, Clean build), and `make signoff` was
-changed to run the partitions first. Release 1.2 is declared once that run
-passes.
+misstate the requirements. The clean `make signoff` of commit 41ab0ac
+rebuilt all five levels byte for byte and ended `SIGNOFF PASS` in every
+release run, with nothing pending (runs/release_1_2.txt), and every own
+check passed on all five. The line-rate skew probe measured the figures that
+grade 2's chapter had estimated (27 from the start of traffic, 30 in
+mid-traffic) and found the specification's mid-traffic figure for grade 1
+too high (28, not 30), which is now corrected; it passes on all three
+releases, and fails its judge's two bad inputs (`make skew-probe-cases`).
+CI (`.ci/run`, 19 steps, now with the skew probe) passed 19 of 19 on a
+fresh clone of commit e2fb327 in 20 minutes, with an empty `HOME`. Open:
+nothing of the release; the weaknesses below stand.
 
 Weaknesses of grade 2 that stand:
 
