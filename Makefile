@@ -450,6 +450,7 @@ bench bench-ci:
 -include murphi/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include v1_3/v1_3.mk
 -include grade2/grade2.mk
 -include scripts/skew_probe.mk
 

@@ -84,6 +84,10 @@ set_max_delay 470 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay 470 -ignore_clock_latency -from [get_ports rst_lnk*_n] -to [get_pins */rst_lnk_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_lnk*_n}]
 
+# rst_cfg_n also takes s_axil_bvalid and s_axil_rvalid low through a gate, ahead of its synchronizer,
+# since the AXI4-Lite slave must drive them low while its reset is low. That path has no clock.
+set_false_path -from [get_ports rst_cfg_n] -to [get_ports {s_axil_bvalid s_axil_rvalid}]
+
 # Scan outputs
 # The chain ends carry no data in functional mode, and the shift mode gives them their real budget.
 # Here they get the same 7,000 ps that shift leaves inside the block (10,000 ps less 3,000 outside),

@@ -154,7 +154,8 @@ cycle.
 
 A channel takes part while it is enabled (``CHAN_EN``), locked
 (``sts_locked``) and has not left by stall. The merge pops only when every
-taking-part channel has a head. It then pops the head with the lowest
+taking-part channel that is not quiet (Tail) has a head. It then pops the
+head with the lowest
 (tag, channel): tags are compared as the signed 13-bit difference of their
 low 13 bits, and equal tags go to the lower channel. The compare is exact
 while heads lie within 4,095 cycles of each other, against the 2,048 that
@@ -213,6 +214,35 @@ the lagging channel. It joins again when its records come, and those behind
 the last merged pair are discarded and counted. A channel that left by stall joins again when a record
 reaches its queue, and that record is judged by the join rule. The timer
 runs only after the start.
+
+Tail
+~~~~
+
+When the links stop, the last records of some channels would wait for a
+channel that has nothing more to send. The quiet count restarts in each
+cycle after one in which a record reached a channel queue or a taking-part
+channel reported ``sts_backlog``, and counts the other cycles after the
+start. When it reaches the quiet time, ``STALL_LIMIT`` or 4,096 cycles,
+whichever is larger, each taking-part channel that has no head and receives
+no record in that cycle becomes quiet. While a channel is quiet, so does each
+such channel once the count reaches 256. The merge does not wait for a quiet channel
+and picks from the heads of the others. A quiet channel stays in step, so
+its next record is merged normally. No channel is quiet from the cycle
+after a record reaches the queue of a quiet channel, or the empty queue of
+any channel once the quiet count has reached 16. A channel that stops taking
+part stops being quiet.
+
+So every record that reached the block before its links stopped is merged
+within the quiet time + 512 core cycles of the last frame at the pins, and
+a window closed after that holds it. When a link stopped so far ahead of the
+others that their frame FIFOs reached the mark, that link's channel leaves by
+stall first, and the bound grows by ``STALL_LIMIT``. A pause of every link
+that is longer than the quiet time makes the channels quiet, and the merge
+waits for all of them again from the first record after it, so nothing is
+lost. Order is kept across a quiet period while the links' arrival skew is
+under 256 core cycles and the links do not resume within 16 core cycles of the last record of a tail reaching its
+queue. A record that comes later than that, behind records already merged,
+sets ``ORDER_FAULT``.
 
 Ring
 ----

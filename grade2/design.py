@@ -40,7 +40,7 @@ def grade(description, source, base, plusargs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="folder of the grade's source copy")
-    parser.add_argument("--base", required=True, help="folder of release 1.1's source copy")
+    parser.add_argument("--base", required=True, help="folder of the grade 1 release's source copy")
     parser.add_argument("--partition", required=True, help="design description of the partition")
     args = parser.parse_args()
     out = pathlib.Path(args.source)

@@ -90,7 +90,7 @@ module tag_drain (
   logic [1:0][3:0]  w_queue;
   logic             w_queue_write;
   logic             w_queue_read;
-  logic [1:0]       w_granted;
+  logic [1:0]       w_planned;
   logic [3:0]       beat_index;
   logic             beat_last;
   logic [3:0][3:0]  b_queue;
@@ -142,7 +142,6 @@ module tag_drain (
   (* keep *) logic [1:0][7:0]  entry_select_if;
   (* keep *) logic [1:0][1:0]  entry_full_if;
   (* keep *) logic [1:0][1:0]  w_open_if;
-  (* keep *) logic [1:0][1:0]  w_granted_if;
 
   // Planner inputs
   always_ff @(posedge clk) begin
@@ -258,7 +257,8 @@ module tag_drain (
   end
 
   // Fill
-  // A burst's beats go only after its address was taken. Beats leave in order,
+  // A burst's beats may go as soon as it is planned, since an AXI4 slave may wait
+  // for WVALID before it takes the address. Beats leave in order,
   // the low half of a row and then the high half. Ring reads go one row at a
   // time, and only when the row buffer is sure to be free when the data
   // returns, so the buffer captures every read without a stall. The fill sees
@@ -267,7 +267,7 @@ module tag_drain (
   // entry.
   assign beat_ready  = high_valid || buffer_valid || rd_valid;
   assign beat_last   = (beat_index == w_queue[w_queue_read]);
-  assign fill        = !entry_full[entry_write] && (w_granted != 2'd0) && beat_ready;
+  assign fill        = !entry_full[entry_write] && (w_planned != 2'd0) && beat_ready;
   assign fill_entry  = {fill && entry_write, fill && !entry_write};
   assign take_row    = fill && !high_valid;
   assign last_filled = fill && beat_last;
@@ -377,7 +377,6 @@ module tag_drain (
       entry_read_if[ready]   = rst_n && (entry_read ^ (ready[0] && m_axi_wvalid));
       entry_select_if[ready] = rst_n ? entry_select ^ {8{ready[0] && m_axi_wvalid}} : 8'd0;
       w_open_if[ready]       = rst_n ? w_open + {1'b0, plan} - {1'b0, ready[0] && m_axi_wvalid && m_axi_wlast} : 2'd0;
-      w_granted_if[ready]    = rst_n ? w_granted + {1'b0, ready[0] && m_axi_awvalid} - {1'b0, last_filled} : 2'd0;
       for (int entry = 0; entry < 2; entry++) begin
         entry_full_if[ready][entry] = rst_n &&
           ((entry_full[entry] && !(ready[0] && m_axi_wvalid && entry_read == entry[0])) || fill_entry[entry]);
@@ -393,7 +392,7 @@ module tag_drain (
     entry_select <= m_axi_wready ? entry_select_if[1] : entry_select_if[0];
     entry_full   <= m_axi_wready ? entry_full_if[1] : entry_full_if[0];
     w_open       <= m_axi_wready ? w_open_if[1] : w_open_if[0];
-    w_granted    <= m_axi_awready ? w_granted_if[1] : w_granted_if[0];
+    w_planned    <= rst_n ? w_planned + {1'b0, plan} - {1'b0, last_filled} : 2'd0;
   end
 
   // W channel

@@ -1,6 +1,6 @@
 // Merge of the four channel queues in (tag, channel) order.
 // Each cycle it pops the lowest head among the channels that take part, once every
-// one of them has a head. Every queue entry is compared with every entry of the other
+// one of them that is not quiet has a head. Every queue entry is compared with every entry of the other
 // channels a cycle ahead, so the pick only selects registered order bits, and a head
 // written at the last edge is waited out for one cycle. A joining channel's entries
 // are judged against the last merged record one at a time, and the heads found behind
@@ -66,6 +66,9 @@ module tag_merge
 
   logic [3:0]       head_valid;
   logic [3:0]       joining;
+  logic [3:0]       waited;
+  logic [3:0]       quiet;
+  logic [3:0]       quiet_next;
   logic [3:0]       eligible;
   logic [3:0]       pick;
   logic [3:0]       merge_pop;
@@ -137,15 +140,15 @@ module tag_merge
     for (int c = 0; c < 4; c++) begin
       head_valid[c] = |slot_valid[c];
       eligible[c]   = head_valid[c] & (~joining[c] | (judged[c][read_slot[c]] & ~verdict[c][read_slot[c]]));
-      pick[c]       = taking_part[c];
+      pick[c]       = waited[c];
       for (int d = 0; d < 4; d++) begin
-        pick[c] = pick[c] & (~taking_part[d] | head_before[c][d]);
+        pick[c] = pick[c] & (~waited[d] | head_before[c][d]);
       end
     end
   end
 
-  assign merge_go = started & ~ring_full & ~flush_busy & (|taking_part) & (&(~taking_part | eligible))
-                  & ~(|(taking_part & head_new));
+  assign merge_go = started & ~ring_full & ~flush_busy & (|waited) & (&(~waited | eligible))
+                  & ~(|(waited & head_new));
   assign merged   = merge_go & (|pick);
 
   always_comb begin
@@ -305,25 +308,67 @@ module tag_merge
     end
   end
 
-  // Taking part, joining and stalled
+  // Tail
+  // When no record arrives and nothing backs up for STALL_LIMIT cycles, and at least
+  // 4096 so that a small limit cannot release a lagging link's channel, the channels
+  // without a head go quiet and the merge stops waiting for them, so the last records
+  // of the others are merged. A quiet channel stays in step, and the merge waits for
+  // every channel again from the first record to reach a quiet channel, or an empty
+  // queue after 16 cycles with no record. The push only selects between values
+  // formed ahead of it, since it comes late from the partitions.
+  logic [15:0] quiet_count;
+  logic [15:0] quiet_step;
+  logic        activity;
+  logic        quiet_due;
+  logic        quiet_soon;
+  logic        quiet_late;
+  logic        quiet_begin;
+  logic        quiet_end;
+
+  assign activity    = (|push) | (|(taking_part & backlog));
+  assign quiet_step  = started ? quiet_count + {15'd0, quiet_count != 16'hFFFF} : 16'd1;
+  assign quiet_begin = started & (quiet_due | ((|quiet) & quiet_soon));
+  assign quiet_end   = |(push & (quiet | ({4{quiet_late}} & ~head_valid)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= 16'd1;
+      quiet_due   <= 1'b0;
+      quiet_soon  <= 1'b0;
+      quiet_late  <= 1'b0;
+    end else begin
+      quiet_count <= activity ? 16'd1 : quiet_step;
+      quiet_due   <= !activity && quiet_step >= limit && quiet_step >= 16'd4096;
+      quiet_soon  <= !activity && quiet_step >= 16'd256;
+      quiet_late  <= !activity && quiet_step >= 16'd16;
+    end
+  end
+
+  // Taking part, joining, quiet and stalled
   assign stalled_next = ((stalled & ~head_valid) | stall_event) & enabled & locked;
   assign part_next    = enabled & locked & ~stalled_next;
+  assign quiet_next   = part_next & {4{~quiet_end}}
+                      & (quiet | ({4{quiet_begin}} & taking_part & ~head_valid & ~push));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taking_part <= '0;
       stalled     <= '0;
       joining     <= '0;
+      quiet       <= '0;
+      waited      <= '0;
     end else begin
       taking_part <= part_next;
       stalled     <= stalled_next;
+      quiet       <= quiet_next;
+      waited      <= part_next & ~quiet_next;
       for (int c = 0; c < 4; c++) begin
         joining[c] <= part_next[c] & (joining[c] ? ~merge_pop[c] : ~taking_part[c]);
       end
     end
   end
 
-  assign cfg_rekey = joining;
+  assign cfg_rekey = joining | ~taking_part;
 
   // Order check
   // The select holds each merged record until the next merge, so a copy of it taken

@@ -173,8 +173,16 @@ module tag_ring (
 
   always_ff @(posedge clk) begin
     if (arrive) begin
-      wr_bank    <= wr_row[0];
-      wr_addr    <= wr_row[8:1];
+      wr_bank <= wr_row[0];
+      wr_addr <= wr_row[8:1];
+    end
+  end
+
+  // An empty window reports the row before its first one as full
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_words <= 5'd16;
+    end else if (arrive) begin
       last_words <= row_words;
     end
   end
@@ -548,8 +556,10 @@ module tag_ring (
             win_first_row    <= first_row;
             win_first_offset <= first_offset;
             win_rows         <= window_rows + {16'd0, arrive};
+            // The first row's offset reaches first_offset a cycle after the
+            // row has gone, so a close in that cycle reads the table
             if (first_pending) begin
-              win_first_offset <= row_hdr_offset[3:0];
+              win_first_offset <= (wr_row == first_row) ? row_hdr_offset[3:0] : cp_offset[first_row[8:4]];
             end
             if (arrive) begin
               win_last_row   <= wr_row;
