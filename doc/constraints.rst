@@ -135,7 +135,7 @@ Scan shift
 In ``shift``, ``scan_clk`` is created once on all clock ports of the level
 and ``scan_en`` is held at 1 by case analysis. Every data port, the scan
 ports included, gets 3000 ps outside (30% of the period), which leaves
-6700 ps inside. In ``func``, ``scan_en`` and ``scan_in`` are held at 0. Note
+7000 ps inside, 6700 ps after the 300 ps of uncertainty. In ``func``, ``scan_en`` and ``scan_in`` are held at 0. Note
 that the timer keeps the checks at both inputs of a scan flop whatever
 ``scan_en`` holds, so the paths along the chains are timed on the
 functional clocks in ``func`` and the functional paths are timed on
@@ -220,11 +220,17 @@ Each exception has its reason in a comment above it in the SDC.
    * - ``set_false_path -hold`` between ``clk_lnk`` and ``clk_core``
      - chan, func
      - Asynchronous clocks, so hold has no fixed edge to measure from.
-   * - ``set_max_delay 941.18`` to ``scan_out``
+   * - ``set_max_delay 7000`` to ``scan_out``
      - func, both levels
      - The chain ends carry no data in functional mode, and the bound only
-       keeps the ports timed. It is set once a register drives them, after
-       stitching.
+       keeps the ports timed, with the 7000 ps that shift leaves inside. It
+       is set once a register drives them, after stitching.
+   * - ``set_false_path`` from ``rst_cfg_n`` to ``s_axil_bvalid`` and
+       ``s_axil_rvalid``
+     - top, both modes
+     - The register reset takes both valids low through a gate, ahead of
+       its synchronizer, as the AXI4-Lite slave must while in reset. The
+       pin has no clock.
    * - ``set_false_path -hold`` from one tree to the functional D pins of the
        other
      - chan, shift

@@ -57,21 +57,22 @@ Review of the architecture plan
        late makes each other channel hold 50 frames against about nine
        frames of buffering, so XOFF throttles them and line rate is lost.
      - serious
-     - The specification states the skew for which line rate holds: 28 link
-       cycles from the start of traffic and 28 in mid-traffic (it said 30
-       in mid-traffic, by reasoning, until the skew probe measured it). A channel
-       holds 11 frames below the mark, and about 4 of them already at zero
-       skew while the lagging channel's frame of the same tag crosses its
-       FIFO, compressor and queue, so the figure is well under the plan's
-       estimate. A larger skew, up to 2,048 tag cycles, keeps order and
-       loses nothing.
-     - test=workload at a skew of 26 link cycles (line rate 100%),
-       test=stall (XOFF after the 12th held frame) and test=skew at about
-       2,000 tag cycles, pass. At 40 link cycles the workload measured
-       98.8%, which is outside the figure. ``make skew-probe`` (each link
-       lagging in turn, from the start and in mid-traffic, 20 to 40 link
-       cycles) measured 28 and 28 on releases 1.0 and 1.1, pass against
-       the corrected figures.
+     - The specification states the skew for which line rate holds at
+       every phase of the link clocks: 24 link cycles (grade 2: 23),
+       whichever link lags, from the start of traffic or after a pause. A
+       channel holds 11 frames below the mark, and about 4 of them already
+       at zero skew while the lagging channel's frame of the same tag
+       crosses its FIFO, compressor and queue, so the figure is well under
+       the plan's estimate. A larger arrival skew keeps order and loses
+       nothing while it stays under ``STALL_LIMIT`` core cycles, and a link
+       that lags further leaves by stall.
+     - test=workload (line rate 100% at the bench's phases), test=stall
+       (XOFF after the 12th held frame) and test=skew at about 2,000 tag
+       cycles, pass. At 40 link cycles the workload measured 98.8%.
+       ``make skew-probe`` (each link lagging in turn, from the start and
+       in mid-traffic, 20 to 40 link cycles) measures the figures at one
+       set of clock phases only, 28 link cycles at grade 1 and 27 at
+       grade 2, which lie above the figure that holds at every phase.
    * - O4
      - A fifth trailer word for the CRC makes a frame five words long. The
        core clock is the word rate plus 1/16, which only works with

@@ -41,12 +41,13 @@ to whole rows and sites.
 
 The PCS pins, ``clk_lnk`` and ``rst_lnk_n`` take the whole west edge on M4.
 The record pins take the south half of the east edge, and the configuration,
-event, status, clock, reset and scan pins the north half. A partial
-placement blockage (1.5 um deep, 50%) runs along the record pins so that
-their M4 wires find free tracks.
+event, status, clock, reset and scan pins the north half. A full
+placement blockage, 1.5 um deep, runs along the record pins so that their M4
+wires find free tracks. The placer left a partial blockage of 50% as empty as
+a full one.
 
-The partition's grid has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um
-pitch) and M6 straps (0.288 um wide, 10.8 um pitch). The M6 straps run the
+The partition's grid has M1 and M2 rails, M5 straps (0.12 um wide, 1.8 um
+pitch for each net) and M6 straps (0.288 um wide, 10.8 um pitch). The M6 straps run the
 full width of the partition and are its supply pins. Its abstract blocks M1
 to M6 over its whole area, so the top crosses it on M7 only.
 

@@ -958,13 +958,13 @@ Trigger window                  the trigger row is the row being filled when the
 Line rate against arrival       the leading channels hold their records one core
 skew                            cycle longer. A frame is merged up to one link cycle
                                 later than the 13 to 16 link cycles after its last
-                                word that release 1.1 takes. ``make skew-probe``
-                                measures the skew that line rate holds: 27 link
-                                cycles from the start of traffic (one less than
-                                release 1.1's 28) and 30 in mid-traffic (two more
-                                than release 1.1's 28), each with link 0 lagging.
-                                The probe does not say why the mid-traffic figure
-                                rose. A skew of 26 link cycles stays inside both.
+                                word that grade 1 takes. Line rate holds within
+                                23 link cycles of arrival skew at every phase of
+                                the link clocks, one less than grade 1's 24
+                                (specification, Sizes). At the fixed phases of
+                                ``make skew-probe`` the figures are 27 link cycles
+                                from the start of traffic and 30 in mid-traffic,
+                                each with link 0 lagging.
 Merge rate over a backlog       one record per core cycle while the channels hold
                                 records of the same tags
 ``cfg_rekey`` (partition        drops in the cycle after the joining channel's first

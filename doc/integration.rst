@@ -402,6 +402,13 @@ first rising edge of ``clk_lnkN`` at which the PCS sees ``pcsN_xoff`` high,
 it may present at most eight more valid words until it sees it low again. A
 PCS that sends more loses frames, which the block counts in ``OVERFLOWS``.
 
+The PCS tags must keep the channels within 2,048 cycles of each other: the
+tags of every record in the block at one time, from the frame FIFOs to the
+last merged record, lie within 2,048 cycles. A channel's tag therefore never
+steps by more than 2,048 from one frame to the next, even when every channel
+steps together, and a gap in the tag stream counts the same way. Outside
+this the merge does not keep the order and can stop for good.
+
 ``m_axi_`` is a write-only AXI4 master in ``clk_core``. The signals that it
 leaves out take these values in the bridge.
 
@@ -455,7 +462,9 @@ A normal capture runs as follows.
 #. Read ``WIN_ROWS`` rows of 64 bytes from ``HOST_BASE + WIN_HOST``,
    wrapping at ``HOST_SIZE``, and parse them from the first header offset in
    ``WIN_FIRST``.
-#. Write ``HOST_TAIL`` up to the rows consumed, and clear ``IRQ_STATUS[0]``.
+#. Write ``HOST_TAIL`` up to the rows consumed, and clear ``IRQ_STATUS[0]``
+   before arming the next window, since the bit is shared and a later clear
+   can erase the next window's event.
 
 A window can be longer than the host buffer. The host must then copy rows
 out and advance ``HOST_TAIL`` while the window drains, because the drain

@@ -49,10 +49,14 @@ The AXI4 master uses one ID, and the signals it leaves out take their
 defaults in the host bridge port: AWSIZE of 32 bytes, INCR bursts, every
 write strobe set, normal non-cacheable access. It issues at most one burst
 address ahead of its data, sends each burst's beats in order, and keeps
-``m_axi_bready`` high.
+``m_axi_bready`` high. It raises ``m_axi_wvalid`` for a burst's beats
+without waiting for ``m_axi_awready``, so a slave may wait for both valids
+before it takes the address.
 
 The AXI4-Lite slave accepts the address and data of a write in any order and
-answers each transfer with one response. Reads and writes are independent.
+answers each transfer with one response. The slave decodes address bits
+[11:2]. A write changes only the byte lanes whose WSTRB bit is set, and a
+command or write-1-to-clear bit acts only in a strobed lane. Reads and writes are independent.
 A read and a write that complete in the same cycle on one register return
 the old value to the read. Unmapped addresses answer SLVERR on read and
 write; a write to a read-only register is ignored and answers OKAY. A write
@@ -105,12 +109,17 @@ Offset  Register         Type  Reset       Fields
 0x000   ID               RO    0x4D544147  block identifier
 0x004   CTRL             RW    0           [3:0] CHAN_EN. [8] ARM, reads 1 while armed.
                                            [9] SW_TRIG and [10] CLOSE are commands that
-                                           act when written 1 and read 0.
+                                           act when written 1 and read 0. A write with
+                                           ARM and SW_TRIG set arms and fires; SW_TRIG
+                                           in a write with ARM clear fires nothing.
 0x008   STATUS           RO/   0           [2:0] WIN_STATE: 0 idle, 1 armed, 2 open,
                          W1C               3 draining. [4] ORDER_FAULT, [5] AXI_ERROR,
                                            [6] REF_INCOMPLETE (sticky, write 1 to clear).
                                            [7] RING_FULL. [11:8] LOCKED, [15:12]
                                            TAKING_PART, [19:16] STALLED, one bit a channel.
+                                           STALLED is set while the channel is out by
+                                           stall, and clears when a record of it arrives
+                                           or it is disabled or unlocked.
 0x00C   KEY_INTERVAL     RW    32          [7:0] frames from one key record to the next
 0x010   STALL_LIMIT      RW    4096        [15:0] core cycles
 0x014   TRIGGER          RW    0           [7:0] TRIG_MASK, [15:8] TRIG_MATCH
@@ -129,7 +138,9 @@ Offset  Register         Type  Reset       Fields
 0x048   WIN_ROWS         RO    0           [16:0] rows in the window
 0x04C   WIN_HOST         RO    0           [23:6] byte offset of the window's first row
 0x050   IRQ_ENABLE       RW    0           [0] window drained, [1] AXI error
-0x054   IRQ_STATUS       W1C   0           [0] window drained, [1] AXI error
+0x054   IRQ_STATUS       W1C   0           [0] window drained, [1] AXI error. A write
+                                           clears its bits at its write edge + 2, and a
+                                           set at that edge wins.
 0x080   BAD_FRAMES0..3   RO    0           at 0x080 + 16N
 0x084   LOCK_LOSSES0..3  RO    0           at 0x084 + 16N
 0x088   OVERFLOWS0..3    RO    0           at 0x088 + 16N
@@ -137,13 +148,16 @@ Offset  Register         Type  Reset       Fields
                                             while the channel does not take part
 0x0C0   STALLS0..3       RO    0           at 0x0C0 + 4N, times a channel left by stall
 0x0D0   MERGED           RO    0           records merged
-0x0D4   ROWS_WRITTEN     RO    0           rows written to the ring
+0x0D4   ROWS_WRITTEN     RO    0           row writes to the ring; a row written at a
+                                           close and again in full counts twice
 0x0D8   TRIGGERS         RO    0           triggers that opened a window
 0x0DC   AXI_ERRORS       RO    0           error responses
 ======  ===============  ====  ==========  ==================================================
 
 WIN_FIRST, WIN_LAST, WIN_ROWS and WIN_HOST are valid once the window has
-closed, and keep their values until the next window opens.
+closed, and keep their values until the next window opens. A window that
+closes before any of its rows is written has WIN_ROWS 0, and WIN_LAST names
+the row before WIN_FIRST with 16 words used.
 
 ``WIN_STATE`` reads open from the core cycle after a trigger fires, while the
 ring is still idle, so it never reads idle between armed and open.
@@ -195,7 +209,10 @@ or after                        edge + 2, so a host buffer write at the next
                                 possible write edge (edge + 4) is refused. A host
                                 buffer write before the ``ARM`` write is accepted
                                 if ``WIN_STATE`` reads idle at its edge, and has
-                                then acted first.
+                                then acted first. A ``trig_in`` match is judged
+                                one edge after the edge that samples it, so a
+                                match sampled at the ``ARM`` write's or clear's
+                                edge + 1 or later sees the new state.
 Last write response of a drain  With B the core edge that samples the last
                                 ``m_axi_bvalid``, ``HOST_HEAD`` holds its final
                                 value from B + 2. ``WIN_STATE`` leaves draining
@@ -288,25 +305,24 @@ holds in each.
 =================================  =================================================
 Outcome                            At grade 2
 =================================  =================================================
-Records merged, rows written,      one core cycle later than release 1.1 while the
+Records merged, rows written,      one core cycle later than grade 1 while the
 ``MERGED``, ``ROWS_WRITTEN``       merge runs behind it (Merge pick, At the ports)
 ``RING_FULL``, ``rec_ready``,      follow the merge and the drain's ring reads, so
 ``pcsN_xoff``, ``STALLS``          they can move by some cycles, and XOFF and stalls
-                                   can come a frame sooner or where release 1.1 had
+                                   can come a frame sooner or where grade 1 had
                                    none
 Trigger window (``WIN_FIRST``,     follow the trigger row, which can be the row before
-``WIN_LAST``, ``WIN_ROWS``,        release 1.1's when the trigger fires in the cycle
+``WIN_LAST``, ``WIN_ROWS``,        grade 1's when the trigger fires in the cycle
 ``WIN_HOST``, ``REF_INCOMPLETE``)  that begins a row. The freeze comes four core
                                    cycles after the trigger, as before.
-Beats, bursts and ring reads       the same cycles as release 1.1 for the same ring
+Beats, bursts and ring reads       the same cycles as grade 1 for the same ring
 of the drain                       contents and a host that never holds
                                    ``m_axi_wready`` low under a valid beat. After a
                                    host stall, beats can leave earlier. Since the
                                    merge moves the ring's rows, a drain at grade 2
-                                   is never cycle for cycle release 1.1's.
-Line rate against arrival skew     27 link cycles from the start of traffic and 30
-                                   in mid-traffic, against 28 and 28 at grade 1, as
-                                   ``make skew-probe`` measures them
+                                   is never cycle for cycle grade 1's.
+Line rate against arrival skew     holds within 23 link cycles of skew, against 24
+                                   at grade 1 (specification, Sizes)
 ``DISCARDS``, ``cfg_rekey``        as the grade's chapter gives them (Merge pick)
 Host buffer writes, the last       unchanged, as the interface gives them
 write response, ``HOST_HEAD``,

@@ -111,22 +111,25 @@ up with ``REF_INCOMPLETE`` set.
 Frame FIFO and arrival skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FIFO holds ``FIFO_DEPTH`` = 8 frames of 513 bits, 4,104 bits in all, and
-is the largest unit of the partition. Its XOFF mark follows from the PCS
-allowance of eight words. The write that reaches the mark happens at link
-edge 0, ``pcs_xoff`` is high after edge 1 and the PCS samples it at edge 2.
-Two words are already on their way, and eight more may follow, so ten words
-arrive after the mark. They complete two frames at most, and with three
-entries free above a mark of ``FIFO_DEPTH - 3`` = 5, one entry is spare.
+The FIFO holds ``FIFO_DEPTH`` = 12 frames and is the largest unit of the
+partition. Its XOFF mark follows from the PCS allowance of eight words. Word
+3 of the frame that reaches the mark is captured at link edge 0, the frame
+is stored at edge 1, ``pcs_xoff`` is high after edge 3 and the PCS samples
+it at edge 4. Four words are already on their way, and eight more may
+follow, so twelve words arrive after the mark. They complete three frames at
+most, and with four entries free above a mark of ``FIFO_DEPTH - 4`` = 8, one
+entry is spare.
 
 The merge waits for the channel whose frames arrive last, so every other
-channel holds the difference. Each can hold five frames in its FIFO up to
-the mark, one in its output register and two in its top queue, which is
-eight frames or 32 link cycles. Line rate holds while the channels' frames
-arrive within 32 link cycles of each other. A larger skew keeps order and
-loses nothing, and XOFF throttles the leading links. The merge compares tags
-as a signed 13-bit difference, which is exact to 4,095 cycles, twice the
-2,048 cycles that channels may drift apart.
+channel holds the difference. Each can hold seven frames in its FIFO below
+the mark, two in its output and skid registers and two in its top queue,
+which is eleven frames. About four of them are held even at zero skew, and
+the phases of the asynchronous link clocks take up to four link cycles more,
+so line rate holds while the channels' frames arrive within 24 link cycles
+of each other. A larger skew keeps order and loses nothing, and XOFF
+throttles the leading links. The merge compares tags as a signed 13-bit
+difference, which is exact to 4,095 cycles, twice the 2,048 cycles that
+channels may drift apart.
 
 Partition to top
 ~~~~~~~~~~~~~~~~

@@ -158,9 +158,13 @@ taking-part channel that is not quiet (Tail) has a head. It then pops the
 head with the lowest
 (tag, channel): tags are compared as the signed 13-bit difference of their
 low 13 bits, and equal tags go to the lower channel. The compare is exact
-while heads lie within 4,095 cycles of each other, against the 2,048 that
-channels are allowed. So the merged stream is in nondecreasing
-(tag, channel) order. One record is merged per core cycle at most.
+while heads lie within 4,095 cycles of each other. Channels stay within
+2,048 cycles of each other: the tags of every record in the block at one
+time, from the frame FIFOs to the last merged record, lie within 2,048
+cycles. So a channel's tag never steps by more than 2,048 from one frame to
+the next, even when every channel steps together. Outside this the order is
+not kept and the merge can stop for good. Within it the merged stream is in
+nondecreasing (tag, channel) order. One record is merged per core cycle at most.
 
 Each merged record's full (tag, channel) is compared with the previous one a
 cycle later, using the sign of the 48-bit modular tag difference so that tag
@@ -320,7 +324,9 @@ padding never stays in the ring between the records of a later window. A
 window closed by ``POST_ROWS`` ends in the partial row ``T + POST_ROWS + 1``,
 or in row ``T + POST_ROWS`` when the last record ends with that row and the
 partial row is empty. For example, a trigger in row 61 with ``POST_ROWS`` 12
-gives a window whose last row is 74. The registers then report the first
+gives a window whose last row is 74. A window closed by ``CTRL.CLOSE`` ends in
+its partial row, or in the row before it, with 16 words used, when the
+partial row is empty. The registers then report the first
 row, the word offset of its first header, the last row, the words used in
 that row and the window's length in rows. The drain moves every row of the
 window to the host buffer, in order, and the window is drained when the last
@@ -405,6 +411,12 @@ rst_lnkN_n        16 clk_lnkN    Returns channel N to hunt and flushes its
                                  The other channels carry on.
 ================  =============  ==============================================
 
+``pcsN_xoff`` is high within 9 link cycles of ``rst_core_n`` falling and
+within 3 of ``rst_lnkN_n`` falling. ``m_axi_aresetn`` falls within 3
+``clk_core`` edges of ``rst_core_n``, and the AXI4-Lite ready outputs within
+3 ``clk_cfg`` edges of ``rst_cfg_n``. ``s_axil_bvalid`` and
+``s_axil_rvalid`` are low while ``rst_cfg_n`` is low.
+
 The frame FIFO's reset is a handshake, so that the core side never reads a
 stale entry. The side in reset raises a request, which crosses to the other
 side. The core side stops reading, clears its read pointer and
@@ -434,8 +446,9 @@ Figure                          Value                 From
 Merge load                      94%                   1.0 frame/ns from four links, 1.0625 records/ns
 Ring fill at 4:1                0.235 rows a cycle    128-bit records at 1 frame/ns into 512-bit rows
 Drain rate                      0.5 rows a cycle      two 256-bit beats a row
-Arrival skew at line rate       28 link cycles        11 frames held below the mark, less the 4
-                                                      that a channel holds at zero skew
+Arrival skew at line rate       24 link cycles        11 frames held below the mark, less the 4
+                                                      that a channel holds at zero skew, less
+                                                      the clock phases
 Tag distance kept in order      2,048 cycles          the 13-bit pick compare is exact to 4,095
 ==============================  ====================  ================================================
 
@@ -451,22 +464,21 @@ Even at zero skew a channel holds about 4 of those frames. A frame is merged
 13 to 16 link cycles after its last word is captured, which covers the FIFO
 write, the pointer synchronizer, the compressor's four registers, the output
 register and the queue, plus up to three core cycles behind the lower
-channels' records of the same tag. The 7 frames that remain give 28 link
-cycles of skew.
+channels' records of the same tag. The 7 frames that remain give about 28
+link cycles of skew, and the phases of the asynchronous link clocks take up
+to four of them.
 
-So line rate holds from the start of traffic while the channels' frames
-arrive within 28 link cycles of each other, whichever channel lags. At 29
-link cycles the leading links are throttled when channel 0 lags, since the
-others' records then wait behind its own. A skew that arises in mid-traffic,
-as when the lagging link pauses, is also taken up to 28 link cycles: at 29
-the leading links are throttled when link 0 pauses, while a pause of link 1,
-2 or 3 is taken up to 32, 33 and 35 link cycles. A larger skew, up to the
-2,048 cycles of tag distance that the channels are allowed, keeps order and
-loses nothing, but XOFF then throttles the leading links.
+Line rate holds while the channels' frames arrive within 24 link cycles of
+each other (grade 2: 23), whichever link lags, from the start of traffic or
+after a pause. The skew is measured at the pins, between word 3 of the same
+tag on two links. ``make skew-probe`` measures the line rate at one set of
+clock phases, with each link lagging in turn, late from the start of
+traffic and paused in mid-traffic. Its figures (28 link cycles, and up to 35
+for a pause of link 3) hold at those phases only.
 
-These figures are measured by ``make skew-probe``, which runs the workload
-with each link lagging in turn, late from the start of traffic and paused
-in mid-traffic, and reads the line rate at each skew. An earlier edition of
-this section gave 30 link cycles in mid-traffic. That figure was reasoned,
-not measured, and the probe found it two link cycles too high for a pause
-of link 0.
+A larger arrival skew keeps order and loses nothing while it stays under
+``STALL_LIMIT`` core cycles (4,096 by default, about 3.9 us). XOFF then
+throttles the leading links. A link that lags further leaves by stall
+(Stall), so ``STALL_LIMIT`` must exceed the largest arrival skew between the
+links. The 2,048 cycles of the table are the tag distance that the pick keeps
+in order (Merge).
