@@ -1,9 +1,9 @@
 # Mogote-TAG implementation flow
 #
-#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag
-#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag
+#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag_v1_3|...
+#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag_v1_3|...
 #   make ci-flow equivalence early check-floorplan picture signoff-run bench model clean
-#   make signoff   both levels from clean, their whole sign-off and the checks
+#   make signoff   every level of the release from clean, their whole sign-off and the checks
 
 LEVEL ?= mogote_chan
 BUILD  = build/$(LEVEL)
@@ -370,11 +370,10 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) written from $(BUILD)"
 
 # Every level, the partition first, since the tops' Liberty reads its views.
-# Release 1.1 hands off the ECO top, whose views stand beside the 1.0 top's.
-# Speed grade 2's top reads the grade's partition.
+# Release 1.3 hands off its own top at grade 1. Speed grade 2's top reads the
+# grade's partition.
 CHAN_FINAL_BUILD        ?= build/mogote_chan
-TOP_FINAL_BUILD         ?= build/mogote_tag
-ECO_FINAL_BUILD         ?= build/mogote_tag_eco
+TOP_FINAL_BUILD         ?= build/mogote_tag_v1_3
 GRADE2_CHAN_FINAL_BUILD ?= build/mogote_chan_grade2
 GRADE2_TOP_FINAL_BUILD  ?= build/mogote_tag_grade2
 
@@ -384,8 +383,7 @@ handoff-all: handoff-grade1
 
 handoff-grade1:
 	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
-	$(MAKE) LEVEL=mogote_tag BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
-	$(MAKE) LEVEL=mogote_tag_eco BUILD=$(ECO_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag_v1_3 BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 
 .PHONY: handoff handoff-all handoff-grade1
 
@@ -395,31 +393,30 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Every level rebuilt from clean build folders: the partition, the 1.0 top and
-# the ECO top on it, then grade 2's partition and top. Then the five whole
-# sign-offs, each log beside its report folder, in three waves that fit the
-# machine's 15 cores and 47 GB: the two partitions on 4 and 3 threads, then
-# grade 2's top beside the 1.0 top on 8 and 6, then the ECO top on 8. Five
-# at once ran out of memory. A top reads its partition's run for its power
+# Every level of release 1.3 rebuilt from clean build folders: the partition
+# and the top at grade 1, then grade 2's partition and top. Then the four
+# whole sign-offs, each log beside its report folder, in two waves that fit
+# the machine's 15 cores and 47 GB: the two partitions on 4 and 3 threads,
+# then the two tops on 8 and 6. A top reads its partition's run for its power
 # and levels checks, so every partition's run must end before a top starts:
-# a 1.0 top started beside its partition's run looked for it 40 s too early
-# and failed both.
-# Then the project's own checks on all five. Every sign-off and the checks run
+# a top started beside its partition's run looked for it 40 s too early and
+# failed both. The 1.0 top and release 1.1's ECO on it are left out; their
+# flow is kept in the tree as it stands at release 1.2.
+# Then the project's own checks on all four. Every sign-off and the checks run
 # even where one of them fails, and the target fails if any of them did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag mogote_tag_eco
+SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_3
 SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_THREADS  = mogote_chan=3 mogote_tag=6 mogote_tag_eco=8 mogote_chan_grade2=4 mogote_tag_grade2=8
+SIGNOFF_THREADS  = mogote_chan=3 mogote_tag_v1_3=6 mogote_chan_grade2=4 mogote_tag_grade2=8
 comma := ,
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag build/mogote_tag_eco build/eco \
+	rm -rf build/mogote_chan build/mogote_tag_v1_3 build/eco build/v1_3 \
 	  build/mogote_chan_grade2 build/mogote_tag_grade2 build/grade2 $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
-	$(MAKE) LEVEL=mogote_tag gds
-	$(MAKE) LEVEL=mogote_tag_eco gds
+	$(MAKE) LEVEL=mogote_tag_v1_3 gds
 	$(MAKE) LEVEL=mogote_chan_grade2 gds views
 	$(MAKE) LEVEL=mogote_tag_grade2 gds
 	$(MAKE) handoff-all
@@ -444,8 +441,8 @@ run-script:
 
 # Sign-off of lock, design and bench, and the models of the merge protocol
 
-bench bench-ci:
-	$(SIGNOFF) run signoff/mogote_tag.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+bench bench-ci: v1_3-source
+	$(SIGNOFF) run signoff/mogote_tag_v1_3.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 -include murphi/model.mk
 -include scripts/checks.mk

@@ -462,8 +462,8 @@ Line-rate arrival skew
 ----------------------
 
 ``make skew-probe`` measures the arrival skew at which line rate holds, on
-the RTL of release 1.0, of release 1.1 and of speed grade 2, each with its
-own testbench. It is a measurement of the RTL, not of a layout, so it stands
+the RTL of release 1.3 at grade 1 and of speed grade 2, each with its own
+testbench. It is a measurement of the RTL, not of a layout, so it stands
 outside ``make checks`` and ``make signoff``, and CI runs it.
 
 The probe copies the testbench under ``build/skew_probe`` and gives the
@@ -473,15 +473,17 @@ be measured, taken when that link's current frame ends. The testbench itself
 is not changed. For each link in turn, the probe runs the workload with only
 that link late from the start of traffic, and then with all links starting
 together and only that link paused, at each skew from 20 to 40 link cycles:
-504 runs for the three releases, about three minutes in all. A skew holds
+336 runs for the two releases, about two minutes in all. A skew holds
 where the run prints ``FIGURE line_rate_pct 100.00``. The figure is the
 largest skew at which it and every smaller skew held, and the release's
 figure is the least over the four links.
 
-Each release must reach the figures of *Mogote-TAG specification* (Sizes): 28 link
-cycles from the start of traffic and 28 in mid-traffic for releases 1.0 and
-1.1, and 27 and 30 at speed grade 2 (*Mogote-TAG speed grade 2*, At the
-ports). The judge fails a release where a run did not exit 0, did not print
+Each release must reach the figures that the probe measured at its own
+clock phases: 28 link cycles from the start of traffic and 28 in
+mid-traffic for release 1.3 at grade 1, and 27 and 30 at speed grade 2.
+These figures hold at the probe's fixed phases only. The figure that holds
+at every phase, 24 link cycles (grade 2: 23), is the specification's
+(Sizes), and the probe does not measure it. The judge fails a release where a run did not exit 0, did not print
 ``BENCH PASS`` or printed no single line-rate figure, where the sweep's
 smallest skew already lost line rate, where no link lost it inside the
 sweep, or where a figure is under the one expected. ``make

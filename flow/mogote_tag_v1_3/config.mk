@@ -1,0 +1,35 @@
+# Top level, release 1.3
+#
+# Release 1.1's top with the mends of release 1.3, laid out again from its
+# RTL on the 1.0 top's floorplan, grid, clock and scan plan. The RTL is the
+# copy under V13_SOURCE.
+
+include flow/mogote_tag/config.mk
+
+V13_SOURCE = build/v1_3/src
+RTL_FILES := $(patsubst rtl/%,$(V13_SOURCE)/rtl/%,$(RTL_FILES))
+
+# The copy is made before synthesis reads it
+$(BUILD)/stamps/synth: v1_3-source
+
+# Outline
+# Release 1.3 keeps the 1.0 top's outline, 3,139 sites of core width
+CORE_SITES = 3139
+
+# The top's own scripts serve unchanged. The clock tree script sources its
+# scan reorder from the level's folder, where a link stands.
+FLOORPLAN_SCRIPT = flow/mogote_tag/floorplan.tcl
+PDN_SCRIPT       = flow/mogote_tag/pdn.tcl
+STITCH_SCRIPT    = flow/mogote_tag/scan_stitch.tcl
+PICTURE_SCRIPT   = flow/mogote_tag/picture.tcl
+CTS_SCRIPT       = flow/mogote_tag/cts.tcl
+CTS_HELPERS_SUM  = $(shell sha256sum flow/mogote_tag/clock_common.tcl flow/mogote_tag/scan_reorder.tcl)
+
+# Own checks, by the top's limits. The four-state, latency, flush and scan
+# checks read release 1.3's copy, made first.
+CHECK_RULES  = mogote_tag
+CHECK_DESIGN = $(V13_SOURCE)/design.json
+XCHECK_RTL   = $(V13_SOURCE)/rtl
+CHECK_MODELS = $(V13_SOURCE)/tb/models
+SPEC_LIMITS  = signoff/mogote_tag.limits.toml
+check-xcheck check-latency check-flush check-scan: v1_3-source
