@@ -174,12 +174,66 @@ proc place_macros {} {
   }
 }
 
+# Gaps between partitions
+#
+# A gap is a dead end below M7, so every wire of a cell placed in it leaves
+# through the gap's east mouth, beside the record and configuration pins at
+# the partitions' corners. Where PARTITION_GAP_BLOCKED is set, the gaps east
+# of the port column take no cells: a blockage covers each, ahead of the taps,
+# and the rows under it are cut.
+set gap_blockages 0
+proc block_gaps {} {
+  global partitions block gap_blockages
+  if {$::env(PARTITION_GAP_BLOCKED) eq ""} {
+    return
+  }
+  set first [expr {[llength [$block getBlockages]] == 0}]
+  set by_height [lsort -integer -index 1 [lmap entry $partitions {
+    set box [[lindex $entry 1] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  for {set index 1} {$index < [llength $by_height]} {incr index} {
+    lassign [lindex $by_height [expr {$index - 1}]] west - east below_top
+    lassign [lindex $by_height $index] - above_bottom
+    if {$first} {
+      odb::dbBlockage_create $block $west $below_top $east $above_bottom
+      incr gap_blockages
+    }
+
+    # Rows that cross the gap keep their parts west and east of it
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $below_top || [$box yMax] > $above_bottom} {
+        continue
+      }
+      set site [$row getSite]
+      set width [$site getWidth]
+      set name [$row getName]
+      set origin_x [$box xMin]
+      set origin_y [$box yMin]
+      set orient [$row getOrient]
+      set last [$box xMax]
+      odb::dbRow_destroy $row
+      set west_sites [expr {($west - $origin_x) / $width}]
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $width
+      }
+      set east_start [expr {$origin_x + (($east - $origin_x + $width - 1) / $width) * $width}]
+      set east_sites [expr {($last - $east_start) / $width}]
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $width
+      }
+    }
+  }
+}
+
 proc make_floorplan {sites} {
   global rows
   initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
   source $::env(TRACKS_TCL)
   set_layers
   place_macros
+  block_gaps
   tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 }
@@ -198,6 +252,7 @@ if {$final_sites != $sites} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set partition_box [[lindex $partitions 0 1] getBBox]
+
 
 # Routing blockages over the partitions
 #
@@ -449,6 +504,7 @@ puts $report "core                  [format %.3f [um [$core dx]]] x [format %.3f
 puts $report "datapath strip        [format %.3f $strip_width] um ($west_flops flops)"
 puts $report "drain band            [format %.3f $drain_width] um ($east_flops flops)"
 puts $report "shared registers      $shared_count in [lmap value $shared_box {format %.1f $value}]"
+puts $report "gaps blocked          $gap_blockages"
 puts $report "PCS pins in line      [expr {[llength $inline_ports] - [llength $misaligned]}] of [llength $inline_ports]"
 puts $report "blocked over partitions  [expr {[llength $open_layers] ? $open_layers : "none, the abstract blocks M1 to M6"}]"
 puts $report "utilization now       [format %.2f [top_utilization]] %"

@@ -20,6 +20,12 @@ $(BUILD)/stamps/synth: grade2-source
 # utilization, its 640 more cells at synthesis widened the core by 14 sites.
 CORE_SITES = 3139
 
+# Gaps between partitions
+# The grade's placement put 598 cells in the gap between u_chan1 and u_chan2
+# (363 at release 1.2), and detailed routing did not converge at the gap's
+# mouth. The grade keeps its cells out of the gaps.
+PARTITION_GAP_BLOCKED = 1
+
 # The top's own scripts serve the grade unchanged. The clock tree script
 # sources its scan reorder from the level's folder, where a link stands.
 FLOORPLAN_SCRIPT = flow/mogote_tag/floorplan.tcl
