@@ -89,6 +89,14 @@ therefore finds every register whose output reaches more than one partition
 and holds it, with the inverters behind it, in a 20 um box beside the
 column at the middle of its height.
 
+The 10 um gaps between the partitions have rows, but no layer below M7
+crosses a partition, so every wire of a cell in a gap leaves through the
+gap's east mouth, beside the pins at the partitions' corners. The grade 2
+top keeps its cells out of the gaps (``PARTITION_GAP_BLOCKED``): the
+floorplan cuts the gap rows east of the port column and covers each gap with
+a placement blockage, since detailed routing did not converge at the middle
+gap's mouth with the grade's cells in it. Grade 1 places cells in the gaps.
+
 Top size
 ~~~~~~~~
 

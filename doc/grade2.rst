@@ -212,14 +212,14 @@ each 32-bit group of ``m_axi_wdata`` is ``entry_data`` of the entry that its
 ``m_axi_wvalid`` and ``m_axi_wready`` are both high.
 
 The drain fills the entry at ``entry_write`` in a cycle when that entry was
-empty at the start of the cycle, a burst whose address was taken still has
-beats to send (``w_granted`` is not zero), and a beat is ready. The beat is
+empty at the start of the cycle, a planned burst still has beats to send
+(``w_planned`` is not zero), and a beat is ready. The beat is
 the high half if ``high_valid`` is set, else the low half of the row buffer,
 else the low half of the ring's read data, which is the one bypass. When a
 low half is filled, the high half goes to ``high_data`` at the same edge and
 the row leaves the row buffer. ``beat_index``, ``w_queue_read``,
-``w_granted``, ``high_valid`` and ``buffer_valid`` follow a fill as they
-followed a load of the output register in release 1.1, and the ring
+``w_planned``, ``high_valid`` and ``buffer_valid`` follow a fill as they
+follow a load of the output register at grade 1, and the ring
 read request follows them as before. A row is requested only when the row
 buffer is sure to be empty when the data returns, one row at a time, and the
 ring's read port keeps its protocol.
@@ -279,13 +279,12 @@ Address channel
 
 ``m_axi_awvalid`` rises at the edge of a plan and falls at the edge where the
 host takes the address, and ``m_axi_awaddr`` and ``m_axi_awlen`` load at the
-plan, as in release 1.1. ``w_granted`` counts the bursts whose address the
-host has taken and whose last beat has not been filled. It rises at the
-address handshake and falls when a last beat is filled. ``m_axi_awready``
-selects between two next values of ``w_granted``, both computed from
-registers, and reaches ``m_axi_awvalid`` through the logic it already
-had. The first beat of a burst can be on the port at the edge after its
-address handshake, as in release 1.1.
+plan, as at grade 1. ``w_planned`` counts the bursts that have been planned
+and whose last beat has not been filled. It rises at the plan and falls when
+a last beat is filled, so the beats do not wait for the address handshake,
+which an AXI4 slave may hold back until it sees ``m_axi_wvalid``.
+``m_axi_awready`` reaches only ``m_axi_awvalid``. The first beat of a burst
+can be on the port at the edge after its plan, as at grade 1.
 
 The plan condition is release 1.1's. A burst is planned when the planner's
 third stage offers one, a window is being drained, no plan was made in the
@@ -390,10 +389,10 @@ launching flop's clock to the pin.
      - +85.5 ps or more
      - the fill side, one mux level deeper
      - +60 ps
-   * - ``m_axi_awready`` to ``w_granted``
+   * - ``m_axi_awready`` to ``w_planned``
      - -28.8 ps
-     - pin to ``w_granted``: port buffer and a 2:1 mux
-     - +50 ps
+     - none: ``w_planned`` counts from the plan and no longer reads the pin
+     - no path
    * - ``m_axi_awready`` to ``m_axi_awvalid``
      - +26.6 ps
      - unchanged
@@ -894,7 +893,7 @@ Short paths
 From                            Logic                                 To
 ==============================  ====================================  ============================
 order bits, read pointers,      4:1 select of each head pair's bit,   record select register and
-taking part                     pick (AND of ORs), one-hot entry      its clock gate enable, queue
+channels waited for             pick (AND of ORs), one-hot entry      its clock gate enable, queue
                                 pick, 8-way AND-OR                    pops
 new entry, valid and            select by read pointer, AND over      merge enable
 judgement registers             channels, 2:1 verdict select
