@@ -33,3 +33,7 @@ XCHECK_RTL   = $(V13_SOURCE)/rtl
 CHECK_MODELS = $(V13_SOURCE)/tb/models
 SPEC_LIMITS  = signoff/mogote_tag.limits.toml
 check-xcheck check-latency check-flush check-scan: v1_3-source
+
+# Runs that reach the XOFF mark. With release 1.3's bench the registers run
+# no longer fills a frame FIFO to the mark, on release 1.1's RTL as well.
+LATENCY_XOFF_RUNS = workload resets join stall skew windows long ppm

@@ -41,11 +41,12 @@ def plan(args):
     bench = design["bench"]
     rtl = args.rtl.rstrip("/")
 
-    # RTL from the folder given, so that a patched copy can stand in
+    # RTL from the folder given, so that a patched copy can stand in for the
+    # design's own rtl folder, wherever that stands
     lines = []
     for path in design["files"]:
-        if rtl != "rtl" and path.startswith("rtl/"):
-            path = f"{rtl}/{path[4:]}"
+        if rtl != "rtl" and Path(path).parent.name == "rtl":
+            path = f"{rtl}/{Path(path).name}"
         lines.append(path)
     lines += args.models + bench["files"] + args.probe
     lines += [f"+incdir+{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
