@@ -31,10 +31,10 @@ grade2-diff: grade2-source
 
 # Unit benches of the grade's three changed units
 #
-# Each bench runs the grade's modules from GRADE2_UNIT_RTL laid over release
-# 1.1's RTL, with release 1.1's own modules of the unit renamed beside them,
+# Each bench runs the grade's modules from GRADE2_UNIT_RTL laid over grade
+# 1's RTL, with grade 1's own modules of the unit renamed beside them,
 # in a folder of its own under GRADE2_TEST_WORK, which has no default. The ring
-# runs in lockstep with release 1.1, the drain against a random host and, with
+# runs in lockstep with grade 1, the drain against a random host and, with
 # a host that never holds wready under wvalid, in lockstep too, and the merge
 # compares the records that both sides write. Each prints one PASS or FAIL line.
 GRADE2_UNIT_RTL     ?= grade2/rtl
@@ -78,7 +78,7 @@ grade2-tests:
 	  $(MAKE) -s --no-print-directory grade2-test-$$unit GRADE2_TEST_WORK=$(grade2_work) || status=1; done; \
 	  exit $$status
 
-# Release 1.1 against itself, which every bench must pass, the merge with no delay
+# Grade 1 against itself, which every bench must pass, the merge with no delay
 grade2-tests-release:
 	@status=0; for unit in ring drain merge; do \
 	  $(MAKE) -s --no-print-directory grade2-test-$$unit GRADE2_UNIT_RTL=$(V13_SOURCE)/rtl GRADE2_MERGE_DELAY=0 \
@@ -115,7 +115,7 @@ grade2-case-ring:
 	@mkdir -p $(GRADE2_CASES)
 	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/ring-rtl --file tag_ring.sv \
 	  --find "(held >= 10'd509)" --replace "(held >= 10'd510)"
-	$(call grade2_expect_fail,ring,ring,cycles differ from release 1.1)
+	$(call grade2_expect_fail,ring,ring,cycles differ from grade 1)
 
 # The read pointer moved by wready alone, so that a beat is taken without wvalid.
 # Both the random host's checks and the lockstep runs must see it.
@@ -123,7 +123,7 @@ grade2-case-drain:
 	@mkdir -p $(GRADE2_CASES)
 	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/drain-rtl --file tag_drain.sv \
 	  --find '(entry_read ^ (ready[0] && m_axi_wvalid))' --replace '(entry_read ^ ready[0])'
-	$(call grade2_expect_fail,drain,drain,check errors,cycles differ from release 1.1)
+	$(call grade2_expect_fail,drain,drain,check errors,cycles differ from grade 1)
 
 # The pick made without the stall for a head written at the last edge
 grade2-case-merge:
@@ -149,7 +149,7 @@ grade2-case-mutant-full:
 	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/mutant-full-rtl --file tag_ring.sv \
 	  --find '2'"'"'b10:   full_after = full_after_arrival;' \
 	  --replace '2'"'"'b10:   full_after = full_if_unchanged; 2'"'"'b01, 2'"'"'b00, 2'"'"'b11: full_after = full_after_arrival;'
-	$(call grade2_expect_fail,mutant-full,ring,cycles differ from release 1.1)
+	$(call grade2_expect_fail,mutant-full,ring,cycles differ from grade 1)
 
 grade2-case-mutant-verdict:
 	@mkdir -p $(GRADE2_CASES)

@@ -6,8 +6,8 @@ module drain_tb;
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
 
-  // With +polite the slave never holds wready low under wvalid, and release
-  // 1.1's drain runs beside the grade's and must match it in every cycle,
+  // With +polite the slave never holds wready low under wvalid, and grade
+  // 1's drain runs beside the grade's and must match it in every cycle,
   // except for write data and wlast while neither shows a beat
   bit polite = 1'b0;
 
@@ -225,12 +225,16 @@ module drain_tb;
   longint last_response_at = -1;
   longint done_expect = -1;
 
-  // Bursts presented, bursts whose address was taken, bursts waiting for their response
+  // Bursts whose address waits, bursts whose beats are still to come, bursts
+  // whose beats are all in while their address waits, bursts waiting for their
+  // response. AXI4 lets the beats come before the address.
   typedef struct { logic [39:0] addr; int beats; int rows; int first_row; } burst_t;
   typedef struct { int rows; longint ready_at; } answer_t;
   burst_t  presented [$];
   burst_t  granted [$];
+  burst_t  finished [$];
   answer_t answers [$];
+  int      addresses_taken = 0;
   int      bursts_open = 0;
   int      beat_in_burst = 0;
 
@@ -254,6 +258,7 @@ module drain_tb;
   longint skipped_cycles = 0;
   longint skipped_differ = 0;
   bit     response_taken = 1'b0;
+  bit     new_buffer = 1'b0;
 
   task automatic reset_models();
     window_state = WINDOW_IDLE;
@@ -261,7 +266,9 @@ module drain_tb;
     due.delete();
     presented.delete();
     granted.delete();
+    finished.delete();
     answers.delete();
+    addresses_taken  = 0;
     bursts_open      = 0;
     beat_in_burst    = 0;
     issue_expect     = '0;
@@ -296,10 +303,10 @@ module drain_tb;
     return text;
   endfunction
 
-  // Release 1.1 beside the grade, every output in every cycle. The ring read
+  // Grade 1 beside the grade, every output in every cycle. The ring read
   // row counts only with a request, and write data and wlast only while either
   // drain shows a beat. AXI4 ignores them otherwise, and the grade then shows
-  // its other buffer entry where release 1.1 held its last beat.
+  // its other buffer entry where grade 1 held its last beat.
   task automatic compare();
     drain_out_t a;
     drain_out_t b;
@@ -372,6 +379,7 @@ module drain_tb;
       rows_planned += burst.rows;
       issue_expect = (int'(issue_expect) + burst.rows == int'(host_size_rows)) ? '0 : issue_expect + 18'(burst.rows);
       presented.push_back(burst);
+      granted.push_back(burst);
       bursts_open++;
       if (bursts_open > 2)
         fail("a second burst address ahead of its data");
@@ -379,9 +387,9 @@ module drain_tb;
       progress_at = cycle;
     end
 
-    // Beats go only for bursts whose address was taken before this cycle
+    // Beats go only for bursts presented before this cycle
     if (out.wvalid && granted.size() == 0)
-      fail("write data before its burst's address was taken");
+      fail("write data with no burst presented");
     if (out.wvalid && !wready) begin
       reached[0]++;
       if (beat_in_burst > 0) reached[1]++;
@@ -404,17 +412,10 @@ module drain_tb;
       beats_taken++;
       beat_in_burst++;
       if (beat_in_burst == burst.beats) begin
-        answer_t answer;
         void'(granted.pop_front());
+        finished.push_back(burst);
         bursts_open--;
         beat_in_burst   = 0;
-        answer.rows     = burst.rows;
-        answer.ready_at = cycle + response_delay;
-        if (chance(long_delay_share)) begin
-          answer.ready_at = cycle + $urandom_range(400, 64);
-          reached[4]++;
-        end
-        answers.push_back(answer);
       end
       progress_at = cycle;
     end
@@ -422,13 +423,30 @@ module drain_tb;
     // Address taken
     if (out.awvalid && awready) begin
       if (presented.size() == 0) fail("address taken that was never presented");
-      else granted.push_back(presented.pop_front());
+      else begin
+        void'(presented.pop_front());
+        addresses_taken++;
+      end
       if (aw_wait >= 64) reached[2]++;
       if (aw_mode == READY_AFTER_VALID) reached[13]++;
       aw_wait = 0;
       progress_at = cycle;
     end else if (out.awvalid) begin
       aw_wait++;
+    end
+
+    // A burst is answered once both its address and its last beat are taken
+    while (finished.size() > 0 && addresses_taken > 0) begin
+      answer_t answer;
+      answer.rows     = finished[0].rows;
+      answer.ready_at = cycle + response_delay;
+      if (chance(long_delay_share)) begin
+        answer.ready_at = cycle + $urandom_range(400, 64);
+        reached[4]++;
+      end
+      answers.push_back(answer);
+      void'(finished.pop_front());
+      addresses_taken--;
     end
 
     // Responses. HOST_HEAD and an error's axi_error show three edges after
@@ -594,7 +612,7 @@ module drain_tb;
     if (rst_n && checking) begin
       case (window_state)
         WINDOW_IDLE: begin
-          if (cycle >= idle_until && presented.size() == 0 && granted.size() == 0 && answers.size() == 0 &&
+          if (cycle >= idle_until && presented.size() == 0 && granted.size() == 0 && finished.size() == 0 && answers.size() == 0 &&
               due.size() == 0 && !bvalid) begin
             if (chance(15) || window == 0) begin
               // A new host buffer, written in idle, and HOST_TAIL written to 0 after it
@@ -604,6 +622,7 @@ module drain_tb;
               host_base      <= draw_base(size);
               host_tail_rows <= '0;
               host_restart   <= 1'b1;
+              new_buffer      = 1'b1;
               issue_expect    = '0;
               idle_until      = cycle + 16;
               reached[14]++;
@@ -647,11 +666,14 @@ module drain_tb;
       endcase
     end
 
-    // The host reads up to HOST_HEAD, and writes HOST_TAIL to 0 after a core reset
+    // The host reads up to HOST_HEAD, and writes HOST_TAIL to 0 after a core reset.
+    // It leaves HOST_TAIL alone in the cycle that writes a new buffer, whose 0
+    // would otherwise give way to the old head.
     if (!rst_n)
       host_tail_rows <= '0;
-    else if (!host_restart && chance(tail_share))
+    else if (!host_restart && !new_buffer && chance(tail_share))
       host_tail_rows <= head_expect;
+    new_buffer = 1'b0;
 
     // Address and write ready
     awready      <= draw_ready(aw_mode, aw_share, out.awvalid, aw_seen, stall_left_aw);
@@ -692,7 +714,7 @@ module drain_tb;
     polite = $test$plusargs("polite");
     void'($urandom(seed));
     new_phase();
-    $display("note drain seed %0d, %0d cycles%s", seed, cycles, polite ? ", lockstep with release 1.1" : "");
+    $display("note drain seed %0d, %0d cycles%s", seed, cycles, polite ? ", lockstep with grade 1" : "");
 
     repeat (20) @(negedge clk);
     rst_n <= 1'b1;

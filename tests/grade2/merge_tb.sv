@@ -1,4 +1,4 @@
-// Grade 2 datapath beside release 1.1's on the same record streams, events written for the judge
+// Grade 2 datapath beside grade 1's on the same record streams, events written for the judge
 `timescale 1ns/1ps
 
 module merge_tb;

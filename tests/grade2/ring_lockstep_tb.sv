@@ -1,4 +1,4 @@
-// Grade 2 ring against release 1.1's, in lockstep on one random stimulus
+// Grade 2 ring against grade 1's, in lockstep on one random stimulus
 `timescale 1ns/1ps
 
 module ring_lockstep_tb;
@@ -129,7 +129,7 @@ module ring_lockstep_tb;
   localparam int STATES = 5;
   string state_name [STATES] = '{"idle", "lookup", "open", "closing", "drain"};
 
-  // Points the stimulus must reach, counted from release 1.1's registers
+  // Points the stimulus must reach, counted from grade 1's registers
   localparam int POINTS = 36;
   longint reached [POINTS];
   string  point_name [POINTS];
@@ -195,7 +195,7 @@ module ring_lockstep_tb;
     if (a.win_last_words !== b.win_last_words)
       text = {text, $sformatf(" win_last_words %0d/%0d", a.win_last_words, b.win_last_words)};
     if (a.win_rows !== b.win_rows) text = {text, $sformatf(" win_rows %0d/%0d", a.win_rows, b.win_rows)};
-    return {text, $sformatf(" (release 1.1 state %0d, held %0d)", u_ref.state, u_ref.held)};
+    return {text, $sformatf(" (grade 1 state %0d, held %0d)", u_ref.state, u_ref.held)};
   endfunction
 
   // Stimulus settings, drawn again at each new phase
@@ -275,7 +275,7 @@ module ring_lockstep_tb;
     if (comparing)
       compare();
 
-    // Points of release 1.1's state
+    // Points of grade 1's state
     if (rst_n) begin
       int held;
       bit up;

@@ -28,14 +28,14 @@ def prepare(args):
     grade = Path(args.grade)
     work = Path(args.work)
     if not base.is_dir():
-        sys.exit(f"no release 1.1 RTL in {base}")
+        sys.exit(f"no grade 1 RTL in {base}")
     if not grade.is_dir():
         sys.exit(f"no folder {grade} of the grade's modules")
     missing = [name for name in unit["grade"] if not (grade / f"{name}.sv").is_file()]
     if missing:
         sys.exit(f"{grade} holds no {', '.join(name + '.sv' for name in missing)}")
 
-    # The grade: release 1.1's RTL with every module of the grade's folder laid over it
+    # The grade: grade 1's RTL with every module of the grade's folder laid over it
     rtl = work / "grade_rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
@@ -45,7 +45,7 @@ def prepare(args):
     for path in sorted(grade.glob("*.sv")):
         shutil.copy(path, rtl / path.name)
 
-    # Release 1.1's modules of the unit, renamed so that both run in one simulation
+    # Grade 1's modules of the unit, renamed so that both run in one simulation
     reference = work / "reference"
     reference.mkdir(exist_ok=True)
     names = re.compile(r"\b(" + "|".join(unit["reference"]) + r")\b")
@@ -148,7 +148,7 @@ def judge_lockstep(args, work, runs, done_line, notes):
     if unreached:
         failures.append(f"never reached: {', '.join(unreached)}")
     if mismatches:
-        failures.append(f"{mismatches} cycles differ from release 1.1")
+        failures.append(f"{mismatches} cycles differ from grade 1")
     if errors:
         failures.append(f"{errors} check errors")
     summary = (f"{len(runs)} runs, {cycles:,} cycles, {mismatches} mismatches"
@@ -344,7 +344,7 @@ def merge_side(records, directed, side, end, failures, label):
 
 
 def pop_model(side, pops, shared, end):
-    """Cycles after the first merge in which release 1.1 would pop on this side's heads, each with
+    """Cycles after the first merge in which grade 1 would pop on this side's heads, each with
     whether a taking-part head moved in at the last edge, and the span of cycles modelled.
 
     The span ends at the first ring_full or flush_req, because the packer's flush hold that
@@ -421,7 +421,7 @@ def judge_merge(args, work, runs, notes):
         results = []
         run_failures = []
         for number, side in enumerate(sides):
-            label = f"{name} {'release 1.1' if number == 0 else 'grade'}"
+            label = f"{name} {'grade 1' if number == 0 else 'grade'}"
             results.append(merge_side(records, directed, side, end, run_failures, label))
         failures += run_failures
         if run_failures:
@@ -438,7 +438,7 @@ def judge_merge(args, work, runs, notes):
         # the specification allows, or one still on its way once no more frames come
         drained = windows["drain"][0][0] if windows["drain"] else end
         for merged, other_at, other, label in ((ref_at, grade_at, grade, "grade"),
-                                               (grade_at, ref_at, ref, "release 1.1")):
+                                               (grade_at, ref_at, ref, "grade 1")):
             late = []
             for key, cycle in merged.items():
                 if key in other_at:
@@ -452,9 +452,9 @@ def judge_merge(args, work, runs, notes):
                 failures.append(f"{name}: {len(late)} records merged by one side only and not discarded by the "
                                 f"{label}, first channel {key[0]} record {key[1]} at cycle {cycle} ({fate})")
 
-        # The grade's first new-head stall: release 1.1's pop condition holds on
+        # The grade's first new-head stall: grade 1's pop condition holds on
         # the grade's heads, one of them moved in at the last edge, and the grade
-        # pops nothing. The same model must give release 1.1's own pops exactly.
+        # pops nothing. The same model must give grade 1's own pops exactly.
         holds, region = pop_model(sides[0], ref["pops"], shared, end)
         pops = {cycle - 1 for cycle in sides[0].merges}
         wrong = [cycle for cycle in region if (cycle in pops) != (cycle in holds)]
@@ -464,7 +464,7 @@ def judge_merge(args, work, runs, notes):
             failures.append(f"{name}: the pop model has no cycle to check between the first merge and the first "
                             f"ring_full or flush_req")
         elif wrong:
-            failures.append(f"{name}: the pop model differs from release 1.1's merge in {len(wrong)} cycles, "
+            failures.append(f"{name}: the pop model differs from grade 1's merge in {len(wrong)} cycles, "
                             f"first at cycle {wrong[0]}")
         else:
             holds, region = pop_model(sides[1], grade["pops"], shared, end)
@@ -475,9 +475,9 @@ def judge_merge(args, work, runs, notes):
                                 f"{region.stop}")
         notes.append(f"{name}: first new-head stall of the grade "
                      f"{'at cycle ' + str(stall) if stall is not None else 'not found'}, pop model equal to "
-                     f"release 1.1's merge in {checked - len(wrong)} of {checked} cycles")
+                     f"grade 1's merge in {checked - len(wrong)} of {checked} cycles")
 
-        # Merge cycle of the grade less release 1.1's. In steady traffic it is
+        # Merge cycle of the grade less grade 1's. In steady traffic it is
         # judged apart before and after the grade's first new-head stall.
         for key in common:
             deltas[grade_at[key] - ref_at[key]] += 1
@@ -505,7 +505,7 @@ def judge_merge(args, work, runs, notes):
                 count = sum(1 for cycle in after if cycle < first + BACKLOG_WINDOW)
                 rates[number].append(count / BACKLOG_WINDOW)
 
-        # Points of the stimulus, counted on release 1.1's side
+        # Points of the stimulus, counted on grade 1's side
         stream = ref["stream"]
         for k in range(1, len(stream)):
             previous, current = stream[k - 1], stream[k]
@@ -534,7 +534,7 @@ def judge_merge(args, work, runs, notes):
         for channel, at in windows["late"]:
             if any(c == channel for (_, c, _, cycle) in stream if cycle > at):
                 totals["late_channel_merged"] += 1
-        notes.append(f"{name}: cycles {figures.get('cycles', 0)}, merged {len(ref['stream'])} by release 1.1 and "
+        notes.append(f"{name}: cycles {figures.get('cycles', 0)}, merged {len(ref['stream'])} by grade 1 and "
                      f"{len(grade['stream'])} by the grade, records {sum(len(r) for r in records.values())}")
 
     required = ["tie_merged", "one_channel_back_to_back", "low_13_bits_wrap", "tag_wrap_48", "join_after_start",
@@ -567,7 +567,7 @@ def judge_merge(args, work, runs, notes):
         return text
 
     steady_text = counts(steady_deltas)
-    notes.append(f"merge cycle of the grade less release 1.1, every record merged by both: {delta_text}")
+    notes.append(f"merge cycle of the grade less grade 1, every record merged by both: {delta_text}")
     notes.append(f"the same in steady traffic, every channel in step: {steady_text}")
     notes.append(f"of them before the grade's first new-head stall: {counts(steady_before)}, "
                  f"after it: {counts(steady_after)}")
@@ -586,7 +586,7 @@ def judge_merge(args, work, runs, notes):
         failures.append(f"in steady traffic before the grade's first new-head stall the grade merged {others} records "
                         f"at another delay than {' or '.join(f'{delay:+d}' for delay in sorted(allowed_before))} "
                         f"core cycle")
-    for number, label in ((0, "release 1.1"), (1, "grade")):
+    for number, label in ((0, "grade 1"), (1, "grade")):
         if not rates[number]:
             failures.append(f"no backlog was measured for the {label}")
             continue
@@ -631,7 +631,7 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     plan = sub.add_parser("prepare")
     plan.add_argument("--unit", choices=sorted(UNITS), required=True)
-    plan.add_argument("--base", required=True, help="release 1.1's RTL")
+    plan.add_argument("--base", required=True, help="grade 1's RTL")
     plan.add_argument("--grade", required=True, help="folder of the grade's modules")
     plan.add_argument("--bench-dir", default=str(Path(__file__).parent))
     plan.add_argument("--models", nargs="*", default=[])
@@ -644,7 +644,7 @@ def main():
     verdict.add_argument("--unit", choices=sorted(UNITS), required=True)
     verdict.add_argument("--work", required=True)
     verdict.add_argument("--expect-delay", type=int, default=1,
-                         help="merge: core cycles the grade merges after release 1.1 in steady traffic")
+                         help="merge: core cycles the grade merges after grade 1 in steady traffic")
     verdict.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     if args.command == "prepare":
