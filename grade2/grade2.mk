@@ -129,7 +129,7 @@ grade2-case-drain:
 grade2-case-merge:
 	@mkdir -p $(GRADE2_CASES)
 	@$(MAKE_CASE) edit_rtl --source $(GRADE2_UNIT_RTL) --out $(GRADE2_CASES)/merge-rtl --file tag_merge.sv \
-	  --find '& ~(|(taking_part & head_new))' --replace "& 1'b1"
+	  --find '& ~(|(waited & head_new))' --replace "& 1'b1"
 	$(call grade2_expect_fail,merge,merge,ORDER_FAULT|out of .* order|popped|queue held|discarded at cycle|merged delta|never reached a row|differ from any record|unknown values|by one side only)
 
 # The stall taken for any entry written at the last edge, not only for a head,
