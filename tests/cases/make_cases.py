@@ -86,10 +86,11 @@ def swap_scan(args):
 
 
 def bypass_xoff(args):
-    # The buffer at pcs0_xoff fed straight from the partition, without the
-    # gate that holds XOFF high through the shift
+    # The buffer that drives pcs0_xoff fed straight from the partition, without
+    # the gate that holds XOFF high through the shift. Repair may have renamed
+    # the port buffer, so it is found by its output.
     text = Path(args.source).read_text()
-    buffer = re.search(r"port_buffer_pcs0_xoff \(\.A\(([^()]*)\)", text)
+    buffer = re.search(r"\(\.A\(([^()]*)\),\s*\.Y\(pcs0_xoff\)\);", text)
     partition = re.search(r"mogote_chan u_chan0 \((?:[^;]*?)\.pcs_xoff\(([^()]*)\)", text, re.DOTALL)
     if not buffer or not partition:
         sys.exit(f"no pcs0_xoff buffer or u_chan0 pcs_xoff pin in {args.source}")
