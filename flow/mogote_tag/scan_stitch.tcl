@@ -333,14 +333,17 @@ $port_buffer setLocation $x $y
 $port_buffer setPlacementStatus PLACED
 puts $report "scan_en port buffer: $::env(SCAN_EN_PORT_BUFFER) at ($x, $y), driving [$root getName]"
 
-# Buffers at the west edge's outputs
+# Buffers at gate-driven outputs
 #
 # The PCS outputs (pcsN_xoff) come from the partitions through a gate each,
 # and get a buffer of their own in the port column, at the height of their
 # pin, as the inputs beside them do in the repair stage. Where placement
-# repair already put a buffer there, that one serves. The buffer and its wire
-# to the port are kept untouched, and the port keeps its own net, so that the
-# netlist needs no assignment between two names.
+# repair already put a buffer there, that one serves. Any other output that a
+# gate drives, rather than a register (the AXI4-Lite valids, which the
+# register reset pin gates), gets a buffer inside the core next to its pin.
+# An inverter or a buffer at such an output serves as it is.
+# The buffer and its wire to the port are kept untouched, and the port keeps
+# its own net, so that the netlist needs no assignment between two names.
 set output_buffers 0
 set kept_buffers 0
 set die_west [[$block getDieArea] xMin]
@@ -350,14 +353,20 @@ foreach bterm [$block getBTerms] {
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set net [$bterm getNet]
-  if {[$pin_box xMin] != $die_west || $net eq "NULL"} {
+  if {$net eq "NULL"} {
     continue
   }
   set driver [output_pin_of $net]
   if {$driver eq ""} {
     continue
   }
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set master [[$driver getInst] getMaster]
+  set west [expr {[$pin_box xMin] == $die_west}]
+  set buffered [string match BUF* [$master getName]]
+  if {!$west && ($buffered || [string match INV* [$master getName]] || [$master isSequential] || [$master isBlock])} {
+    continue
+  }
+  if {$buffered} {
     [$driver getInst] setDoNotTouch 1
     $net setDoNotTouch 1
     incr kept_buffers
@@ -370,14 +379,18 @@ foreach bterm [$block getBTerms] {
   $driver connect $inner_net
   [pin_named $buffer A] connect $inner_net
   [output_pin $buffer] connect $net
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation [$core xMin] $y
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {$west ? [$core xMin] : min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
+  puts $report "output buffer: [$buffer getName] for [$bterm getName], driven by [$master getName]"
   incr output_buffers
 }
-puts $report "west edge output buffers: $output_buffers added, $kept_buffers from placement kept"
+puts $report "output buffers: $output_buffers added, $kept_buffers from placement kept"
 close $report
 puts [exec cat [report_file scan_chains.txt]]
 
