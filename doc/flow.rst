@@ -172,18 +172,19 @@ bypassed the buffers of ``m_axi_wready`` and ``m_axi_awready``. Nets that
 an earlier stage already keeps untouched take no buffer, since inserting one
 there stops the resizer. At the top, the stitch stage also keeps a buffer at
 each output that a partition drives (``pcsN_xoff``), in the port column
-west of the partitions.
+west of the partitions, and at each other output that a gate drives (the
+AXI4-Lite valids, which the register reset pin gates), next to its pin.
 
-``make signoff`` removes the build folders of every level, of the ECO's
-and the grade's sources and ``build/handoff``, builds the partition through
-its views, the 1.0 top and the ECO top (see Functional ECO) through their
-GDS, then grade 2's partition and top (see Speed grade 2), writes the five
-hand-off folders and runs the five whole sign-offs, each into its own folder
-under ``build/signoff/``, in three waves that fit the machine's cores and
-memory: the two partitions, then the grade top beside the 1.0 top, then the
-ECO top. A top reads its partition's run for its power and levels checks, so
-no top starts before the partitions' runs have ended. It then runs ``make
-checks``, which runs every own check on all five levels. It runs every sign-off and the checks even where one fails, and
+``make signoff`` removes the build folders of every level of release 1.3,
+of its sources and ``build/handoff``, builds the partition through its
+views, the grade 1 top ``mogote_tag_v1_3`` through its GDS, then grade 2's
+partition and top (see Speed grade 2), writes the four hand-off folders and
+runs the four whole sign-offs, each into its own folder under
+``build/signoff/``, in two waves that fit the machine's cores and memory:
+the two partitions, then the two tops. A top reads its partition's run for
+its power and levels checks, so no top starts before the partitions' runs
+have ended. It then runs ``make checks``, which runs every own check on all
+four levels. It runs every sign-off and the checks even where one fails, and
 fails if any of them did. A whole run of a top takes more than an hour, so
 it is not part of CI.
 
@@ -195,7 +196,8 @@ does for its floorplan, grid, stitch and clock tree.
 Functional ECO
 --------------
 
-Release 1.1 changes one register rule (host buffer writes outside idle are
+This section describes release 1.1, whose layout release 1.3 no longer
+builds; its scripts run as described at commit 8d3cc29. Release 1.1 changes one register rule (host buffer writes outside idle are
 refused) as an ECO on the routed 1.0 top, which stays as it was: ``make
 LEVEL=mogote_tag gds`` still builds release 1.0 byte for byte. The level
 ``mogote_tag_eco`` (``flow/mogote_tag_eco/config.mk``) takes every setting of
@@ -232,12 +234,27 @@ this one adds none. The ECO is signed off by
 ``signoff/mogote_tag_eco.toml``, whose ``[frozen]`` table starts from the
 1.0 top's final DEF (runs/eco_1_1.rst).
 
+Release 1.3
+-----------
+
+Release 1.3's RTL and bench are release 1.1's with the patches of
+``v1_3/`` applied. ``make v1_3-source`` (``v1_3/v1_3.mk``) copies release
+1.1's sources from ``build/eco/src``, applies ``v1_3/rtl.patch`` and
+``v1_3/tb.patch`` and writes the design description of the copy into
+``build/v1_3/src``, again only when an input's content changes. The grade 1
+top of the release, ``mogote_tag_v1_3`` (``flow/mogote_tag_v1_3/config.mk``),
+takes every setting of the top, reads its RTL from that copy and keeps the
+1.0 top's outline through ``CORE_SITES``. It is laid out from its RTL by the
+same stages, not patched onto an earlier layout, and signed off by
+``signoff/mogote_tag_v1_3.toml`` with the top's limits.
+
 Speed grade 2
 -------------
 
 The grade's two levels, ``mogote_chan_grade2`` and ``mogote_tag_grade2``
 (*Mogote-TAG speed grade 2*), build in their own folders with the stages and
-scripts of grade 1. Each level's ``config.mk`` includes grade 1's and changes
+scripts of grade 1. The grade 2 top keeps its cells out of the gaps between
+partitions (``PARTITION_GAP_BLOCKED``, see the floorplan document). Each level's ``config.mk`` includes grade 1's and changes
 only what the grade needs: the constraints, and at the top the sources, the
 partition it reads (``build/mogote_chan_grade2``), the clock gates that the
 tree script copies and the own checks' settings. The partition's RTL is
@@ -245,15 +262,15 @@ grade 1's. Its placement hold margin is 1 ps, since with grade 1's 3 ps
 its hold repair spent 8.2% of the cell area against the 8% limit.
 
 The grade's sources are made, not kept as a copy, so that they follow
-release 1.1 and show the grade's change whole. ``make grade2-source``
-(``grade2/grade2.mk``) copies release 1.1's sources from ``build/eco/src``,
+grade 1 and show the grade's change whole. ``make grade2-source``
+(``grade2/grade2.mk``) copies release 1.3's sources from ``build/v1_3/src``,
 lays the grade's modules from ``grade2/rtl`` over them, applies
 ``grade2/tb.patch`` to the bench and writes both design descriptions at the
 grade's periods with ``grade2/design.py``, into ``build/grade2/src``. It
 remakes the copy only when the content of an input changes. We keep the
 changed modules whole, not as a patch, because they are new
 microarchitecture that a reader reviews as modules, and ``make grade2-diff``
-shows each against release 1.1's. The bench patch changes only the clock
+shows each against grade 1's. The bench patch changes only the clock
 generation, and the design descriptions give each clock's period as both
 period and target, since sign-off runs the workload at those periods for
 power and IR drop. The patch in full:
@@ -262,7 +279,7 @@ power and IR drop. The patch in full:
    :literal:
 
 The grade's unit benches (``make grade2-tests``, ``tests/grade2``) run the
-changed units against release 1.1's, and ``make grade2-test-cases`` shows
+changed units against grade 1's, and ``make grade2-test-cases`` shows
 each of them failing on a copy of its unit with one fault.
 
 Hand-off
@@ -271,8 +288,9 @@ Hand-off
 Chip integration places the top as a hard block, four times. ``make
 handoff`` writes for one level a folder ``build/handoff/LEVEL`` with every
 view of it, each from the level's final files, and ``make handoff-all``
-writes the partition's, the 1.0 top's and the ECO top's, the partition
-first. Release 1.1 hands off ``build/handoff/mogote_tag_eco``. ``make signoff`` runs it after the top's
+writes the partition's, grade 1's top's and grade 2's partition's and
+top's, each partition first. Release 1.3 hands off
+``build/handoff/mogote_tag_v1_3`` and ``build/handoff/mogote_tag_grade2``. ``make signoff`` runs it after the top's
 GDS, so a clean build always leaves the hand-off that matches its sign-off.
 
 =========================  =============================================================
