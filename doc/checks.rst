@@ -8,12 +8,11 @@ skew, the floorplan figures, timing across the hierarchy, scan shift, the
 state of the outputs after reset, two latencies and one rule of the
 partition's ports that the testbench cannot see from the top's. We check these with
 short scripts of our own. Each check is a make target in ``scripts/checks.mk``, and ``make
-checks`` runs every one of them for both levels and for the ECO top of
-release 1.1 (``LEVEL=mogote_tag_eco``). The ECO top is judged by the top's
-limits (``CHECK_RULES``), with the 1.0 top's scan order and placed DEF,
-since the ECO adds no flop and moves no cell, and its four-state, latency
-and flush benches read the patched copy under ``build/eco/src``. The two
-levels of speed grade 2 follow, which are described under Speed grade 2.
+checks`` runs every one of them for the partition and for release 1.3's
+grade 1 top (``LEVEL=mogote_tag_v1_3``). That top is judged by the top's
+limits (``CHECK_RULES``), and its four-state, latency and flush benches
+read release 1.3's copy under ``build/v1_3/src``. The two levels of speed
+grade 2 follow, which are described under Speed grade 2.
 None of the checks repeats a check that sign-off makes.
 
 Every check prints one line that ends in ``PASS`` or ``FAIL`` with the
@@ -521,13 +520,13 @@ testbench's runs and the four-state testbench the grade's periods. Whether a
 check treats a level as a top follows from its partition (``PARTITION``),
 not from its name.
 
-The runs that must measure a latency are grade 1's lists at grade 1. At the
-grade's clocks the windows and registers runs pass the testbench but no
-longer fill a frame FIFO to the XOFF mark, where release 1.1 at grade 1
-measures 1 and 20 crossings, because the testbench waits a fixed time in
-nanoseconds in many places, which at the grade's clocks is not the same in
-cycles. The grade top's ``LATENCY_XOFF_RUNS`` therefore leaves those two
-runs out of the list that must measure XOFF. On the grade's RTL every count
+With release 1.3's testbench the registers run no longer fills a frame
+FIFO to the XOFF mark at either grade, on release 1.1's RTL as well, so
+both tops' ``LATENCY_XOFF_RUNS`` leave it out. At the grade's clocks the
+windows run also passes the testbench without reaching the mark, because
+the testbench waits a fixed time in nanoseconds in many places, which at
+the grade's clocks is not the same in cycles, and the grade top's list
+leaves it out too. On the grade's RTL every count
 measured comes to 3 link clocks and 4 core cycles at worst, and the report
 states the margin against each limit (1 link clock and 0 core cycles).
 
@@ -535,7 +534,7 @@ states the margin against each limit (1 link clock and 0 core cycles).
 ``build/handoff/mogote_tag_grade2`` with the grade's SDCs, the top's Liberty
 written on the grade partition's views, and ``make check-handoff`` reads
 them back, the top beside the grade partition's hand-off. ``make signoff``
-rebuilds and signs off all five levels and then runs ``make checks`` on all
+rebuilds and signs off all four levels and then runs ``make checks`` on all
 of them. ``make handoff-grade1`` and ``make checks-grade1`` do the same for
 grade 1's levels alone.
 
