@@ -1,22 +1,39 @@
--- Mogote-TAG merge: records, ready, rekey, join and leave
+-- Mogote-TAG merge: records, ready, rekey, join, leave and quiet
 
 -- NCHAN may be 2 or 3
 const
-  NCHAN       : 2;
-  WINDOW      : 4;
-  PICK_BITS   : 3;
-  FULL_BITS   : 4;
-  FIFO_DEPTH  : 1;
-  MARK        : 1;
-  QUEUE_DEPTH : 2;
-  STALL_LIMIT : 2;
-  CHOICES     : 3 * 3 * (NCHAN = 3 ? 3 : 1);
+  NCHAN            : 2;
+  WINDOW           : 2;
+  PICK_BITS        : 3;
+  FULL_BITS        : 4;
+  FIFO_DEPTH       : 1;
+  QUEUE_DEPTH      : 2;
+  STALL_LIMIT      : 2;
+  CHOICES          : 3 * 3 * (NCHAN = 3 ? 3 : 1);
+  QUIET_CHANNELS   : true;   -- false: the quiet count never gets past 16
+  PROGRESS_CHECK   : true;   -- false: the liveness properties always hold
+
+  -- Quiet count, in the order it gets there
+  COUNTING         : 0;
+  PAST_16          : 1;
+  NEAR_LIMIT       : 2;
+
+  -- Faults, set only to check the model
+  WAIT_QUIET       : false;  -- the merge still waits for a quiet channel
+  QUIET_JOIN       : false;  -- a quiet channel is out of step and joins
+  QUIET_HEAD       : false;  -- a channel with a head goes quiet
+  EMPTY_END        : true;   -- false: only a quiet channel's record ends quiet
+
+  -- Premise beyond the specification's
+  RESUME_CLEAR     : true;   -- no link resumes near the count's limit
+  TAIL_MERGED      : true;   -- links resume once the whole tail is merged
 
 type
   chan_t   : 0..NCHAN-1;
   tag_t    : 0..WINDOW-1;
   diff_t   : -8..7;
   action_t : enum { IDLE, DELTA, KEY };
+  count_t  : COUNTING..NEAR_LIMIT;
   rec_t    : record
                tag : tag_t;
                key : boolean;
@@ -48,11 +65,22 @@ var
   last_tag     : tag_t;
   last_chan    : chan_t;
   order_fault  : boolean;
+  quiet        : array [chan_t] of boolean;
+  quiet_count  : count_t;
 
   -- environment
   event_taken  : boolean;
   common_pause : boolean;
   settled      : boolean;
+  stopped      : boolean;
+  early        : array [chan_t] of boolean;  -- on its way from before NEAR_LIMIT
+  resumed      : boolean;                    -- a link resumed while quiet
+
+  floor_valid  : boolean;
+  floor_tag    : tag_t;
+
+  -- checker
+  passed       : array [chan_t] of boolean;  -- quiet in step, not merged since
 
 
 -- Tag compares
@@ -94,9 +122,21 @@ begin
   return d < 0 | (d = 0 & c <= last_chan);
 end;
 
+function on_its_way(c : chan_t) : boolean;
+begin
+  return fifo_count[c] > 0 | out_valid[c];
+end;
+
+function held(c : chan_t) : boolean;
+begin
+  return out_valid[c] & !ready[c];
+end;
+
+-- The frame FIFO reaches the mark only while a full queue holds the output
+-- register, so a frame behind a held register stands for a FIFO at the mark.
 function backlog(c : chan_t) : boolean;
 begin
-  return fifo_count[c] >= MARK;
+  return fifo_count[c] > 0 & held(c);
 end;
 
 function taking_part(c : chan_t) : boolean;
@@ -150,6 +190,96 @@ begin
 end;
 
 
+-- Link premise
+
+function any_quiet() : boolean;
+begin
+  return exists c : chan_t do quiet[c] endexists;
+end;
+
+procedure lift_floor(t : tag_t);
+begin
+  if !floor_valid | t > floor_tag then
+    floor_valid := true;
+    floor_tag := t;
+  endif;
+end;
+
+-- The newest tag in the block
+procedure raise_floor();
+begin
+  for c : chan_t do
+    for i : 0..FIFO_DEPTH-1 do
+      if i < fifo_count[c] then
+        lift_floor(fifo[c][i]);
+      endif;
+    endfor;
+    if out_valid[c] then
+      lift_floor(out_rec[c].tag);
+    endif;
+    for i : 0..QUEUE_DEPTH-1 do
+      if i < queue_count[c] then
+        lift_floor(queue[c][i].tag);
+      endif;
+    endfor;
+  endfor;
+  if last_valid then
+    lift_floor(last_tag);
+  endif;
+end;
+
+-- Records that were discarded no longer hold the floor up
+procedure trim_floor();
+var
+  floor : tag_t;
+begin
+  if floor_valid then
+    floor := floor_tag;
+    floor_valid := false;
+    undefine floor_tag;
+    raise_floor();
+    if floor_valid & floor < floor_tag then
+      floor_tag := floor;
+    endif;
+  endif;
+end;
+
+-- A frame reaches its queue within 16 cycles unless a full queue holds it,
+-- so the count comes near its limit only with nothing else on its way, and
+-- runs out only once every frame from before then has arrived.
+function may_come_near() : boolean;
+begin
+  return forall c : chan_t do on_its_way(c) -> held(c) endforall;
+end;
+
+function may_run_out() : boolean;
+begin
+  return forall c : chan_t do early[c] -> held(c) endforall;
+end;
+
+-- Order across a quiet period needs an arrival skew under 256 cycles. So a
+-- frame that comes once the count is near its limit, and until the channels
+-- passed over while quiet are merged again, is newer than the floor taken
+-- then, less the records discarded since. The first link to resume also
+-- waits 16 cycles after the tail reached its queues. RESUME_CLEAR keeps the
+-- links from resuming while the count is near its limit, and TAIL_MERGED
+-- keeps the first one waiting until every queue is empty.
+function may_deliver(t : tag_t) : boolean;
+begin
+  if floor_valid & t <= floor_tag then
+    return false;
+  endif;
+  if !any_quiet() then
+    return !RESUME_CLEAR | quiet_count != NEAR_LIMIT;
+  endif;
+  return resumed
+         | (quiet_count >= PAST_16
+            & forall c : chan_t do
+                !on_its_way(c) & (!TAIL_MERGED | queue_count[c] = 0)
+              endforall);
+end;
+
+
 -- Relative tags
 
 -- Shift every tag down so that the oldest live tag is 0
@@ -198,6 +328,14 @@ begin
   if last_valid then
     last_tag := last_tag - low;
   endif;
+  if floor_valid then
+    if floor_tag < low then
+      floor_valid := false;
+      undefine floor_tag;
+    else
+      floor_tag := floor_tag - low;
+    endif;
+  endif;
 end;
 
 
@@ -219,6 +357,9 @@ begin
     undefine queue[c];
     queue_count[c] := 0;
     stall_timer[c] := 0;
+    quiet[c] := false;
+    passed[c] := false;
+    early[c] := false;
   endfor;
   started := false;
   start_timer := 0;
@@ -227,9 +368,14 @@ begin
   undefine last_tag;
   undefine last_chan;
   order_fault := false;
+  quiet_count := COUNTING;
   event_taken := false;
   common_pause := false;
   settled := false;
+  stopped := false;
+  resumed := false;
+  floor_valid := false;
+  undefine floor_tag;
 end;
 
 
@@ -241,10 +387,11 @@ end;
 ruleset c : chan_t; t : tag_t do
   rule "link delivers a frame"
     !event_taken & link_locked[c] & fifo_count[c] < FIFO_DEPTH & !common_pause
-    & newer_than_channel(c, t)
+    & !stopped & newer_than_channel(c, t) & may_deliver(t)
   ==>
   begin
     event_taken := true;
+    resumed := any_quiet();
     fifo[c][fifo_count[c]] := t;
     fifo_count[c] := fifo_count[c] + 1;
   end;
@@ -316,7 +463,9 @@ begin
 end;
 
 -- From here on locks, CHAN_EN and the ring stay as they are, so the
--- liveness property asks that the merge finish its work.
+-- liveness properties ask that the merge finish its work. The links either
+-- go on delivering frames or stop for good, which is decided here so that a
+-- run of the first kind cannot turn into one of the second.
 rule "traffic settles"
   !event_taken & !settled
 ==>
@@ -326,31 +475,53 @@ begin
   ring_full := false;
 end;
 
+rule "traffic settles and the links stop"
+  !event_taken & !settled
+==>
+begin
+  event_taken := true;
+  settled := true;
+  stopped := true;
+  ring_full := false;
+end;
+
 
 -- One core cycle
 
 -- Each channel's compressor may leave its frame for a later cycle (the FIFO
 -- crossing latency) and may send a key record where none is forced. choice
--- holds one base-3 digit a channel.
-ruleset choice : 0..CHOICES-1 do
+-- holds one base-3 digit a channel. The quiet count has no length here.
+-- With advance it moves on by one step in this cycle: past 16, then near
+-- its limit (the quiet time, or 256 while a channel is quiet), and then it
+-- runs out.
+ruleset choice : 0..CHOICES-1; advance : boolean do
 rule "core cycle"
-  true
+  !advance
+  | (QUIET_CHANNELS & started & quiet_count = COUNTING)
+  | (quiet_count = PAST_16 & may_come_near())
+  | (quiet_count = NEAR_LIMIT & may_run_out())
 ==>
 var
-  action    : array [chan_t] of action_t;
-  taking    : array [chan_t] of boolean;
-  head      : array [chan_t] of boolean;
-  pressure  : array [chan_t] of boolean;
-  discarded : boolean;
-  all_heads : boolean;
-  any_taking : boolean;
-  pick      : chan_t;
-  waiting   : boolean;
-  some_lock : boolean;
-  all_lock  : boolean;
-  arrived   : array [chan_t] of boolean;
-  incoming  : array [chan_t] of rec_t;
-  rest      : 0..CHOICES-1;
+  action      : array [chan_t] of action_t;
+  taking      : array [chan_t] of boolean;
+  waited      : array [chan_t] of boolean;
+  head        : array [chan_t] of boolean;
+  pressure    : array [chan_t] of boolean;
+  discarded   : boolean;
+  all_heads   : boolean;
+  any_waited  : boolean;
+  pick        : chan_t;
+  backed      : boolean;
+  some_lock   : boolean;
+  all_lock    : boolean;
+  arrived     : array [chan_t] of boolean;
+  incoming    : array [chan_t] of rec_t;
+  rest        : 0..CHOICES-1;
+  activity    : boolean;
+  count       : count_t;
+  runs_out    : boolean;
+  past_16     : boolean;
+  quiet_end   : boolean;
 begin
   rest := choice;
   for c : chan_t do
@@ -368,8 +539,20 @@ begin
     pressure[c] := head[c] & backlog(c);
     if !taking[c] then
       joining[c] := true;
+      quiet[c] := false;
+      passed[c] := false;
     endif;
+    waited[c] := taking[c] & (WAIT_QUIET | !quiet[c]);
   endfor;
+
+  -- Quiet count restarts after a record reaches a queue or a backlog
+  activity := exists c : chan_t do taking[c] & backlog(c) endexists;
+  count := quiet_count;
+  runs_out := advance & count = NEAR_LIMIT;
+  if advance & count < NEAR_LIMIT then
+    count := count + 1;
+  endif;
+  past_16 := count >= PAST_16;
 
   -- Partition output register and compressor
   for c : chan_t do
@@ -379,6 +562,7 @@ begin
       incoming[c] := out_rec[c];
       out_valid[c] := false;
       undefine out_rec[c];
+      activity := true;
     endif;
     if !out_valid[c] & fifo_count[c] > 0 & action[c] != IDLE then
       if chan_en[c] then
@@ -411,6 +595,7 @@ begin
     for c : chan_t do
       if taking[c] & joining[c] & head[c] then
         if !queue[c][0].key | not_after_last(queue[c][0].tag, c) then
+          assert !passed[c] "record lost after a quiet period";
           pop_head(c);
           discarded := true;
         endif;
@@ -420,17 +605,17 @@ begin
 
   -- Pick and pop
   all_heads := true;
-  any_taking := false;
+  any_waited := false;
   for c : chan_t do
-    if taking[c] then
-      any_taking := true;
+    if waited[c] then
+      any_waited := true;
       all_heads := all_heads & head[c];
     endif;
   endfor;
-  if started & !discarded & !ring_full & any_taking & all_heads then
+  if started & !discarded & !ring_full & any_waited & all_heads then
     undefine pick;
     for c : chan_t do
-      if taking[c] then
+      if waited[c] then
         if isundefined(pick) then
           pick := c;
         elsif pick_before(c, pick) then
@@ -451,6 +636,7 @@ begin
       assert queue[pick][0].key "join merged a delta";
       joining[pick] := false;
     endif;
+    passed[pick] := false;
     last_valid := true;
     last_tag := queue[pick][0].tag;
     last_chan := pick;
@@ -465,25 +651,73 @@ begin
     endif;
   endfor;
 
+  -- Quiet channels. A record that reaches a quiet channel's queue, or any
+  -- empty queue once the count is past 16, ends quiet for every channel from
+  -- the next cycle, and no channel goes quiet in that cycle.
+  quiet_end := exists c : chan_t do
+                 arrived[c] & (quiet[c] | (EMPTY_END & past_16 & !head[c]))
+               endexists;
+  for c : chan_t do
+    if quiet_end then
+      quiet[c] := false;
+    elsif runs_out & taking[c] & (QUIET_HEAD | !head[c]) & !quiet[c]
+          & !arrived[c] then
+      quiet[c] := true;
+      passed[c] := passed[c] | !joining[c];
+      if QUIET_JOIN then
+        joining[c] := true;
+      endif;
+    endif;
+  endfor;
+  if !any_quiet() then
+    resumed := false;
+  endif;
+
+  -- Quiet count for the next cycle
+  if !started | activity then
+    quiet_count := COUNTING;
+  else
+    quiet_count := count;
+  endif;
+  for c : chan_t do
+    if advance & quiet_count = NEAR_LIMIT & !runs_out then
+      early[c] := on_its_way(c);
+    else
+      early[c] := early[c] & on_its_way(c) & quiet_count = NEAR_LIMIT;
+    endif;
+  endfor;
+  if (advance & quiet_count = NEAR_LIMIT & !runs_out)
+     | (runs_out & exists c : chan_t do passed[c] endexists) then
+    raise_floor();
+  elsif floor_valid then
+    trim_floor();
+  endif;
+  if !(quiet_count = NEAR_LIMIT & !any_quiet())
+     & !exists c : chan_t do passed[c] endexists then
+    floor_valid := false;
+    undefine floor_tag;
+  endif;
+
   -- Stall timers
   for c : chan_t do
-    waiting := false;
-    if started & !ring_full & taking[c] & !head[c] then
-      for d : chan_t do
-        if d != c & taking[d] & pressure[d] then
-          waiting := true;
-        endif;
-      endfor;
-    endif;
-    if waiting & stall_timer[c] = STALL_LIMIT - 1 then
-      assert !common_pause "common pause removed a channel";
-      left[c] := true;
-      joining[c] := true;
+    backed := false;
+    for d : chan_t do
+      if d != c & taking[d] & pressure[d] then
+        backed := true;
+      endif;
+    endfor;
+    if !taking[c] | head[c] then
       stall_timer[c] := 0;
-    elsif waiting then
-      stall_timer[c] := stall_timer[c] + 1;
-    else
-      stall_timer[c] := 0;
+    elsif started & backed then
+      if stall_timer[c] = STALL_LIMIT - 1 then
+        assert !common_pause "common pause removed a channel";
+        left[c] := true;
+        joining[c] := true;
+        passed[c] := false;
+        stall_timer[c] := 0;
+      else
+        stall_timer[c] := stall_timer[c] + 1;
+      endif;
     endif;
   endfor;
 
@@ -500,13 +734,13 @@ begin
     if some_lock & all_lock then
       started := true;
       start_timer := 0;
-    elsif some_lock | start_timer > 0 then
-      if start_timer = STALL_LIMIT - 1 then
-        started := true;
-        start_timer := 0;
-      else
-        start_timer := start_timer + 1;
-      endif;
+    elsif !some_lock then
+      start_timer := 0;
+    elsif start_timer = STALL_LIMIT - 1 then
+      started := true;
+      start_timer := 0;
+    else
+      start_timer := start_timer + 1;
     endif;
   endif;
 
@@ -532,7 +766,7 @@ invariant "no order fault"
 
 invariant "an idle channel in step was merged last"
   forall c : chan_t do
-    (in_step(c) & idle(c)) -> (last_valid & last_chan = c)
+    (in_step(c) & idle(c) & !passed[c]) -> (last_valid & last_chan = c)
   endforall;
 
 invariant "ready counts the queue"
@@ -540,7 +774,15 @@ invariant "ready counts the queue"
     ready[c] -> queue_count[c] < QUEUE_DEPTH
   endforall;
 
+invariant "a quiet channel has no head"
+  forall c : chan_t do
+    quiet[c] -> queue_count[c] = 0
+  endforall;
+
 liveness "queues drain and channels join once traffic settles"
-  !settled
+  !PROGRESS_CHECK | !settled | stopped
   | (drained()
      & forall c : chan_t do taking_part(c) -> !joining[c] endforall);
+
+liveness "the tail is merged once the links stop"
+  !PROGRESS_CHECK | !stopped | drained();

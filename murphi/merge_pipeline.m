@@ -2,14 +2,16 @@
 
 -- NCHAN may be 2 or 3. Every pair of live tags is at most WINDOW - 1 apart.
 const
-  NCHAN       : 2;
-  WINDOW      : 4;
-  PICK_BITS   : 3;
-  FULL_BITS   : 4;
-  QUEUE_DEPTH : 2;
-  OFFERS      : WINDOW + 1;
-  CHOICES     : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
-  EVENTS      : NCHAN + 2;
+  NCHAN          : 2;
+  WINDOW         : 4;
+  PICK_BITS      : 3;
+  FULL_BITS      : 4;
+  QUEUE_DEPTH    : 2;
+  QUIET_CHANNELS : true;  -- false: the quiet count never runs out
+  QUIET_HEAD     : false; -- a channel with a head goes quiet
+  OFFERS         : WINDOW + 1;
+  CHOICES        : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
+  EVENTS         : NCHAN + 3;
 
 type
   chan_t   : 0..NCHAN-1;
@@ -30,6 +32,8 @@ var
   -- top
   member      : array [chan_t] of boolean;  -- enabled and locked
   joining     : array [chan_t] of boolean;
+  quiet       : array [chan_t] of boolean;
+  passed      : array [chan_t] of boolean;  -- quiet in step, not merged since
   ready       : array [chan_t] of boolean;
   queue       : array [chan_t] of array [0..QUEUE_DEPTH-1] of rec_t;
   queue_count : array [chan_t] of 0..QUEUE_DEPTH;
@@ -112,6 +116,38 @@ begin
 end;
 
 
+-- The count is past 16 once it runs out, so a record that reaches an
+-- empty queue then ends quiet. The count running out changes something
+-- only where a channel without a head receives no record, and no record
+-- reaches a quiet channel or an empty queue. The links do not resume in
+-- that cycle, as in the message model's premise.
+function may_go_quiet() : boolean;
+begin
+  return exists c : chan_t do
+           member[c] & !quiet[c] & (QUIET_HEAD | queue_count[c] = 0)
+           & !(out_valid[c] & ready[c])
+         endexists
+         & !exists c : chan_t do
+              out_valid[c] & ready[c] & (quiet[c] | queue_count[c] = 0)
+            endexists;
+end;
+
+-- A quiet channel's link resumes after the arrival skew has run out, so its
+-- next record is newer than every record in the block.
+function newest_in_block(t : tag_t) : boolean;
+begin
+  if last_valid & t <= last_tag then
+    return false;
+  endif;
+  return forall c : chan_t do
+           (!out_valid[c] | t > out_rec[c].tag)
+           & forall i : 0..QUEUE_DEPTH-1 do
+               i < queue_count[c] -> t > queue[c][i].tag
+             endforall
+         endforall;
+end;
+
+
 -- Offers
 
 function offer_of(choice : 0..CHOICES-1; c : chan_t) : offer_t;
@@ -135,6 +171,9 @@ begin
     return true;
   endif;
   if out_valid[c] & !ready[c] then
+    return false;
+  endif;
+  if quiet[c] & !newest_in_block(offer - 1) then
     return false;
   endif;
   return newer_than_channel(c, offer - 1);
@@ -205,6 +244,8 @@ begin
     rekey_seen[c] := true;
     member[c] := false;
     joining[c] := true;
+    quiet[c] := false;
+    passed[c] := false;
     ready[c] := false;
     undefine queue[c];
     queue_count[c] := 0;
@@ -222,22 +263,28 @@ end;
 -- choice holds one offer a channel in base OFFERS. Offer 0 is no record,
 -- offer 1 + tag is a record, a key exactly when the partition sees
 -- cfg_rekey. event 0 changes nothing, event
--- c + 1 turns channel c in or out of the merge (lock or CHAN_EN), and
--- event NCHAN + 1 fills or frees the ring.
+-- c + 1 turns channel c in or out of the merge (lock or CHAN_EN), event
+-- NCHAN + 1 fills or frees the ring, and event NCHAN + 2 is the quiet count
+-- reaching its limit in this cycle, which the model lets happen in any cycle.
 ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1 do
 rule "core cycle"
   forall c : chan_t do offer_allowed(c, offer_of(choice, c)) endforall
+  & (event != NCHAN + 2
+     | (QUIET_CHANNELS & may_go_quiet()
+        & forall c : chan_t do offer_of(choice, c) = 0 endforall))
 ==>
 var
   offer      : array [chan_t] of offer_t;
   taking     : array [chan_t] of boolean;
+  waited     : array [chan_t] of boolean;
   head       : array [chan_t] of boolean;
   transfer   : array [chan_t] of boolean;
   popped     : array [chan_t] of boolean;
   before     : array [chan_t] of 0..QUEUE_DEPTH;
   discarded  : boolean;
   all_heads  : boolean;
-  any_taking : boolean;
+  any_waited : boolean;
+  quiet_end  : boolean;
   pick       : chan_t;
 begin
   for c : chan_t do
@@ -252,7 +299,10 @@ begin
     popped[c] := false;
     if !taking[c] then
       joining[c] := true;
+      quiet[c] := false;
+      passed[c] := false;
     endif;
+    waited[c] := taking[c] & !quiet[c];
   endfor;
 
   -- A record waiting a cycle ago has reached the queue
@@ -282,19 +332,20 @@ begin
     endif;
   endfor;
 
-  -- Pick on the low tag bits and pop in the same cycle
+  -- Pick on the low tag bits and pop in the same cycle. Quiet channels are
+  -- not waited for.
   all_heads := true;
-  any_taking := false;
+  any_waited := false;
   for c : chan_t do
-    if taking[c] then
-      any_taking := true;
+    if waited[c] then
+      any_waited := true;
       all_heads := all_heads & head[c];
     endif;
   endfor;
-  if !discarded & !ring_full & any_taking & all_heads then
+  if !discarded & !ring_full & any_waited & all_heads then
     undefine pick;
     for c : chan_t do
-      if taking[c] then
+      if waited[c] then
         if isundefined(pick) then
           pick := c;
         elsif pick_before(c, pick) then
@@ -303,7 +354,7 @@ begin
       endif;
     endfor;
     for c : chan_t do
-      if taking[c] & c != pick then
+      if waited[c] & c != pick then
         assert truly_before(pick, c) "pick differs from the tag order";
       endif;
     endfor;
@@ -317,12 +368,31 @@ begin
       assert queue[pick][0].key "join merged a delta";
       joining[pick] := false;
     endif;
+    passed[pick] := false;
     last_valid := true;
     last_tag := queue[pick][0].tag;
     last_chan := pick;
     pop_head(pick);
     popped[pick] := true;
   endif;
+
+  -- A record that reaches a quiet channel's queue, or an empty queue while
+  -- a channel is quiet, ends quiet for every channel. Otherwise, when the
+  -- count runs out, each channel without a head that receives no record goes
+  -- quiet and stays in step.
+  quiet_end := exists c : chan_t do quiet[c] endexists
+               & exists c : chan_t do
+                   transfer[c] & (quiet[c] | !head[c])
+                 endexists;
+  for c : chan_t do
+    if quiet_end then
+      quiet[c] := false;
+    elsif event = NCHAN + 2 & taking[c] & (QUIET_HEAD | !head[c])
+          & !transfer[c] then
+      quiet[c] := true;
+      passed[c] := passed[c] | !joining[c];
+    endif;
+  endfor;
 
   -- Record moves on rec_valid and rec_ready, and the output register reloads
   for c : chan_t do
@@ -369,9 +439,14 @@ invariant "ready counts the queue"
     ready[c] -> queue_count[c] < QUEUE_DEPTH
   endforall;
 
+invariant "a quiet channel has no head"
+  forall c : chan_t do
+    quiet[c] -> queue_count[c] = 0
+  endforall;
+
 invariant "an idle channel in step was merged last"
   forall c : chan_t do
-    (in_step(c) & idle(c)) -> (last_valid & last_chan = c)
+    (in_step(c) & idle(c) & !passed[c]) -> (last_valid & last_chan = c)
   endforall;
 
 liveness "every queue can drain"

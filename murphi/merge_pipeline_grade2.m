@@ -15,9 +15,12 @@ const
   LOOK_AHEAD      : true;
   STALL_NEW       : true;
   GARBAGE_CHOICES : 1;
+  QUIET_CHANNELS  : true;  -- false: the quiet count never runs out
+  QUIET_HEAD      : false; -- a channel with a head goes quiet
+  PROGRESS_CHECK  : true;  -- false: the liveness property always holds
   OFFERS          : WINDOW + 1;
   CHOICES         : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
-  EVENTS          : NCHAN + 2;
+  EVENTS          : NCHAN + 3;
 
 type
   chan_t   : 0..NCHAN-1;
@@ -39,6 +42,8 @@ var
   -- top
   member      : array [chan_t] of boolean;  -- enabled and locked
   joining     : array [chan_t] of boolean;
+  quiet       : array [chan_t] of boolean;
+  passed      : array [chan_t] of boolean;  -- quiet in step, not merged since
   ready       : array [chan_t] of boolean;
   queue       : array [chan_t] of array [entry_t] of rec_t;
   queue_count : array [chan_t] of 0..QUEUE_DEPTH;
@@ -152,6 +157,38 @@ begin
 end;
 
 
+-- The count is past 16 once it runs out, so a record that reaches an
+-- empty queue then ends quiet. The count running out changes something
+-- only where a channel without a head receives no record, and no record
+-- reaches a quiet channel or an empty queue. The links do not resume in
+-- that cycle, as in the message model's premise.
+function may_go_quiet() : boolean;
+begin
+  return exists c : chan_t do
+           member[c] & !quiet[c] & (QUIET_HEAD | queue_count[c] = 0)
+           & !(out_valid[c] & ready[c])
+         endexists
+         & !exists c : chan_t do
+              out_valid[c] & ready[c] & (quiet[c] | queue_count[c] = 0)
+            endexists;
+end;
+
+-- A quiet channel's link resumes after the arrival skew has run out, so its
+-- next record is newer than every record in the block.
+function newest_in_block(t : tag_t) : boolean;
+begin
+  if last_valid & t <= last_tag then
+    return false;
+  endif;
+  return forall c : chan_t do
+           (!out_valid[c] | t > out_rec[c].tag)
+           & forall i : entry_t do
+               i < queue_count[c] -> t > queue[c][i].tag
+             endforall
+         endforall;
+end;
+
+
 -- Offers
 
 function offer_of(choice : 0..CHOICES-1; c : chan_t) : offer_t;
@@ -175,6 +212,9 @@ begin
     return true;
   endif;
   if out_valid[c] & !ready[c] then
+    return false;
+  endif;
+  if quiet[c] & !newest_in_block(offer - 1) then
     return false;
   endif;
   return newer_than_channel(c, offer - 1);
@@ -245,6 +285,8 @@ begin
     rekey_seen[c] := true;
     member[c] := false;
     joining[c] := true;
+    quiet[c] := false;
+    passed[c] := false;
     ready[c] := false;
     undefine queue[c];
     queue_count[c] := 0;
@@ -267,15 +309,20 @@ end;
 -- offer 1 + tag is a record, a key exactly when the partition sees
 -- cfg_rekey. event 0 changes nothing, event c + 1 turns channel c in or out
 -- of the merge (lock or CHAN_EN), and event NCHAN + 1 fills or frees the
--- ring. garbage is the value of an unwritten order bit in a check of the
--- model.
+-- ring. Event NCHAN + 2 is the quiet count reaching its limit in this cycle,
+-- which the model lets happen in any cycle. garbage is the value of an
+-- unwritten order bit in a check of the model.
 ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1; garbage_choice : 0..GARBAGE_CHOICES-1 do
 rule "core cycle"
   forall c : chan_t do offer_allowed(c, offer_of(choice, c)) endforall
+  & (event != NCHAN + 2
+     | (QUIET_CHANNELS & may_go_quiet()
+        & forall c : chan_t do offer_of(choice, c) = 0 endforall))
 ==>
 var
   offer      : array [chan_t] of offer_t;
   taking     : array [chan_t] of boolean;
+  waited     : array [chan_t] of boolean;
   head       : array [chan_t] of boolean;
   head_tag   : array [chan_t] of tag_t;
   transfer   : array [chan_t] of boolean;
@@ -284,7 +331,8 @@ var
   picked     : array [chan_t] of boolean;
   discarded  : boolean;
   all_heads  : boolean;
-  any_taking : boolean;
+  any_waited : boolean;
+  quiet_end  : boolean;
   any_new    : boolean;
   pick       : chan_t;
   picks      : 0..NCHAN;
@@ -307,7 +355,10 @@ begin
     endif;
     if !taking[c] then
       joining[c] := true;
+      quiet[c] := false;
+      passed[c] := false;
     endif;
+    waited[c] := taking[c] & !quiet[c];
   endfor;
 
   -- A record waiting a cycle ago has reached the queue
@@ -338,26 +389,27 @@ begin
   endfor;
 
   -- Pick on the registered order bits and pop in the same cycle. A head
-  -- that entered its queue at the last edge has no order bits yet.
+  -- that entered its queue at the last edge has no order bits yet, and quiet
+  -- channels are not waited for.
   all_heads := true;
-  any_taking := false;
+  any_waited := false;
   any_new := false;
   for c : chan_t do
-    if taking[c] then
-      any_taking := true;
+    if waited[c] then
+      any_waited := true;
       all_heads := all_heads & head[c];
       if head[c] & fresh[c][0] then
         any_new := true;
       endif;
     endif;
   endfor;
-  if !discarded & !ring_full & any_taking & all_heads & !(STALL_NEW & any_new) then
+  if !discarded & !ring_full & any_waited & all_heads & !(STALL_NEW & any_new) then
     undefine pick;
     picks := 0;
     for c : chan_t do
-      picked[c] := taking[c];
+      picked[c] := waited[c];
       for d : chan_t do
-        if taking[c] & taking[d] & c != d then
+        if waited[c] & waited[d] & c != d then
           picked[c] := picked[c] & head_before(c, d, garbage);
         endif;
       endfor;
@@ -368,7 +420,7 @@ begin
     endfor;
     assert picks = 1 "pick differs from the tag order";
     for c : chan_t do
-      if taking[c] & c != pick then
+      if waited[c] & c != pick then
         assert truly_before(pick, c) "pick differs from the tag order";
       endif;
     endfor;
@@ -382,12 +434,31 @@ begin
       assert queue[pick][0].key "join merged a delta";
       joining[pick] := false;
     endif;
+    passed[pick] := false;
     last_valid := true;
     last_tag := queue[pick][0].tag;
     last_chan := pick;
     pop_head(pick);
     popped[pick] := true;
   endif;
+
+  -- A record that reaches a quiet channel's queue, or an empty queue while
+  -- a channel is quiet, ends quiet for every channel. Otherwise, when the
+  -- count runs out, each channel without a head that receives no record goes
+  -- quiet and stays in step.
+  quiet_end := exists c : chan_t do quiet[c] endexists
+               & exists c : chan_t do
+                   transfer[c] & (quiet[c] | !head[c])
+                 endexists;
+  for c : chan_t do
+    if quiet_end then
+      quiet[c] := false;
+    elsif event = NCHAN + 2 & taking[c] & (QUIET_HEAD | !head[c])
+          & !transfer[c] then
+      quiet[c] := true;
+      passed[c] := passed[c] | !joining[c];
+    endif;
+  endfor;
 
   -- Record moves on rec_valid and rec_ready, and the output register reloads
   for c : chan_t do
@@ -461,9 +532,14 @@ invariant "ready counts the queue"
     ready[c] -> queue_count[c] < QUEUE_DEPTH
   endforall;
 
+invariant "a quiet channel has no head"
+  forall c : chan_t do
+    quiet[c] -> queue_count[c] = 0
+  endforall;
+
 invariant "an idle channel in step was merged last"
   forall c : chan_t do
-    (in_step(c) & idle(c)) -> (last_valid & last_chan = c)
+    (in_step(c) & idle(c) & !passed[c]) -> (last_valid & last_chan = c)
   endforall;
 
 invariant "order bits match the entries"
@@ -475,4 +551,4 @@ invariant "order bits match the entries"
   endforall endforall endforall endforall;
 
 liveness "every queue can drain"
-  forall c : chan_t do idle(c) endforall;
+  !PROGRESS_CHECK | forall c : chan_t do idle(c) endforall;
