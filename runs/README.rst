@@ -76,6 +76,22 @@ clean_signoff (41ab0ac)     mogote_tag   release     +18.0         0           +
 clean_signoff (41ab0ac)     ECO top      release     +14.7         0           +6.2       -         0          7632 / 55,191
 clean_signoff (41ab0ac)     chan g2      release     +71.1         0           +2.9       0         0          5360 / 26,192
 clean_signoff (41ab0ac)     top g2       release     +20.3         0           +5.8       -         0          7856 / 56,133
+release_1_3                 top v1.3     global      +7.3 est.     0           +4.8 est.  38 edges  -          - / -
+                                         route                                            (adj.)
+release_1_3                 top v1.3     final       +26.7         0           +5.1       -         0          - / -
+                                         timing
+release_1_3 (gaps open)     top g2       global      +18.1 est.    0           -          16 edges  -          - / -
+                                         route                                            (adj.)
+release_1_3 (gaps open)     top g2       detailed    -             -           -          -         8 to 60,   - / -
+                                         route                                                      stopped
+release_1_3 (gaps blocked)  top g2       global      +2.9 est.     0           +6.6 est.  24 edges  -          - / -
+                                         route                                            (adj.)
+release_1_3 (gaps blocked)  top g2       final       +23.8         0           +6.7       -         0          - / -
+                                         timing
+release_1_3 (c3a7681)       mogote_chan  release     +106.1        0           +3.7       -         0          5405 / 26,812
+release_1_3 (c3a7681)       chan g2      release     +71.1         0           +2.9       -         0          5360 / 26,192
+release_1_3 (c3a7681)       top v1.3     release     +21.3         0           +7.4       -         0          7748 / 56,614
+release_1_3 (c3a7681)       top g2       whole       +25.1         0           +6.2       -         0          7914 / 57,507
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
@@ -89,5 +105,6 @@ release 1.1 and its clean build, and ``eco_tests.rst`` its bench.
 ``grade2.rst`` records speed grade 2, from release 1.1's RTL at the grade's
 clocks to the grade's signed-off levels. ``skew_probe.rst`` records the
 line-rate arrival skew measured on the RTL of each release, which has no
-row here since it is no layout. The top's ``final timing`` row is the flow's own report on
+row here since it is no layout. ``release_1_3.rst`` records the six mends of
+release 1.3, their tests and the new layouts of both tops. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.

@@ -61,16 +61,31 @@ mogote_tag_eco,timed_endpoints,43006
 mogote_tag_eco,wire_length_um,704023
 mogote_tag_grade2,bench_line_rate_pct,100
 mogote_tag_grade2,bench_merge_rate_pct,100
-mogote_tag_grade2,cell_area_um2,7855.78
+mogote_tag_grade2,cell_area_um2,7914.17
 mogote_tag_grade2,core_area_um2,110389
 mogote_tag_grade2,die_area_um2,113953
-mogote_tag_grade2,excepted_endpoints,44
-mogote_tag_grade2,exceptions,9
-mogote_tag_grade2,hold_slack_ns,0.005763
+mogote_tag_grade2,excepted_endpoints,56
+mogote_tag_grade2,exceptions,11
+mogote_tag_grade2,hold_slack_ns,0.006169
 mogote_tag_grade2,max_delays_ns,7.47
 mogote_tag_grade2,period_ns,0.88582
-mogote_tag_grade2,power_mw,106.911
-mogote_tag_grade2,setup_slack_ns,0.020292
-mogote_tag_grade2,synth_cells,28600
-mogote_tag_grade2,timed_endpoints,44396
-mogote_tag_grade2,wire_length_um,704950
+mogote_tag_grade2,power_mw,107.085
+mogote_tag_grade2,setup_slack_ns,0.025082
+mogote_tag_grade2,synth_cells,29355
+mogote_tag_grade2,timed_endpoints,44504
+mogote_tag_grade2,wire_length_um,714211
+mogote_tag_v1_3,bench_line_rate_pct,100
+mogote_tag_v1_3,bench_merge_rate_pct,100
+mogote_tag_v1_3,cell_area_um2,7748.45
+mogote_tag_v1_3,core_area_um2,110389
+mogote_tag_v1_3,die_area_um2,113953
+mogote_tag_v1_3,excepted_endpoints,56
+mogote_tag_v1_3,exceptions,11
+mogote_tag_v1_3,hold_slack_ns,0.007401
+mogote_tag_v1_3,max_delays_ns,7.5
+mogote_tag_v1_3,period_ns,0.94118
+mogote_tag_v1_3,power_mw,103.276
+mogote_tag_v1_3,setup_slack_ns,0.021312
+mogote_tag_v1_3,synth_cells,28809
+mogote_tag_v1_3,timed_endpoints,43114
+mogote_tag_v1_3,wire_length_um,715993
