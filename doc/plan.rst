@@ -126,10 +126,10 @@ the mark, two in its output and skid registers and two in its top queue,
 which is eleven frames. About four of them are held even at zero skew, and
 the phases of the asynchronous link clocks take up to four link cycles more,
 so line rate holds while the channels' frames arrive within 24 link cycles
-of each other. A larger skew keeps order and loses nothing, and XOFF
-throttles the leading links. The merge compares tags as a signed 13-bit
-difference, which is exact to 4,095 cycles, twice the 2,048 cycles that
-channels may drift apart.
+of each other. A larger arrival skew keeps order and loses nothing while it
+stays under ``STALL_LIMIT`` core cycles, and XOFF throttles the leading
+links. The merge compares tags as a signed 13-bit difference, which is exact
+to 4,095 cycles, twice the 2,048 cycles that channels may drift apart.
 
 Partition to top
 ~~~~~~~~~~~~~~~~
