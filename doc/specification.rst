@@ -154,7 +154,8 @@ cycle.
 
 A channel takes part while it is enabled (``CHAN_EN``), locked
 (``sts_locked``) and has not left by stall. The merge pops only when every
-taking-part channel that is not quiet (Tail) has a head. It then pops the
+taking-part channel that is not silent (Tail) has a head, and while a
+channel is silent only if the head it pops is a tail record. It pops the
 head with the lowest
 (tag, channel): tags are compared as the signed 13-bit difference of their
 low 13 bits, and equal tags go to the lower channel. The compare is exact
@@ -223,30 +224,42 @@ Tail
 ~~~~
 
 When the links stop, the last records of some channels would wait for a
-channel that has nothing more to send. The quiet count restarts in each
-cycle after one in which a record reached a channel queue or a taking-part
-channel reported ``sts_backlog``, and counts the other cycles after the
-start. When it reaches the quiet time, ``STALL_LIMIT`` or 4,096 cycles,
-whichever is larger, each taking-part channel that has no head and receives
-no record in that cycle becomes quiet. While a channel is quiet, so does each
-such channel once the count reaches 256. The merge does not wait for a quiet channel
-and picks from the heads of the others. A quiet channel stays in step, so
-its next record is merged normally. No channel is quiet from the cycle
-after a record reaches the queue of a quiet channel, or the empty queue of
-any channel once the quiet count has reached 16. A channel that stops taking
-part stops being quiet.
+channel that has nothing more to send. The Tail rule merges them without
+breaking the order when the links resume.
 
-So every record that reached the block before its links stopped is merged
-within the quiet time + 512 core cycles of the last frame at the pins, and
-a window closed after that holds it. When a link stopped so far ahead of the
-others that their frame FIFOs reached the mark, that link's channel leaves by
-stall first, and the bound grows by ``STALL_LIMIT``. A pause of every link
-that is longer than the quiet time makes the channels quiet, and the merge
-waits for all of them again from the first record after it, so nothing is
-lost. Order is kept across a quiet period while the links' arrival skew is
-under 256 core cycles and the links do not resume within 16 core cycles of the last record of a tail reaching its
-queue. A record that comes later than that, behind records already merged,
-sets ``ORDER_FAULT``.
+The quiet time is ``STALL_LIMIT`` or 4,096 cycles, whichever is larger, plus
+64. An active cycle is one in which a record reaches a channel queue or a
+taking-part channel reports ``sts_backlog``. In each cycle after the start
+that comes at least a quiet time after the last active cycle, every record
+then in a channel queue is a tail record; a record that reaches a queue in
+that cycle is not. A taking-part channel is silent in a cycle when its queue
+is empty and was empty in each of the 16 cycles before. The merge pops the
+lowest head of the taking-part channels that are not silent, as Merge says,
+when no channel is silent or when that head is a tail record. So a tail
+record is merged without waiting for the silent channels, and any other
+record waits for every taking-part channel. A silent channel stays in step,
+and its next record is merged normally.
+
+The order is kept at any time the links stop and resume, with the ring full
+or not, for any arrival skew under ``STALL_LIMIT`` core cycles. A tail record
+reached its queue at least a quiet time before it passes a silent channel.
+A silent channel's queue has been empty for 16 cycles, so nothing was ready
+for it in its partition, and its next record reaches the pins no earlier
+than 16 cycles plus the partition's latency, at most 48 core cycles in all,
+before the pass. The two frames are then more than ``STALL_LIMIT`` core
+cycles apart, so within the arrival skew the silent channel's record has the
+later tag.
+
+Each quiet period merges the tail records, at most two a channel, and the
+records behind them in a partition reach their queues as new records and
+wait for the next quiet period. Below the mark a channel holds at most 12
+records: the 11 frames of Sizes and one in the compressor. So while the ring
+takes records, every record that reached the block before its links stopped
+is merged within six times the quiet time + 512 core cycles of the last frame
+at the pins, and a window closed after that holds it. When a link stopped so
+far ahead of the others that their frame FIFOs reached the mark, that link's
+channel leaves by stall first, and the bound grows by ``STALL_LIMIT``. A
+pause of every link that is longer than the quiet time loses nothing.
 
 Ring
 ----
