@@ -21,9 +21,19 @@ proc wiring_faults {} {
 }
 
 # Rounds of repair on extracted parasitics, each routed and extracted again,
-# with a round that loses slack taken back
-proc repair_routed {rules setup_margin hold_margin rounds} {
-  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+# with a round that loses slack taken back. ECO_AREA_PER_PERIOD, where a
+# level sets it, is the cell area in percent that the repair may spend for 1%
+# of the period; the router's own default stops early where cells are a small
+# share of the die.
+proc repair_routed {rules setup_margin hold_margin rounds {hold 1}} {
+  if {[info exists ::env(ECO_AREA_PER_PERIOD)] && $::env(ECO_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+  }
+  set options {}
+  if {!$hold} {
+    lappend options -skip_hold
+  }
+  repair_routed_timing {*}$options -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
       -top_routing_layer $::env(MAX_ROUTING_LAYER)]
