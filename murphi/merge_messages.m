@@ -1,54 +1,66 @@
--- Mogote-TAG merge: records, ready, rekey, join, leave and quiet
+-- Mogote-TAG merge: records, ready, rekey, join, leave and the Tail rule
 
--- NCHAN may be 2 or 3
+-- NCHAN may be 2 or 3. Times are core cycles, scaled down.
 const
+  -- Scenarios, which narrow when frames may come after a quiet stretch
+  FREE_RESUME      : 0;
+  RESUME_AT_LIMIT  : 1;      -- pushes can land as the quiet time runs out
+  RESUME_RING_FULL : 2;      -- a tail record waits behind a full ring
+
   NCHAN            : 2;
   WINDOW           : 2;
   PICK_BITS        : 3;
   FULL_BITS        : 4;
-  FIFO_DEPTH       : 1;
+  PART_DEPTH       : 2;      -- the mark, with one record below it
   QUEUE_DEPTH      : 2;
-  STALL_LIMIT      : 2;
-  CHOICES          : 3 * 3 * (NCHAN = 3 ? 3 : 1);
-  QUIET_CHANNELS   : true;   -- false: the quiet count never gets past 16
+  STALL_LIMIT      : 3;      -- also bounds the arrival skew
+  LATENCY          : 1;      -- pins to queue while the queue has room
+  RESTART          : 1;      -- a partition's restart after its queue was full
+  SILENT_RUN       : 1;      -- empty cycles before now that make a channel silent
+  MARGIN           : 3;
+  QUIET_TIME       : STALL_LIMIT + MARGIN;
   PROGRESS_CHECK   : true;   -- false: the liveness properties always hold
-
-  -- Quiet count, in the order it gets there
-  COUNTING         : 0;
-  PAST_16          : 1;
-  NEAR_LIMIT       : 2;
+  DRAIN_CHECK      : true;   -- false: the drain bound always holds
+  DRAIN_BOUND      : 9;      -- cycles from the stop to an empty block
+  FIXED_LINKS      : false;  -- links locked and enabled from reset
+  RING_EVENTS      : true;
+  SCENARIO         : FREE_RESUME;
+  OFFERS           : WINDOW + 1;
+  OFFER_CHOICES    : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
+  PUSH_CHOICES     : 3 * 3 * (NCHAN = 3 ? 3 : 1);
 
   -- Faults, set only to check the model
-  WAIT_QUIET       : false;  -- the merge still waits for a quiet channel
-  QUIET_JOIN       : false;  -- a quiet channel is out of step and joins
-  QUIET_HEAD       : false;  -- a channel with a head goes quiet
-  EMPTY_END        : true;   -- false: only a quiet channel's record ends quiet
-
-  -- Premise beyond the specification's
-  RESUME_CLEAR     : true;   -- no link resumes near the count's limit
-  TAIL_MERGED      : true;   -- links resume once the whole tail is merged
+  TAIL_SAME_CYCLE  : false;  -- a record pushed as the quiet time runs out is a tail record
+  PAST_SILENT      : false;  -- a non-tail head is popped past a silent channel
+  TAIL_RULE        : true;   -- false: the merge waits for every channel
 
 type
   chan_t   : 0..NCHAN-1;
   tag_t    : 0..WINDOW-1;
   diff_t   : -8..7;
-  action_t : enum { IDLE, DELTA, KEY };
-  count_t  : COUNTING..NEAR_LIMIT;
-  rec_t    : record
+  age_t    : 0..LATENCY+RESTART;
+  frame_t  : record
                tag : tag_t;
-               key : boolean;
+               age : age_t;
+             end;
+  rec_t    : record
+               tag  : tag_t;
+               key  : boolean;
+               tail : boolean;
              end;
 
 var
-  -- link side
+  -- links
   link_locked  : array [chan_t] of boolean;
-  fifo         : array [chan_t] of array [0..FIFO_DEPTH-1] of tag_t;
-  fifo_count   : array [chan_t] of 0..FIFO_DEPTH;
+  recent       : array [chan_t] of array [0..STALL_LIMIT-2] of tag_t;
+  floor_valid  : boolean;
+  floor_tag    : tag_t;
 
-  -- partition core side
+  -- partitions
+  part         : array [chan_t] of array [0..PART_DEPTH-1] of frame_t;
+  part_count   : array [chan_t] of 0..PART_DEPTH;
   rekey_seen   : array [chan_t] of boolean;
-  out_valid    : array [chan_t] of boolean;
-  out_rec      : array [chan_t] of rec_t;
+  room_before  : array [chan_t] of 0..RESTART;
 
   -- top channel queues and merge
   chan_en      : array [chan_t] of boolean;
@@ -57,30 +69,29 @@ var
   ready        : array [chan_t] of boolean;
   queue        : array [chan_t] of array [0..QUEUE_DEPTH-1] of rec_t;
   queue_count  : array [chan_t] of 0..QUEUE_DEPTH;
+  empty_before : array [chan_t] of 0..SILENT_RUN;
   stall_timer  : array [chan_t] of 0..STALL_LIMIT-1;
   started      : boolean;
   start_timer  : 0..STALL_LIMIT-1;
+  quiet_count  : 0..QUIET_TIME+1;
   ring_full    : boolean;
   last_valid   : boolean;
   last_tag     : tag_t;
   last_chan    : chan_t;
   order_fault  : boolean;
-  quiet        : array [chan_t] of boolean;
-  quiet_count  : count_t;
 
   -- environment
   event_taken  : boolean;
   common_pause : boolean;
   settled      : boolean;
   stopped      : boolean;
-  early        : array [chan_t] of boolean;  -- on its way from before NEAR_LIMIT
-  resumed      : boolean;                    -- a link resumed while quiet
-
-  floor_valid  : boolean;
-  floor_tag    : tag_t;
+  since_stop   : 0..DRAIN_BOUND;
 
   -- checker
-  passed       : array [chan_t] of boolean;  -- quiet in step, not merged since
+  passed       : array [chan_t] of boolean;  -- in step, passed while silent
+  held         : boolean;                    -- a non-tail head waits for a silent channel
+  held_chan    : chan_t;
+  held_silent  : 0..NCHAN;
 
 
 -- Tag compares
@@ -122,21 +133,10 @@ begin
   return d < 0 | (d = 0 & c <= last_chan);
 end;
 
-function on_its_way(c : chan_t) : boolean;
-begin
-  return fifo_count[c] > 0 | out_valid[c];
-end;
-
-function held(c : chan_t) : boolean;
-begin
-  return out_valid[c] & !ready[c];
-end;
-
--- The frame FIFO reaches the mark only while a full queue holds the output
--- register, so a frame behind a held register stands for a FIFO at the mark.
+-- The frame FIFO at the mark
 function backlog(c : chan_t) : boolean;
 begin
-  return fifo_count[c] > 0 & held(c);
+  return part_count[c] = PART_DEPTH;
 end;
 
 function taking_part(c : chan_t) : boolean;
@@ -149,30 +149,115 @@ begin
   return taking_part(c) & !joining[c];
 end;
 
+function silent(c : chan_t) : boolean;
+begin
+  return taking_part(c) & queue_count[c] = 0 & empty_before[c] = SILENT_RUN;
+end;
+
 function idle(c : chan_t) : boolean;
 begin
-  return fifo_count[c] = 0 & !out_valid[c] & queue_count[c] = 0;
+  return part_count[c] = 0 & queue_count[c] = 0;
+end;
+
+function drained() : boolean;
+begin
+  return forall c : chan_t do idle(c) endforall;
 end;
 
 -- A link's tags rise. With nothing of the channel in flight, only a channel
 -- in step has a past tag that matters, and that is the last merged one.
 function newer_than_channel(c : chan_t; t : tag_t) : boolean;
 begin
-  if fifo_count[c] > 0 then
-    return t > fifo[c][fifo_count[c] - 1];
-  elsif out_valid[c] then
-    return t > out_rec[c].tag;
+  if part_count[c] > 0 then
+    return t > part[c][part_count[c] - 1].tag;
   elsif queue_count[c] > 0 then
     return t > queue[c][queue_count[c] - 1].tag;
-  elsif in_step(c) & last_valid then
+  elsif in_step(c) & last_valid & !passed[c] then
     return t > last_tag;
   endif;
   return true;
 end;
 
-function drained() : boolean;
+-- Arrival skew under STALL_LIMIT: a frame is newer than every frame that
+-- reached any link's pins STALL_LIMIT or more cycles before it.
+function above_floor(t : tag_t) : boolean;
 begin
-  return forall c : chan_t do idle(c) endforall;
+  return !floor_valid | t > floor_tag;
+end;
+
+-- The partition must push its oldest record once that record is
+-- LATENCY + RESTART cycles past its pins and the queue has had room for
+-- RESTART + 1 cycles, this one included. Before that it may hold it.
+function must_push(c : chan_t) : boolean;
+begin
+  return part_count[c] > 0 & ready[c] & room_before[c] = RESTART
+         & part[c][0].age = LATENCY + RESTART;
+end;
+
+-- Choices of a core cycle, one digit a channel
+function offer_of(offer : 0..OFFER_CHOICES-1; c : chan_t) : 0..WINDOW;
+var
+  rest : 0..OFFER_CHOICES-1;
+begin
+  rest := offer;
+  for i : chan_t do
+    if i < c then
+      rest := rest / OFFERS;
+    endif;
+  endfor;
+  return rest % OFFERS;
+end;
+
+function push_of(push : 0..PUSH_CHOICES-1; c : chan_t) : 0..2;
+var
+  rest : 0..PUSH_CHOICES-1;
+begin
+  rest := push;
+  for i : chan_t do
+    if i < c then
+      rest := rest / 3;
+    endif;
+  endfor;
+  return rest % 3;
+end;
+
+-- Traffic that goes on keeps the quiet count low. Past that, a scenario
+-- lets the links resume only where its case arises, until traffic settles.
+function scenario_allows() : boolean;
+begin
+  if !started | settled | quiet_count <= LATENCY + RESTART then
+    return true;
+  endif;
+  switch SCENARIO
+    case RESUME_AT_LIMIT:
+      return quiet_count + LATENCY + RESTART >= QUIET_TIME
+             & quiet_count <= QUIET_TIME;
+    case RESUME_RING_FULL:
+      return quiet_count < QUIET_TIME
+             | (ring_full
+                & exists c : chan_t do
+                    queue_count[c] > 0 & queue[c][0].tail
+                  endexists);
+  endswitch;
+  return true;
+end;
+
+function may_deliver(c : chan_t; offered : 0..WINDOW) : boolean;
+begin
+  if offered = 0 then
+    return true;
+  endif;
+  return link_locked[c] & !common_pause & !stopped
+         & part_count[c] < PART_DEPTH & scenario_allows()
+         & newer_than_channel(c, offered - 1) & above_floor(offered - 1);
+end;
+
+function may_push(c : chan_t; action : 0..2) : boolean;
+begin
+  if action = 0 then
+    return !must_push(c);
+  endif;
+  return part_count[c] > 0 & ready[c] & (action = 2 | !rekey_seen[c]);
 end;
 
 
@@ -190,138 +275,96 @@ begin
 end;
 
 
--- Link premise
+-- Relative tags
 
-function any_quiet() : boolean;
+procedure lower(var low : 0..WINDOW; t : tag_t);
 begin
-  return exists c : chan_t do quiet[c] endexists;
-end;
-
-procedure lift_floor(t : tag_t);
-begin
-  if !floor_valid | t > floor_tag then
-    floor_valid := true;
-    floor_tag := t;
+  if t < low then
+    low := t;
   endif;
 end;
 
--- The newest tag in the block
-procedure raise_floor();
+-- Shift every tag down so that the oldest live tag is 0. A floor below
+-- every live tag no longer limits a new one.
+--
+-- Every frame to come is above the floor. So a recent tag at or below it
+-- is dropped, and with no record in the block at or below the floor, the
+-- last merged tag is raised to the floor, which changes no compare to come.
+-- Without this the window would have to hold the gap between them.
+procedure normalize();
+var
+  low   : 0..WINDOW;
+  below : boolean;
 begin
+  if floor_valid then
+    below := false;
+    for c : chan_t do
+      for i : 0..STALL_LIMIT-2 do
+        if !isundefined(recent[c][i]) then
+          if recent[c][i] <= floor_tag then
+            undefine recent[c][i];
+          endif;
+        endif;
+      endfor;
+      for i : 0..PART_DEPTH-1 do
+        if i < part_count[c] then
+          below := below | part[c][i].tag <= floor_tag;
+        endif;
+      endfor;
+      for i : 0..QUEUE_DEPTH-1 do
+        if i < queue_count[c] then
+          below := below | queue[c][i].tag <= floor_tag;
+        endif;
+      endfor;
+    endfor;
+    if last_valid & !below & last_tag < floor_tag then
+      last_tag := floor_tag;
+    endif;
+  endif;
+
+  low := WINDOW;
   for c : chan_t do
-    for i : 0..FIFO_DEPTH-1 do
-      if i < fifo_count[c] then
-        lift_floor(fifo[c][i]);
+    for i : 0..PART_DEPTH-1 do
+      if i < part_count[c] then
+        lower(low, part[c][i].tag);
       endif;
     endfor;
-    if out_valid[c] then
-      lift_floor(out_rec[c].tag);
-    endif;
     for i : 0..QUEUE_DEPTH-1 do
       if i < queue_count[c] then
-        lift_floor(queue[c][i].tag);
+        lower(low, queue[c][i].tag);
+      endif;
+    endfor;
+    for i : 0..STALL_LIMIT-2 do
+      if !isundefined(recent[c][i]) then
+        lower(low, recent[c][i]);
       endif;
     endfor;
   endfor;
   if last_valid then
-    lift_floor(last_tag);
+    lower(low, last_tag);
   endif;
-end;
-
--- Records that were discarded no longer hold the floor up
-procedure trim_floor();
-var
-  floor : tag_t;
-begin
-  if floor_valid then
-    floor := floor_tag;
+  if floor_valid & (low = WINDOW | floor_tag < low) then
     floor_valid := false;
     undefine floor_tag;
-    raise_floor();
-    if floor_valid & floor < floor_tag then
-      floor_tag := floor;
-    endif;
-  endif;
-end;
-
--- A frame reaches its queue within 16 cycles unless a full queue holds it,
--- so the count comes near its limit only with nothing else on its way, and
--- runs out only once every frame from before then has arrived.
-function may_come_near() : boolean;
-begin
-  return forall c : chan_t do on_its_way(c) -> held(c) endforall;
-end;
-
-function may_run_out() : boolean;
-begin
-  return forall c : chan_t do early[c] -> held(c) endforall;
-end;
-
--- Order across a quiet period needs an arrival skew under 256 cycles. So a
--- frame that comes once the count is near its limit, and until the channels
--- passed over while quiet are merged again, is newer than the floor taken
--- then, less the records discarded since. The first link to resume also
--- waits 16 cycles after the tail reached its queues. RESUME_CLEAR keeps the
--- links from resuming while the count is near its limit, and TAIL_MERGED
--- keeps the first one waiting until every queue is empty.
-function may_deliver(t : tag_t) : boolean;
-begin
-  if floor_valid & t <= floor_tag then
-    return false;
-  endif;
-  if !any_quiet() then
-    return !RESUME_CLEAR | quiet_count != NEAR_LIMIT;
-  endif;
-  return resumed
-         | (quiet_count >= PAST_16
-            & forall c : chan_t do
-                !on_its_way(c) & (!TAIL_MERGED | queue_count[c] = 0)
-              endforall);
-end;
-
-
--- Relative tags
-
--- Shift every tag down so that the oldest live tag is 0
-procedure normalize();
-var
-  low : 0..WINDOW;
-begin
-  low := WINDOW;
-  for c : chan_t do
-    for i : 0..FIFO_DEPTH-1 do
-      if i < fifo_count[c] & fifo[c][i] < low then
-        low := fifo[c][i];
-      endif;
-    endfor;
-    if out_valid[c] & out_rec[c].tag < low then
-      low := out_rec[c].tag;
-    endif;
-    for i : 0..QUEUE_DEPTH-1 do
-      if i < queue_count[c] & queue[c][i].tag < low then
-        low := queue[c][i].tag;
-      endif;
-    endfor;
-  endfor;
-  if last_valid & last_tag < low then
-    low := last_tag;
   endif;
   if low = WINDOW | low = 0 then
     return;
   endif;
 
   for c : chan_t do
-    for i : 0..FIFO_DEPTH-1 do
-      if i < fifo_count[c] then
-        fifo[c][i] := fifo[c][i] - low;
+    for i : 0..PART_DEPTH-1 do
+      if i < part_count[c] then
+        part[c][i].tag := part[c][i].tag - low;
       endif;
     endfor;
-    if out_valid[c] then
-      out_rec[c].tag := out_rec[c].tag - low;
-    endif;
     for i : 0..QUEUE_DEPTH-1 do
       if i < queue_count[c] then
         queue[c][i].tag := queue[c][i].tag - low;
+      endif;
+    endfor;
+    for i : 0..STALL_LIMIT-2 do
+      if !isundefined(recent[c][i]) then
+        recent[c][i] := recent[c][i] - low;
       endif;
     endfor;
   endfor;
@@ -329,12 +372,7 @@ begin
     last_tag := last_tag - low;
   endif;
   if floor_valid then
-    if floor_tag < low then
-      floor_valid := false;
-      undefine floor_tag;
-    else
-      floor_tag := floor_tag - low;
-    endif;
+    floor_tag := floor_tag - low;
   endif;
 end;
 
@@ -344,62 +382,50 @@ end;
 startstate "core reset"
 begin
   for c : chan_t do
-    link_locked[c] := false;
-    undefine fifo[c];
-    fifo_count[c] := 0;
+    link_locked[c] := FIXED_LINKS;
+    undefine recent[c];
+    undefine part[c];
+    part_count[c] := 0;
     rekey_seen[c] := true;
-    out_valid[c] := false;
-    undefine out_rec[c];
-    chan_en[c] := false;
+    room_before[c] := 0;
+    chan_en[c] := FIXED_LINKS;
     left[c] := false;
     joining[c] := true;
     ready[c] := false;
     undefine queue[c];
     queue_count[c] := 0;
+    empty_before[c] := 0;
     stall_timer[c] := 0;
-    quiet[c] := false;
     passed[c] := false;
-    early[c] := false;
   endfor;
+  floor_valid := false;
+  undefine floor_tag;
   started := false;
   start_timer := 0;
+  quiet_count := 0;
   ring_full := false;
   last_valid := false;
   undefine last_tag;
   undefine last_chan;
   order_fault := false;
-  quiet_count := COUNTING;
   event_taken := false;
   common_pause := false;
   settled := false;
   stopped := false;
-  resumed := false;
-  floor_valid := false;
-  undefine floor_tag;
+  since_stop := 0;
+  held := false;
+  undefine held_chan;
+  held_silent := 0;
 end;
 
 
--- Links
+-- Link and register events
 
--- One link or register event at most between two core cycles keeps the
--- state count down. The compressor's idle choice still lets the records of
--- the channels line up in every order.
-ruleset c : chan_t; t : tag_t do
-  rule "link delivers a frame"
-    !event_taken & link_locked[c] & fifo_count[c] < FIFO_DEPTH & !common_pause
-    & !stopped & newer_than_channel(c, t) & may_deliver(t)
-  ==>
-  begin
-    event_taken := true;
-    resumed := any_quiet();
-    fifo[c][fifo_count[c]] := t;
-    fifo_count[c] := fifo_count[c] + 1;
-  end;
-endruleset;
-
+-- One event at most between two core cycles keeps the state count down.
+-- Frames are not events: every link may deliver one in each core cycle.
 ruleset c : chan_t do
   rule "link loses lock"
-    !event_taken & link_locked[c] & !settled
+    !event_taken & link_locked[c] & !settled & !FIXED_LINKS
   ==>
   begin
     event_taken := true;
@@ -407,18 +433,35 @@ ruleset c : chan_t do
   end;
 
   rule "link locks"
-    !event_taken & !link_locked[c] & !settled
+    !event_taken & !link_locked[c] & !settled & !FIXED_LINKS
   ==>
   begin
     event_taken := true;
     link_locked[c] := true;
+  end;
+
+  rule "CHAN_EN set"
+    !event_taken & !chan_en[c] & !settled & !FIXED_LINKS
+  ==>
+  begin
+    event_taken := true;
+    chan_en[c] := true;
+  end;
+
+  rule "CHAN_EN cleared"
+    !event_taken & chan_en[c] & !settled & !FIXED_LINKS
+  ==>
+  begin
+    event_taken := true;
+    chan_en[c] := false;
   end;
 endruleset;
 
 -- A pause that begins over a backlog can still remove a lagging channel, so
 -- the checked pause begins only while no channel reports one.
 rule "all links pause"
-  !event_taken & !common_pause & forall c : chan_t do !backlog(c) endforall
+  !event_taken & !common_pause & !stopped
+  & forall c : chan_t do !backlog(c) endforall
 ==>
 begin
   event_taken := true;
@@ -433,29 +476,8 @@ begin
   common_pause := false;
 end;
 
-
--- Registers and ring
-
-ruleset c : chan_t do
-  rule "CHAN_EN set"
-    !event_taken & !chan_en[c] & !settled
-  ==>
-  begin
-    event_taken := true;
-    chan_en[c] := true;
-  end;
-
-  rule "CHAN_EN cleared"
-    !event_taken & chan_en[c] & !settled
-  ==>
-  begin
-    event_taken := true;
-    chan_en[c] := false;
-  end;
-endruleset;
-
 rule "ring fills or frees"
-  !event_taken & !settled
+  !event_taken & !settled & RING_EVENTS
 ==>
 begin
   event_taken := true;
@@ -467,7 +489,7 @@ end;
 -- go on delivering frames or stop for good, which is decided here so that a
 -- run of the first kind cannot turn into one of the second.
 rule "traffic settles"
-  !event_taken & !settled
+  !event_taken & !settled & !common_pause
 ==>
 begin
   event_taken := true;
@@ -482,103 +504,92 @@ begin
   event_taken := true;
   settled := true;
   stopped := true;
+  common_pause := false;
   ring_full := false;
 end;
 
 
 -- One core cycle
 
--- Each channel's compressor may leave its frame for a later cycle (the FIFO
--- crossing latency) and may send a key record where none is forced. choice
--- holds one base-3 digit a channel. The quiet count has no length here.
--- With advance it moves on by one step in this cycle: past 16, then near
--- its limit (the quiet time, or 256 while a channel is quiet), and then it
--- runs out.
-ruleset choice : 0..CHOICES-1; advance : boolean do
+-- offer holds one digit a link in base WINDOW + 1: 0 for no frame at the
+-- pins, 1 + t for a frame with tag t. push holds one base-3 digit a
+-- channel: hold the partition's oldest record, or push it as a delta or as
+-- a key record.
+ruleset offer : 0..OFFER_CHOICES-1; push : 0..PUSH_CHOICES-1 do
 rule "core cycle"
-  !advance
-  | (QUIET_CHANNELS & started & quiet_count = COUNTING)
-  | (quiet_count = PAST_16 & may_come_near())
-  | (quiet_count = NEAR_LIMIT & may_run_out())
+  forall c : chan_t do
+    may_deliver(c, offer_of(offer, c)) & may_push(c, push_of(push, c))
+  endforall
 ==>
 var
-  action      : array [chan_t] of action_t;
   taking      : array [chan_t] of boolean;
-  waited      : array [chan_t] of boolean;
   head        : array [chan_t] of boolean;
   pressure    : array [chan_t] of boolean;
+  quiet       : array [chan_t] of boolean;
+  waited      : array [chan_t] of boolean;
+  arrived     : array [chan_t] of boolean;
+  incoming    : array [chan_t] of rec_t;
+  delivered   : array [chan_t] of 0..WINDOW;
   discarded   : boolean;
   all_heads   : boolean;
   any_waited  : boolean;
+  any_silent  : boolean;
+  silent_now  : 0..NCHAN;
+  marking     : boolean;
   pick        : chan_t;
+  may_pop     : boolean;
+  activity    : boolean;
   backed      : boolean;
   some_lock   : boolean;
   all_lock    : boolean;
-  arrived     : array [chan_t] of boolean;
-  incoming    : array [chan_t] of rec_t;
-  rest        : 0..CHOICES-1;
-  activity    : boolean;
-  count       : count_t;
-  runs_out    : boolean;
-  past_16     : boolean;
-  quiet_end   : boolean;
+  floor       : 0..WINDOW;
 begin
-  rest := choice;
   for c : chan_t do
-    switch rest % 3
-      case 0: action[c] := IDLE;
-      case 1: action[c] := DELTA;
-      else    action[c] := KEY;
-    endswitch;
-    rest := rest / 3;
-  endfor;
-
-  for c : chan_t do
+    delivered[c] := offer_of(offer, c);
     taking[c] := taking_part(c);
     head[c] := queue_count[c] > 0;
     pressure[c] := head[c] & backlog(c);
+    quiet[c] := silent(c);
     if !taking[c] then
       joining[c] := true;
-      quiet[c] := false;
       passed[c] := false;
     endif;
-    waited[c] := taking[c] & (WAIT_QUIET | !quiet[c]);
   endfor;
 
-  -- Quiet count restarts after a record reaches a queue or a backlog
+  -- Tail records
   activity := exists c : chan_t do taking[c] & backlog(c) endexists;
-  count := quiet_count;
-  runs_out := advance & count = NEAR_LIMIT;
-  if advance & count < NEAR_LIMIT then
-    count := count + 1;
+  marking := started & quiet_count >= QUIET_TIME;
+  if marking then
+    for c : chan_t do
+      for i : 0..QUEUE_DEPTH-1 do
+        if i < queue_count[c] then
+          queue[c][i].tail := true;
+        endif;
+      endfor;
+    endfor;
   endif;
-  past_16 := count >= PAST_16;
 
-  -- Partition output register and compressor
+  -- Partition push
   for c : chan_t do
-    arrived[c] := out_valid[c] & ready[c];
-    if arrived[c] then
-      assert queue_count[c] < QUEUE_DEPTH "record into a full queue";
-      incoming[c] := out_rec[c];
-      out_valid[c] := false;
-      undefine out_rec[c];
-      activity := true;
-    endif;
-    if !out_valid[c] & fifo_count[c] > 0 & action[c] != IDLE then
+    arrived[c] := false;
+    if push_of(push, c) != 0 then
       if chan_en[c] then
-        out_rec[c].tag := fifo[c][0];
-        out_rec[c].key := action[c] = KEY | rekey_seen[c];
-        out_valid[c] := true;
+        assert queue_count[c] < QUEUE_DEPTH "record into a full queue";
+        arrived[c] := true;
+        incoming[c].tag := part[c][0].tag;
+        incoming[c].key := push_of(push, c) = 2;
+        incoming[c].tail := false;
+        activity := true;
       else
         assert !taking_part(c) "frame dropped while its channel takes part";
       endif;
-      for i : 0..FIFO_DEPTH-1 do
-        if i + 1 < fifo_count[c] then
-          fifo[c][i] := fifo[c][i+1];
+      for i : 0..PART_DEPTH-1 do
+        if i + 1 < part_count[c] then
+          part[c][i] := part[c][i+1];
         endif;
       endfor;
-      fifo_count[c] := fifo_count[c] - 1;
-      undefine fifo[c][fifo_count[c]];
+      part_count[c] := part_count[c] - 1;
+      undefine part[c][part_count[c]];
     endif;
   endfor;
 
@@ -595,7 +606,6 @@ begin
     for c : chan_t do
       if taking[c] & joining[c] & head[c] then
         if !queue[c][0].key | not_after_last(queue[c][0].tag, c) then
-          assert !passed[c] "record lost after a quiet period";
           pop_head(c);
           discarded := true;
         endif;
@@ -603,13 +613,20 @@ begin
     endfor;
   endif;
 
-  -- Pick and pop
+  -- Pick and pop. A silent channel is not waited for, but then only a tail
+  -- record may be popped.
   all_heads := true;
   any_waited := false;
+  any_silent := false;
+  silent_now := 0;
   for c : chan_t do
+    waited[c] := taking[c] & (!quiet[c] | !TAIL_RULE);
     if waited[c] then
       any_waited := true;
       all_heads := all_heads & head[c];
+    elsif taking[c] then
+      any_silent := true;
+      silent_now := silent_now + 1;
     endif;
   endfor;
   if started & !discarded & !ring_full & any_waited & all_heads then
@@ -623,79 +640,96 @@ begin
         endif;
       endif;
     endfor;
+    may_pop := !any_silent | queue[pick][0].tail | PAST_SILENT;
 
-    if last_valid then
-      assert queue[pick][0].tag > last_tag
-             | (queue[pick][0].tag = last_tag & pick > last_chan)
-             "merged out of order";
-      if not_after_last(queue[pick][0].tag, pick) then
-        order_fault := true;
+    if may_pop then
+      if last_valid then
+        assert queue[pick][0].tag > last_tag
+               | (queue[pick][0].tag = last_tag & pick > last_chan)
+               "merged out of order";
+        if not_after_last(queue[pick][0].tag, pick) then
+          order_fault := true;
+        endif;
       endif;
+      if joining[pick] then
+        assert queue[pick][0].key "join merged a delta";
+        joining[pick] := false;
+      endif;
+      cover "a silent channel's record merged ahead of a head that waited for it"
+        !TAIL_RULE | (held & pick != held_chan);
+      cover "a lagging channel's record merged ahead of a head held by two silent channels"
+        NCHAN < 3 | (held & pick != held_chan & held_silent >= 2);
+      held := false;
+      undefine held_chan;
+      held_silent := 0;
+      for c : chan_t do
+        if quiet[c] & !joining[c] then
+          passed[c] := true;
+        endif;
+      endfor;
+      passed[pick] := false;
+      last_valid := true;
+      last_tag := queue[pick][0].tag;
+      last_chan := pick;
+      pop_head(pick);
+    else
+      held := true;
+      held_chan := pick;
+      held_silent := silent_now;
     endif;
-    if joining[pick] then
-      assert queue[pick][0].key "join merged a delta";
-      joining[pick] := false;
-    endif;
-    passed[pick] := false;
-    last_valid := true;
-    last_tag := queue[pick][0].tag;
-    last_chan := pick;
-    pop_head(pick);
   endif;
 
   -- Queue write
   for c : chan_t do
     if arrived[c] then
+      cover "a record pushed as the quiet time runs out joins a tail record"
+        !TAIL_RULE | (quiet_count = QUIET_TIME & head[c] & any_silent);
+      cover "a record pushed behind a tail record while the ring is full"
+        !RING_EVENTS
+        | (ring_full & queue_count[c] > 0 & queue[c][queue_count[c]-1].tail);
       queue[c][queue_count[c]] := incoming[c];
+      queue[c][queue_count[c]].tail := TAIL_SAME_CYCLE & marking;
       queue_count[c] := queue_count[c] + 1;
     endif;
   endfor;
 
-  -- Quiet channels. A record that reaches a quiet channel's queue, or any
-  -- empty queue once the count is past 16, ends quiet for every channel from
-  -- the next cycle, and no channel goes quiet in that cycle.
-  quiet_end := exists c : chan_t do
-                 arrived[c] & (quiet[c] | (EMPTY_END & past_16 & !head[c]))
-               endexists;
+  -- Frames at the pins, ages and the skew floor
   for c : chan_t do
-    if quiet_end then
-      quiet[c] := false;
-    elsif runs_out & taking[c] & (QUIET_HEAD | !head[c]) & !quiet[c]
-          & !arrived[c] then
-      quiet[c] := true;
-      passed[c] := passed[c] | !joining[c];
-      if QUIET_JOIN then
-        joining[c] := true;
+    for i : 0..PART_DEPTH-1 do
+      if i < part_count[c] & part[c][i].age < LATENCY + RESTART then
+        part[c][i].age := part[c][i].age + 1;
+      endif;
+    endfor;
+    if delivered[c] > 0 then
+      part[c][part_count[c]].tag := delivered[c] - 1;
+      part[c][part_count[c]].age := 1;
+      part_count[c] := part_count[c] + 1;
+    endif;
+    if !isundefined(recent[c][STALL_LIMIT-2]) then
+      floor := recent[c][STALL_LIMIT-2];
+      if !floor_valid | floor > floor_tag then
+        floor_valid := true;
+        floor_tag := floor;
       endif;
     endif;
-  endfor;
-  if !any_quiet() then
-    resumed := false;
-  endif;
-
-  -- Quiet count for the next cycle
-  if !started | activity then
-    quiet_count := COUNTING;
-  else
-    quiet_count := count;
-  endif;
-  for c : chan_t do
-    if advance & quiet_count = NEAR_LIMIT & !runs_out then
-      early[c] := on_its_way(c);
-    else
-      early[c] := early[c] & on_its_way(c) & quiet_count = NEAR_LIMIT;
+    for i := STALL_LIMIT-2 to 1 by -1 do
+      if isundefined(recent[c][i-1]) then
+        undefine recent[c][i];
+      else
+        recent[c][i] := recent[c][i-1];
+      endif;
+    endfor;
+    undefine recent[c][0];
+    if delivered[c] > 0 then
+      recent[c][0] := delivered[c] - 1;
     endif;
   endfor;
-  if (advance & quiet_count = NEAR_LIMIT & !runs_out)
-     | (runs_out & exists c : chan_t do passed[c] endexists) then
-    raise_floor();
-  elsif floor_valid then
-    trim_floor();
-  endif;
-  if !(quiet_count = NEAR_LIMIT & !any_quiet())
-     & !exists c : chan_t do passed[c] endexists then
-    floor_valid := false;
-    undefine floor_tag;
+
+  -- Quiet count: cycles since the last active one
+  if !started | activity then
+    quiet_count := 1;
+  elsif quiet_count <= QUIET_TIME then
+    quiet_count := quiet_count + 1;
   endif;
 
   -- Stall timers
@@ -744,15 +778,30 @@ begin
     endif;
   endif;
 
-  -- Rejoin after stall, rekey and ready
+  -- Rejoin after stall, rekey, silent run, room and ready
   for c : chan_t do
     if left[c] & arrived[c] then
       left[c] := false;
     endif;
     rekey_seen[c] := joining[c];
+    if head[c] then
+      empty_before[c] := 0;
+    elsif empty_before[c] < SILENT_RUN then
+      empty_before[c] := empty_before[c] + 1;
+    endif;
+    if !ready[c] then
+      room_before[c] := 0;
+    elsif room_before[c] < RESTART then
+      room_before[c] := room_before[c] + 1;
+    endif;
     ready[c] := queue_count[c] < QUEUE_DEPTH;
   endfor;
 
+  if !stopped | drained() then
+    since_stop := 0;
+  elsif since_stop < DRAIN_BOUND then
+    since_stop := since_stop + 1;
+  endif;
   event_taken := false;
   normalize();
 end;
@@ -774,10 +823,8 @@ invariant "ready counts the queue"
     ready[c] -> queue_count[c] < QUEUE_DEPTH
   endforall;
 
-invariant "a quiet channel has no head"
-  forall c : chan_t do
-    quiet[c] -> queue_count[c] = 0
-  endforall;
+invariant "the tail is merged within the drain bound once the links stop"
+  !DRAIN_CHECK | !stopped | drained() | since_stop < DRAIN_BOUND;
 
 liveness "queues drain and channels join once traffic settles"
   !PROGRESS_CHECK | !settled | stopped

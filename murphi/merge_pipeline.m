@@ -7,8 +7,9 @@ const
   PICK_BITS      : 3;
   FULL_BITS      : 4;
   QUEUE_DEPTH    : 2;
-  QUIET_CHANNELS : true;  -- false: the quiet count never runs out
-  QUIET_HEAD     : false; -- a channel with a head goes quiet
+  SILENT_RUN     : 1;
+  TAIL_RECORDS   : true;  -- false: the quiet time never runs out
+  PAST_SILENT    : false; -- a non-tail head is popped past a silent channel
   OFFERS         : WINDOW + 1;
   CHOICES        : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
   EVENTS         : NCHAN + 3;
@@ -19,8 +20,9 @@ type
   diff_t   : -8..7;
   offer_t  : 0..OFFERS-1;
   rec_t    : record
-               tag : tag_t;
-               key : boolean;
+               tag  : tag_t;
+               key  : boolean;
+               tail : boolean;
              end;
 
 var
@@ -32,11 +34,10 @@ var
   -- top
   member      : array [chan_t] of boolean;  -- enabled and locked
   joining     : array [chan_t] of boolean;
-  quiet       : array [chan_t] of boolean;
-  passed      : array [chan_t] of boolean;  -- quiet in step, not merged since
   ready       : array [chan_t] of boolean;
   queue       : array [chan_t] of array [0..QUEUE_DEPTH-1] of rec_t;
   queue_count : array [chan_t] of 0..QUEUE_DEPTH;
+  empty_before : array [chan_t] of 0..SILENT_RUN;
   ring_full   : boolean;
   last_valid  : boolean;
   last_tag    : tag_t;
@@ -44,6 +45,9 @@ var
 
   -- checker
   was_waiting : array [chan_t] of boolean;
+  passed      : array [chan_t] of boolean;  -- in step, passed while silent
+  pass_tag    : array [chan_t] of tag_t;    -- its next record is newer
+  premise_met : boolean;
 
 
 -- Tag compares
@@ -96,6 +100,11 @@ begin
   return member[c] & !joining[c];
 end;
 
+function silent(c : chan_t) : boolean;
+begin
+  return member[c] & queue_count[c] = 0 & empty_before[c] = SILENT_RUN;
+end;
+
 function idle(c : chan_t) : boolean;
 begin
   return !out_valid[c] & queue_count[c] = 0;
@@ -109,6 +118,8 @@ begin
     return t > out_rec[c].tag;
   elsif queue_count[c] > 0 then
     return t > queue[c][queue_count[c] - 1].tag;
+  elsif passed[c] then
+    return t > pass_tag[c];
   elsif in_step(c) & last_valid then
     return t > last_tag;
   endif;
@@ -116,39 +127,20 @@ begin
 end;
 
 
--- The count is past 16 once it runs out, so a record that reaches an
--- empty queue then ends quiet. The count running out changes something
--- only where a channel without a head receives no record, and no record
--- reaches a quiet channel or an empty queue. The links do not resume in
--- that cycle, as in the message model's premise.
-function may_go_quiet() : boolean;
-begin
-  return exists c : chan_t do
-           member[c] & !quiet[c] & (QUIET_HEAD | queue_count[c] = 0)
-           & !(out_valid[c] & ready[c])
-         endexists
-         & !exists c : chan_t do
-              out_valid[c] & ready[c] & (quiet[c] | queue_count[c] = 0)
-            endexists;
-end;
+-- Offers
 
--- A quiet channel's link resumes after the arrival skew has run out, so its
--- next record is newer than every record in the block.
-function newest_in_block(t : tag_t) : boolean;
+-- A record that the partition loads while its queue is empty reached the
+-- pins too late to be older than a tail record. The message model checks
+-- that from the times, and here it is taken as given.
+function after_tail(t : tag_t; marking : boolean) : boolean;
 begin
-  if last_valid & t <= last_tag then
-    return false;
-  endif;
   return forall c : chan_t do
-           (!out_valid[c] | t > out_rec[c].tag)
-           & forall i : 0..QUEUE_DEPTH-1 do
-               i < queue_count[c] -> t > queue[c][i].tag
-             endforall
+           forall i : 0..QUEUE_DEPTH-1 do
+             (i < queue_count[c] & (marking | queue[c][i].tail))
+             -> t > queue[c][i].tag
+           endforall
          endforall;
 end;
-
-
--- Offers
 
 function offer_of(choice : 0..CHOICES-1; c : chan_t) : offer_t;
 var
@@ -165,7 +157,7 @@ end;
 
 -- An offer is taken only when the output register loads, and carries a
 -- newer tag.
-function offer_allowed(c : chan_t; offer : offer_t) : boolean;
+function offer_allowed(c : chan_t; offer : offer_t; marking : boolean) : boolean;
 begin
   if offer = 0 then
     return true;
@@ -173,7 +165,7 @@ begin
   if out_valid[c] & !ready[c] then
     return false;
   endif;
-  if quiet[c] & !newest_in_block(offer - 1) then
+  if queue_count[c] = 0 & !after_tail(offer - 1, marking) then
     return false;
   endif;
   return newer_than_channel(c, offer - 1);
@@ -191,6 +183,32 @@ begin
   endfor;
   queue_count[c] := queue_count[c] - 1;
   undefine queue[c][queue_count[c]];
+end;
+
+
+-- Silent channels passed by a pop
+
+-- The Tail argument makes a silent channel's next record newer than a tail
+-- record that passes it, and that covers a record already in its output
+-- register, which reached the pins after the channel's queue was empty. A
+-- run in which it is not is outside the premise and is not followed. A
+-- non-tail head that passes has no such bound, and the channel's next record
+-- is only newer than its own last.
+procedure pass(pick : chan_t; tail : boolean);
+begin
+  for c : chan_t do
+    if c != pick & in_step(c) & silent(c) then
+      if tail then
+        if out_valid[c] & out_rec[c].tag <= queue[pick][0].tag then
+          premise_met := false;
+        endif;
+        pass_tag[c] := queue[pick][0].tag;
+      elsif !passed[c] & last_valid then
+        pass_tag[c] := last_tag;
+      endif;
+      passed[c] := true;
+    endif;
+  endfor;
 end;
 
 
@@ -214,6 +232,11 @@ begin
   if last_valid & last_tag < low then
     low := last_tag;
   endif;
+  for c : chan_t do
+    if passed[c] & pass_tag[c] < low then
+      low := pass_tag[c];
+    endif;
+  endfor;
   if low = WINDOW | low = 0 then
     return;
   endif;
@@ -231,6 +254,11 @@ begin
   if last_valid then
     last_tag := last_tag - low;
   endif;
+  for c : chan_t do
+    if passed[c] then
+      pass_tag[c] := pass_tag[c] - low;
+    endif;
+  endfor;
 end;
 
 
@@ -244,13 +272,15 @@ begin
     rekey_seen[c] := true;
     member[c] := false;
     joining[c] := true;
-    quiet[c] := false;
-    passed[c] := false;
     ready[c] := false;
     undefine queue[c];
     queue_count[c] := 0;
+    empty_before[c] := 0;
     was_waiting[c] := false;
+    passed[c] := false;
+    undefine pass_tag[c];
   endfor;
+  premise_met := true;
   ring_full := false;
   last_valid := false;
   undefine last_tag;
@@ -264,14 +294,15 @@ end;
 -- offer 1 + tag is a record, a key exactly when the partition sees
 -- cfg_rekey. event 0 changes nothing, event
 -- c + 1 turns channel c in or out of the merge (lock or CHAN_EN), event
--- NCHAN + 1 fills or frees the ring, and event NCHAN + 2 is the quiet count
--- reaching its limit in this cycle, which the model lets happen in any cycle.
+-- NCHAN + 1 fills or frees the ring, and event NCHAN + 2 is a cycle at
+-- least a quiet time after the last active one. The model has no quiet
+-- time and lets that happen in any cycle.
 ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1 do
 rule "core cycle"
-  forall c : chan_t do offer_allowed(c, offer_of(choice, c)) endforall
-  & (event != NCHAN + 2
-     | (QUIET_CHANNELS & may_go_quiet()
-        & forall c : chan_t do offer_of(choice, c) = 0 endforall))
+  forall c : chan_t do
+    offer_allowed(c, offer_of(choice, c), event = NCHAN + 2)
+  endforall
+  & (event != NCHAN + 2 | TAIL_RECORDS)
 ==>
 var
   offer      : array [chan_t] of offer_t;
@@ -284,7 +315,7 @@ var
   discarded  : boolean;
   all_heads  : boolean;
   any_waited : boolean;
-  quiet_end  : boolean;
+  any_silent : boolean;
   pick       : chan_t;
 begin
   for c : chan_t do
@@ -297,13 +328,24 @@ begin
     head[c] := queue_count[c] > 0;
     before[c] := queue_count[c];
     popped[c] := false;
+    waited[c] := taking[c] & !silent(c);
     if !taking[c] then
       joining[c] := true;
-      quiet[c] := false;
       passed[c] := false;
+      undefine pass_tag[c];
     endif;
-    waited[c] := taking[c] & !quiet[c];
   endfor;
+
+  -- Tail records
+  if event = NCHAN + 2 then
+    for c : chan_t do
+      for i : 0..QUEUE_DEPTH-1 do
+        if i < queue_count[c] then
+          queue[c][i].tail := true;
+        endif;
+      endfor;
+    endfor;
+  endif;
 
   -- A record waiting a cycle ago has reached the queue
   for c : chan_t do
@@ -332,18 +374,21 @@ begin
     endif;
   endfor;
 
-  -- Pick on the low tag bits and pop in the same cycle. Quiet channels are
-  -- not waited for.
+  -- Pick on the low tag bits and pop in the same cycle. A silent channel is
+  -- not waited for, but then only a tail record may be popped.
   all_heads := true;
   any_waited := false;
+  any_silent := false;
   for c : chan_t do
     if waited[c] then
       any_waited := true;
       all_heads := all_heads & head[c];
+    elsif taking[c] then
+      any_silent := true;
     endif;
   endfor;
+  undefine pick;
   if !discarded & !ring_full & any_waited & all_heads then
-    undefine pick;
     for c : chan_t do
       if waited[c] then
         if isundefined(pick) then
@@ -358,7 +403,10 @@ begin
         assert truly_before(pick, c) "pick differs from the tag order";
       endif;
     endfor;
-
+  endif;
+  if !isundefined(pick)
+     & (!any_silent | queue[pick][0].tail | PAST_SILENT) then
+    pass(pick, queue[pick][0].tail);
     if last_valid then
       assert queue[pick][0].tag > last_tag
              | (queue[pick][0].tag = last_tag & pick > last_chan)
@@ -369,30 +417,13 @@ begin
       joining[pick] := false;
     endif;
     passed[pick] := false;
+    undefine pass_tag[pick];
     last_valid := true;
     last_tag := queue[pick][0].tag;
     last_chan := pick;
     pop_head(pick);
     popped[pick] := true;
   endif;
-
-  -- A record that reaches a quiet channel's queue, or an empty queue while
-  -- a channel is quiet, ends quiet for every channel. Otherwise, when the
-  -- count runs out, each channel without a head that receives no record goes
-  -- quiet and stays in step.
-  quiet_end := exists c : chan_t do quiet[c] endexists
-               & exists c : chan_t do
-                   transfer[c] & (quiet[c] | !head[c])
-                 endexists;
-  for c : chan_t do
-    if quiet_end then
-      quiet[c] := false;
-    elsif event = NCHAN + 2 & taking[c] & (QUIET_HEAD | !head[c])
-          & !transfer[c] then
-      quiet[c] := true;
-      passed[c] := passed[c] | !joining[c];
-    endif;
-  endfor;
 
   -- Record moves on rec_valid and rec_ready, and the output register reloads
   for c : chan_t do
@@ -406,8 +437,12 @@ begin
     endif;
     if offer[c] > 0 then
       out_rec[c].key := rekey_seen[c];
+      out_rec[c].tail := false;
       out_rec[c].tag := offer[c] - 1;
       out_valid[c] := true;
+      if passed[c] & out_rec[c].tag <= pass_tag[c] then
+        premise_met := false;
+      endif;
     endif;
   endfor;
 
@@ -418,6 +453,11 @@ begin
       assert ready[c] "queue pushed and popped in one cycle went not ready";
     endif;
     rekey_seen[c] := joining[c];
+    if head[c] then
+      empty_before[c] := 0;
+    elsif empty_before[c] < SILENT_RUN then
+      empty_before[c] := empty_before[c] + 1;
+    endif;
   endfor;
 
   -- Lock, enable and ring changes seen from the next cycle
@@ -434,14 +474,12 @@ endruleset;
 
 -- Properties
 
+assume "a silent channel's record is newer than a tail record that passes it"
+  premise_met;
+
 invariant "ready counts the queue"
   forall c : chan_t do
     ready[c] -> queue_count[c] < QUEUE_DEPTH
-  endforall;
-
-invariant "a quiet channel has no head"
-  forall c : chan_t do
-    quiet[c] -> queue_count[c] = 0
   endforall;
 
 invariant "an idle channel in step was merged last"

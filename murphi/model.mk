@@ -6,24 +6,33 @@ MODEL_LIMIT   ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
-MODEL_RUNS := merge_messages merge_messages_window3 merge_pipeline \
-              merge_pipeline_three merge_pipeline_bound merge_pipeline_three_bound
+MODEL_RUNS := merge_messages merge_messages_window3 merge_messages_three \
+              merge_pipeline merge_pipeline_tail merge_pipeline_three \
+              merge_pipeline_bound merge_pipeline_three_bound
 
-# Tail rule: the faults put into the models, and the two findings against
-# the premise that the specification gives for order across a quiet period
-MODEL_TAIL_RUNS := merge_messages_wait_quiet merge_messages_quiet_join \
-                   merge_messages_quiet_head merge_messages_no_empty_end \
-                   merge_pipeline_quiet_head \
-                   merge_messages_resume_near_limit merge_messages_tail_queued
+# Tail rule: the three cases found against the rule before it, each run with
+# its scenario and then with a fault that the scenario must reach
+MODEL_TAIL_RUNS := merge_messages_resume_at_limit \
+                   merge_messages_resume_at_limit_same_cycle \
+                   merge_messages_tail_behind_full_ring \
+                   merge_messages_tail_behind_full_ring_past_silent \
+                   merge_messages_three_past_silent
 MODEL_RUNS += $(MODEL_TAIL_RUNS)
 
+# Faults put into the Tail rule, and the drain bound one cycle short
+MODEL_FAULT_RUNS := merge_messages_tail_same_cycle merge_messages_no_silent_run \
+                    merge_messages_no_margin merge_messages_past_silent \
+                    merge_messages_no_tail_rule merge_messages_drain_bound \
+                    merge_pipeline_past_silent
+MODEL_RUNS += $(MODEL_FAULT_RUNS)
+
 # Speed grade 2's pick on registered order bits, with its stall for a new head
-MODEL_GRADE2_RUNS := merge_pipeline_grade2 merge_pipeline_grade2_no_quiet \
+MODEL_GRADE2_RUNS := merge_pipeline_grade2 merge_pipeline_grade2_tail \
                      merge_pipeline_grade2_three \
                      merge_pipeline_grade2_bound merge_pipeline_grade2_three_bound \
                      merge_pipeline_grade2_stale merge_pipeline_grade2_no_stall \
                      merge_pipeline_grade2_stale_after_pop \
-                     merge_pipeline_grade2_quiet_head
+                     merge_pipeline_grade2_past_silent
 MODEL_RUNS += $(MODEL_GRADE2_RUNS)
 
 # The bound runs widen the tag window one past the exact range of the pick,
@@ -40,31 +49,53 @@ MODEL_EXPECT_merge_pipeline_grade2_stale           := pick differs from the tag 
 MODEL_EXPECT_merge_pipeline_grade2_no_stall        := pick differs from the tag order
 MODEL_EXPECT_merge_pipeline_grade2_stale_after_pop := pick differs from the tag order
 
-# Each fault put into the Tail rule must be found: the merge waiting for a
-# quiet channel, a quiet channel out of step that joins when quiet ends, a
-# channel with a head going quiet, and quiet ended only by a quiet channel's
-# record.
-MODEL_EXPECT_merge_messages_wait_quiet        := "the tail is merged once the links stop" violated
-MODEL_EXPECT_merge_messages_quiet_join        := record lost after a quiet period
-MODEL_EXPECT_merge_messages_quiet_head        := "a quiet channel has no head" failed
-MODEL_EXPECT_merge_messages_no_empty_end      := merged out of order
-MODEL_EXPECT_merge_pipeline_quiet_head        := "a quiet channel has no head" failed
-MODEL_EXPECT_merge_pipeline_grade2_quiet_head := "a quiet channel has no head" failed
+# Each scenario breaks the order once its fault is put in: a record pushed as
+# the quiet time runs out taken for a tail record, and a head that is not a
+# tail record popped past a silent channel.
+MODEL_EXPECT_merge_messages_resume_at_limit_same_cycle        := merged out of order
+MODEL_EXPECT_merge_messages_tail_behind_full_ring_past_silent := merged out of order
+MODEL_EXPECT_merge_messages_three_past_silent                 := merged out of order
 
-# Order across a quiet period fails within the specification's premise when
-# the links resume as the count runs out, or while a tail is still queued.
-# These runs stand until the rule or its premise changes.
-MODEL_EXPECT_merge_messages_resume_near_limit := merged out of order
-MODEL_EXPECT_merge_messages_tail_queued       := merged out of order
+# Each fault put into the Tail rule must be found.
+MODEL_EXPECT_merge_messages_tail_same_cycle   := merged out of order
+MODEL_EXPECT_merge_messages_no_silent_run     := merged out of order
+MODEL_EXPECT_merge_messages_no_margin         := merged out of order
+MODEL_EXPECT_merge_messages_past_silent       := merged out of order
+MODEL_EXPECT_merge_messages_no_tail_rule      := "the tail is merged once the links stop" violated
+MODEL_EXPECT_merge_messages_drain_bound       := "the tail is merged within the drain bound once the links stop" failed
+MODEL_EXPECT_merge_pipeline_past_silent       := merged out of order
+MODEL_EXPECT_merge_pipeline_grade2_past_silent := merged out of order
 
 MODEL_SET = -e 's/^  $(1) *:.*;/  $(1) : $(2);/'
 MODEL_HAS = grep -q '^  $(1) : $(2);' $@.tmp
 
-# The three-channel sizes keep every channel out of quiet, which would take
-# them past the time limit.
+# Without tail records a silent channel holds every pop as a channel without
+# a head does, so the silent run changes nothing and is left out to keep the
+# state count down.
+MODEL_NO_TAIL := $(call MODEL_SET,TAIL_RECORDS,false) $(call MODEL_SET,SILENT_RUN,0)
+
+# The pipeline models' three-channel sizes have no tail records, which would
+# take them past the time limit.
 MODEL_THREE := $(call MODEL_SET,NCHAN,3) $(call MODEL_SET,WINDOW,2) \
                $(call MODEL_SET,PICK_BITS,2) $(call MODEL_SET,FULL_BITS,3) \
-               $(call MODEL_SET,QUIET_CHANNELS,false)
+               $(MODEL_NO_TAIL)
+
+# The pipeline models' tail records fit at a window of 3, one short of the
+# pick's exact distance, which the runs without them cover.
+MODEL_TAIL := $(call MODEL_SET,WINDOW,3) $(call MODEL_SET,TAIL_RECORDS,true)
+
+# The message model at a window of 3 holds three records of a channel, so
+# its tail takes two quiet periods. Locks and CHAN_EN are held to keep it
+# within the time limit.
+MODEL_MESSAGES_WINDOW3 := $(call MODEL_SET,WINDOW,3) $(call MODEL_SET,FIXED_LINKS,true) \
+                          $(call MODEL_SET,DRAIN_BOUND,16)
+
+# The message model's case of three channels, with locks, CHAN_EN and the
+# ring held. Its liveness proof takes it past the time limit.
+MODEL_MESSAGES_THREE := $(call MODEL_SET,NCHAN,3) $(call MODEL_SET,FIXED_LINKS,true) \
+                        $(call MODEL_SET,RING_EVENTS,false) \
+                        $(call MODEL_SET,PROGRESS_CHECK,false) \
+                        $(call MODEL_SET,DRAIN_BOUND,12)
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.pass)
@@ -76,52 +107,105 @@ $(MODEL_DIR):
 $(MODEL_DIR)/merge_messages.m: murphi/merge_messages.m | $(MODEL_DIR)
 	cp $< $@
 
-# Without quiet channels the message model has room for a window of 3, and
-# its liveness properties, which need quiet to drain, are left out.
 $(MODEL_DIR)/merge_messages_window3.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,WINDOW,3) $(call MODEL_SET,QUIET_CHANNELS,false) \
-	  $(call MODEL_SET,PROGRESS_CHECK,false) $< > $@.tmp
+	sed $(MODEL_MESSAGES_WINDOW3) $< > $@.tmp
 	$(call MODEL_HAS,WINDOW,3)
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
-	$(call MODEL_HAS,PROGRESS_CHECK,false)
+	$(call MODEL_HAS,FIXED_LINKS,true)
+	$(call MODEL_HAS,DRAIN_BOUND,16)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_wait_quiet.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,WAIT_QUIET,true) $< > $@.tmp
-	$(call MODEL_HAS,WAIT_QUIET,true)
+$(MODEL_DIR)/merge_messages_three.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_MESSAGES_THREE) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,FIXED_LINKS,true)
+	$(call MODEL_HAS,RING_EVENTS,false)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_quiet_join.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,QUIET_JOIN,true) $< > $@.tmp
-	$(call MODEL_HAS,QUIET_JOIN,true)
+$(MODEL_DIR)/merge_messages_three_past_silent.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_MESSAGES_THREE) $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
+	$(call MODEL_HAS,NCHAN,3)
+	$(call MODEL_HAS,PAST_SILENT,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_quiet_head.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,QUIET_HEAD,true) $< > $@.tmp
-	$(call MODEL_HAS,QUIET_HEAD,true)
+$(MODEL_DIR)/merge_messages_resume_at_limit.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,SCENARIO,RESUME_AT_LIMIT) $(call MODEL_SET,FIXED_LINKS,true) \
+	  $(call MODEL_SET,RING_EVENTS,false) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,RESUME_AT_LIMIT)
+	$(call MODEL_HAS,FIXED_LINKS,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_no_empty_end.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,EMPTY_END,false) $< > $@.tmp
-	$(call MODEL_HAS,EMPTY_END,false)
+$(MODEL_DIR)/merge_messages_resume_at_limit_same_cycle.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,SCENARIO,RESUME_AT_LIMIT) $(call MODEL_SET,FIXED_LINKS,true) \
+	  $(call MODEL_SET,RING_EVENTS,false) $(call MODEL_SET,TAIL_SAME_CYCLE,true) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,RESUME_AT_LIMIT)
+	$(call MODEL_HAS,TAIL_SAME_CYCLE,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_resume_near_limit.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,RESUME_CLEAR,false) $< > $@.tmp
-	$(call MODEL_HAS,RESUME_CLEAR,false)
+$(MODEL_DIR)/merge_messages_tail_behind_full_ring.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,SCENARIO,RESUME_RING_FULL) $(call MODEL_SET,FIXED_LINKS,true) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,RESUME_RING_FULL)
+	$(call MODEL_HAS,FIXED_LINKS,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_tail_queued.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,TAIL_MERGED,false) $< > $@.tmp
-	$(call MODEL_HAS,TAIL_MERGED,false)
+$(MODEL_DIR)/merge_messages_tail_behind_full_ring_past_silent.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,SCENARIO,RESUME_RING_FULL) $(call MODEL_SET,FIXED_LINKS,true) \
+	  $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,RESUME_RING_FULL)
+	$(call MODEL_HAS,PAST_SILENT,true)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_tail_same_cycle.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,TAIL_SAME_CYCLE,true) $< > $@.tmp
+	$(call MODEL_HAS,TAIL_SAME_CYCLE,true)
+	mv $@.tmp $@
+
+# A channel that only just emptied its queue can still hold a record behind
+# a two-record backlog, which takes three tags of one link.
+$(MODEL_DIR)/merge_messages_no_silent_run.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_MESSAGES_WINDOW3) $(call MODEL_SET,SILENT_RUN,0) $< > $@.tmp
+	$(call MODEL_HAS,SILENT_RUN,0)
+	$(call MODEL_HAS,WINDOW,3)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_no_margin.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,MARGIN,0) $< > $@.tmp
+	$(call MODEL_HAS,MARGIN,0)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_past_silent.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
+	$(call MODEL_HAS,PAST_SILENT,true)
+	mv $@.tmp $@
+
+# Without the drain bound the liveness property has to find the tail that
+# stays in its queue.
+$(MODEL_DIR)/merge_messages_no_tail_rule.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,TAIL_RULE,false) $(call MODEL_SET,DRAIN_CHECK,false) $< > $@.tmp
+	$(call MODEL_HAS,TAIL_RULE,false)
+	$(call MODEL_HAS,DRAIN_CHECK,false)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_drain_bound.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,DRAIN_BOUND,8) $< > $@.tmp
+	$(call MODEL_HAS,DRAIN_BOUND,8)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline.m: murphi/merge_pipeline.m | $(MODEL_DIR)
-	cp $< $@
+	sed $(MODEL_NO_TAIL) $< > $@.tmp
+	$(call MODEL_HAS,TAIL_RECORDS,false)
+	$(call MODEL_HAS,SILENT_RUN,0)
+	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_pipeline_quiet_head.m: murphi/merge_pipeline.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,QUIET_HEAD,true) $< > $@.tmp
-	$(call MODEL_HAS,QUIET_HEAD,true)
+$(MODEL_DIR)/merge_pipeline_tail.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	sed $(MODEL_TAIL) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,3)
+	$(call MODEL_HAS,TAIL_RECORDS,true)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_past_silent.m: murphi/merge_pipeline.m | $(MODEL_DIR)
+	sed $(MODEL_TAIL) $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,3)
+	$(call MODEL_HAS,PAST_SILENT,true)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_three.m: murphi/merge_pipeline.m | $(MODEL_DIR)
@@ -130,31 +214,38 @@ $(MODEL_DIR)/merge_pipeline_three.m: murphi/merge_pipeline.m | $(MODEL_DIR)
 	$(call MODEL_HAS,WINDOW,2)
 	$(call MODEL_HAS,PICK_BITS,2)
 	$(call MODEL_HAS,FULL_BITS,3)
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_bound.m: murphi/merge_pipeline.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,WINDOW,5) $< > $@.tmp
+	sed $(call MODEL_SET,WINDOW,5) $(MODEL_NO_TAIL) $< > $@.tmp
 	$(call MODEL_HAS,WINDOW,5)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_three_bound.m: murphi/merge_pipeline.m | $(MODEL_DIR)
 	sed $(MODEL_THREE) $(call MODEL_SET,WINDOW,3) $< > $@.tmp
 	$(call MODEL_HAS,NCHAN,3)
 	$(call MODEL_HAS,WINDOW,3)
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
-# With quiet channels the grade 2 model's liveness proof takes it too close
-# to the time limit, so its progress is checked without them.
 $(MODEL_DIR)/merge_pipeline_grade2.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,PROGRESS_CHECK,false) $< > $@.tmp
-	$(call MODEL_HAS,PROGRESS_CHECK,false)
+	sed $(MODEL_NO_TAIL) $< > $@.tmp
+	$(call MODEL_HAS,TAIL_RECORDS,false)
+	$(call MODEL_HAS,SILENT_RUN,0)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_pipeline_grade2_no_quiet.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,QUIET_CHANNELS,false) $< > $@.tmp
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
+$(MODEL_DIR)/merge_pipeline_grade2_tail.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(MODEL_TAIL) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,3)
+	$(call MODEL_HAS,TAIL_RECORDS,true)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_pipeline_grade2_past_silent.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
+	sed $(MODEL_TAIL) $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
+	$(call MODEL_HAS,WINDOW,3)
+	$(call MODEL_HAS,PAST_SILENT,true)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_grade2_three.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
@@ -163,19 +254,20 @@ $(MODEL_DIR)/merge_pipeline_grade2_three.m: murphi/merge_pipeline_grade2.m | $(M
 	$(call MODEL_HAS,WINDOW,2)
 	$(call MODEL_HAS,PICK_BITS,2)
 	$(call MODEL_HAS,FULL_BITS,3)
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_grade2_bound.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,WINDOW,5) $< > $@.tmp
+	sed $(call MODEL_SET,WINDOW,5) $(MODEL_NO_TAIL) $< > $@.tmp
 	$(call MODEL_HAS,WINDOW,5)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_grade2_three_bound.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
 	sed $(MODEL_THREE) $(call MODEL_SET,WINDOW,3) $< > $@.tmp
 	$(call MODEL_HAS,NCHAN,3)
 	$(call MODEL_HAS,WINDOW,3)
-	$(call MODEL_HAS,QUIET_CHANNELS,false)
+	$(call MODEL_HAS,TAIL_RECORDS,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline_grade2_stale.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
@@ -197,16 +289,19 @@ $(MODEL_DIR)/merge_pipeline_grade2_stale_after_pop.m: murphi/merge_pipeline_grad
 	$(call MODEL_HAS,LOOK_AHEAD,false)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_pipeline_grade2_quiet_head.m: murphi/merge_pipeline_grade2.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,QUIET_HEAD,true) $< > $@.tmp
-	$(call MODEL_HAS,QUIET_HEAD,true)
-	mv $@.tmp $@
-
 # Checker build
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
+# The message model stands still once its links have stopped and its queues
+# are empty, which rumur would report as a stuttering deadlock. Its liveness
+# properties check progress instead, so it is only checked for states with
+# no rule left.
+MODEL_DEADLOCK := stuttering
+$(MODEL_DIR)/merge_messages.c $(MODEL_DIR)/merge_messages_%.c: MODEL_DEADLOCK := stuck
+
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
-	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off \
+	  --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
