@@ -448,6 +448,7 @@ bench bench-ci: v1_3-source
 -include scripts/checks.mk
 -include eco/eco.mk
 -include v1_3/v1_3.mk
+-include v1_4/v1_4.mk
 -include grade2/grade2.mk
 -include scripts/skew_probe.mk
 

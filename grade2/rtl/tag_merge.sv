@@ -1,6 +1,6 @@
 // Merge of the four channel queues in (tag, channel) order.
 // Each cycle it pops the lowest head among the channels that take part, once every
-// one of them that is not quiet has a head. Every queue entry is compared with every entry of the other
+// one of them that is not silent has a head. Every queue entry is compared with every entry of the other
 // channels a cycle ahead, so the pick only selects registered order bits, and a head
 // written at the last edge is waited out for one cycle. A joining channel's entries
 // are judged against the last merged record one at a time, and the heads found behind
@@ -67,8 +67,9 @@ module tag_merge
   logic [3:0]       head_valid;
   logic [3:0]       joining;
   logic [3:0]       waited;
-  logic [3:0]       quiet;
-  logic [3:0]       quiet_next;
+  logic [3:0]       silent;
+  logic [3:0]       tail_head;
+  logic [3:0]       passable;
   logic [3:0]       eligible;
   logic [3:0]       pick;
   logic [3:0]       merge_pop;
@@ -149,7 +150,7 @@ module tag_merge
 
   assign merge_go = started & ~ring_full & ~flush_busy & (|waited) & (&(~waited | eligible))
                   & ~(|(waited & head_new));
-  assign merged   = merge_go & (|pick);
+  assign merged   = merge_go & (|(pick & passable));
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -164,7 +165,7 @@ module tag_merge
   // Pops
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      merge_pop[c]    = merge_go & pick[c];
+      merge_pop[c]    = merge_go & pick[c] & passable[c];
       join_discard[c] = started & taking_part[c] & joining[c] & head_valid[c]
                       & judged[c][read_slot[c]] & verdict[c][read_slot[c]];
       idle_discard[c] = ~taking_part[c] & ~stalled[c] & head_valid[c];
@@ -309,59 +310,81 @@ module tag_merge
   end
 
   // Tail
-  // When no record arrives and nothing backs up for STALL_LIMIT cycles, and at least
-  // 4096 so that a small limit cannot release a lagging link's channel, the channels
-  // without a head go quiet and the merge stops waiting for them, so the last records
-  // of the others are merged. A quiet channel stays in step, and the merge waits for
-  // every channel again from the first record to reach a quiet channel, or an empty
-  // queue after 16 cycles with no record. The push only selects between values
-  // formed ahead of it, since it comes late from the partitions.
-  logic [15:0] quiet_count;
-  logic [15:0] quiet_step;
-  logic        activity;
-  logic        quiet_due;
-  logic        quiet_soon;
-  logic        quiet_late;
-  logic        quiet_begin;
-  logic        quiet_end;
+  // When no record has reached a queue and nothing has backed up for the quiet time,
+  // STALL_LIMIT or 4096 whichever is larger, plus 64, the records then in the queues
+  // are the tail, and a tail record at the head of the pick may pass the silent
+  // channels, whose queues have been empty for 16 cycles. Any later record waits for
+  // every channel, since a silent channel's next record may be older than it. The
+  // push only clears a tail bit, as it comes late from the partitions.
+  logic [16:0]     quiet_count;
+  logic [16:0]     quiet_step;
+  logic [16:0]     quiet_time;
+  logic            activity;
+  logic            quiet_due;
+  logic [3:0][1:0] tail;
+  logic [3:0][4:0] empty_run;
+  logic            any_silent;
 
-  assign activity    = (|push) | (|(taking_part & backlog));
-  assign quiet_step  = started ? quiet_count + {15'd0, quiet_count != 16'hFFFF} : 16'd1;
-  assign quiet_begin = started & (quiet_due | ((|quiet) & quiet_soon));
-  assign quiet_end   = |(push & (quiet | ({4{quiet_late}} & ~head_valid)));
+  always_ff @(posedge clk) begin
+    quiet_time <= (limit > 16'd4096 ? {1'b0, limit} : 17'd4096) + 17'd64;
+  end
+
+  assign activity   = (|push) | (|(taking_part & backlog));
+  assign quiet_step = started ? quiet_count + {16'd0, quiet_count != 17'h1FFFF} : 17'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet_count <= 16'd1;
+      quiet_count <= 17'd1;
       quiet_due   <= 1'b0;
-      quiet_soon  <= 1'b0;
-      quiet_late  <= 1'b0;
     end else begin
-      quiet_count <= activity ? 16'd1 : quiet_step;
-      quiet_due   <= !activity && quiet_step >= limit && quiet_step >= 16'd4096;
-      quiet_soon  <= !activity && quiet_step >= 16'd256;
-      quiet_late  <= !activity && quiet_step >= 16'd16;
+      quiet_count <= activity ? 17'd1 : quiet_step;
+      quiet_due   <= started & !activity & (quiet_step >= quiet_time);
     end
   end
 
-  // Taking part, joining, quiet and stalled
+  for (genvar c = 0; c < 4; c++) begin : g_tail
+    for (genvar s = 0; s < 2; s++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          tail[c][s] <= 1'b0;
+        end else if (push[c] && write_slot[c] == 1'(s)) begin
+          tail[c][s] <= 1'b0;
+        end else begin
+          tail[c][s] <= (tail[c][s] | quiet_due) & slot_valid[c][s];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        empty_run[c] <= 5'd0;
+      end else if (head_valid[c]) begin
+        empty_run[c] <= 5'd0;
+      end else if (empty_run[c] != 5'd16) begin
+        empty_run[c] <= empty_run[c] + 5'd1;
+      end
+    end
+
+    assign tail_head[c] = quiet_due | tail[c][read_slot[c]];
+    assign silent[c]    = taking_part[c] & ~head_valid[c] & (empty_run[c] == 5'd16);
+  end
+
+  assign any_silent = |silent;
+  assign waited     = taking_part & ~silent;
+  assign passable   = {4{~any_silent}} | tail_head;
+
+  // Taking part, joining and stalled
   assign stalled_next = ((stalled & ~head_valid) | stall_event) & enabled & locked;
   assign part_next    = enabled & locked & ~stalled_next;
-  assign quiet_next   = part_next & {4{~quiet_end}}
-                      & (quiet | ({4{quiet_begin}} & taking_part & ~head_valid & ~push));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taking_part <= '0;
       stalled     <= '0;
       joining     <= '0;
-      quiet       <= '0;
-      waited      <= '0;
     end else begin
       taking_part <= part_next;
       stalled     <= stalled_next;
-      quiet       <= quiet_next;
-      waited      <= part_next & ~quiet_next;
       for (int c = 0; c < 4; c++) begin
         joining[c] <= part_next[c] & (joining[c] ? ~merge_pop[c] : ~taking_part[c]);
       end
