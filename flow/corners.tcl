@@ -29,12 +29,13 @@ proc read_corners {corners} {
 # which the constraints read from ::clock_tree_built. The first mode takes
 # the scenes of define_corners, named by corner. Each later mode gets scenes
 # named MODE_CORNER, made before its constraints are read, so that its port
-# budgets find its own registers.
+# budgets find its own registers. Repair and routing also read a mode's own
+# flow constraints (FLOW_SDC_MODE), which the final timing leaves out.
 proc mode_sdc {mode} {
   return $::env(SDC_[string toupper $mode])
 }
 
-proc open_modes {name corners modes} {
+proc open_modes {name corners modes {flow_sdc 1}} {
   read_corners $corners
   read_db $::build/$name.odb
   set ::clock_tree_built 1
@@ -48,6 +49,10 @@ proc open_modes {name corners modes} {
       }
     }
     read_sdc [mode_sdc $mode]
+    set extra FLOW_SDC_[string toupper $mode]
+    if {$flow_sdc && [info exists ::env($extra)] && $::env($extra) ne ""} {
+      read_sdc $::env($extra)
+    }
     set_propagated_clock [all_clocks]
     set first 0
   }

@@ -9,7 +9,7 @@ set corner $::env(FINAL_CORNER)
 set summary [report_file final_timing.txt]
 
 if {$::env(FINAL_WRITE)} {
-  open_modes 13_fill [list $corner] $::env(MODES)
+  open_modes 13_fill [list $corner] $::env(MODES) 0
 
   # The router's patches live in the database only until extraction, so the
   # layout is written first.
@@ -20,7 +20,7 @@ if {$::env(FINAL_WRITE)} {
   write_spef $build/final.spef
   file delete $summary
 } else {
-  open_modes final [list $corner] $::env(MODES)
+  open_modes final [list $corner] $::env(MODES) 0
 }
 read_spef $build/final.spef
 report_scenes [scene_names] $summary a

@@ -20,6 +20,29 @@ $(BUILD)/stamps/synth: grade2-source
 # utilization, its 640 more cells at synthesis widened the core by 14 sites.
 CORE_SITES = 3139
 
+# Host outputs
+# Repair and routing time the host outputs 25 ps tighter than the
+# constraints, for the flat timing's port budgets (flow/mogote_tag/host_outputs.sdc).
+FLOW_SDC_FUNC = flow/mogote_tag/host_outputs.sdc
+
+# ECO on extracted parasitics
+# m_axi_wready reaches the drain's entry registers, whose D pins take hold
+# buffers for shift mode at FF and have about 150 ps for the path at SS in
+# func. The pass at FF put a hold buffer on the shared part of those paths
+# and took 50 ps of setup at SS, so a last pass times SS and FF together.
+# Timed together, the port budgets come out a few ps off, and the last pass
+# left two of those D pins 0.9 ps short of hold in shift mode at FF, timed
+# alone. The pins pass puts a buffer before the gate input that each miss
+# enters by, which the late paths do not use.
+# Hold is repaired only in the passes that hold FF: at SS and TT, hold has
+# 11 ps and more, and the repair padded 280 paths there at the cost of setup.
+# The cells are 8% of the core, so the repair may spend 20% of cell area
+# for 1% of the period, where the router's default stopped at 2.7%.
+ECO_CORNERS         = SS TT FF SS,FF FF/pins
+ECO_HOLD_CORNERS    = FF
+ECO_HOLD_PIN_BUFFER = BUFx2_ASAP7_75t_SL
+ECO_AREA_PER_PERIOD = 20
+
 # Gaps between partitions
 # The grade's placement put 598 cells in the gap between u_chan1 and u_chan2
 # (363 at release 1.2), and detailed routing did not converge at the gap's
