@@ -1,7 +1,7 @@
 # Mogote-TAG implementation flow
 #
-#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag_v1_3|...
-#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag_v1_3|...
+#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag_v1_4|...
+#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag_v1_4|...
 #   make ci-flow equivalence early check-floorplan picture signoff-run bench model clean
 #   make signoff   every level of the release from clean, their whole sign-off and the checks
 
@@ -374,10 +374,10 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) written from $(BUILD)"
 
 # Every level, the partition first, since the tops' Liberty reads its views.
-# Release 1.3 hands off its own top at grade 1. Speed grade 2's top reads the
+# Release 1.4 hands off its own top at grade 1. Speed grade 2's top reads the
 # grade's partition.
 CHAN_FINAL_BUILD        ?= build/mogote_chan
-TOP_FINAL_BUILD         ?= build/mogote_tag_v1_3
+TOP_FINAL_BUILD         ?= build/mogote_tag_v1_4
 GRADE2_CHAN_FINAL_BUILD ?= build/mogote_chan_grade2
 GRADE2_TOP_FINAL_BUILD  ?= build/mogote_tag_grade2
 
@@ -387,7 +387,7 @@ handoff-all: handoff-grade1
 
 handoff-grade1:
 	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
-	$(MAKE) LEVEL=mogote_tag_v1_3 BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag_v1_4 BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 
 .PHONY: handoff handoff-all handoff-grade1
 
@@ -397,7 +397,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Every level of release 1.3 rebuilt from clean build folders: the partition
+# Every level of release 1.4 rebuilt from clean build folders: the partition
 # and the top at grade 1, then grade 2's partition and top. Then the four
 # whole sign-offs, each log beside its report folder, in two waves that fit
 # the machine's 15 cores and 47 GB: the two partitions on 4 and 3 threads,
@@ -411,16 +411,16 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_3
+SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_4
 SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_THREADS  = mogote_chan=3 mogote_tag_v1_3=6 mogote_chan_grade2=4 mogote_tag_grade2=8
+SIGNOFF_THREADS  = mogote_chan=3 mogote_tag_v1_4=6 mogote_chan_grade2=4 mogote_tag_grade2=8
 comma := ,
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag_v1_3 build/eco build/v1_3 \
+	rm -rf build/mogote_chan build/mogote_tag_v1_4 build/eco build/v1_3 build/v1_4 \
 	  build/mogote_chan_grade2 build/mogote_tag_grade2 build/grade2 $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
-	$(MAKE) LEVEL=mogote_tag_v1_3 gds
+	$(MAKE) LEVEL=mogote_tag_v1_4 gds
 	$(MAKE) LEVEL=mogote_chan_grade2 gds views
 	$(MAKE) LEVEL=mogote_tag_grade2 gds
 	$(MAKE) handoff-all
@@ -445,8 +445,8 @@ run-script:
 
 # Sign-off of lock, design and bench, and the models of the merge protocol
 
-bench bench-ci: v1_3-source
-	$(SIGNOFF) run signoff/mogote_tag_v1_3.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+bench bench-ci: v1_4-source
+	$(SIGNOFF) run signoff/mogote_tag_v1_4.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 -include murphi/model.mk
 -include scripts/checks.mk

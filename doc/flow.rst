@@ -166,6 +166,29 @@ checks never reaches the GDS. ``make LEVEL=mogote_tag gds`` runs the top
 end to end from an empty folder on the partition's views, which must be
 built first (``make LEVEL=mogote_chan gds views``).
 
+Repair, routing and the ECO read a level's constraints and, where the level
+names them in ``FLOW_SDC_FUNC`` and ``FLOW_SDC_SHIFT``, an SDC of the flow's
+own for that mode. The final timing leaves them out. Flat timing counts the
+port budgets from another of the top's registers than the top's own timing
+on the partition's views, and at grade 2 that register's clock came up to
+20 ps earlier. So the tops repair the scan inputs against a hold budget
+12 ps earlier than the constraints give (``flow/mogote_tag/shift_hold.sdc``),
+since flat timing read the path from ``scan_in[3]`` into ``u_chan0`` 7.8 ps
+short of hold where sign-off passed it, and grade 2 repairs its host outputs
+against a setup budget 25 ps tighter (``flow/mogote_tag/host_outputs.sdc``).
+
+The ECO stage runs one pass for each entry of ``ECO_CORNERS``, each on the
+database of the one before. A pass loads one corner, as sign-off times, or
+several named with commas (``SS,FF``), so that hold repair at FF sees setup
+at SS. Where a level sets ``ECO_HOLD_CORNERS``, only the passes at those
+corners repair hold. A pass named ``FF/pins`` mends the hold misses that are
+left, one by one: it puts an ``ECO_HOLD_PIN_BUFFER`` before the gate input by
+which the miss's path enters the gate that drives the endpoint, so that the
+gate's other inputs keep their delay, then legalizes it with every other
+cell held and routes the touched nets again. Grade 2's top runs ``SS TT FF
+SS,FF FF/pins``, with hold repaired at FF alone (the run record of release
+1.4, Layout, says why), and grade 1's runs ``SS TT FF``.
+
 The repair stage puts a buffer at every input port that switches and keeps
 both the buffer and the port's net untouched. Setup repair otherwise
 bypassed the buffers of ``m_axi_wready`` and ``m_axi_awready``. Nets that
@@ -175,9 +198,9 @@ each output that a partition drives (``pcsN_xoff``), in the port column
 west of the partitions, and at each other output that a gate drives (the
 AXI4-Lite valids, which the register reset pin gates), next to its pin.
 
-``make signoff`` removes the build folders of every level of release 1.3,
+``make signoff`` removes the build folders of every level of release 1.4,
 of its sources and ``build/handoff``, builds the partition through its
-views, the grade 1 top ``mogote_tag_v1_3`` through its GDS, then grade 2's
+views, the grade 1 top ``mogote_tag_v1_4`` through its GDS, then grade 2's
 partition and top (see Speed grade 2), writes the four hand-off folders and
 runs the four whole sign-offs, each into its own folder under
 ``build/signoff/``, in two waves that fit the machine's cores and memory:
@@ -196,8 +219,8 @@ does for its floorplan, grid, stitch and clock tree.
 Functional ECO
 --------------
 
-This section describes release 1.1, whose layout release 1.3 no longer
-builds; its scripts run as described at commit 8d3cc29. Release 1.1 changes one register rule (host buffer writes outside idle are
+This section describes release 1.1, whose layout releases 1.3 and 1.4 no longer
+build; its scripts run as described at commit 8d3cc29. Release 1.1 changes one register rule (host buffer writes outside idle are
 refused) as an ECO on the routed 1.0 top, which stays as it was: ``make
 LEVEL=mogote_tag gds`` still builds release 1.0 byte for byte. The level
 ``mogote_tag_eco`` (``flow/mogote_tag_eco/config.mk``) takes every setting of
@@ -234,19 +257,24 @@ this one adds none. The ECO is signed off by
 ``signoff/mogote_tag_eco.toml``, whose ``[frozen]`` table starts from the
 1.0 top's final DEF (runs/eco_1_1.rst).
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
 Release 1.3's RTL and bench are release 1.1's with the patches of
-``v1_3/`` applied. ``make v1_3-source`` (``v1_3/v1_3.mk``) copies release
+``v1_3/`` applied, and release 1.4's are release 1.3's with the patches of
+``v1_4/`` applied. ``make v1_3-source`` (``v1_3/v1_3.mk``) copies release
 1.1's sources from ``build/eco/src``, applies ``v1_3/rtl.patch`` and
 ``v1_3/tb.patch`` and writes the design description of the copy into
-``build/v1_3/src``, again only when an input's content changes. The grade 1
-top of the release, ``mogote_tag_v1_3`` (``flow/mogote_tag_v1_3/config.mk``),
+``build/v1_3/src``, again only when an input's content changes. ``make
+v1_4-source`` (``v1_4/v1_4.mk``) does the same from that copy with
+``v1_4/rtl.patch`` and ``v1_4/tb.patch``, into ``build/v1_4/src``. The grade
+1 top of release 1.4, ``mogote_tag_v1_4`` (``flow/mogote_tag_v1_4/config.mk``),
 takes every setting of the top, reads its RTL from that copy and keeps the
 1.0 top's outline through ``CORE_SITES``. It is laid out from its RTL by the
 same stages, not patched onto an earlier layout, and signed off by
-``signoff/mogote_tag_v1_3.toml`` with the top's limits.
+``signoff/mogote_tag_v1_4.toml`` with the top's limits. Release 1.3's top,
+``mogote_tag_v1_3``, stays in the tree outside ``make signoff`` and CI; its
+layout runs as described at commit 6a542e0.
 
 Speed grade 2
 -------------
@@ -263,7 +291,7 @@ its hold repair spent 8.2% of the cell area against the 8% limit.
 
 The grade's sources are made, not kept as a copy, so that they follow
 grade 1 and show the grade's change whole. ``make grade2-source``
-(``grade2/grade2.mk``) copies release 1.3's sources from ``build/v1_3/src``,
+(``grade2/grade2.mk``) copies release 1.4's sources from ``build/v1_4/src``,
 lays the grade's modules from ``grade2/rtl`` over them, applies
 ``grade2/tb.patch`` to the bench and writes both design descriptions at the
 grade's periods with ``grade2/design.py``, into ``build/grade2/src``. It
@@ -289,8 +317,8 @@ Chip integration places the top as a hard block, four times. ``make
 handoff`` writes for one level a folder ``build/handoff/LEVEL`` with every
 view of it, each from the level's final files, and ``make handoff-all``
 writes the partition's, grade 1's top's and grade 2's partition's and
-top's, each partition first. Release 1.3 hands off
-``build/handoff/mogote_tag_v1_3`` and ``build/handoff/mogote_tag_grade2``. ``make signoff`` runs it after the top's
+top's, each partition first. Release 1.4 hands off
+``build/handoff/mogote_tag_v1_4`` and ``build/handoff/mogote_tag_grade2``. ``make signoff`` runs it after the top's
 GDS, so a clean build always leaves the hand-off that matches its sign-off.
 
 =========================  =============================================================
