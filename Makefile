@@ -400,8 +400,8 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 # Every level of release 1.4 rebuilt from clean build folders: the partition
 # and the top at grade 1, then grade 2's partition and top. Then the four
 # whole sign-offs, each log beside its report folder, in two waves that fit
-# the machine's 15 cores and 47 GB: the two partitions on 4 and 3 threads,
-# then the two tops on 8 and 6. A top reads its partition's run for its power
+# the machine's 15 cores and 47 GB: the two partitions on 8 and 7 threads,
+# then the two tops on 8 and 7. A top reads its partition's run for its power
 # and levels checks, so every partition's run must end before a top starts:
 # a top started beside its partition's run looked for it 40 s too early and
 # failed both. The 1.0 top and release 1.1's ECO on it are left out; their
@@ -413,7 +413,7 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 SIGNOFF_FLAGS   ?=
 SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_4
 SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_THREADS  = mogote_chan=3 mogote_tag_v1_4=6 mogote_chan_grade2=4 mogote_tag_grade2=8
+SIGNOFF_THREADS  = mogote_chan=7 mogote_tag_v1_4=7 mogote_chan_grade2=8 mogote_tag_grade2=8
 comma := ,
 
 signoff:
