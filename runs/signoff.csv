@@ -61,19 +61,19 @@ mogote_tag_eco,timed_endpoints,43006
 mogote_tag_eco,wire_length_um,704023
 mogote_tag_grade2,bench_line_rate_pct,100
 mogote_tag_grade2,bench_merge_rate_pct,100
-mogote_tag_grade2,cell_area_um2,7914.17
+mogote_tag_grade2,cell_area_um2,8186.35
 mogote_tag_grade2,core_area_um2,110389
 mogote_tag_grade2,die_area_um2,113953
 mogote_tag_grade2,excepted_endpoints,56
 mogote_tag_grade2,exceptions,11
-mogote_tag_grade2,hold_slack_ns,0.006169
+mogote_tag_grade2,hold_slack_ns,0.006466
 mogote_tag_grade2,max_delays_ns,7.47
 mogote_tag_grade2,period_ns,0.88582
-mogote_tag_grade2,power_mw,107.085
-mogote_tag_grade2,setup_slack_ns,0.025082
-mogote_tag_grade2,synth_cells,29355
-mogote_tag_grade2,timed_endpoints,44504
-mogote_tag_grade2,wire_length_um,714211
+mogote_tag_grade2,power_mw,107.636
+mogote_tag_grade2,setup_slack_ns,0.020697
+mogote_tag_grade2,synth_cells,29233
+mogote_tag_grade2,timed_endpoints,44648
+mogote_tag_grade2,wire_length_um,717692
 mogote_tag_v1_3,bench_line_rate_pct,100
 mogote_tag_v1_3,bench_merge_rate_pct,100
 mogote_tag_v1_3,cell_area_um2,7748.45
@@ -89,3 +89,18 @@ mogote_tag_v1_3,setup_slack_ns,0.021312
 mogote_tag_v1_3,synth_cells,28809
 mogote_tag_v1_3,timed_endpoints,43114
 mogote_tag_v1_3,wire_length_um,715993
+mogote_tag_v1_4,bench_line_rate_pct,100
+mogote_tag_v1_4,bench_merge_rate_pct,100
+mogote_tag_v1_4,cell_area_um2,7818.32
+mogote_tag_v1_4,core_area_um2,110389
+mogote_tag_v1_4,die_area_um2,113953
+mogote_tag_v1_4,excepted_endpoints,56
+mogote_tag_v1_4,exceptions,11
+mogote_tag_v1_4,hold_slack_ns,0.008537
+mogote_tag_v1_4,max_delays_ns,7.5
+mogote_tag_v1_4,period_ns,0.94118
+mogote_tag_v1_4,power_mw,103.203
+mogote_tag_v1_4,setup_slack_ns,0.011557
+mogote_tag_v1_4,synth_cells,28843
+mogote_tag_v1_4,timed_endpoints,43258
+mogote_tag_v1_4,wire_length_um,714740
