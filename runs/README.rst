@@ -92,6 +92,22 @@ release_1_3 (c3a7681)       mogote_chan  release     +106.1        0           +
 release_1_3 (c3a7681)       chan g2      release     +71.1         0           +2.9       -         0          5360 / 26,192
 release_1_3 (c3a7681)       top v1.3     release     +21.3         0           +7.4       -         0          7748 / 56,614
 release_1_3 (c3a7681)       top g2       whole       +25.1         0           +6.2       -         0          7914 / 57,507
+release_1_4                 top v1.4     global      -28.0 est.    -3669.3     +8.2 est.  -         -          - / -
+                                         route
+release_1_4                 top v1.4     final       +20.5         0           +8.8       -         0          - / -
+                                         timing
+release_1_4 (SS TT FF)      top g2       final       -33.6         -329.8      +6.3       -         0          - / -
+                                         timing
+release_1_4 (pins pass)     top g2       global      +4.0 est.     0           +3.4 est.  177       -          - / -
+                                         route                                            edges
+release_1_4 (pins pass)     top g2       final       +2.2          0           +4.2       -         0          - / -
+                                         timing
+release_1_4 (cbcf5ee)       top v1.4     whole       +11.6         0           +8.5       -         0          7818 / 57,555
+release_1_4 (cbcf5ee)       top g2       whole       +20.7         0           +6.5       -         0          8186 / 60,715
+release_1_4 (cf3b6ec)       mogote_chan  release     +106.1        0           +3.7       -         0          5405 / 26,812
+release_1_4 (cf3b6ec)       chan g2      release     +71.1         0           +2.9       -         0          5360 / 26,192
+release_1_4 (cf3b6ec)       top v1.4     release     +11.6         0           +8.5       -         0          7818 / 57,555
+release_1_4 (cf3b6ec)       top g2       release     +20.7         0           +6.5       -         0          8186 / 60,715
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
@@ -106,5 +122,7 @@ release 1.1 and its clean build, and ``eco_tests.rst`` its bench.
 clocks to the grade's signed-off levels. ``skew_probe.rst`` records the
 line-rate arrival skew measured on the RTL of each release, which has no
 row here since it is no layout. ``release_1_3.rst`` records the six mends of
-release 1.3, their tests and the new layouts of both tops. The top's ``final timing`` row is the flow's own report on
+release 1.3, their tests and the new layouts of both tops, and
+``release_1_4.rst`` the revised Tail rule, its test and models, and the
+layouts of release 1.4, with the six back ends of grade 2's top. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.
