@@ -82,6 +82,8 @@ cfg_enable, cfg_rekey             in     clk_core  channel enable, force key rec
 cfg_key_interval[7:0]             in     clk_core  KEY_INTERVAL register
 ev_bad_frame, ev_lock_loss,       out    clk_core  one-cycle event pulses
 ev_overflow
+ev_frame                          out    clk_core  one-cycle pulse for each frame that reaches
+                                                   the frame FIFO, from a register
 sts_locked                        out    clk_core  locked, and neither FIFO side in reset
 sts_backlog                       out    clk_core  FIFO at or over the mark, seen from the core;
                                                    low while a flush holds the core side

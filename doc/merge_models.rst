@@ -4,13 +4,14 @@ Merge protocol models
 The merge is where the four record streams become one, so its rules are
 model-checked before its RTL is trusted. Murphi models in ``murphi/`` cover
 it, and ``make model`` checks them with rumur. The message model follows the
-records, ready, rekey, join, leave and the Tail rule between the channels
-and the top, with time in core cycles, so that it can check the Tail rule's
-argument about arrival times. The pipeline model follows the partition
-output register, the two-entry channel queue and the one-cycle pick and pop,
-cycle by cycle, and a third model brings it to the pick of speed grade 2.
-All are written from the *Mogote-TAG specification* (Merge, with Start,
-Join, Stall, Tail and Sizes) and from the decisions listed below.
+frames from the pins to the frame FIFOs, the records, ready, rekey, join,
+leave and the Tail rule between the channels and the top, with time in core
+cycles, so that it can check the Tail rule's argument about arrival times
+and its drain bound. The pipeline model follows the partition output
+register, the two-entry channel queue and the one-cycle pick and pop, cycle
+by cycle, and a third model brings it to the pick of speed grade 2. All are
+written from the *Mogote-TAG specification* (Merge, with Start, Join, Stall,
+Tail, Sizes and Frame FIFO and XOFF) and from the decisions listed below.
 
 Tags in the models
 ------------------
@@ -32,8 +33,8 @@ to a distance of 3, as 13 bits are to 4,095. The pipeline models use a
 window of 4, which reaches that distance and no further. The 4-bit full
 compare is exact to 7 and never limits the models.
 
-The message model runs at a window of 2 with every event, and at a window of
-3 with locks and ``CHAN_EN`` fixed. A window of 2 still
+The message model runs at a window of 2 with every event but the ring, and
+at a window of 3 with locks and ``CHAN_EN`` fixed. A window of 2 still
 holds a record behind, equal to or after the last merged pair, and two
 channels with the same tag, which is what the join and the Tail rule turn
 on. A window of 3 lets one link hold three records, which one of the wrong
@@ -46,21 +47,45 @@ nothing of a channel is in flight and the channel is not in step, the models
 let its next tag take any value in the window that the skew allows (below).
 This covers a link that relocks behind the others.
 
+The run with tags apart (*Tail cases* below) is the exception. Its links
+carry a fixed script of tags and only the timing is free, so its tags are
+absolute, run from 0 to 6 and are not shifted. It uses a 4-bit pick and a
+5-bit full compare, which are exact to 7 and 15, so the pick never limits
+it either.
+
 Model of the channel messages
 -----------------------------
 
-``merge_messages.m`` has two channels, and three in one of its runs. Each
+``merge_messages.m`` has two channels, and three in some of its runs. Each
 link can lock and lose lock, and in each core cycle it can deliver one frame
 with a rising tag at its pins. The partition holds the frames that have
 reached the pins and not yet its queue, each with its age in cycles since
-the pins, and pushes the oldest into the queue as a key or a delta record
-(the partition latency). It holds one record below the mark and reaches the
+the pins and a flag that is set when the frame reaches the frame FIFO. That
+is when the partition pulses ``ev_frame``. A frame becomes a record and is
+pushed into the queue as a key or a delta record only after it has reached
+the FIFO. The partition holds one record below the mark and reaches the
 mark with the second, where it reports ``sts_backlog`` and its link stops,
 as XOFF requires. A record is a key when the partition saw ``cfg_rekey`` the
 cycle before, or by free choice (key interval, every word changed). At the
 top there are ``CHAN_EN``, the two-entry queue with its registered ready, the
 Start, Join, Stall and Tail rules, the pick, a ring full bit, the last merged
 pair and ``ORDER_FAULT``.
+
+A frame that the compressor reads while ``cfg_enable`` is low is
+discarded, as the specification's Delta compressor says, and a pulse given
+while ``CHAN_EN`` is low makes no cycle active. In the RTL the read comes
+up to two cycles after the pulse, so ``CHAN_EN`` can rise in between and
+the frame is kept although its pulse was not counted. The model keeps
+this delay. A frame of a disabled channel is read either in the cycle of its pulse
+or in the next one (``READ_DELAY``), and it is kept or discarded by
+``CHAN_EN`` at the read. A frame of an enabled channel is read in the cycle
+of its pulse, since a later read would keep it too, or would discard it
+after ``CHAN_EN`` fell, which the partition's drop at the push already
+covers. A record is made only from a frame that has been read. The cycle in
+which a ``CHAN_EN`` bit rises is an active cycle, as in the specification's
+Tail. Without that term a kept frame is younger than the quiet count shows,
+and ``merge_messages_no_enable_rise`` finds it passing a silent channel
+(*Tail cases*).
 
 One rule is one core cycle, and it also takes every link's frame for that
 cycle. Between two core cycles at most one other event happens: a lock
@@ -88,15 +113,42 @@ Constant         Model  Block                        Use
 ``LATENCY``      1      32                           pins to queue with room
 ``RESTART``      1      16                           a partition restarting
                                                      after its queue was full
+``PULSE_MIN``    1      8                            pins to ``ev_frame``
+``PULSE_MAX``    2      16
+``READ_DELAY``   1      0 to 2                       ``ev_frame`` to the
+                                                     compressor's read
 ``SILENT_RUN``   1      16                           empty cycles before now
-``MARGIN``       3      64
-``QUIET_TIME``   6      ``STALL_LIMIT`` + 64         ``STALL_LIMIT + MARGIN``
+``MARGIN``       4      64
+``QUIET_TIME``   7      ``STALL_LIMIT`` + 64         ``STALL_LIMIT + MARGIN``
 ===============  =====  ===========================  ==========================
 
 The model takes the quiet time as ``STALL_LIMIT`` plus the margin, which is
 the specification's figure whenever ``STALL_LIMIT`` is 4,096 or more. A
 smaller ``STALL_LIMIT`` only lengthens the quiet time against the skew, so
 this is the tight case.
+
+We scaled the figures so that the relations between them hold as in the
+block. The quiet time exceeds the stall limit plus the silent run plus the
+partition's longest latency, 7 against 3 + 1 + 2 as 4,160 against
+4,096 + 16 + 32. The pulse comes one or two cycles after the pins, which
+keeps the factor of two between the ends of its range, and never after the
+record could at the latest reach the queue. Each cycle the model chooses
+whether the frames that may pulse now wait a cycle, for every link
+together. Frames of different cycles can so take either end of the range,
+which is what the order argument below turns on. Two frames of one cycle
+share the choice, and an early pulse of one of them would only make that
+cycle active sooner, which makes neither the order nor the drain worse.
+
+The read follows the pulse by 0 to 2 cycles in the block, 8 to 18 cycles
+after the pins. Scaled as the pulse is, by 8, that is up to a quarter of a
+model cycle, and we round it up to one cycle, the smallest delay in which a
+``CHAN_EN`` write can fall between the pulse and the read. The read still
+comes no later than 2 cycles after the pins, as 18 rounds to 16, so a frame
+that pulses late is read at once and the partition's latency is unchanged.
+The choice to wait is made once a cycle for every disabled channel's frame
+that pulses early. Only one ``CHAN_EN`` bit can change between two cycles,
+so the channels that share the choice without a change only see their
+discards a cycle later.
 
 The premises are built into the environment as follows.
 
@@ -115,32 +167,36 @@ Partition latency
   (``rec_ready`` high) in ``RESTART + 1`` cycles in a row, this one included.
   Then it must push it, so the records behind a full queue follow one a
   cycle. This is looser than the specification, which gives the latency
-  alone while the queue has room. It lets the silent channel's next record
-  reach the pins as early as the Tail argument allows, 16 + 32 cycles
-  before the pass, and no earlier.
+  alone while the queue has room.
 
-With these, a tail record that passes a silent channel in cycle k reached
-its queue at cycle k - Q or before, and its pins a cycle earlier still (the
-model's least latency is one cycle). The silent channel's queue was empty,
-and so had room, in each cycle from k - ``SILENT_RUN`` - 1, so its next
-record reached the pins at k - ``LATENCY`` - ``RESTART`` or later. The two
-frames are then at least Q + 1 - ``LATENCY`` - ``RESTART`` cycles apart at
-the pins, and the skew makes the silent channel's tag the later one when
-that is ``STALL_LIMIT`` or more, that is when ``MARGIN`` is at least
-``LATENCY + RESTART - 1``. The specification asks for more, a margin above
-the silent run and the latency (64 against 16 + 32), and the model keeps the
-same relation (3 against 1 + 1). An exploratory run at a margin of 1, on an
-earlier revision of the model with the same rules, passed (439,178 states),
-and ``merge_messages_no_margin`` at a margin of 0 breaks the order, so the
-model's relation is exact to the cycle.
+With these, the order argument of the Tail rule becomes a relation that the
+model checks to the cycle. Say the merge is quiet in cycle j, so no frame
+reached a FIFO in the quiet time before it. Every frame then in the block
+pulsed at j - Q or earlier and reached its pins at j - Q - ``PULSE_MIN`` or
+earlier. A silent channel's next frame either pulsed within the quiet time,
+which the quiet in cycle j rules out, or had not pulsed before j, so it
+reached its pins at j - ``PULSE_MAX`` or later. The two are at least
+Q + ``PULSE_MIN`` - ``PULSE_MAX`` cycles apart, and the skew makes the
+silent channel's tag the later one when that is ``STALL_LIMIT`` or more,
+that is when ``MARGIN`` is at least ``PULSE_MAX - PULSE_MIN``. A tail record
+passes later than the cycle in which it was marked, and the silent channel's
+next frame comes later still, so the same relation covers it. The model's
+margin of 4 is well above that, as 64 is above 8 in the block, and
+``merge_messages_no_margin`` at a margin of 0 breaks the order. An
+exploratory run at a margin of 1, made before the compressor's late read
+was modelled and with ring events, kept the order (587,828 states), so the
+relation is exact to the cycle. The silent run is what makes a channel's
+empty queue stand for all of its partition, and
+``merge_messages_no_silent_run`` shows that the order needs it.
 
-What the scaling leaves out: the quiet time is 6 cycles rather than 4,160,
+What the scaling leaves out: the quiet time is 7 cycles rather than 4,160,
 so the number of events that fit in one quiet period is small, and the links
 deliver at most one frame a core cycle, below the block's line rate at 1.0
 frame/ns over four links. The partition's frame FIFO, compressor, output and
-skid registers are one ordered store of two records. With one record below
-the mark instead of 12, a quiet period merges every record that a channel
-holds at a window of 2, and two quiet periods do at a window of 3.
+skid registers are one ordered store of two frames. The runs at a window of
+3 and with three channels keep the pulse at one cycle, since the range of
+two took them past the time limit (348 s for the three-channel run, and the
+window of 3 ran out of time in its liveness proof).
 
 The model steps every frame's age and the counts once a cycle, so the
 counts need no length of their own. It also raises the last merged tag to
@@ -152,47 +208,169 @@ would have to hold the gap between them.
 Setting                     Value     Stands for
 ==========================  ========  ==========================================
 ``NCHAN``                   2, 3      four channels
-``WINDOW``                  2, 3      2,048 cycles of tag distance
-``PICK_BITS``               3         13 pick bits
-``FULL_BITS``               4         48 tag bits
+``WINDOW``                  2, 3, 7   2,048 cycles of tag distance
+``PICK_BITS``               3, 4      13 pick bits
+``FULL_BITS``               4, 5      48 tag bits
 ``PART_DEPTH``              2         12 records below the mark, and the mark
 ``QUEUE_DEPTH``             2         2
+``HELD``                    3         records held by each high channel in the
+                                      run with tags apart
 ==========================  ========  ==========================================
 
 The Tail rule in the message model
 ----------------------------------
 
 The quiet count holds the cycles since the last active cycle, one in which
-a record reached a queue or a taking-part channel reported backlog. In each
-cycle after the start in which it is at ``QUIET_TIME`` or more, every record
-in a queue at the start of the cycle becomes a tail record and stays one
-until it leaves its queue. A record pushed in that cycle does not. A
-taking-part channel is silent when its queue is empty at the start of the
-cycle and was empty in the ``SILENT_RUN`` cycles before. The pick takes the
-lowest head of the taking-part channels that are not silent, and each of
-them must have a head. It pops that head when no channel is silent or when
-the head is a tail record, and otherwise the merge waits. A silent channel
-stays in step.
+an enabled channel's frame reached its FIFO, a ``CHAN_EN`` bit rose or a
+taking-part channel reported backlog. The rise is seen in the first core
+cycle with the bit high, as the RTL compares ``CHAN_EN`` with its value in
+the cycle before. A record that reaches a queue makes no cycle active. The
+merge is quiet in each cycle after the start in which the count is at
+``QUIET_TIME`` or more. In a quiet cycle every record in a queue at the
+start of the cycle becomes a tail record and stays one until it leaves its
+queue, and a record pushed in that cycle becomes one in the next if the
+merge is still quiet. This is what the RTL does with its tail bit per queue
+slot. A taking-part channel is silent when its queue is empty at the start
+of the cycle and was empty in the ``SILENT_RUN`` cycles before. The pick
+takes the lowest head of the taking-part channels that are not silent, and
+each of them must have a head. It pops that head when no channel is silent,
+when the merge is quiet or when the head is a tail record, and otherwise
+the merge waits. A silent channel stays in step.
 
 The ghost ``passed`` marks a channel in step that was silent when a record
 of another channel was merged, until its own next record is merged, because
 such a channel no longer owns the last merged pair while it is idle.
 
-Each former case against the previous rule is a run with a scenario, which
-narrows the cycles in which the links may resume after a quiet stretch, and
-a twin run with a fault that the scenario must reach. Traffic that goes on
-keeps the quiet count at 2 or below and is not narrowed.
+Rumur reports, for each ``cover`` property, whether the search reached it,
+and a run in which one is never reached fails. The message model has five:
 
+* a frame reaches its FIFO in the first quiet cycle while a channel is
+  silent,
+* a frame kept because ``CHAN_EN`` rose between its pulse and its read
+  (runs with ``CHAN_EN`` free only),
+* a record pushed behind a tail record while the ring is full (runs with
+  ring events only, that is ``merge_messages_tail_behind_full_ring``),
+* a silent channel's record merged ahead of a head that waited for it,
+* a lagging channel's record merged ahead of a head held by two silent
+  channels (three channels only).
+
+=============================  =================================================
+Property                       Checked as
+=============================  =================================================
+Order                          every merged (tag, channel) is strictly after the
+                               last one in true order, and ``ORDER_FAULT`` is
+                               never set
+No duplication                 follows from the strict order
+No loss                        the partition drops a frame only while its
+                               channel is disabled or out of the merge, a
+                               queued record is discarded only by the join or
+                               while its channel is out of the merge, a silent
+                               channel stays in step, and a channel in step
+                               with nothing in flight owns the last merged pair
+                               unless it was passed while silent
+Common pause                   a pause of every link that begins while no
+                               channel reports backlog removes no channel,
+                               whatever its length and with the ring full or
+                               not
+Rekey                          a joining channel is merged only with a key
+                               record, and that merge ends the join and drops
+                               ``cfg_rekey``
+Ready                          no record reaches a full queue, and ready is
+                               high only with room
+Progress                       from every state after traffic settles with the
+                               links going on, every partition and queue can
+                               drain with every taking-part channel in step
+                               (liveness), and no state is stuck
+Tail                           from every state after the links stop for good,
+                               every partition and queue can drain (liveness)
+Drain bound                    once the links stop, the block is empty within
+                               ``QUIET_TIME + DRAIN_ALLOWANCE`` cycles of the
+                               last frame at the pins, or ``STALL_LIMIT`` more
+                               when a FIFO reports backlog after the stop
+                               (invariant)
+=============================  =================================================
+
+Rumur checks a liveness property as reachability. From every state that it
+reaches there must be a path to a state that meets the property. This is not
+the same as every path getting there, so the Tail property has the drain
+bound as its twin, which holds on every path. The bound is counted from the
+last frame at any pins. The model checks it when the links stop right after
+the core cycle of their last frame with the ring free, and a ghost then
+counts the cycles while the block is not empty. A stop after a few idle
+cycles behaves the same unless a lock, ``CHAN_EN`` or ring event came
+between, and the bound does not hold across those. The specification's
+bound is ``STALL_LIMIT`` or 4,096, whichever is larger, + 512 cycles, that is
+the quiet time + 448. In the model the allowance is found at each size as
+the smallest one that passes. In the run with tags apart its 10 cycles are
+the latest pulse, 2 cycles after the pins, then six records merged one a
+cycle from the first quiet cycle on (5 cycles after the first), a cycle for
+each of the two partition restarts, and the ``SILENT_RUN`` cycle in which
+channel 1 has emptied and is not yet silent.
+
+==========================  ==========  =====================================
+Run                         Allowance   Shown tight by
+==========================  ==========  =====================================
+two channels, window 2      3           2 fails (exploratory run)
+window 3, one-cycle pulse   4           3 fails (exploratory run)
+three channels, one-cycle   5           4 fails (exploratory run)
+pulse
+tags apart                  10          ``merge_messages_drain_bound``
+==========================  ==========  =====================================
+
+The runs with ``CHAN_EN`` fixed never wait for a read, and they reach the
+same states as before the late read was modelled, so their allowances
+stand. The exploratory run at an allowance of 2 for two channels was made
+before the late read and with ring events, and it was not repeated.
+
+In the two-channel model with a one-cycle pulse, an exploratory run at its
+tight allowance also passed without the ``STALL_LIMIT`` for backlog. With
+two channels a channel that leaves by stall leaves no silent channel behind
+it, so no quiet time follows the stall. The extension stays in the
+invariant as the specification gives it.
+
+The message model stands still once the links have stopped and the block is
+empty, which rumur's default reports as a deadlock (every rule leaves the
+state as it is). Its runs therefore check only for states with no rule left,
+and the progress properties cover the rest.
+
+Tail cases
+----------
+
+Each case is a run with a scenario, which narrows what the links may
+deliver, and a twin run with a fault that the scenario must reach. In the
+two resume scenarios, traffic that goes on keeps the quiet count at 2 or
+below and is not narrowed.
+
+``merge_messages_tags_apart``
+  Three channels, with locks and ``CHAN_EN`` fixed and the ring free. Channel
+  0 is the low channel and carries tag 0. Channels 1 and 2 carry three tags
+  each, 1 to 3 and 4 to 6, so each holds two records in its queue and one in
+  its partition, below the mark, while it waits for the low channel, which
+  then falls silent. The timing of every frame, pulse and push is free within
+  the premises, and the links can stop at any point of the script. The block
+  is empty within the quiet time + 10 cycles of the last frame. With
+  pushes making a cycle active and frames at the FIFOs not counted,
+  ``merge_messages_tags_apart_previous_rule`` fails the drain bound. There
+  each record pushed after the quiet time restarts the count and is not a
+  tail record, so it waits another quiet time as the lowest head. Channel 1
+  merges two records in the first quiet period and its third in the
+  second, and channel 2's first two go when channel 1 falls silent and its
+  third in the third period. In exploratory runs that rule needed an
+  allowance of 22 (21 failed), so its tail took 29 cycles from the last
+  frame against 17, nearly two quiet times more. We chose the sizes for
+  that: a queue of two and one record below the mark give three held
+  records a channel, and a second high channel above the first waits for
+  the first to empty. With one high channel the same count gives a single
+  extra quiet period.
 ``merge_messages_resume_at_limit``
-  After a quiet stretch the links may resume only in the last three cycles
-  of the quiet time, so that their first records reach the queues around the
-  cycle in which it runs out, with locks and ``CHAN_EN`` fixed and the ring
-  free. A record
-  pushed in the cycle in which the quiet time runs out joins the tail in its
-  queue while the other channel is silent. It is not a tail record, so it
-  waits for the silent channel, whose record comes next and is merged first.
-  With a record pushed in that cycle taken for a tail record,
-  ``merge_messages_resume_at_limit_same_cycle`` breaks the order.
+  After a quiet stretch the links may resume only from three cycles before
+  the quiet time runs out on, with locks and ``CHAN_EN`` fixed and the ring
+  free. Each link resumes on its own, so one can come a few cycles after
+  the other. A tail record waits for the silent channel, and the frames
+  that come back reach their FIFOs as the quiet time runs out, which ends
+  the quiet, so the records that follow wait for the silent channel, whose
+  record comes next and is merged first. With frames at the FIFOs not
+  counted, ``merge_messages_resume_at_limit_backlog_only`` breaks the order.
 ``merge_messages_tail_behind_full_ring``
   After a quiet stretch the links may resume only while the ring is full and
   a tail record is queued. The tail record passes the silent channel when the
@@ -208,88 +386,42 @@ keeps the quiet count at 2 or below and is not narrowed.
   record is merged ahead of it. ``merge_messages_three_past_silent`` breaks
   the order with the same fault as above.
 
-Rumur reports, for each ``cover`` property, whether the search reached it,
-and a run in which one is never reached fails. The message model has four:
-
-* a record pushed as the quiet time runs out joins a tail record in its
-  queue while a channel is silent,
-* a record pushed behind a tail record while the ring is full,
-* a silent channel's record merged ahead of a head that waited for it,
-* a lagging channel's record merged ahead of a head held by two silent
-  channels (three channels only).
-
-=============================  =================================================
-Property                       Checked as
-=============================  =================================================
-Order                          every merged (tag, channel) is strictly after the
-                               last one in true order, and ``ORDER_FAULT`` is
-                               never set
-No duplication                 follows from the strict order
-No loss                        the partition drops frames only while its
-                               channel is out of the merge, a queued record is
-                               discarded only by the join or while its channel
-                               is out of the merge, a silent channel stays in
-                               step, and a channel in step with nothing in
-                               flight owns the last merged pair unless it was
-                               passed while silent
-Common pause                   a pause of every link that begins while no
-                               channel reports backlog removes no channel
-Rekey                          a joining channel is merged only with a key
-                               record, and that merge ends the join and drops
-                               ``cfg_rekey``
-Ready                          no record reaches a full queue, and ready is
-                               high only with room
-Progress                       from every state after traffic settles with the
-                               links going on, every partition and queue can
-                               drain with every taking-part channel in step
-                               (liveness), and no state is stuck
-Tail                           from every state after the links stop for good,
-                               every partition and queue can drain (liveness),
-                               and every run drains them within ``DRAIN_BOUND``
-                               cycles of the stop (invariant)
-=============================  =================================================
-
-Rumur checks a liveness property as reachability. From every state that it
-reaches there must be a path to a state that meets the property. This is not
-the same as every path getting there, so the Tail property has a bounded
-twin. A ghost counts the cycles from the stop while the block is not empty,
-and the invariant fails when it reaches ``DRAIN_BOUND``. That holds on every
-path, with the ring free once the links stop. The bound is 9 cycles at a
-window of 2, where ``merge_messages_drain_bound`` shows that 8 is short, 16
-at a window of 3 and 12 with three channels. An exploratory run with a cover
-property for each count showed 15 and 11 cycles reached at those two sizes,
-so those bounds are exact as well. Scaled, that is the
-specification's rule of one quiet period for every two records that a
-channel holds, plus a few cycles: 2 x 6 + 3 for three records of a channel.
-
-The message model stands still once the links have stopped and the block is
-empty, which rumur's default reports as a deadlock (every rule leaves the
-state as it is). Its runs therefore check only for states with no rule left,
-and the progress properties cover the rest.
-
 The faults below are each put into a copy of the message model by one
 constant, and the checker finds each of them.
 
 ==================  ==============================================  ==========================
 Run                 Fault                                           Found as
 ==================  ==============================================  ==========================
-tail_same_cycle     a record pushed as the quiet time runs out is   merged out of order
-                    a tail record
+backlog_only        only backlog makes a cycle active, so the       merged out of order
+                    merge turns quiet while a link still streams
+                    slowly
 no_silent_run       a channel is silent as soon as its queue is     merged out of order
                     empty (window 3, fixed links)
 no_margin           quiet time ``STALL_LIMIT`` without the margin   merged out of order
 past_silent         a head that is not a tail record is popped      merged out of order
-                    past a silent channel
-no_tail_rule        the merge waits for every channel, with the     Tail liveness violated
-                    drain bound left out
-drain_bound         ``DRAIN_BOUND`` of 8                            drain bound fails
+                    past a silent channel once the merge is no
+                    longer quiet
+no_tail_rule        the merge waits for every channel               drain bound fails
+drain_bound         tags apart with an allowance of 9               drain bound fails
+no_enable_rise      a ``CHAN_EN`` rise makes no cycle active (ring  merged out of order
+                    free)
 ==================  ==============================================  ==========================
 
 Each run is named ``merge_messages_`` and the name in the table. The fault
 without the silent run needs a channel whose queue has just emptied while
 its partition still holds a record behind a two-record backlog, that is
-three records of one link, so it runs at a window of 3. At a window of 2 it
-passed in an exploratory run (491,356 states).
+three records of one link, so it runs at a window of 3.
+
+``merge_messages_no_enable_rise`` runs in the free scenario with two
+channels, a window of 2 and every event but the ring. In the trace that it
+stops on, channel 0 is enabled, has merged (0, 0) and is silent, and
+channel 1 is locked but disabled. Link 1 delivers tag 1, whose frame pulses
+a cycle later while ``CHAN_EN[1]`` is low and waits for its read.
+``CHAN_EN[1]`` rises, the frame is read and kept, and its key record
+(1, 1) reaches the queue. The quiet count has reached the quiet time by
+then, so (1, 1) passes the silent channel 0 and is merged. Link 0
+delivered tag 1 in the cycle of the rise, within the skew, and its record
+(1, 0) is merged next, once link 1 has lost lock.
 
 Model of the pick, pop and refill
 ---------------------------------
@@ -303,20 +435,20 @@ pops at most one head, and ready for the next cycle is set from the count
 after this cycle's push and pop. A record that reaches an empty queue is head
 from the next cycle, with no bypass into the pick. The stalls are the ones
 the specification states: no pop until every taking-part channel that is not
-silent has a head, none past a silent channel unless the head is a tail
-record, none while the ring is full, and none in a cycle with a join
-discard. The partition offers a record, with any newer tag, in any cycle,
+silent has a head, none past a silent channel unless the merge is quiet or
+the head is a tail record, none while the ring is full, and none in a cycle
+with a join discard. The partition offers a record, with any newer tag, in any cycle,
 and its record is a key exactly when it sees ``cfg_rekey``. A channel can
 enter or leave the merge (lock or ``CHAN_EN``) and the ring can fill or free
 in any cycle.
 
 The model has the message model's silent channels and tail records without
-the time. Any cycle may be one at least a quiet time after the last active
-cycle, in which every queued record becomes a tail record. The time argument
-is checked in the message model and taken here as a premise. A record that
-the partition loads while its queue is empty has a tag above every tail
-record, and so does a silent channel's next record after a tail record
-passed it. A run that breaks the premise is dropped with an ``assume``
+the time. Any cycle may be a quiet one, in which every queued record
+becomes a tail record and any head may pass a silent channel. The time
+argument is checked in the message model and taken here as a premise. A
+record that the partition loads while its queue is empty has a tag above
+every tail record and, in a quiet cycle, above every queued record, and so
+does a silent channel's next record after a tail record passed it. A run that breaks the premise is dropped with an ``assume``
 property. A channel passed by a head that is not a tail record, which only
 a fault allows, keeps only its own rising tags.
 
@@ -360,62 +492,69 @@ silent channel and must break the order.
 Running the models
 ------------------
 
-``make model`` copies each model into ``build/model``, sets the constants
-for the other sizes, scenarios and faults with sed (and checks that each one
-took), generates the checker with ``rumur --threads 2 --pack-state off``,
-compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it under a five-minute
-limit. A run fails on any error, on a cover property never reached, on a
-time-out, or on a log without rumur's summary. A run with an expected
-finding passes only when the checker stops on that finding. The cover
-properties were seen to fail a run: in a first form of
-``merge_messages_no_tail_rule`` two of them were never reached, and the
-run stopped with two errors before its liveness check. Those two now hold
+``make model`` copies each model into ``build/model`` (``MODEL_DIR``), sets
+the constants for the other sizes, scenarios and faults with sed (and checks
+that each one took), generates the checker with ``rumur --threads 2
+--pack-state off``, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it
+under a five-minute limit. A run fails on any error, on a cover property
+never reached, on a time-out, or on a log without rumur's summary. A run with
+an expected finding passes only when the checker stops on that finding. The
+cover properties were seen to fail a run: in a first form of
+``merge_messages_no_tail_rule`` two of them were never reached, and the run
+stopped with two errors before its liveness check. Those two now hold
 trivially when the Tail rule is left out.
 
-The figures below come from one ``make model MODEL_DIR=build/model14
-MODEL_THREADS=2`` on the project machine, with two threads a run and one run
-at a time. It ran all 29 runs in 26 minutes and ended with make's exit
-status 0. The machine was shared with other work at a load average of
-about 14 in its second half, so the times vary more than the state counts,
-and ``merge_pipeline_grade2_three`` took 254 s of its 300 s (179 s in an
-earlier run on a quieter machine). Much of the time of the runs that pass goes to the
-liveness proof, which rumur makes in one thread after the search, and the
-runs that stop at an error change their state counts from run to run with
-the thread timing.
+The figures below come from one ``make model
+MODEL_DIR=/var/cache/mogote/model15b MODEL_THREADS=2`` on the project
+machine, with two threads a run and one run at a time. It ran all 32 runs
+in 40 minutes (2,405 s) and ended with make's exit status 0. The machine
+was shared with other work at a load average of 4 to 11, so the times vary
+more than the state counts. Much of the time of the runs that pass goes to
+the liveness proof, which rumur makes in one thread after the search, and
+the runs that stop at an error change their state counts from run to run
+with the thread timing. The runs with ``CHAN_EN`` fixed reached the same
+state counts as before the late read was modelled in about twice the time,
+most likely because each state now evaluates the guards of twice as many
+core-cycle rules, which was not measured. ``merge_messages_window3``,
+``merge_messages_three`` and ``merge_messages_tags_apart`` came within 50 s
+of the five-minute limit.
 
-================================================  ========  ======  ======================
-Run                                               States    Time    Result
-================================================  ========  ======  ======================
-merge_messages                                    621,403   53 s    no error
-merge_messages_window3                            663,545   147 s   no error
-merge_messages_three                              255,084   110 s   no error
-merge_pipeline                                    183,432   91 s    no error
-merge_pipeline_tail                               128,712   43 s    no error
-merge_pipeline_three                              205,540   167 s   no error
-merge_pipeline_bound                              18,230    1 s     wrong pick found
-merge_pipeline_three_bound                        46,414    5 s     wrong pick found
-merge_messages_resume_at_limit                    10,203    2 s     no error
-merge_messages_resume_at_limit_same_cycle         14,355    1 s     merged out of order
-merge_messages_tail_behind_full_ring              31,645    6 s     no error
-merge_messages_tail_behind_full_ring_past_silent  11,184    1 s     merged out of order
-merge_messages_three_past_silent                  78,866    35 s    merged out of order
-merge_messages_tail_same_cycle                    393,196   31 s    merged out of order
-merge_messages_no_silent_run                      269,066   36 s    merged out of order
-merge_messages_no_margin                          104,565   7 s     merged out of order
-merge_messages_past_silent                        62,735    4 s     merged out of order
-merge_messages_no_tail_rule                       243,418   36 s    Tail liveness violated
-merge_messages_drain_bound                        358,185   27 s    drain bound fails
-merge_pipeline_past_silent                        41,303    4 s     merged out of order
-merge_pipeline_grade2                             241,985   176 s   no error
-merge_pipeline_grade2_tail                        143,426   80 s    no error
-merge_pipeline_grade2_three                       214,687   254 s   no error
-merge_pipeline_grade2_bound                       58,900    5 s     wrong pick found
-merge_pipeline_grade2_three_bound                 121,360   24 s    wrong pick found
-merge_pipeline_grade2_stale                       10,945    1 s     wrong pick found
-merge_pipeline_grade2_no_stall                    9,645     1 s     wrong pick found
-merge_pipeline_grade2_stale_after_pop             77,002    7 s     wrong pick found
-merge_pipeline_grade2_past_silent                 71,482    10 s    merged out of order
-================================================  ========  ======  ======================
+================================================  =========  ======  ======================
+Run                                               States     Time    Result
+================================================  =========  ======  ======================
+merge_messages                                    481,833    191 s   no error
+merge_messages_window3                            694,238    259 s   no error
+merge_messages_three                              270,439    252 s   no error
+merge_pipeline                                    183,432    79 s    no error
+merge_pipeline_tail                               128,712    39 s    no error
+merge_pipeline_three                              205,540    146 s   no error
+merge_pipeline_bound                              18,392     0 s     wrong pick found
+merge_pipeline_three_bound                        45,886     2 s     wrong pick found
+merge_messages_tags_apart                         155,090    258 s   no error
+merge_messages_tags_apart_previous_rule           137,070    77 s    drain bound fails
+merge_messages_resume_at_limit                    18,648     9 s     no error
+merge_messages_resume_at_limit_backlog_only       22,873     3 s     merged out of order
+merge_messages_tail_behind_full_ring              46,413     20 s    no error
+merge_messages_tail_behind_full_ring_past_silent  15,232     2 s     merged out of order
+merge_messages_three_past_silent                  68,882     24 s    merged out of order
+merge_messages_backlog_only                       1,175,735  200 s   merged out of order
+merge_messages_no_silent_run                      231,885    29 s    merged out of order
+merge_messages_no_margin                          247,429    38 s    merged out of order
+merge_messages_past_silent                        160,705    22 s    merged out of order
+merge_messages_no_tail_rule                       385,071    75 s    drain bound fails
+merge_messages_drain_bound                        147,697    80 s    drain bound fails
+merge_messages_no_enable_rise                     310,793    53 s    merged out of order
+merge_pipeline_past_silent                        41,883     3 s     merged out of order
+merge_pipeline_grade2                             241,985    108 s   no error
+merge_pipeline_grade2_tail                        143,426    50 s    no error
+merge_pipeline_grade2_three                       214,687    176 s   no error
+merge_pipeline_grade2_bound                       60,832     3 s     wrong pick found
+merge_pipeline_grade2_three_bound                 184,009    27 s    wrong pick found
+merge_pipeline_grade2_stale                       10,157     0 s     wrong pick found
+merge_pipeline_grade2_no_stall                    9,779      0 s     wrong pick found
+merge_pipeline_grade2_stale_after_pop             66,714     4 s     wrong pick found
+merge_pipeline_grade2_past_silent                 79,649     7 s     merged out of order
+================================================  =========  ======  ======================
 
 As a check of the checks, four faults were put into copies of the pipeline
 model, one at a time, before the Tail rule, and each was caught: ready that
@@ -429,8 +568,8 @@ Decisions
 
 These rules were needed to write the models. The specification has since
 taken up several of them. Decisions 5 and 9 now give its Start and Stall
-rules, which the models follow, and decision 13 is how the models read its
-Tail rule.
+rules, which the models follow, and decisions 13 and 14 are how the models
+read its Tail rule.
 
 #. The merge's copy of ``CHAN_EN`` and the partition's ``cfg_enable`` change
    in the same core cycle. Otherwise the partition can discard a frame as
@@ -475,13 +614,17 @@ Tail rule.
    reach it makes the channel join, with ``cfg_rekey`` already high.
 #. ``ORDER_FAULT`` is set when a merged pair is not strictly after the one
    before, so a repeat sets it too.
-#. Silence and tail records are judged from the queues at the start of the
-   cycle, as in the RTL. A record in its queue at the start of a cycle at
-   least a quiet time after the last active cycle is a tail record from that
-   cycle until it leaves its queue, even when the links resume before it is
-   merged. A tail record can be popped in the cycle in which it becomes one.
-   The quiet count starts again after each active cycle, and it does not
-   count before the start.
+#. Silence, the quiet count and tail records are judged from the queues and
+   counts at the start of the cycle, as in the RTL. A record in its queue at
+   the start of a quiet cycle is a tail record from that cycle until it
+   leaves its queue, even when frames come again before it is merged. A
+   record pushed in a quiet cycle is not a tail record in that cycle, but is
+   passable while the merge stays quiet. The quiet count starts again after
+   each active cycle, and it does not count before the start.
+#. A frame is kept or discarded by ``CHAN_EN`` in the cycle of its read,
+   and its pulse makes a cycle active only if ``CHAN_EN`` was high in the
+   cycle of the pulse. A frame read while the channel was enabled and
+   pushed after ``CHAN_EN`` fell is dropped by the partition (decision 1).
 
 Start and Stall against the specification
 -----------------------------------------
@@ -551,24 +694,29 @@ Records queued at a lock loss
   on a channel with both queue entries full, and check that both records are
   counted in DISCARDS and none of them is merged after ``sts_locked`` falls.
 
-Cases against the previous Tail rule
-------------------------------------
+Tail cases for the testbench
+----------------------------
 
-The previous rule made channels quiet when a count ran out, and the message
-model found three ways in which it broke the order. Each now passes with its
-scenario, and the twin run with a fault shows that the scenario reaches the
-case.
+Each Tail case of the message model has a testbench counterpart.
 
-Links resume as the count runs out
+Tags apart at a stop
+  Run ``merge_messages_tags_apart``. Case: four channels at line rate, and
+  in the last 5 to 9 slots before every link stops, one channel carries the
+  tags that all channels carried until then while the other three carry
+  tags above it and above each other's, each holding its records below the
+  mark. Check that the last record is merged within ``STALL_LIMIT`` or
+  4,096, whichever is larger, + 512 core cycles of the last frame at the
+  pins, and ``ORDER_FAULT``.
+Links resume as the quiet time runs out
   Channel 1's tail record (0, 1) waits for channel 0, and both links resume
-  with tag 1, channel 1's record reaching its queue in the cycle in which
-  the quiet time runs out. Now (0, 1) is a tail record and passes the silent
-  channel 0, but (1, 1) is not and waits, so channel 0's (1, 0) is merged
-  first. Run ``merge_messages_resume_at_limit``. Case: stop every link after
-  frames of the same tag, with one channel's last record waiting for
-  another's, and resume them with frames of the same tag at each offset from
-  20 core cycles before to 20 after the quiet time, checking
-  ``ORDER_FAULT`` and the order in the ring.
+  with tag 1 as the quiet time runs out. The frames that come back end the
+  quiet, so (0, 1) passes the silent channel 0 as a tail record, but (1, 1)
+  is not one and waits, and channel 0's (1, 0) is merged first. Run
+  ``merge_messages_resume_at_limit``. Case: stop every link after frames of
+  the same tag, with one channel's last record waiting for another's, and
+  resume them with frames of the same tag at each offset from 20 core cycles
+  before to 20 after the quiet time, one link 4 to 16 cycles after the
+  others, checking ``ORDER_FAULT`` and the order in the ring.
 Links resume while a tail record is still queued
   The same tail record waits behind a full ring while the links resume. It
   stays a tail record and passes channel 0 when the ring frees, and (1, 1)
@@ -577,27 +725,32 @@ Links resume while a tail record is still queued
   link after frames of the same tag with one channel's last record queued,
   wait past the quiet time, resume every link with frames of the same tag,
   free the ring, and check ``ORDER_FAULT`` and the order in the ring.
-A second quiet channel after 256 cycles
-  With channel 0 quiet, channel 2's link lagged channel 1's by 300 cycles and
-  went quiet after 256, so channel 1's record passed channel 2's older ones.
-  Now only a tail record passes a silent channel, and channel 1's record is
-  not one, so it waits for channel 2. Run ``merge_messages_three``. Case:
-  with link 0 stopped, run links 1 and 2 with link 2 lagging by 300 cycles
-  and ``STALL_LIMIT`` at its reset value, and check ``ORDER_FAULT`` and the
+A second silent channel
+  With channel 0 silent, channel 2's link lags channel 1's by more than 16
+  cycles and falls silent. Channel 1's record is not a tail record, so it
+  waits for channel 2. Run ``merge_messages_three``. Case: with link 0
+  stopped, run links 1 and 2 with link 2 lagging by 300 cycles and
+  ``STALL_LIMIT`` at its reset value, and check ``ORDER_FAULT`` and the
   order in the ring.
 
 What the models leave out
 -------------------------
 
-The message model has two channels in most runs. Its three-channel run
-holds locks, ``CHAN_EN`` and the ring and leaves out the progress
-properties, so three-way joins and stalls with lock changes are checked only
-in the pipeline model, which has no Start, stall timer, time or backlog. Key
-records forced by the FIFO flag after lock, a dropped frame or a reset are
-not modelled, because the free choice of key or delta and ``cfg_rekey``
-cover them. Bad frames, CRC, the lock state machine, the frame FIFO's reset
-handshake, an overflow by a PCS that ignores XOFF, core reset in mid-traffic
-and the link resets are left out. The ring is a full bit, and the packer,
+The message model has two channels in most runs. Its three-channel runs
+hold locks, ``CHAN_EN`` and the ring, and the one without a script leaves
+out the progress properties, so three-way joins and stalls with lock
+changes are checked only in the pipeline model, which has no Start, stall
+timer, time or backlog. The two-channel run with lock and ``CHAN_EN``
+events holds the ring free, and the runs with a full ring hold locks and
+``CHAN_EN``, so a full ring together with those events is also checked only
+in the pipeline model. With ring events as well, ``merge_messages`` reached
+1,332,869 states and took 443 s in an exploratory run. Key records forced
+by the FIFO flag after lock, a
+dropped frame or a reset are not modelled, because the free choice of key
+or delta and ``cfg_rekey`` cover them. Bad frames, CRC, the lock state
+machine, the frame FIFO's reset handshake and the pulse that a flush may
+give, an overflow by a PCS that ignores XOFF, core reset in mid-traffic and
+the link resets are left out. The ring is a full bit, and the packer,
 checkpoints, trigger and drain are not modelled. ``cfg_rekey`` reaches the
 compressor after one cycle and ``sts_locked`` reaches the merge at once. In
 the pipeline model a channel's record type is set by ``cfg_rekey`` alone, and
@@ -605,12 +758,31 @@ the order check of merged records a cycle later is folded into the merge
 itself.
 
 The times are scaled, so the Tail argument is checked for the relation
-between its figures, not for 4,096, 16, 32 and 64 cycles themselves, and the
-drain bound is checked for two quiet periods, not the six that 12 records
-below the mark take. The partition's latency is a bound, not the FIFO
-crossing, the compressor's four stages and the registers cycle by cycle.
-XOFF stops a link at once at the mark, with none of the frames that the PCS
-may still send.
+between its figures, not for 4,096, 8 to 16, 16, 32 and 64 cycles
+themselves. The drain bound is checked for at most three records of a
+channel, not the 14 that a queue and a partition hold below the mark, and
+the allowance of 448 cycles in the block is not derived from the model's
+allowances. The partition's latency is a bound, not the FIFO crossing, the
+compressor's four stages and the registers cycle by cycle. XOFF stops a
+link at once at the mark, with none of the frames that the PCS may still
+send. The run with tags apart follows one script of tags, with free timing,
+and it holds the low channel to one frame.
+
+The model checks that nothing is lost across a stop and resume of every
+link at once, with the ring full or not. A link that stops on
+its own while the others go on can leave by stall in the model, whose
+links may skip tags, and the records that it brings back behind the last
+merged pair are then discarded by the join. A real link carries every tag,
+so such a stop is an arrival skew over ``STALL_LIMIT``, but the model
+cannot tell the two apart and does not check that a stop of one link
+within the skew loses nothing.
+
+The compressor's read follows the pulse by at most one model cycle, and
+only a disabled channel's frame that pulses early waits for it, so the
+model does not separate a read 1 core cycle after the pulse from one 2
+cycles after it. ``CHAN_EN`` changes only between core cycles, at most once
+between two of them, and the partition's ``cfg_enable`` changes with it
+(decision 1).
 
 Decoding of delta records is not tracked as data. It rests on two facts that
 the models check or build in, that a join is completed only by a key record

@@ -98,6 +98,13 @@ than needed, for every depth from 6 to 12. A frame that completes while
 the FIFO is full is dropped and counted (``ev_overflow``). That happens only
 when the PCS breaks the rule above.
 
+The core side reports each frame that reaches the FIFO with a one-cycle
+pulse on ``ev_frame``: the pulse follows each move of the synchronized write
+pointer, two synchronizer stages and one register after it, so within eight
+core cycles of the pointer's move in ``clk_lnk``. A flush that clears the
+pointers may pulse it too. The merge's Tail rule counts its quiet time from
+these pulses.
+
 Delta compressor
 ----------------
 
@@ -155,7 +162,8 @@ cycle.
 A channel takes part while it is enabled (``CHAN_EN``), locked
 (``sts_locked``) and has not left by stall. The merge pops only when every
 taking-part channel that is not silent (Tail) has a head, and while a
-channel is silent only if the head it pops is a tail record. It pops the
+channel is silent only if the merge is quiet or the head it pops is a tail
+record. It pops the
 head with the lowest
 (tag, channel): tags are compared as the signed 13-bit difference of their
 low 13 bits, and equal tags go to the lower channel. The compare is exact
@@ -228,38 +236,54 @@ channel that has nothing more to send. The Tail rule merges them without
 breaking the order when the links resume.
 
 The quiet time is ``STALL_LIMIT`` or 4,096 cycles, whichever is larger, plus
-64. An active cycle is one in which a record reaches a channel queue or a
-taking-part channel reports ``sts_backlog``. In each cycle after the start
-that comes at least a quiet time after the last active cycle, every record
-then in a channel queue is a tail record; a record that reaches a queue in
-that cycle is not. A taking-part channel is silent in a cycle when its queue
-is empty and was empty in each of the 16 cycles before. The merge pops the
-lowest head of the taking-part channels that are not silent, as Merge says,
-when no channel is silent or when that head is a tail record. So a tail
-record is merged without waiting for the silent channels, and any other
-record waits for every taking-part channel. A silent channel stays in step,
-and its next record is merged normally.
+64. An active cycle is one in which an enabled channel's partition reports a
+frame at its FIFO (``ev_frame``), a channel's ``CHAN_EN`` bit rises, or a
+taking-part channel reports ``sts_backlog``. The rise counts because a
+partition keeps a frame that it reads just after ``cfg_enable`` rises, while
+the merge may have seen that frame's pulse a cycle or two before the enable. Records that reach a queue, or wait behind a full one, make
+no cycle active. The merge is quiet in each cycle after the start that comes
+at least a quiet time after the last active cycle. While it is quiet, every
+record in a channel queue is a tail record, and a record stays a tail record
+until it leaves its queue. A taking-part channel is silent in a cycle when
+its queue is empty and was empty in each of the 16 cycles before. The merge
+pops the lowest head of the taking-part channels that are not silent, as
+Merge says, when no channel is silent, when the merge is quiet, or when that
+head is a tail record. So while the merge is quiet every record is merged
+without waiting for the silent channels, and once a frame reaches a FIFO
+again, every record that is not a tail record waits for every taking-part
+channel. A silent channel stays in step, and its next record is merged
+normally.
 
 The order is kept at any time the links stop and resume, with the ring full
-or not, for any arrival skew under ``STALL_LIMIT`` core cycles. A tail record
-reached its queue at least a quiet time before it passes a silent channel.
-A silent channel's queue has been empty for 16 cycles, so nothing was ready
-for it in its partition, and its next record reaches the pins no earlier
-than 16 cycles plus the partition's latency, at most 48 core cycles in all,
-before the pass. The two frames are then more than ``STALL_LIMIT`` core
-cycles apart, so within the arrival skew the silent channel's record has the
-later tag.
+or not, for any arrival skew under ``STALL_LIMIT`` core cycles. A record
+passes a silent channel only while the merge is quiet or once it is a tail
+record. Either way, every frame then in the block, in a queue, in a
+partition's compressor or in a frame FIFO, reached its FIFO before an active
+cycle at least a quiet time before the pass, so its record reached the pins
+earlier still. A silent channel's queue has been empty for 16 cycles, so
+nothing was ready for it in its partition, and its next record reaches the
+pins no earlier than 16 cycles plus the partition's latency, at most 48 core
+cycles in all, before the pass. The two frames are then more than
+``STALL_LIMIT`` core cycles apart, so within the arrival skew the silent
+channel's record has the later tag. A partition that holds records behind a
+full queue changes nothing in this, since the quiet time counts from the
+frames at the FIFOs and not from the records at the queues. Frames held back
+by XOFF keep the FIFO at the mark, which is backlog, so the quiet time starts
+only after they could come.
 
-Each quiet period merges the tail records, at most two a channel, and the
-records behind them in a partition reach their queues as new records and
-wait for the next quiet period. Below the mark a channel holds at most 12
-records: the 11 frames of Sizes and one in the compressor. So while the ring
-takes records, every record that reached the block before its links stopped
-is merged within six times the quiet time + 512 core cycles of the last frame
-at the pins, and a window closed after that holds it. When a link stopped so
-far ahead of the others that their frame FIFOs reached the mark, that link's
-channel leaves by stall first, and the bound grows by ``STALL_LIMIT``. A
-pause of every link that is longer than the quiet time loses nothing.
+While the links stay stopped, the merge is quiet from a quiet time after the
+last frame's pulse, some 16 core cycles after the frame at the pins, and
+stays quiet. Every head may then be merged. Each queue holds two records and
+each partition at most 12 more below the mark (the 11 frames of Sizes and one
+in the compressor), which reach the queue one a cycle, and a channel that
+empties holds the merge for the 16 cycles until it is silent. So while the
+ring takes records, every record that reached the block before its links
+stopped is merged within ``STALL_LIMIT`` or 4,096 cycles, whichever is
+larger, + 512 core cycles of the last frame at the pins, and a window closed
+after that holds it. When a link stopped so far ahead of the others that
+their frame FIFOs reached the mark, that link's channel leaves by stall
+first, and the bound grows by ``STALL_LIMIT``. A pause of every link that is
+longer than the quiet time loses nothing.
 
 Ring
 ----

@@ -2,10 +2,16 @@
 
 -- NCHAN may be 2 or 3. Times are core cycles, scaled down.
 const
-  -- Scenarios, which narrow when frames may come after a quiet stretch
+  -- Scenarios, which narrow when and what the links may deliver
   FREE_RESUME      : 0;
-  RESUME_AT_LIMIT  : 1;      -- pushes can land as the quiet time runs out
+  RESUME_AT_LIMIT  : 1;      -- frames can reach the FIFOs as the quiet time runs out
   RESUME_RING_FULL : 2;      -- a tail record waits behind a full ring
+  TAGS_APART       : 3;      -- scripted tags, see script_tag
+
+  -- What makes a cycle active
+  FRAMES_AT_FIFO   : 0;      -- frame pulses and backlog
+  RECORDS_AT_QUEUE : 1;      -- pushes and backlog, the rule before
+  BACKLOG_ONLY     : 2;
 
   NCHAN            : 2;
   WINDOW           : 2;
@@ -16,32 +22,42 @@ const
   STALL_LIMIT      : 3;      -- also bounds the arrival skew
   LATENCY          : 1;      -- pins to queue while the queue has room
   RESTART          : 1;      -- a partition's restart after its queue was full
+  PULSE_MIN        : 1;      -- pins to ev_frame
+  PULSE_MAX        : 2;      -- at most LATENCY + RESTART
+  READ_DELAY       : 1;      -- ev_frame to the compressor's read, 0 or 1
   SILENT_RUN       : 1;      -- empty cycles before now that make a channel silent
-  MARGIN           : 3;
+  MARGIN           : 4;
   QUIET_TIME       : STALL_LIMIT + MARGIN;
+  HELD             : 3;      -- records of each high channel in TAGS_APART
+  ACTIVITY         : FRAMES_AT_FIFO;
   PROGRESS_CHECK   : true;   -- false: the liveness properties always hold
   DRAIN_CHECK      : true;   -- false: the drain bound always holds
-  DRAIN_BOUND      : 9;      -- cycles from the stop to an empty block
+  DRAIN_ALLOWANCE  : 3;      -- cycles past the quiet time to an empty block
+  DRAIN_LIMIT      : QUIET_TIME + DRAIN_ALLOWANCE + STALL_LIMIT;
   FIXED_LINKS      : false;  -- links locked and enabled from reset
   RING_EVENTS      : true;
   SCENARIO         : FREE_RESUME;
-  OFFERS           : WINDOW + 1;
+  OFFERS           : (SCENARIO = TAGS_APART ? 2 : WINDOW + 1);
   OFFER_CHOICES    : OFFERS * OFFERS * (NCHAN = 3 ? OFFERS : 1);
   PUSH_CHOICES     : 3 * 3 * (NCHAN = 3 ? 3 : 1);
+  PULSE_CHOICES    : (PULSE_MAX > PULSE_MIN ? 2 : 1);
+  READ_CHOICES     : (READ_DELAY > 0 ? 2 : 1);
 
   -- Faults, set only to check the model
-  TAIL_SAME_CYCLE  : false;  -- a record pushed as the quiet time runs out is a tail record
   PAST_SILENT      : false;  -- a non-tail head is popped past a silent channel
   TAIL_RULE        : true;   -- false: the merge waits for every channel
+  ENABLE_RISE      : true;   -- false: a CHAN_EN rise makes no cycle active
 
 type
   chan_t   : 0..NCHAN-1;
   tag_t    : 0..WINDOW-1;
-  diff_t   : -8..7;
+  diff_t   : -16..15;
   age_t    : 0..LATENCY+RESTART;
   frame_t  : record
-               tag : tag_t;
-               age : age_t;
+               tag  : tag_t;
+               age  : age_t;
+               fifo : boolean;  -- ev_frame has pulsed
+               read : boolean;  -- read by the compressor and kept
              end;
   rec_t    : record
                tag  : tag_t;
@@ -55,6 +71,7 @@ var
   recent       : array [chan_t] of array [0..STALL_LIMIT-2] of tag_t;
   floor_valid  : boolean;
   floor_tag    : tag_t;
+  sent         : array [chan_t] of 0..HELD;  -- frames of the script delivered
 
   -- partitions
   part         : array [chan_t] of array [0..PART_DEPTH-1] of frame_t;
@@ -64,6 +81,7 @@ var
 
   -- top channel queues and merge
   chan_en      : array [chan_t] of boolean;
+  chan_en_last : array [chan_t] of boolean;  -- CHAN_EN in the last core cycle
   left         : array [chan_t] of boolean;
   joining      : array [chan_t] of boolean;
   ready        : array [chan_t] of boolean;
@@ -85,9 +103,12 @@ var
   common_pause : boolean;
   settled      : boolean;
   stopped      : boolean;
-  since_stop   : 0..DRAIN_BOUND;
+  frame_last   : boolean;  -- a frame reached some pins in the last cycle
 
   -- checker
+  timed        : boolean;  -- the links stopped right after their last frame
+  marked       : boolean;  -- backlog since then
+  since_stop   : 0..DRAIN_LIMIT;
   passed       : array [chan_t] of boolean;  -- in step, passed while silent
   held         : boolean;                    -- a non-tail head waits for a silent channel
   held_chan    : chan_t;
@@ -101,8 +122,8 @@ var
 -- modulo 2^bits, so every position of the wrap is covered.
 function signed_diff(a : tag_t; b : tag_t; bits : 1..FULL_BITS) : diff_t;
 var
-  span : 0..16;
-  d    : 0..15;
+  span : 0..32;
+  d    : 0..31;
 begin
   span := 1 << bits;
   d := (a - b + span) % span;
@@ -185,17 +206,82 @@ begin
   return !floor_valid | t > floor_tag;
 end;
 
+-- A frame reaches its FIFO PULSE_MIN to PULSE_MAX cycles after its pins.
+-- late is chosen in each cycle for every link together.
+function pulses(f : frame_t; late : boolean) : boolean;
+begin
+  return !f.fifo
+         & (f.age = PULSE_MAX | (f.age >= PULSE_MIN & !late));
+end;
+
+-- The compressor reads a frame and keeps or discards it by cfg_enable in
+-- the cycle of its pulse or, when wait is chosen, in the next one, but never
+-- after the frame is LATENCY + RESTART cycles past its pins. Only a frame
+-- that pulses while its channel is disabled waits. An enabled channel's
+-- frame that waited would be kept as well, or discarded after CHAN_EN fell,
+-- as the push drops it then.
+function waits(c : chan_t; f : frame_t; late : boolean; wait : boolean) : boolean;
+begin
+  return wait & !chan_en[c] & pulses(f, late) & f.age < LATENCY + RESTART;
+end;
+
+function reads(c : chan_t; f : frame_t; late : boolean; wait : boolean) : boolean;
+begin
+  if f.read then
+    return false;
+  elsif f.fifo then
+    return true;
+  endif;
+  return pulses(f, late) & !waits(c, f, late, wait);
+end;
+
+-- wait is chosen for every link together, and only where it counts.
+function may_wait(late : boolean) : boolean;
+begin
+  return exists c : chan_t do
+           exists i : 0..PART_DEPTH-1 do
+             i < part_count[c] & waits(c, part[c][i], late, true)
+           endexists
+         endexists;
+end;
+
+function head_kept(c : chan_t; late : boolean; wait : boolean) : boolean;
+begin
+  return part_count[c] > 0
+         & (part[c][0].read | (reads(c, part[c][0], late, wait) & chan_en[c]));
+end;
+
 -- The partition must push its oldest record once that record is
 -- LATENCY + RESTART cycles past its pins and the queue has had room for
 -- RESTART + 1 cycles, this one included. Before that it may hold it.
-function must_push(c : chan_t) : boolean;
+function must_push(c : chan_t; late : boolean; wait : boolean) : boolean;
 begin
-  return part_count[c] > 0 & ready[c] & room_before[c] = RESTART
+  return head_kept(c, late, wait) & ready[c] & room_before[c] = RESTART
          & part[c][0].age = LATENCY + RESTART;
 end;
 
+-- Tags apart: channel 0 is the low channel and carries tag 0 alone, and
+-- each other channel carries HELD tags above all of the channel before it.
+function script_count(c : chan_t) : 0..HELD;
+begin
+  return (c = 0 ? 1 : HELD);
+end;
+
+function script_tag(c : chan_t) : tag_t;
+begin
+  return (c = 0 ? 0 : 1 + (c - 1) * HELD + sent[c]);
+end;
+
+function offered_tag(c : chan_t; offered : 1..OFFERS-1) : tag_t;
+begin
+  if SCENARIO = TAGS_APART then
+    return script_tag(c);
+  endif;
+  return offered - 1;
+end;
+
 -- Choices of a core cycle, one digit a channel
-function offer_of(offer : 0..OFFER_CHOICES-1; c : chan_t) : 0..WINDOW;
+function offer_of(offer : 0..OFFER_CHOICES-1; c : chan_t) : 0..OFFERS-1;
 var
   rest : 0..OFFER_CHOICES-1;
 begin
@@ -223,6 +309,8 @@ end;
 
 -- Traffic that goes on keeps the quiet count low. Past that, a scenario
 -- lets the links resume only where its case arises, until traffic settles.
+-- At the limit, the first frames back reach their FIFOs from three cycles
+-- before the quiet time runs out to the cycle after.
 function scenario_allows() : boolean;
 begin
   if !started | settled | quiet_count <= LATENCY + RESTART then
@@ -230,8 +318,7 @@ begin
   endif;
   switch SCENARIO
     case RESUME_AT_LIMIT:
-      return quiet_count + LATENCY + RESTART >= QUIET_TIME
-             & quiet_count <= QUIET_TIME;
+      return quiet_count + PULSE_MAX + 2 >= QUIET_TIME;
     case RESUME_RING_FULL:
       return quiet_count < QUIET_TIME
              | (ring_full
@@ -242,22 +329,26 @@ begin
   return true;
 end;
 
-function may_deliver(c : chan_t; offered : 0..WINDOW) : boolean;
+function may_deliver(c : chan_t; offered : 0..OFFERS-1) : boolean;
 begin
   if offered = 0 then
     return true;
   endif;
+  if SCENARIO = TAGS_APART & sent[c] = script_count(c) then
+    return false;
+  endif;
   return link_locked[c] & !common_pause & !stopped
          & part_count[c] < PART_DEPTH & scenario_allows()
-         & newer_than_channel(c, offered - 1) & above_floor(offered - 1);
+         & newer_than_channel(c, offered_tag(c, offered))
+         & above_floor(offered_tag(c, offered));
 end;
 
-function may_push(c : chan_t; action : 0..2) : boolean;
+function may_push(c : chan_t; action : 0..2; late : boolean; wait : boolean) : boolean;
 begin
   if action = 0 then
-    return !must_push(c);
+    return !must_push(c, late, wait);
   endif;
-  return part_count[c] > 0 & ready[c] & (action = 2 | !rekey_seen[c]);
+  return head_kept(c, late, wait) & ready[c] & (action = 2 | !rekey_seen[c]);
 end;
 
 
@@ -275,6 +366,18 @@ begin
 end;
 
 
+procedure remove_frame(c : chan_t; n : 0..PART_DEPTH-1);
+begin
+  for i : 0..PART_DEPTH-1 do
+    if i >= n & i + 1 < part_count[c] then
+      part[c][i] := part[c][i+1];
+    endif;
+  endfor;
+  part_count[c] := part_count[c] - 1;
+  undefine part[c][part_count[c]];
+end;
+
+
 -- Relative tags
 
 procedure lower(var low : 0..WINDOW; t : tag_t);
@@ -285,7 +388,8 @@ begin
 end;
 
 -- Shift every tag down so that the oldest live tag is 0. A floor below
--- every live tag no longer limits a new one.
+-- every live tag no longer limits a new one. Scripted tags stay as they
+-- are.
 --
 -- Every frame to come is above the floor. So a recent tag at or below it
 -- is dropped, and with no record in the block at or below the floor, the
@@ -347,7 +451,7 @@ begin
     floor_valid := false;
     undefine floor_tag;
   endif;
-  if low = WINDOW | low = 0 then
+  if low = WINDOW | low = 0 | SCENARIO = TAGS_APART then
     return;
   endif;
 
@@ -384,11 +488,13 @@ begin
   for c : chan_t do
     link_locked[c] := FIXED_LINKS;
     undefine recent[c];
+    sent[c] := 0;
     undefine part[c];
     part_count[c] := 0;
     rekey_seen[c] := true;
     room_before[c] := 0;
     chan_en[c] := FIXED_LINKS;
+    chan_en_last[c] := FIXED_LINKS;
     left[c] := false;
     joining[c] := true;
     ready[c] := false;
@@ -412,6 +518,9 @@ begin
   common_pause := false;
   settled := false;
   stopped := false;
+  frame_last := false;
+  timed := false;
+  marked := false;
   since_stop := 0;
   held := false;
   undefine held_chan;
@@ -497,6 +606,9 @@ begin
   ring_full := false;
 end;
 
+-- The drain bound counts from the last frame at the pins, so it is checked
+-- when the links stop right after that frame's cycle with the ring free. A
+-- stop after some idle cycles does the same unless an event came between.
 rule "traffic settles and the links stop"
   !event_taken & !settled
 ==>
@@ -504,6 +616,7 @@ begin
   event_taken := true;
   settled := true;
   stopped := true;
+  timed := frame_last & !ring_full;
   common_pause := false;
   ring_full := false;
 end;
@@ -511,15 +624,20 @@ end;
 
 -- One core cycle
 
--- offer holds one digit a link in base WINDOW + 1: 0 for no frame at the
--- pins, 1 + t for a frame with tag t. push holds one base-3 digit a
--- channel: hold the partition's oldest record, or push it as a delta or as
--- a key record.
-ruleset offer : 0..OFFER_CHOICES-1; push : 0..PUSH_CHOICES-1 do
+-- offer holds one digit a link in base OFFERS: 0 for no frame at the pins,
+-- 1 + t for a frame with tag t, or 1 for the next scripted frame. push holds
+-- one base-3 digit a channel: hold the partition's oldest record, or push it
+-- as a delta or as a key record. pulse is 1 when frames that may reach their
+-- FIFOs in this cycle or the next wait for the next. wait is 1 when a
+-- disabled channel's frame that pulses now is read in the next cycle.
+ruleset offer : 0..OFFER_CHOICES-1; push : 0..PUSH_CHOICES-1;
+        pulse : 0..PULSE_CHOICES-1; wait : 0..READ_CHOICES-1 do
 rule "core cycle"
-  forall c : chan_t do
-    may_deliver(c, offer_of(offer, c)) & may_push(c, push_of(push, c))
-  endforall
+  (wait = 0 | may_wait(pulse = 1))
+  & forall c : chan_t do
+      may_deliver(c, offer_of(offer, c))
+      & may_push(c, push_of(push, c), pulse = 1, wait = 1)
+    endforall
 ==>
 var
   taking      : array [chan_t] of boolean;
@@ -529,7 +647,10 @@ var
   waited      : array [chan_t] of boolean;
   arrived     : array [chan_t] of boolean;
   incoming    : array [chan_t] of rec_t;
-  delivered   : array [chan_t] of 0..WINDOW;
+  delivered   : array [chan_t] of 0..OFFERS-1;
+  pulsed      : boolean;
+  reading     : boolean;
+  waited_read : boolean;
   discarded   : boolean;
   all_heads   : boolean;
   any_waited  : boolean;
@@ -556,8 +677,44 @@ begin
     endif;
   endfor;
 
-  -- Tail records
+  -- Active cycle
   activity := exists c : chan_t do taking[c] & backlog(c) endexists;
+  if activity & stopped & timed then
+    marked := true;
+  endif;
+  if ENABLE_RISE & exists c : chan_t do chan_en[c] & !chan_en_last[c] endexists then
+    activity := true;
+  endif;
+
+  -- Frame pulses and the compressor's read
+  pulsed := false;
+  for c : chan_t do
+    for i := PART_DEPTH-1 to 0 by -1 do
+      if i < part_count[c] then
+        reading := reads(c, part[c][i], pulse = 1, wait = 1);
+        waited_read := part[c][i].fifo;
+        if pulses(part[c][i], pulse = 1) then
+          part[c][i].fifo := true;
+          pulsed := pulsed | chan_en[c];
+        endif;
+        if reading then
+          cover "a frame kept after CHAN_EN rose between its pulse and its read"
+            FIXED_LINKS | READ_DELAY = 0
+            | (waited_read & chan_en[c] & !chan_en_last[c]);
+          if chan_en[c] then
+            part[c][i].read := true;
+          else
+            remove_frame(c, i);
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  if ACTIVITY = FRAMES_AT_FIFO & pulsed then
+    activity := true;
+  endif;
+
+  -- Tail records
   marking := started & quiet_count >= QUIET_TIME;
   if marking then
     for c : chan_t do
@@ -573,23 +730,20 @@ begin
   for c : chan_t do
     arrived[c] := false;
     if push_of(push, c) != 0 then
+      assert part[c][0].read "record made from a frame not yet read";
       if chan_en[c] then
         assert queue_count[c] < QUEUE_DEPTH "record into a full queue";
         arrived[c] := true;
         incoming[c].tag := part[c][0].tag;
         incoming[c].key := push_of(push, c) = 2;
         incoming[c].tail := false;
-        activity := true;
+        if ACTIVITY = RECORDS_AT_QUEUE then
+          activity := true;
+        endif;
       else
         assert !taking_part(c) "frame dropped while its channel takes part";
       endif;
-      for i : 0..PART_DEPTH-1 do
-        if i + 1 < part_count[c] then
-          part[c][i] := part[c][i+1];
-        endif;
-      endfor;
-      part_count[c] := part_count[c] - 1;
-      undefine part[c][part_count[c]];
+      remove_frame(c, 0);
     endif;
   endfor;
 
@@ -613,8 +767,8 @@ begin
     endfor;
   endif;
 
-  -- Pick and pop. A silent channel is not waited for, but then only a tail
-  -- record may be popped.
+  -- Pick and pop. A silent channel is not waited for, but then the merge
+  -- pops only while quiet or a tail record.
   all_heads := true;
   any_waited := false;
   any_silent := false;
@@ -640,7 +794,7 @@ begin
         endif;
       endif;
     endfor;
-    may_pop := !any_silent | queue[pick][0].tail | PAST_SILENT;
+    may_pop := !any_silent | marking | queue[pick][0].tail | PAST_SILENT;
 
     if may_pop then
       if last_valid then
@@ -679,16 +833,18 @@ begin
     endif;
   endif;
 
+  cover "a frame reaches its FIFO as the quiet time runs out while a channel is silent"
+    !TAIL_RULE | ACTIVITY != FRAMES_AT_FIFO
+    | (pulsed & quiet_count = QUIET_TIME & any_silent);
+
   -- Queue write
   for c : chan_t do
     if arrived[c] then
-      cover "a record pushed as the quiet time runs out joins a tail record"
-        !TAIL_RULE | (quiet_count = QUIET_TIME & head[c] & any_silent);
       cover "a record pushed behind a tail record while the ring is full"
         !RING_EVENTS
         | (ring_full & queue_count[c] > 0 & queue[c][queue_count[c]-1].tail);
       queue[c][queue_count[c]] := incoming[c];
-      queue[c][queue_count[c]].tail := TAIL_SAME_CYCLE & marking;
+      queue[c][queue_count[c]].tail := false;
       queue_count[c] := queue_count[c] + 1;
     endif;
   endfor;
@@ -701,8 +857,10 @@ begin
       endif;
     endfor;
     if delivered[c] > 0 then
-      part[c][part_count[c]].tag := delivered[c] - 1;
+      part[c][part_count[c]].tag := offered_tag(c, delivered[c]);
       part[c][part_count[c]].age := 1;
+      part[c][part_count[c]].fifo := false;
+      part[c][part_count[c]].read := false;
       part_count[c] := part_count[c] + 1;
     endif;
     if !isundefined(recent[c][STALL_LIMIT-2]) then
@@ -721,9 +879,13 @@ begin
     endfor;
     undefine recent[c][0];
     if delivered[c] > 0 then
-      recent[c][0] := delivered[c] - 1;
+      recent[c][0] := offered_tag(c, delivered[c]);
+      if SCENARIO = TAGS_APART then
+        sent[c] := sent[c] + 1;
+      endif;
     endif;
   endfor;
+  frame_last := exists c : chan_t do delivered[c] > 0 endexists;
 
   -- Quiet count: cycles since the last active one
   if !started | activity then
@@ -795,11 +957,12 @@ begin
       room_before[c] := room_before[c] + 1;
     endif;
     ready[c] := queue_count[c] < QUEUE_DEPTH;
+    chan_en_last[c] := chan_en[c];
   endfor;
 
-  if !stopped | drained() then
+  if !stopped | !timed | drained() then
     since_stop := 0;
-  elsif since_stop < DRAIN_BOUND then
+  elsif since_stop < DRAIN_LIMIT then
     since_stop := since_stop + 1;
   endif;
   event_taken := false;
@@ -823,13 +986,18 @@ invariant "ready counts the queue"
     ready[c] -> queue_count[c] < QUEUE_DEPTH
   endforall;
 
-invariant "the tail is merged within the drain bound once the links stop"
-  !DRAIN_CHECK | !stopped | drained() | since_stop < DRAIN_BOUND;
+-- Cycles after the last frame's, with STALL_LIMIT more once a FIFO is at
+-- the mark
+invariant "the block drains within the bound after the last frame"
+  !DRAIN_CHECK | !stopped | !timed | drained()
+  | since_stop < QUIET_TIME + DRAIN_ALLOWANCE + (marked ? STALL_LIMIT : 0);
 
+-- A scripted link may never send, and its channel then never joins.
 liveness "queues drain and channels join once traffic settles"
   !PROGRESS_CHECK | !settled | stopped
   | (drained()
-     & forall c : chan_t do taking_part(c) -> !joining[c] endforall);
+     & (SCENARIO = TAGS_APART
+        | forall c : chan_t do taking_part(c) -> !joining[c] endforall));
 
 liveness "the tail is merged once the links stop"
   !PROGRESS_CHECK | !stopped | drained();

@@ -130,8 +130,9 @@ end;
 -- Offers
 
 -- A record that the partition loads while its queue is empty reached the
--- pins too late to be older than a tail record. The message model checks
--- that from the times, and here it is taken as given.
+-- pins too late to be older than a tail record, or than a queued record in
+-- a quiet cycle. The message model checks that from the times, and here it
+-- is taken as given.
 function after_tail(t : tag_t; marking : boolean) : boolean;
 begin
   return forall c : chan_t do
@@ -294,9 +295,9 @@ end;
 -- offer 1 + tag is a record, a key exactly when the partition sees
 -- cfg_rekey. event 0 changes nothing, event
 -- c + 1 turns channel c in or out of the merge (lock or CHAN_EN), event
--- NCHAN + 1 fills or frees the ring, and event NCHAN + 2 is a cycle at
--- least a quiet time after the last active one. The model has no quiet
--- time and lets that happen in any cycle.
+-- NCHAN + 1 fills or frees the ring, and event NCHAN + 2 is a quiet cycle,
+-- at least a quiet time after the last frame at a FIFO or backlog. The
+-- model has no quiet time and lets that happen in any cycle.
 ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1 do
 rule "core cycle"
   forall c : chan_t do
@@ -336,7 +337,7 @@ begin
     endif;
   endfor;
 
-  -- Tail records
+  -- Every queued record becomes a tail record in a quiet cycle
   if event = NCHAN + 2 then
     for c : chan_t do
       for i : 0..QUEUE_DEPTH-1 do
@@ -375,7 +376,8 @@ begin
   endfor;
 
   -- Pick on the low tag bits and pop in the same cycle. A silent channel is
-  -- not waited for, but then only a tail record may be popped.
+  -- not waited for, but then the merge pops only in a quiet cycle or a tail
+  -- record.
   all_heads := true;
   any_waited := false;
   any_silent := false;
@@ -405,7 +407,7 @@ begin
     endfor;
   endif;
   if !isundefined(pick)
-     & (!any_silent | queue[pick][0].tail | PAST_SILENT) then
+     & (!any_silent | event = NCHAN + 2 | queue[pick][0].tail | PAST_SILENT) then
     pass(pick, queue[pick][0].tail);
     if last_valid then
       assert queue[pick][0].tag > last_tag

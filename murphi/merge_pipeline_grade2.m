@@ -171,8 +171,9 @@ end;
 -- Offers
 
 -- A record that the partition loads while its queue is empty reached the
--- pins too late to be older than a tail record. The message model checks
--- that from the times, and here it is taken as given.
+-- pins too late to be older than a tail record, or than a queued record in
+-- a quiet cycle. The message model checks that from the times, and here it
+-- is taken as given.
 function after_tail(t : tag_t; marking : boolean) : boolean;
 begin
   return forall c : chan_t do
@@ -339,9 +340,9 @@ end;
 -- offer 1 + tag is a record, a key exactly when the partition sees
 -- cfg_rekey. event 0 changes nothing, event c + 1 turns channel c in or out
 -- of the merge (lock or CHAN_EN), and event NCHAN + 1 fills or frees the
--- ring. Event NCHAN + 2 is a cycle at least a quiet time after the last
--- active one, which the model lets happen in any cycle. garbage is the value
--- of an unwritten order bit in a check of the model.
+-- ring. Event NCHAN + 2 is a quiet cycle, at least a quiet time after the
+-- last frame at a FIFO or backlog, which the model lets happen in any cycle.
+-- garbage is the value of an unwritten order bit in a check of the model.
 ruleset choice : 0..CHOICES-1; event : 0..EVENTS-1; garbage_choice : 0..GARBAGE_CHOICES-1 do
 rule "core cycle"
   forall c : chan_t do
@@ -391,7 +392,7 @@ begin
     endif;
   endfor;
 
-  -- Tail records
+  -- Every queued record becomes a tail record in a quiet cycle
   if event = NCHAN + 2 then
     for c : chan_t do
       for i : entry_t do
@@ -431,7 +432,8 @@ begin
 
   -- Pick on the registered order bits and pop in the same cycle. A head
   -- that entered its queue at the last edge has no order bits yet. A silent
-  -- channel is not waited for, but then only a tail record may be popped.
+  -- channel is not waited for, but then the merge pops only in a quiet
+  -- cycle or a tail record.
   all_heads := true;
   any_waited := false;
   any_silent := false;
@@ -470,7 +472,7 @@ begin
     endfor;
   endif;
   if !isundefined(pick)
-     & (!any_silent | queue[pick][0].tail | PAST_SILENT) then
+     & (!any_silent | event = NCHAN + 2 | queue[pick][0].tail | PAST_SILENT) then
     pass(pick, queue[pick][0].tail);
     if last_valid then
       assert queue[pick][0].tag > last_tag

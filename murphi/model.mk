@@ -10,20 +10,23 @@ MODEL_RUNS := merge_messages merge_messages_window3 merge_messages_three \
               merge_pipeline merge_pipeline_tail merge_pipeline_three \
               merge_pipeline_bound merge_pipeline_three_bound
 
-# Tail rule: the three cases found against the rule before it, each run with
-# its scenario and then with a fault that the scenario must reach
-MODEL_TAIL_RUNS := merge_messages_resume_at_limit \
-                   merge_messages_resume_at_limit_same_cycle \
+# Tail rule: the stop with tags apart, and the cases found against the rules
+# before it, each run with its scenario and then with a fault that the
+# scenario must reach
+MODEL_TAIL_RUNS := merge_messages_tags_apart \
+                   merge_messages_tags_apart_previous_rule \
+                   merge_messages_resume_at_limit \
+                   merge_messages_resume_at_limit_backlog_only \
                    merge_messages_tail_behind_full_ring \
                    merge_messages_tail_behind_full_ring_past_silent \
                    merge_messages_three_past_silent
 MODEL_RUNS += $(MODEL_TAIL_RUNS)
 
-# Faults put into the Tail rule, and the drain bound one cycle short
-MODEL_FAULT_RUNS := merge_messages_tail_same_cycle merge_messages_no_silent_run \
+# Faults put into the Tail rule, and the drain allowance one cycle short
+MODEL_FAULT_RUNS := merge_messages_backlog_only merge_messages_no_silent_run \
                     merge_messages_no_margin merge_messages_past_silent \
                     merge_messages_no_tail_rule merge_messages_drain_bound \
-                    merge_pipeline_past_silent
+                    merge_messages_no_enable_rise merge_pipeline_past_silent
 MODEL_RUNS += $(MODEL_FAULT_RUNS)
 
 # Speed grade 2's pick on registered order bits, with its stall for a new head
@@ -49,20 +52,24 @@ MODEL_EXPECT_merge_pipeline_grade2_stale           := pick differs from the tag 
 MODEL_EXPECT_merge_pipeline_grade2_no_stall        := pick differs from the tag order
 MODEL_EXPECT_merge_pipeline_grade2_stale_after_pop := pick differs from the tag order
 
-# Each scenario breaks the order once its fault is put in: a record pushed as
-# the quiet time runs out taken for a tail record, and a head that is not a
-# tail record popped past a silent channel.
-MODEL_EXPECT_merge_messages_resume_at_limit_same_cycle        := merged out of order
+# Each scenario fails once its fault is put in: the tail held back by the
+# pushes that restart the quiet count, frames that come back as the quiet
+# time runs out left uncounted, and a head that is not a tail record popped
+# past a silent channel.
+MODEL_DRAIN_FAILED := "the block drains within the bound after the last frame" failed
+MODEL_EXPECT_merge_messages_tags_apart_previous_rule          := $(MODEL_DRAIN_FAILED)
+MODEL_EXPECT_merge_messages_resume_at_limit_backlog_only      := merged out of order
 MODEL_EXPECT_merge_messages_tail_behind_full_ring_past_silent := merged out of order
 MODEL_EXPECT_merge_messages_three_past_silent                 := merged out of order
 
 # Each fault put into the Tail rule must be found.
-MODEL_EXPECT_merge_messages_tail_same_cycle   := merged out of order
+MODEL_EXPECT_merge_messages_backlog_only      := merged out of order
 MODEL_EXPECT_merge_messages_no_silent_run     := merged out of order
 MODEL_EXPECT_merge_messages_no_margin         := merged out of order
 MODEL_EXPECT_merge_messages_past_silent       := merged out of order
-MODEL_EXPECT_merge_messages_no_tail_rule      := "the tail is merged once the links stop" violated
-MODEL_EXPECT_merge_messages_drain_bound       := "the tail is merged within the drain bound once the links stop" failed
+MODEL_EXPECT_merge_messages_no_tail_rule      := $(MODEL_DRAIN_FAILED)
+MODEL_EXPECT_merge_messages_drain_bound       := $(MODEL_DRAIN_FAILED)
+MODEL_EXPECT_merge_messages_no_enable_rise    := merged out of order
 MODEL_EXPECT_merge_pipeline_past_silent       := merged out of order
 MODEL_EXPECT_merge_pipeline_grade2_past_silent := merged out of order
 
@@ -84,18 +91,28 @@ MODEL_THREE := $(call MODEL_SET,NCHAN,3) $(call MODEL_SET,WINDOW,2) \
 # pick's exact distance, which the runs without them cover.
 MODEL_TAIL := $(call MODEL_SET,WINDOW,3) $(call MODEL_SET,TAIL_RECORDS,true)
 
-# The message model at a window of 3 holds three records of a channel, so
-# its tail takes two quiet periods. Locks and CHAN_EN are held to keep it
-# within the time limit.
+# The message model at a window of 3 holds three records of a channel.
+# Locks and CHAN_EN are held, and the pulse comes one cycle after the pins,
+# to keep it within the time limit.
+MODEL_PULSE_FIXED := $(call MODEL_SET,PULSE_MAX,1)
 MODEL_MESSAGES_WINDOW3 := $(call MODEL_SET,WINDOW,3) $(call MODEL_SET,FIXED_LINKS,true) \
-                          $(call MODEL_SET,DRAIN_BOUND,16)
+                          $(MODEL_PULSE_FIXED) $(call MODEL_SET,DRAIN_ALLOWANCE,4)
 
 # The message model's case of three channels, with locks, CHAN_EN and the
-# ring held. Its liveness proof takes it past the time limit.
+# ring held and the pulse fixed. Its liveness proof takes it past the time
+# limit.
 MODEL_MESSAGES_THREE := $(call MODEL_SET,NCHAN,3) $(call MODEL_SET,FIXED_LINKS,true) \
-                        $(call MODEL_SET,RING_EVENTS,false) \
+                        $(call MODEL_SET,RING_EVENTS,false) $(MODEL_PULSE_FIXED) \
                         $(call MODEL_SET,PROGRESS_CHECK,false) \
-                        $(call MODEL_SET,DRAIN_BOUND,12)
+                        $(call MODEL_SET,DRAIN_ALLOWANCE,5)
+
+# Tags apart: a low channel and two channels of three records each, the
+# second above the first. Seven tags, so the pick needs 4 bits to be exact.
+MODEL_TAGS_APART := $(call MODEL_SET,SCENARIO,TAGS_APART) $(call MODEL_SET,NCHAN,3) \
+                    $(call MODEL_SET,WINDOW,7) $(call MODEL_SET,PICK_BITS,4) \
+                    $(call MODEL_SET,FULL_BITS,5) $(call MODEL_SET,FIXED_LINKS,true) \
+                    $(call MODEL_SET,RING_EVENTS,false) \
+                    $(call MODEL_SET,DRAIN_ALLOWANCE,10)
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.pass)
@@ -103,15 +120,23 @@ model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.pass)
 $(MODEL_DIR):
 	mkdir -p $@
 
+# The message model with every event holds the ring free, since ring events
+# on top of the compressor's late read take it past the time limit. The ring
+# is filled in the run with a tail record behind a full ring.
+MODEL_RING_FREE := $(call MODEL_SET,RING_EVENTS,false)
+
 # Model sources at each size
 $(MODEL_DIR)/merge_messages.m: murphi/merge_messages.m | $(MODEL_DIR)
-	cp $< $@
+	sed $(MODEL_RING_FREE) $< > $@.tmp
+	$(call MODEL_HAS,RING_EVENTS,false)
+	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_messages_window3.m: murphi/merge_messages.m | $(MODEL_DIR)
 	sed $(MODEL_MESSAGES_WINDOW3) $< > $@.tmp
 	$(call MODEL_HAS,WINDOW,3)
 	$(call MODEL_HAS,FIXED_LINKS,true)
-	$(call MODEL_HAS,DRAIN_BOUND,16)
+	$(call MODEL_HAS,PULSE_MAX,1)
+	$(call MODEL_HAS,DRAIN_ALLOWANCE,4)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_messages_three.m: murphi/merge_messages.m | $(MODEL_DIR)
@@ -119,12 +144,38 @@ $(MODEL_DIR)/merge_messages_three.m: murphi/merge_messages.m | $(MODEL_DIR)
 	$(call MODEL_HAS,NCHAN,3)
 	$(call MODEL_HAS,FIXED_LINKS,true)
 	$(call MODEL_HAS,RING_EVENTS,false)
+	$(call MODEL_HAS,PULSE_MAX,1)
+	$(call MODEL_HAS,DRAIN_ALLOWANCE,5)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_messages_three_past_silent.m: murphi/merge_messages.m | $(MODEL_DIR)
 	sed $(MODEL_MESSAGES_THREE) $(call MODEL_SET,PAST_SILENT,true) $< > $@.tmp
 	$(call MODEL_HAS,NCHAN,3)
 	$(call MODEL_HAS,PAST_SILENT,true)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_tags_apart.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_TAGS_APART) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,TAGS_APART)
+	$(call MODEL_HAS,WINDOW,7)
+	$(call MODEL_HAS,PICK_BITS,4)
+	$(call MODEL_HAS,DRAIN_ALLOWANCE,10)
+	mv $@.tmp $@
+
+# The rule before: pushes make a cycle active and frame pulses do not.
+$(MODEL_DIR)/merge_messages_tags_apart_previous_rule.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_TAGS_APART) $(call MODEL_SET,ACTIVITY,RECORDS_AT_QUEUE) \
+	  $(call MODEL_SET,PROGRESS_CHECK,false) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,TAGS_APART)
+	$(call MODEL_HAS,ACTIVITY,RECORDS_AT_QUEUE)
+	$(call MODEL_HAS,DRAIN_ALLOWANCE,10)
+	mv $@.tmp $@
+
+$(MODEL_DIR)/merge_messages_drain_bound.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_TAGS_APART) $(call MODEL_SET,DRAIN_ALLOWANCE,9) \
+	  $(call MODEL_SET,PROGRESS_CHECK,false) $< > $@.tmp
+	$(call MODEL_HAS,SCENARIO,TAGS_APART)
+	$(call MODEL_HAS,DRAIN_ALLOWANCE,9)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_messages_resume_at_limit.m: murphi/merge_messages.m | $(MODEL_DIR)
@@ -134,11 +185,11 @@ $(MODEL_DIR)/merge_messages_resume_at_limit.m: murphi/merge_messages.m | $(MODEL
 	$(call MODEL_HAS,FIXED_LINKS,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_resume_at_limit_same_cycle.m: murphi/merge_messages.m | $(MODEL_DIR)
+$(MODEL_DIR)/merge_messages_resume_at_limit_backlog_only.m: murphi/merge_messages.m | $(MODEL_DIR)
 	sed $(call MODEL_SET,SCENARIO,RESUME_AT_LIMIT) $(call MODEL_SET,FIXED_LINKS,true) \
-	  $(call MODEL_SET,RING_EVENTS,false) $(call MODEL_SET,TAIL_SAME_CYCLE,true) $< > $@.tmp
+	  $(call MODEL_SET,RING_EVENTS,false) $(call MODEL_SET,ACTIVITY,BACKLOG_ONLY) $< > $@.tmp
 	$(call MODEL_HAS,SCENARIO,RESUME_AT_LIMIT)
-	$(call MODEL_HAS,TAIL_SAME_CYCLE,true)
+	$(call MODEL_HAS,ACTIVITY,BACKLOG_ONLY)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_messages_tail_behind_full_ring.m: murphi/merge_messages.m | $(MODEL_DIR)
@@ -154,9 +205,9 @@ $(MODEL_DIR)/merge_messages_tail_behind_full_ring_past_silent.m: murphi/merge_me
 	$(call MODEL_HAS,PAST_SILENT,true)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_tail_same_cycle.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,TAIL_SAME_CYCLE,true) $< > $@.tmp
-	$(call MODEL_HAS,TAIL_SAME_CYCLE,true)
+$(MODEL_DIR)/merge_messages_backlog_only.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,ACTIVITY,BACKLOG_ONLY) $< > $@.tmp
+	$(call MODEL_HAS,ACTIVITY,BACKLOG_ONLY)
 	mv $@.tmp $@
 
 # A channel that only just emptied its queue can still hold a record behind
@@ -177,17 +228,18 @@ $(MODEL_DIR)/merge_messages_past_silent.m: murphi/merge_messages.m | $(MODEL_DIR
 	$(call MODEL_HAS,PAST_SILENT,true)
 	mv $@.tmp $@
 
-# Without the drain bound the liveness property has to find the tail that
-# stays in its queue.
-$(MODEL_DIR)/merge_messages_no_tail_rule.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,TAIL_RULE,false) $(call MODEL_SET,DRAIN_CHECK,false) $< > $@.tmp
-	$(call MODEL_HAS,TAIL_RULE,false)
-	$(call MODEL_HAS,DRAIN_CHECK,false)
+# A frame that pulses while its channel is disabled and is read after
+# CHAN_EN rises is kept, and without the rise nothing restarts the quiet
+# count for it.
+$(MODEL_DIR)/merge_messages_no_enable_rise.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(MODEL_RING_FREE) $(call MODEL_SET,ENABLE_RISE,false) $< > $@.tmp
+	$(call MODEL_HAS,RING_EVENTS,false)
+	$(call MODEL_HAS,ENABLE_RISE,false)
 	mv $@.tmp $@
 
-$(MODEL_DIR)/merge_messages_drain_bound.m: murphi/merge_messages.m | $(MODEL_DIR)
-	sed $(call MODEL_SET,DRAIN_BOUND,8) $< > $@.tmp
-	$(call MODEL_HAS,DRAIN_BOUND,8)
+$(MODEL_DIR)/merge_messages_no_tail_rule.m: murphi/merge_messages.m | $(MODEL_DIR)
+	sed $(call MODEL_SET,TAIL_RULE,false) $< > $@.tmp
+	$(call MODEL_HAS,TAIL_RULE,false)
 	mv $@.tmp $@
 
 $(MODEL_DIR)/merge_pipeline.m: murphi/merge_pipeline.m | $(MODEL_DIR)
@@ -310,7 +362,7 @@ $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	@rm -f $@
 	@status=0; \
-	timeout $(MODEL_LIMIT) ./$< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	timeout $(MODEL_LIMIT) $(abspath $<) > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
 	summary=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_DIR)/$*.log \
 	  | sed 's/^[[:space:]]*//; s/\.$$//'); \
 	expect='$(MODEL_EXPECT_$*)'; \
