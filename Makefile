@@ -453,6 +453,7 @@ bench bench-ci: v1_4-source
 -include eco/eco.mk
 -include v1_3/v1_3.mk
 -include v1_4/v1_4.mk
+-include v1_5/v1_5.mk
 -include grade2/grade2.mk
 -include scripts/skew_probe.mk
 

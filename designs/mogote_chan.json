@@ -1,26 +1,26 @@
 {
   "top": "mogote_chan",
   "files": [
-    "rtl/mogote_pkg.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/clk_gate.sv",
-    "rtl/chan_compact_step.sv",
-    "rtl/chan_compressor.sv",
-    "rtl/chan_crc.sv",
-    "rtl/chan_delta.sv",
-    "rtl/chan_event_sync.sv",
-    "rtl/chan_fetch.sv",
-    "rtl/chan_fifo_ptr.sv",
-    "rtl/chan_fifo_reset.sv",
-    "rtl/chan_frame_asm.sv",
-    "rtl/chan_frame_fifo.sv",
-    "rtl/chan_frame_lock.sv",
-    "rtl/chan_link_input.sv",
-    "rtl/chan_pack.sv",
-    "rtl/chan_prefix_level.sv",
-    "rtl/chan_ptr_sync.sv",
-    "rtl/chan_rec_out.sv",
-    "rtl/mogote_chan.sv"
+    "build/v1_5/src/rtl/mogote_pkg.sv",
+    "build/v1_5/src/rtl/sync_2ff.sv",
+    "build/v1_5/src/rtl/clk_gate.sv",
+    "build/v1_5/src/rtl/chan_compact_step.sv",
+    "build/v1_5/src/rtl/chan_compressor.sv",
+    "build/v1_5/src/rtl/chan_crc.sv",
+    "build/v1_5/src/rtl/chan_delta.sv",
+    "build/v1_5/src/rtl/chan_event_sync.sv",
+    "build/v1_5/src/rtl/chan_fetch.sv",
+    "build/v1_5/src/rtl/chan_fifo_ptr.sv",
+    "build/v1_5/src/rtl/chan_fifo_reset.sv",
+    "build/v1_5/src/rtl/chan_frame_asm.sv",
+    "build/v1_5/src/rtl/chan_frame_fifo.sv",
+    "build/v1_5/src/rtl/chan_frame_lock.sv",
+    "build/v1_5/src/rtl/chan_link_input.sv",
+    "build/v1_5/src/rtl/chan_pack.sv",
+    "build/v1_5/src/rtl/chan_prefix_level.sv",
+    "build/v1_5/src/rtl/chan_ptr_sync.sv",
+    "build/v1_5/src/rtl/chan_rec_out.sv",
+    "build/v1_5/src/rtl/mogote_chan.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,25 +50,25 @@
   "bench": {
     "top": "mogote_tb",
     "files": [
-      "rtl/ram_256x128.sv",
-      "rtl/tag_counters.sv",
-      "rtl/tag_drain.sv",
-      "rtl/tag_merge.sv",
-      "rtl/tag_packer.sv",
-      "rtl/tag_queue.sv",
-      "rtl/tag_regs.sv",
-      "rtl/tag_reset.sv",
-      "rtl/tag_ring.sv",
-      "rtl/tag_select.sv",
-      "rtl/tag_trigger.sv",
-      "rtl/tag_datapath.sv",
-      "rtl/mogote_tag.sv",
-      "tb/mogote_tb_pkg.sv",
-      "tb/mogote_tb_host.sv",
-      "tb/mogote_tb.sv"
+      "build/v1_5/src/rtl/ram_256x128.sv",
+      "build/v1_5/src/rtl/tag_counters.sv",
+      "build/v1_5/src/rtl/tag_drain.sv",
+      "build/v1_5/src/rtl/tag_merge.sv",
+      "build/v1_5/src/rtl/tag_packer.sv",
+      "build/v1_5/src/rtl/tag_queue.sv",
+      "build/v1_5/src/rtl/tag_regs.sv",
+      "build/v1_5/src/rtl/tag_reset.sv",
+      "build/v1_5/src/rtl/tag_ring.sv",
+      "build/v1_5/src/rtl/tag_select.sv",
+      "build/v1_5/src/rtl/tag_trigger.sv",
+      "build/v1_5/src/rtl/tag_datapath.sv",
+      "build/v1_5/src/rtl/mogote_tag.sv",
+      "build/v1_5/src/tb/mogote_tb_pkg.sv",
+      "build/v1_5/src/tb/mogote_tb_host.sv",
+      "build/v1_5/src/tb/mogote_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/v1_5/src/tb"
     ],
     "data": [],
     "instance": "dut.u_chan0",
@@ -84,7 +84,8 @@
       "+test=long",
       "+test=host",
       "+test=registers",
-      "+test=ppm"
+      "+test=ppm",
+      "+test=host_writes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,7 @@ def main():
 
     # The partition is tested where it stands, by the top's runs of release 1.1
     plusargs = top["bench"]["plusargs"]
-    for description, name, base in ((top, "design.json", args.base), (partition, "mogote_chan.json", "")):
+    for description, name, base in ((top, "design.json", args.base), (partition, "mogote_chan.json", args.base)):
         description = grade(description, args.source, base, plusargs)
         (out / name).write_text(json.dumps(description, indent=2) + "\n")
 

@@ -1,31 +1,31 @@
 # Sources of speed grade 2
 #
-# The grade is release 1.4 at faster clocks. Its copy under GRADE2_SOURCE is
-# release 1.4's (rtl/ and tb/ with eco/, v1_3/ and v1_4/ applied), with the grade's whole
+# The grade is release 1.5 at faster clocks. Its copy under GRADE2_SOURCE is
+# release 1.5's (rtl/ and tb/ with eco/, v1_3/, v1_4/ and v1_5/ applied), with the grade's whole
 # modules of grade2/rtl laid over it and grade2/tb.patch applied to the
 # bench. Its design descriptions give the grade's periods. The copy is made
 # again only when the content of an input changes.
 GRADE2_SOURCE ?= build/grade2/src
-GRADE2_INPUTS  = $(V14_INPUTS) designs/mogote_chan.json $(sort $(wildcard grade2/rtl/*.sv)) \
+GRADE2_INPUTS  = $(V15_INPUTS) designs/mogote_chan.json $(sort $(wildcard grade2/rtl/*.sv)) \
                  grade2/tb.patch grade2/design.py
 
-grade2-source: v1_4-source
+grade2-source: v1_5-source
 	@mkdir -p $(GRADE2_SOURCE)
 	@sha256sum $(GRADE2_INPUTS) | sha256sum > $(GRADE2_SOURCE).sum.new
 	@if cmp -s $(GRADE2_SOURCE).sum.new $(GRADE2_SOURCE).sum && [ -f $(GRADE2_SOURCE)/design.json ]; then \
 	  rm $(GRADE2_SOURCE).sum.new; \
 	else \
-	  rm -rf $(GRADE2_SOURCE) && mkdir -p $(GRADE2_SOURCE) && cp -r $(V14_SOURCE)/rtl $(V14_SOURCE)/tb $(GRADE2_SOURCE)/ && \
+	  rm -rf $(GRADE2_SOURCE) && mkdir -p $(GRADE2_SOURCE) && cp -r $(V15_SOURCE)/rtl $(V15_SOURCE)/tb $(GRADE2_SOURCE)/ && \
 	  for module in $(wildcard grade2/rtl/*.sv); do cp $$module $(GRADE2_SOURCE)/rtl/; done && \
 	  patch -s -p1 -d $(GRADE2_SOURCE) < grade2/tb.patch && \
-	  $(PYTHON) grade2/design.py --source $(GRADE2_SOURCE) --base $(V14_SOURCE) --partition designs/mogote_chan.json && \
+	  $(PYTHON) grade2/design.py --source $(GRADE2_SOURCE) --base $(V15_SOURCE) --partition designs/mogote_chan.json && \
 	  mv $(GRADE2_SOURCE).sum.new $(GRADE2_SOURCE).sum && echo "grade2-source: $(GRADE2_SOURCE) made"; \
 	fi
 
-# Each module of the grade against release 1.4's, for a reader of the change
+# Each module of the grade against release 1.5's, for a reader of the change
 grade2-diff: grade2-source
 	@for module in $(wildcard grade2/rtl/*.sv); do \
-	  diff -u $(V14_SOURCE)/rtl/$$(basename $$module) $$module || true; done
+	  diff -u $(V15_SOURCE)/rtl/$$(basename $$module) $$module || true; done
 
 .PHONY: grade2-source grade2-diff
 
@@ -55,7 +55,7 @@ grade2-test-ring grade2-test-drain grade2-test-merge: THREADS = $(GRADE2_TEST_TH
 # One bench: the unit, then the folder of the grade's modules
 define grade2_bench
 	@rm -rf $(grade2_work)/$(1) && mkdir -p $(grade2_work)/$(1)
-	-@$(GRADE2_BENCH) prepare --unit $(1) --base $(V14_SOURCE)/rtl --grade $(2) --models $(GRADE2_MODELS) \
+	-@$(GRADE2_BENCH) prepare --unit $(1) --base $(V15_SOURCE)/rtl --grade $(2) --models $(GRADE2_MODELS) \
 	  --work $(grade2_work)/$(1) $(GRADE2_PLAN_$(1)) > $(grade2_work)/$(1)/prepare.log 2>&1
 	-@if [ -f $(grade2_work)/$(1)/runs.txt ]; then while read -r name plusargs; do \
 	  status=0; timeout $(GRADE2_TEST_TIMEOUT) $(RUN_SIM) -f $(grade2_work)/$(1)/files.f $$plusargs < /dev/null \
@@ -64,13 +64,13 @@ define grade2_bench
 	@$(GRADE2_BENCH) judge --unit $(1) --work $(grade2_work)/$(1) $(GRADE2_JUDGE_$(1))
 endef
 
-grade2-test-ring: v1_4-source
+grade2-test-ring: v1_5-source
 	$(call grade2_bench,ring,$(GRADE2_UNIT_RTL))
 
-grade2-test-drain: v1_4-source
+grade2-test-drain: v1_5-source
 	$(call grade2_bench,drain,$(GRADE2_UNIT_RTL))
 
-grade2-test-merge: v1_4-source
+grade2-test-merge: v1_5-source
 	$(call grade2_bench,merge,$(GRADE2_UNIT_RTL))
 
 grade2-tests:
@@ -81,7 +81,7 @@ grade2-tests:
 # Grade 1 against itself, which every bench must pass, the merge with no delay
 grade2-tests-release:
 	@status=0; for unit in ring drain merge; do \
-	  $(MAKE) -s --no-print-directory grade2-test-$$unit GRADE2_UNIT_RTL=$(V14_SOURCE)/rtl GRADE2_MERGE_DELAY=0 \
+	  $(MAKE) -s --no-print-directory grade2-test-$$unit GRADE2_UNIT_RTL=$(V15_SOURCE)/rtl GRADE2_MERGE_DELAY=0 \
 	    GRADE2_TEST_WORK=$(grade2_work)/release || status=1; done; \
 	  exit $$status
 

@@ -4,6 +4,11 @@
 DESIGN    = mogote_chan
 RTL_FILES = rtl/mogote_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv \
             $(sort $(wildcard rtl/chan_*.sv)) rtl/mogote_chan.sv
+
+# The partition's RTL is release 1.5's copy, which adds the frame pulse to the
+# core side. The copy is made before synthesis reads it.
+RTL_FILES := $(patsubst rtl/%,build/v1_5/src/rtl/%,$(RTL_FILES))
+$(BUILD)/stamps/synth: v1_5-source
 SDC_FUNC  = constraints/mogote_chan.func.sdc
 SDC_SHIFT = constraints/mogote_chan.shift.sdc
 CLOCKS    = clk_lnk clk_core

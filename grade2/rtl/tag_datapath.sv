@@ -13,6 +13,7 @@ module tag_datapath (
   // Partition status and control
   input  logic [3:0]         sts_locked,
   input  logic [3:0]         sts_backlog,
+  input  logic [3:0]         ev_frame,
   output logic [3:0]         cfg_rekey,
 
   // Settings, already in clk_core
@@ -91,6 +92,7 @@ module tag_datapath (
     .stall_limit    (stall_limit),
     .sts_locked     (sts_locked),
     .sts_backlog    (sts_backlog),
+    .ev_frame       (ev_frame),
     .push           (push),
     .write_slot     (write_slot),
     .read_slot      (read_slot),

@@ -16,6 +16,7 @@ module tag_merge
   input  logic [15:0]            stall_limit,
   input  logic [3:0]             sts_locked,
   input  logic [3:0]             sts_backlog,
+  input  logic [3:0]             ev_frame,
 
   // Queue state
   input  logic [3:0]             push,
@@ -90,6 +91,7 @@ module tag_merge
   logic [3:0]       enabled;
   logic [3:0]       locked;
   logic [3:0]       backlog;
+  logic [3:0]       arrived;
 
   // Order bits
   // Each pair of entries is compared from the stored tags, whether the entries hold
@@ -239,10 +241,12 @@ module tag_merge
       enabled <= '0;
       locked  <= '0;
       backlog <= '0;
+      arrived <= '0;
     end else begin
       enabled <= chan_enable;
       locked  <= sts_locked;
       backlog <= sts_backlog;
+      arrived <= ev_frame & chan_enable;
     end
   end
 
@@ -310,12 +314,16 @@ module tag_merge
   end
 
   // Tail
-  // When no record has reached a queue and nothing has backed up for the quiet time,
-  // STALL_LIMIT or 4096 whichever is larger, plus 64, the records then in the queues
-  // are the tail, and a tail record at the head of the pick may pass the silent
-  // channels, whose queues have been empty for 16 cycles. Any later record waits for
-  // every channel, since a silent channel's next record may be older than it. The
-  // push only clears a tail bit, as it comes late from the partitions.
+  // When no frame has reached an enabled channel's FIFO, no channel has been enabled
+  // and nothing has backed up for the quiet time, STALL_LIMIT or 4096 whichever is
+  // larger, plus 64, the merge is quiet: every record in the block reached the pins a
+  // quiet time ago or more. An enable counts because the partition may keep a frame
+  // whose pulse came a cycle or two before the enable reached the merge. While
+  // quiet, the records in the queues become the tail, and a head may pass the silent
+  // channels, whose queues have been empty for 16 cycles. Once a frame comes again,
+  // only a tail record may pass them, since a silent channel's next record may be
+  // older than any later one. Records that reach a queue make no cycle active, as
+  // they may have waited in their partition behind a full queue.
   logic [16:0]     quiet_count;
   logic [16:0]     quiet_step;
   logic [16:0]     quiet_time;
@@ -329,7 +337,7 @@ module tag_merge
     quiet_time <= (limit > 16'd4096 ? {1'b0, limit} : 17'd4096) + 17'd64;
   end
 
-  assign activity   = (|push) | (|(taking_part & backlog));
+  assign activity   = (|arrived) | (|(chan_enable & ~enabled)) | (|(taking_part & backlog));
   assign quiet_step = started ? quiet_count + {16'd0, quiet_count != 17'h1FFFF} : 17'd1;
 
   always_ff @(posedge clk) begin

@@ -28,6 +28,8 @@ module merge_tb;
   logic [3:0][4:0]    rec_len [SIDES];
   logic [3:0]         rec_ready [SIDES];
   logic [3:0]         sts_backlog [SIDES];
+  logic [3:0]         ev_frame [SIDES];
+  logic [3:0]         frame_in [SIDES];
   logic [3:0]         cfg_rekey [SIDES];
   logic               row_valid [SIDES];
   logic [511:0]       row_data [SIDES];
@@ -52,6 +54,7 @@ module merge_tb;
     .rec_ready      (rec_ready[s]), \
     .sts_locked     (sts_locked), \
     .sts_backlog    (sts_backlog[s]), \
+    .ev_frame       (ev_frame[s]), \
     .cfg_rekey      (cfg_rekey[s]), \
     .chan_enable    (chan_enable), \
     .stall_limit    (stall_limit), \
@@ -324,6 +327,7 @@ module merge_tb;
           note($sformatf("U %0d %0d row_valid", s, cycle));
 
         for (int c = 0; c < CHANNELS; c++) begin
+          frame_in[s][c] = 1'b0;
           if (out_valid[s][c] && rec_ready[s][c] === 1'b1) begin
             note($sformatf("P %0d %0d %0d %0d", s, c, out_index[s][c], cycle));
             out_valid[s][c] = 1'b0;
@@ -333,6 +337,7 @@ module merge_tb;
           if (next_entry[s][c] < records[c].size() && records[c][next_entry[s][c]].earliest <= cycle &&
               fifo[s][c].size() < FIFO_ROOM && cycle >= link_free[s][c]) begin
             fifo[s][c].push_back(next_entry[s][c]);
+            frame_in[s][c] = 1'b1;
             next_entry[s][c]++;
             link_phase[s][c] = (link_phase[s][c] + 1) % 4;
             link_free[s][c]  = cycle + (link_phase[s][c] == 0 ? 5 : 4);
@@ -585,6 +590,7 @@ module merge_tb;
         rec_data[s][c]    <= out_valid[s][c] ? record_bits(c, out_index[s][c]) : 512'bx;
         rec_len[s][c]     <= out_valid[s][c] ? 5'(records[c][out_index[s][c]].words) : 5'bx;
         sts_backlog[s][c] <= fifo[s][c].size() >= BACKLOG_MARK;
+        ev_frame[s][c]    <= frame_in[s][c];
       end
   end
 
@@ -618,6 +624,8 @@ module merge_tb;
         rec_data[s][c]   = 'x;
         rec_len[s][c]    = 'x;
         sts_backlog[s][c] = 1'b0;
+        ev_frame[s][c]    = 1'b0;
+        frame_in[s][c]    = 1'b0;
       end
     for (int s = 0; s < SIDES; s++) begin
       consumed[s]   = 0;
