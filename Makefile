@@ -1,7 +1,7 @@
 # Mogote-TAG implementation flow
 #
-#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag_v1_4|...
-#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag_v1_4|...
+#   make synth floorplan scan pdn place stitch dpl   LEVEL=mogote_chan|mogote_tag_v1_5|...
+#   make cts repair grt drt eco fill final gds views LEVEL=mogote_chan|mogote_tag_v1_5|...
 #   make ci-flow equivalence early check-floorplan picture signoff-run bench model clean
 #   make signoff   every level of the release from clean, their whole sign-off and the checks
 
@@ -29,7 +29,7 @@ REPORTS = $(BUILD)/reports
 
 # Settings that the stage scripts read from the environment
 export LEVEL BUILD DESIGN THREADS
-export RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SDC_FUNC FLOW_SDC_SHIFT SDC_HELPER_DIR CLOCKS
+export RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SDC_FUNC FLOW_SDC_SHIFT FLOW_HOLD_TCL SDC_HELPER_DIR CLOCKS
 export VT_LIST DONT_USE BLACKBOXES MACRO_LEFS MACRO_LIBS TIE_LOW TIE_HIGH
 export TECH_LEF CELL_LEFS TRACKS_TCL RC_TCL LIBS_SS LIBS_TT LIBS_FF
 export PLACE_SITE TAP_CELL TAP_DISTANCE
@@ -181,7 +181,7 @@ $(BUILD)/7_dpl.odb: $(STAMPS)/dpl
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
 
 # Repair and routing also read the flow's own constraints of each mode, where a level has them
-REPAIR_SDC_FILES = $(SDC_FILES) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT)
+REPAIR_SDC_FILES = $(SDC_FILES) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(FLOW_HOLD_TCL)
 
 $(STAMPS)/cts: $(BUILD)/7_dpl.odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(CTS_SCRIPT) $(CORNERS_TCL),$(CTS_VARS))
@@ -374,10 +374,10 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) written from $(BUILD)"
 
 # Every level, the partition first, since the tops' Liberty reads its views.
-# Release 1.4 hands off its own top at grade 1. Speed grade 2's top reads the
+# Release 1.5 hands off its own top at grade 1. Speed grade 2's top reads the
 # grade's partition.
 CHAN_FINAL_BUILD        ?= build/mogote_chan
-TOP_FINAL_BUILD         ?= build/mogote_tag_v1_4
+TOP_FINAL_BUILD         ?= build/mogote_tag_v1_5
 GRADE2_CHAN_FINAL_BUILD ?= build/mogote_chan_grade2
 GRADE2_TOP_FINAL_BUILD  ?= build/mogote_tag_grade2
 
@@ -387,7 +387,7 @@ handoff-all: handoff-grade1
 
 handoff-grade1:
 	$(MAKE) LEVEL=mogote_chan BUILD=$(CHAN_FINAL_BUILD) handoff
-	$(MAKE) LEVEL=mogote_tag_v1_4 BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
+	$(MAKE) LEVEL=mogote_tag_v1_5 BUILD=$(TOP_FINAL_BUILD) PARTITION_DIR=$(CHAN_FINAL_BUILD) handoff
 
 .PHONY: handoff handoff-all handoff-grade1
 
@@ -397,7 +397,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Every level of release 1.4 rebuilt from clean build folders: the partition
+# Every level of release 1.5 rebuilt from clean build folders: the partition
 # and the top at grade 1, then grade 2's partition and top. Then the four
 # whole sign-offs, each log beside its report folder, in two waves that fit
 # the machine's 15 cores and 47 GB: the two partitions on 8 and 7 threads,
@@ -411,16 +411,16 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, one run
 # after the other, since each writes that file.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_4
+SIGNOFF_WAVES    = mogote_chan_grade2,mogote_chan mogote_tag_grade2,mogote_tag_v1_5
 SIGNOFF_LEVELS   = $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_THREADS  = mogote_chan=7 mogote_tag_v1_4=7 mogote_chan_grade2=8 mogote_tag_grade2=8
+SIGNOFF_THREADS  = mogote_chan=7 mogote_tag_v1_5=7 mogote_chan_grade2=8 mogote_tag_grade2=8
 comma := ,
 
 signoff:
-	rm -rf build/mogote_chan build/mogote_tag_v1_4 build/eco build/v1_3 build/v1_4 \
+	rm -rf build/mogote_chan build/mogote_tag_v1_5 build/eco build/v1_3 build/v1_4 build/v1_5 \
 	  build/mogote_chan_grade2 build/mogote_tag_grade2 build/grade2 $(HANDOFF_ROOT)
 	$(MAKE) LEVEL=mogote_chan gds views
-	$(MAKE) LEVEL=mogote_tag_v1_4 gds
+	$(MAKE) LEVEL=mogote_tag_v1_5 gds
 	$(MAKE) LEVEL=mogote_chan_grade2 gds views
 	$(MAKE) LEVEL=mogote_tag_grade2 gds
 	$(MAKE) handoff-all
@@ -445,8 +445,8 @@ run-script:
 
 # Sign-off of lock, design and bench, and the models of the merge protocol
 
-bench bench-ci: v1_4-source
-	$(SIGNOFF) run signoff/mogote_tag_v1_4.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+bench bench-ci: v1_5-source
+	$(SIGNOFF) run signoff/mogote_tag_v1_5.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 -include murphi/model.mk
 -include scripts/checks.mk

@@ -8,10 +8,10 @@ skew, the floorplan figures, timing across the hierarchy, scan shift, the
 state of the outputs after reset, two latencies and one rule of the
 partition's ports that the testbench cannot see from the top's. We check these with
 short scripts of our own. Each check is a make target in ``scripts/checks.mk``, and ``make
-checks`` runs every one of them for the partition and for release 1.4's
-grade 1 top (``LEVEL=mogote_tag_v1_4``). That top is judged by the top's
+checks`` runs every one of them for the partition and for release 1.5's
+grade 1 top (``LEVEL=mogote_tag_v1_5``). That top is judged by the top's
 limits (``CHECK_RULES``), and its four-state, latency and flush benches
-read release 1.4's copy under ``build/v1_4/src``. The two levels of speed
+read release 1.5's copy under ``build/v1_5/src``. The two levels of speed
 grade 2 follow, which are described under Speed grade 2.
 None of the checks repeats a check that sign-off makes.
 
@@ -461,7 +461,7 @@ Line-rate arrival skew
 ----------------------
 
 ``make skew-probe`` measures the arrival skew at which line rate holds, on
-the RTL of release 1.4 at grade 1 and of speed grade 2, each with its own
+the RTL of release 1.5 at grade 1 and of speed grade 2, each with its own
 testbench. It is a measurement of the RTL, not of a layout, so it stands
 outside ``make checks`` and ``make signoff``, and CI runs it.
 
@@ -479,7 +479,7 @@ figure is the least over the four links.
 
 Each release must reach the figures that the probe measured at its own
 clock phases: 28 link cycles from the start of traffic and 28 in
-mid-traffic for release 1.4 at grade 1, and 27 and 30 at speed grade 2.
+mid-traffic for release 1.5 at grade 1, and 27 and 30 at speed grade 2.
 These figures hold at the probe's fixed phases only. The figure that holds
 at every phase, 24 link cycles (grade 2: 23), is the specification's
 (Sizes), and the probe does not measure it. The judge fails a release where a run did not exit 0, did not print

@@ -124,7 +124,7 @@ Review of the architecture plan
      - The top gets 300 ps and the partition 500 ps including setup, both
        counted from the mean clock arrival at the registers, which leaves
        about 110 ps.
-     - Flat timing across the hierarchy (make check-flat) on release 1.4's tops at both grades, pass in every mode and corner.
+     - Flat timing across the hierarchy (make check-flat) on release 1.5's tops at both grades, pass in every mode and corner.
    * - L4
      - The window start fault of O2, found separately.
      - serious
@@ -150,7 +150,7 @@ Review of the architecture plan
        OCV to a 72 ps miss.
      - serious
      - As L3.
-     - Flat timing across the hierarchy (make check-flat) on release 1.4's tops at both grades, pass in every mode and corner.
+     - Flat timing across the hierarchy (make check-flat) on release 1.5's tops at both grades, pass in every mode and corner.
    * - B2
      - The partition's 300 ps output budget was counted from its clock pin,
        and its own tree of up to 350 ps would use all of it.
@@ -159,7 +159,7 @@ Review of the architecture plan
        registers, as sign-off counts them. Outputs get 300 ps in the
        partition and 540 ps at the top, and ``cfg_`` inputs are split the
        same way.
-     - Flat timing across the hierarchy (make check-flat) on release 1.4's tops at both grades, pass in every mode and corner.
+     - Flat timing across the hierarchy (make check-flat) on release 1.5's tops at both grades, pass in every mode and corner.
    * - B3
      - Over the SRAMs the top's M7 straps cannot land on M5 straps, because
        both layers are vertical.

@@ -171,11 +171,21 @@ names them in ``FLOW_SDC_FUNC`` and ``FLOW_SDC_SHIFT``, an SDC of the flow's
 own for that mode. The final timing leaves them out. Flat timing counts the
 port budgets from another of the top's registers than the top's own timing
 on the partition's views, and at grade 2 that register's clock came up to
-20 ps earlier. So the tops repair the scan inputs against a hold budget
-12 ps earlier than the constraints give (``flow/mogote_tag/shift_hold.sdc``),
-since flat timing read the path from ``scan_in[3]`` into ``u_chan0`` 7.8 ps
-short of hold where sign-off passed it, and grade 2 repairs its host outputs
+20 ps earlier. So the tops repair the scan inputs into their own registers
+against a hold budget 12 ps earlier than the constraints give
+(``flow/mogote_tag/shift_hold.sdc``), and grade 2 repairs its host outputs
 against a setup budget 25 ps tighter (``flow/mogote_tag/host_outputs.sdc``).
+
+The partitions' timing views carry no scan arcs, so at the top a path from a
+scan input port into a partition ends untimed at the partition's pin, and
+neither the top's timing nor sign-off sees its hold; only flat timing does.
+A level can name a script in ``FLOW_HOLD_TCL`` that the repair stage and
+each ECO pass source once their parasitics are in place. The tops' script
+(``flow/mogote_tag/scan_hold.tcl``) holds each such path with a minimum
+delay to the time at which the partition's own budgets let its scan inputs
+change: the early clock arrival at the partition's ``clk_core`` pin plus
+the partition's latency from its FF view, with 10 ps to spare. Hold repair
+then pads these paths like any other.
 
 The ECO stage runs one pass for each entry of ``ECO_CORNERS``, each on the
 database of the one before. A pass loads one corner, as sign-off times, or
@@ -198,9 +208,9 @@ each output that a partition drives (``pcsN_xoff``), in the port column
 west of the partitions, and at each other output that a gate drives (the
 AXI4-Lite valids, which the register reset pin gates), next to its pin.
 
-``make signoff`` removes the build folders of every level of release 1.4,
+``make signoff`` removes the build folders of every level of release 1.5,
 of its sources and ``build/handoff``, builds the partition through its
-views, the grade 1 top ``mogote_tag_v1_4`` through its GDS, then grade 2's
+views, the grade 1 top ``mogote_tag_v1_5`` through its GDS, then grade 2's
 partition and top (see Speed grade 2), writes the four hand-off folders and
 runs the four whole sign-offs, each into its own folder under
 ``build/signoff/``, in two waves that fit the machine's cores and memory:
@@ -219,7 +229,7 @@ does for its floorplan, grid, stitch and clock tree.
 Functional ECO
 --------------
 
-This section describes release 1.1, whose layout releases 1.3 and 1.4 no longer
+This section describes release 1.1, whose layout releases 1.3 to 1.5 no longer
 build; its scripts run as described at commit 8d3cc29. Release 1.1 changes one register rule (host buffer writes outside idle are
 refused) as an ECO on the routed 1.0 top, which stays as it was: ``make
 LEVEL=mogote_tag gds`` still builds release 1.0 byte for byte. The level
@@ -257,24 +267,32 @@ this one adds none. The ECO is signed off by
 ``signoff/mogote_tag_eco.toml``, whose ``[frozen]`` table starts from the
 1.0 top's final DEF (runs/eco_1_1.rst).
 
-Releases 1.3 and 1.4
---------------------
+Releases 1.3 to 1.5
+-------------------
 
 Release 1.3's RTL and bench are release 1.1's with the patches of
-``v1_3/`` applied, and release 1.4's are release 1.3's with the patches of
-``v1_4/`` applied. ``make v1_3-source`` (``v1_3/v1_3.mk``) copies release
+``v1_3/`` applied, release 1.4's are release 1.3's with the patches of
+``v1_4/`` applied, and release 1.5's are release 1.4's with the patches of
+``v1_5/`` applied. ``make v1_3-source`` (``v1_3/v1_3.mk``) copies release
 1.1's sources from ``build/eco/src``, applies ``v1_3/rtl.patch`` and
 ``v1_3/tb.patch`` and writes the design description of the copy into
 ``build/v1_3/src``, again only when an input's content changes. ``make
 v1_4-source`` (``v1_4/v1_4.mk``) does the same from that copy with
-``v1_4/rtl.patch`` and ``v1_4/tb.patch``, into ``build/v1_4/src``. The grade
-1 top of release 1.4, ``mogote_tag_v1_4`` (``flow/mogote_tag_v1_4/config.mk``),
+``v1_4/rtl.patch`` and ``v1_4/tb.patch``, into ``build/v1_4/src``, and ``make
+v1_5-source`` (``v1_5/v1_5.mk``) from that one with ``v1_5/rtl.patch`` and
+``v1_5/tb.patch``, into ``build/v1_5/src``. Release 1.5 changes the partition
+too (the frame pulse ``ev_frame``), so the partition's flow and its design
+description (``designs/mogote_chan.json``) read the partition's RTL from
+that copy, and the partition is tested in release 1.5's top and bench. The
+grade 1 top of release 1.5, ``mogote_tag_v1_5`` (``flow/mogote_tag_v1_5/config.mk``),
 takes every setting of the top, reads its RTL from that copy and keeps the
 1.0 top's outline through ``CORE_SITES``. It is laid out from its RTL by the
 same stages, not patched onto an earlier layout, and signed off by
-``signoff/mogote_tag_v1_4.toml`` with the top's limits. Release 1.3's top,
-``mogote_tag_v1_3``, stays in the tree outside ``make signoff`` and CI; its
-layout runs as described at commit 6a542e0.
+``signoff/mogote_tag_v1_5.toml`` with the top's limits. The tops of
+releases 1.3 and 1.4, ``mogote_tag_v1_3`` and ``mogote_tag_v1_4``, stay in
+the tree outside ``make signoff`` and CI; their layouts run as described at
+commits 6a542e0 and bb92f19, since their RTL has no frame pulse and today's
+partition has.
 
 Speed grade 2
 -------------
@@ -286,12 +304,12 @@ partitions (``PARTITION_GAP_BLOCKED``, see the floorplan document). Each level's
 only what the grade needs: the constraints, and at the top the sources, the
 partition it reads (``build/mogote_chan_grade2``), the clock gates that the
 tree script copies and the own checks' settings. The partition's RTL is
-grade 1's. Its placement hold margin is 1 ps, since with grade 1's 3 ps
+grade 1's, release 1.5's copy. Its placement hold margin is 1 ps, since with grade 1's 3 ps
 its hold repair spent 8.2% of the cell area against the 8% limit.
 
 The grade's sources are made, not kept as a copy, so that they follow
 grade 1 and show the grade's change whole. ``make grade2-source``
-(``grade2/grade2.mk``) copies release 1.4's sources from ``build/v1_4/src``,
+(``grade2/grade2.mk``) copies release 1.5's sources from ``build/v1_5/src``,
 lays the grade's modules from ``grade2/rtl`` over them, applies
 ``grade2/tb.patch`` to the bench and writes both design descriptions at the
 grade's periods with ``grade2/design.py``, into ``build/grade2/src``. It
@@ -317,8 +335,8 @@ Chip integration places the top as a hard block, four times. ``make
 handoff`` writes for one level a folder ``build/handoff/LEVEL`` with every
 view of it, each from the level's final files, and ``make handoff-all``
 writes the partition's, grade 1's top's and grade 2's partition's and
-top's, each partition first. Release 1.4 hands off
-``build/handoff/mogote_tag_v1_4`` and ``build/handoff/mogote_tag_grade2``. ``make signoff`` runs it after the top's
+top's, each partition first. Release 1.5 hands off
+``build/handoff/mogote_tag_v1_5`` and ``build/handoff/mogote_tag_grade2``. ``make signoff`` runs it after the top's
 GDS, so a clean build always leaves the hand-off that matches its sign-off.
 
 =========================  =============================================================

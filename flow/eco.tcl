@@ -19,6 +19,9 @@ proc extract {} {
 }
 
 extract
+if {[info exists ::env(FLOW_HOLD_TCL)] && $::env(FLOW_HOLD_TCL) ne ""} {
+  source $::env(FLOW_HOLD_TCL)
+}
 report_scenes [scene_names] [report_file eco_timing_${corner}_before.txt]
 
 # A round only where some scene is short of the margins

@@ -84,6 +84,9 @@ puts "scan enable tree: [llength $enable_tree] buffers kept"
 
 # Slew and load, setup, then hold in every scene
 estimate_parasitics -placement
+if {[info exists ::env(FLOW_HOLD_TCL)] && $::env(FLOW_HOLD_TCL) ne ""} {
+  source $::env(FLOW_HOLD_TCL)
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -68,11 +68,11 @@ checks:
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag_grade2 level-checks || status=1; \
 	  exit $$status
 
-# The levels of release 1.4 at grade 1, which make signoff checks
+# The levels of release 1.5 at grade 1, which make signoff checks
 checks-grade1:
 	@status=0; \
 	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_chan PARTITION= level-checks || status=1; \
-	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag_v1_4 level-checks || status=1; \
+	  $(MAKE) -s -k --no-print-directory LEVEL=mogote_tag_v1_5 level-checks || status=1; \
 	  exit $$status
 
 level-checks: $(LEVEL_CHECKS)
@@ -354,8 +354,8 @@ CHAN_BUILD  = build/mogote_chan
 CHAN_FINAL  = $(firstword $(wildcard $(CHAN_BUILD)/final.def) $(CHAN_BUILD)/7_dpl.def)
 CHAN_TREE   = $(CHAN_BUILD)/8_cts.def
 CHAN_NET    = $(firstword $(wildcard $(CHAN_BUILD)/final.v) $(CHAN_BUILD)/7_dpl.v)
-TOP_PLACED  = build/mogote_tag_v1_4/7_dpl.def
-TOP_NET     = $(firstword $(wildcard build/mogote_tag_v1_4/final.v) build/mogote_tag_v1_4/7_dpl.v)
+TOP_PLACED  = build/mogote_tag_v1_5/7_dpl.def
+TOP_NET     = $(firstword $(wildcard build/mogote_tag_v1_5/final.v) build/mogote_tag_v1_5/7_dpl.v)
 
 # Case name, then the check and its settings
 define expect_fail
@@ -405,10 +405,10 @@ case-gray-grade2:
 case-geometry:
 	@mkdir -p $(CASES)
 	@$(MAKE_CASE) move --source $(TOP_PLACED) --out $(CASES)/channel.def --component u_chan1 --dy -5
-	$(call expect_fail,geometry,check-geometry LEVEL=mogote_tag_v1_4 LAYOUT_DEF=$(CASES)/channel.def)
+	$(call expect_fail,geometry,check-geometry LEVEL=mogote_tag_v1_5 LAYOUT_DEF=$(CASES)/channel.def)
 
 case-flat:
-	$(call expect_fail,flat,check-flat LEVEL=mogote_tag_v1_4 LAYOUT_DEF=$(TOP_PLACED) LAYOUT_V=build/mogote_tag_v1_4/7_dpl.v)
+	$(call expect_fail,flat,check-flat LEVEL=mogote_tag_v1_5 LAYOUT_DEF=$(TOP_PLACED) LAYOUT_V=build/mogote_tag_v1_5/7_dpl.v)
 
 case-scan:
 	@mkdir -p $(CASES)
@@ -421,46 +421,46 @@ case-scan-enable:
 case-scan-xoff:
 	@mkdir -p $(CASES)
 	@$(MAKE_CASE) bypass_xoff --source $(TOP_NET) --out $(CASES)/xoff.v
-	$(call expect_fail,scan-xoff,check-scan LEVEL=mogote_tag_v1_4 LAYOUT_V=$(CASES)/xoff.v)
+	$(call expect_fail,scan-xoff,check-scan LEVEL=mogote_tag_v1_5 LAYOUT_V=$(CASES)/xoff.v)
 
 case-xcheck:
-	$(call expect_fail,xcheck,check-xcheck LEVEL=mogote_tag_v1_4 XCHECK_PLUSARGS=+skip_reset)
+	$(call expect_fail,xcheck,check-xcheck LEVEL=mogote_tag_v1_5 XCHECK_PLUSARGS=+skip_reset)
 
 # One register more on pcs_xoff measures 4 link clocks, still within the limit, so the case adds two
 case-xoff-latency:
 	@mkdir -p $(CASES)
-	@$(MAKE_CASE) register_rtl --source $(V14_SOURCE)/rtl --out $(CASES)/xoff-latency-rtl --file chan_frame_fifo.sv \
+	@$(MAKE_CASE) register_rtl --source $(V15_SOURCE)/rtl --out $(CASES)/xoff-latency-rtl --file chan_frame_fifo.sv \
 	  --signal pcs_xoff --clock lnk_clk --count 2
-	$(call expect_fail,xoff-latency,check-latency LEVEL=mogote_tag_v1_4 LATENCY_RTL=$(CASES)/xoff-latency-rtl)
+	$(call expect_fail,xoff-latency,check-latency LEVEL=mogote_tag_v1_5 LATENCY_RTL=$(CASES)/xoff-latency-rtl)
 
 case-trigger-freeze:
 	@mkdir -p $(CASES)
-	@$(MAKE_CASE) register_rtl --source $(V14_SOURCE)/rtl --out $(CASES)/trigger-freeze-rtl --file tag_trigger.sv \
+	@$(MAKE_CASE) register_rtl --source $(V15_SOURCE)/rtl --out $(CASES)/trigger-freeze-rtl --file tag_trigger.sv \
 	  --signal fire --clock clk --count 1
-	$(call expect_fail,trigger-freeze,check-latency LEVEL=mogote_tag_v1_4 LATENCY_RTL=$(CASES)/trigger-freeze-rtl)
+	$(call expect_fail,trigger-freeze,check-latency LEVEL=mogote_tag_v1_5 LATENCY_RTL=$(CASES)/trigger-freeze-rtl)
 
 # The backlog register's core-run gate removed, so that a flush reports the stale occupancy
 case-flush:
 	@mkdir -p $(CASES)
-	@$(MAKE_CASE) edit_rtl --source $(V14_SOURCE)/rtl --out $(CASES)/flush-rtl --file chan_frame_fifo.sv \
+	@$(MAKE_CASE) edit_rtl --source $(V15_SOURCE)/rtl --out $(CASES)/flush-rtl --file chan_frame_fifo.sv \
 	  --find 'if (!core_rst_n || !core_run) begin' --replace 'if (!core_rst_n) begin'
-	$(call expect_fail,flush,check-flush LEVEL=mogote_tag_v1_4 FLUSH_RTL=$(CASES)/flush-rtl)
+	$(call expect_fail,flush,check-flush LEVEL=mogote_tag_v1_5 FLUSH_RTL=$(CASES)/flush-rtl)
 
 # The core side's run flag set, not cleared, during a core reset, so that sts_locked pulses as it ends
 case-flush-lock:
 	@mkdir -p $(CASES)
-	@$(MAKE_CASE) edit_rtl --source $(V14_SOURCE)/rtl --out $(CASES)/flush-lock-rtl --file chan_fifo_reset.sv \
+	@$(MAKE_CASE) edit_rtl --source $(V15_SOURCE)/rtl --out $(CASES)/flush-lock-rtl --file chan_fifo_reset.sv \
 	  --line 93 --find "core_run <= 1'b0;" --replace "core_run <= 1'b1;"
-	$(call expect_fail,flush-lock,check-flush LEVEL=mogote_tag_v1_4 FLUSH_RTL=$(CASES)/flush-lock-rtl)
+	$(call expect_fail,flush-lock,check-flush LEVEL=mogote_tag_v1_5 FLUSH_RTL=$(CASES)/flush-lock-rtl)
 
 case-handoff:
 	@mkdir -p $(CASES)
-	@$(MAKE_CASE) stale_view --source $(HANDOFF_ROOT)/mogote_tag_v1_4 --out $(CASES)/handoff_views/mogote_tag_v1_4 \
+	@$(MAKE_CASE) stale_view --source $(HANDOFF_ROOT)/mogote_tag_v1_5 --out $(CASES)/handoff_views/mogote_tag_v1_5 \
 	  --file mogote_tag_FF.lib --replacement mogote_tag_SS.lib
-	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag_v1_4 HANDOFF=$(CASES)/handoff_views/mogote_tag_v1_4)
+	$(call expect_fail,handoff,check-handoff LEVEL=mogote_tag_v1_5 HANDOFF=$(CASES)/handoff_views/mogote_tag_v1_5)
 
-# The top's cases edit release 1.4's copy
-case-xoff-latency case-trigger-freeze case-flush case-flush-lock: v1_4-source
+# The top's cases edit release 1.5's copy
+case-xoff-latency case-trigger-freeze case-flush case-flush-lock: v1_5-source
 
 check-cases: case-hold case-slvt case-clocks case-gray case-gray-grade2 case-geometry case-flat case-scan \
              case-scan-enable case-scan-xoff case-xcheck case-xoff-latency case-trigger-freeze case-flush \

@@ -15,7 +15,7 @@ SKEW_PROBE_TIMEOUT ?= 60
 SKEW_PROBE_MODELS = ICGx1_ASAP7_75t_R.sv fakeram_256x128.sv
 
 # Release, its design description, then the figures expected from the start of traffic and in mid-traffic
-SKEW_PROBE_release_1_4 = $(V14_SOURCE)/design.json 28 28
+SKEW_PROBE_release_1_5 = $(V15_SOURCE)/design.json 28 28
 SKEW_PROBE_grade2      = $(GRADE2_SOURCE)/design.json 27 30
 
 define skew_probe
@@ -31,14 +31,14 @@ define skew_probe
 	  --expect-start $(word 2,$(SKEW_PROBE_$(1))) --expect-mid $(word 3,$(SKEW_PROBE_$(1)))
 endef
 
-skew-probe-release_1_4: v1_4-source
-	$(call skew_probe,release_1_4)
+skew-probe-release_1_5: v1_5-source
+	$(call skew_probe,release_1_5)
 
 skew-probe-grade2: grade2-source
 	$(call skew_probe,grade2)
 
 skew-probe:
-	@status=0; for release in release_1_4 grade2; do \
+	@status=0; for release in release_1_5 grade2; do \
 	  $(MAKE) -s --no-print-directory skew-probe-$$release || status=1; done; \
 	  exit $$status
 
@@ -63,4 +63,4 @@ skew-probe-cases:
 	    echo "case cut: the judge passed a run whose log was cut short  FAIL"; exit 1; \
 	  else echo "case cut: $$(grep '^error' $(SKEW_PROBE_CASES)/cut.txt | head -1)"; fi
 
-.PHONY: skew-probe skew-probe-release_1_4 skew-probe-grade2 skew-probe-cases
+.PHONY: skew-probe skew-probe-release_1_5 skew-probe-grade2 skew-probe-cases

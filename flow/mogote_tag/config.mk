@@ -146,6 +146,7 @@ SETUP_MARGIN        = 10
 HOLD_MARGIN         = 3
 HOLD_BUFFER_PERCENT = 10
 FLOW_SDC_SHIFT      = flow/mogote_tag/shift_hold.sdc
+FLOW_HOLD_TCL       = flow/mogote_tag/scan_hold.tcl
 PORT_BUFFER         = BUFx2_ASAP7_75t_R
 
 # Routing, up to M7, the one layer that crosses the partitions

@@ -1,0 +1,1 @@
+../mogote_tag/scan_reorder.tcl
