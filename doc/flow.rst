@@ -173,8 +173,10 @@ port budgets from another of the top's registers than the top's own timing
 on the partition's views, and at grade 2 that register's clock came up to
 20 ps earlier. So the tops repair the scan inputs into their own registers
 against a hold budget 12 ps earlier than the constraints give
-(``flow/mogote_tag/shift_hold.sdc``), and grade 2 repairs its host outputs
-against a setup budget 25 ps tighter (``flow/mogote_tag/host_outputs.sdc``).
+(``flow/mogote_tag/shift_hold.sdc``), and grade 2 repairs its host ports
+against setup budgets 25 ps tighter (``flow/mogote_tag/host_ports.sdc``),
+since sign-off, counting from yet another register, read ``m_axi_wready``
+into the drain 3.5 ps short where the flow passed it.
 
 The partitions' timing views carry no scan arcs, so at the top a path from a
 scan input port into a partition ends untimed at the partition's pin, and

@@ -20,10 +20,10 @@ $(BUILD)/stamps/synth: grade2-source
 # utilization, its 640 more cells at synthesis widened the core by 14 sites.
 CORE_SITES = 3139
 
-# Host outputs
-# Repair and routing time the host outputs 25 ps tighter than the
-# constraints, for the flat timing's port budgets (flow/mogote_tag/host_outputs.sdc).
-FLOW_SDC_FUNC = flow/mogote_tag/host_outputs.sdc
+# Host ports
+# Repair and routing time the host ports 25 ps tighter than the constraints,
+# for the port budgets of sign-off and flat timing (flow/mogote_tag/host_ports.sdc).
+FLOW_SDC_FUNC = flow/mogote_tag/host_ports.sdc
 
 # ECO on extracted parasitics
 # m_axi_wready reaches the drain's entry registers, whose D pins take hold
