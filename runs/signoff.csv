@@ -1,34 +1,34 @@
 name,figure,value
 mogote_chan,bench_line_rate_pct,100
 mogote_chan,bench_merge_rate_pct,100
-mogote_chan,cell_area_um2,5404.66
-mogote_chan,core_area_um2,9218.2
-mogote_chan,die_area_um2,9681.85
+mogote_chan,cell_area_um2,5414.79
+mogote_chan,core_area_um2,9234.61
+mogote_chan,die_area_um2,9698.83
 mogote_chan,excepted_endpoints,1560
 mogote_chan,exceptions,14
-mogote_chan,hold_slack_ns,0.003674
+mogote_chan,hold_slack_ns,0.004584
 mogote_chan,max_delays_ns,8.74118
 mogote_chan,period_ns,0.94118
-mogote_chan,power_mw,5.37235
-mogote_chan,setup_slack_ns,0.106094
-mogote_chan,synth_cells,20551
-mogote_chan,timed_endpoints,41930
-mogote_chan,wire_length_um,153109
+mogote_chan,power_mw,5.38601
+mogote_chan,setup_slack_ns,0.120204
+mogote_chan,synth_cells,20577
+mogote_chan,timed_endpoints,41956
+mogote_chan,wire_length_um,155501
 mogote_chan_grade2,bench_line_rate_pct,100
 mogote_chan_grade2,bench_merge_rate_pct,100
-mogote_chan_grade2,cell_area_um2,5359.62
-mogote_chan_grade2,core_area_um2,9218.2
-mogote_chan_grade2,die_area_um2,9681.85
+mogote_chan_grade2,cell_area_um2,5369.16
+mogote_chan_grade2,core_area_um2,9234.61
+mogote_chan_grade2,die_area_um2,9698.83
 mogote_chan_grade2,excepted_endpoints,1560
 mogote_chan_grade2,exceptions,14
-mogote_chan_grade2,hold_slack_ns,0.002937
+mogote_chan_grade2,hold_slack_ns,0.004187
 mogote_chan_grade2,max_delays_ns,8.63782
 mogote_chan_grade2,period_ns,0.88582
-mogote_chan_grade2,power_mw,5.77513
-mogote_chan_grade2,setup_slack_ns,0.071146
-mogote_chan_grade2,synth_cells,20551
-mogote_chan_grade2,timed_endpoints,41930
-mogote_chan_grade2,wire_length_um,153990
+mogote_chan_grade2,power_mw,5.76612
+mogote_chan_grade2,setup_slack_ns,0.079898
+mogote_chan_grade2,synth_cells,20586
+mogote_chan_grade2,timed_endpoints,41956
+mogote_chan_grade2,wire_length_um,156270
 mogote_tag,bench_line_rate_pct,100
 mogote_tag,bench_merge_rate_pct,100
 mogote_tag,cell_area_um2,7630.43
