@@ -61,18 +61,18 @@ mogote_tag_eco,timed_endpoints,43006
 mogote_tag_eco,wire_length_um,704023
 mogote_tag_grade2,bench_line_rate_pct,100
 mogote_tag_grade2,bench_merge_rate_pct,100
-mogote_tag_grade2,cell_area_um2,8186.35
-mogote_tag_grade2,core_area_um2,110389
-mogote_tag_grade2,die_area_um2,113953
+mogote_tag_grade2,cell_area_um2,7968.6
+mogote_tag_grade2,core_area_um2,110572
+mogote_tag_grade2,die_area_um2,114141
 mogote_tag_grade2,excepted_endpoints,56
 mogote_tag_grade2,exceptions,11
-mogote_tag_grade2,hold_slack_ns,0.006466
+mogote_tag_grade2,hold_slack_ns,0.005687
 mogote_tag_grade2,max_delays_ns,7.47
 mogote_tag_grade2,period_ns,0.88582
-mogote_tag_grade2,power_mw,107.636
-mogote_tag_grade2,setup_slack_ns,0.020697
-mogote_tag_grade2,synth_cells,29233
-mogote_tag_grade2,timed_endpoints,44648
+mogote_tag_grade2,power_mw,107.542
+mogote_tag_grade2,setup_slack_ns,0.006436
+mogote_tag_grade2,synth_cells,29241
+mogote_tag_grade2,timed_endpoints,44664
 mogote_tag_grade2,wire_length_um,717692
 mogote_tag_v1_3,bench_line_rate_pct,100
 mogote_tag_v1_3,bench_merge_rate_pct,100
@@ -104,3 +104,18 @@ mogote_tag_v1_4,setup_slack_ns,0.011557
 mogote_tag_v1_4,synth_cells,28843
 mogote_tag_v1_4,timed_endpoints,43258
 mogote_tag_v1_4,wire_length_um,714740
+mogote_tag_v1_5,bench_line_rate_pct,100
+mogote_tag_v1_5,bench_merge_rate_pct,100
+mogote_tag_v1_5,cell_area_um2,7771.42
+mogote_tag_v1_5,core_area_um2,110572
+mogote_tag_v1_5,die_area_um2,114141
+mogote_tag_v1_5,excepted_endpoints,56
+mogote_tag_v1_5,exceptions,11
+mogote_tag_v1_5,hold_slack_ns,0.00932
+mogote_tag_v1_5,max_delays_ns,7.5
+mogote_tag_v1_5,period_ns,0.94118
+mogote_tag_v1_5,power_mw,103.023
+mogote_tag_v1_5,setup_slack_ns,0.017568
+mogote_tag_v1_5,synth_cells,28839
+mogote_tag_v1_5,timed_endpoints,43274
+mogote_tag_v1_5,wire_length_um,710754
