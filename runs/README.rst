@@ -108,6 +108,24 @@ release_1_4 (cf3b6ec)       mogote_chan  release     +106.1        0           +
 release_1_4 (cf3b6ec)       chan g2      release     +71.1         0           +2.9       -         0          5360 / 26,192
 release_1_4 (cf3b6ec)       top v1.4     release     +11.6         0           +8.5       -         0          7818 / 57,555
 release_1_4 (cf3b6ec)       top g2       release     +20.7         0           +6.5       -         0          8186 / 60,715
+release_1_5                 mogote_chan  final       +103.8        0           +5.6       -         0          - / -
+                                         timing
+release_1_5                 chan g2      final       +65.9         0           +5.4       -         0          - / -
+                                         timing
+release_1_5 (first)        top g2       final       +13.0         0           +5.7       -         0          - / -
+                                         timing
+release_1_5 (scan hold)     top v1.5     final       +30.4         0           +9.4       -         0          - / -
+                                         timing
+release_1_5 (scan hold)     top g2       final       +12.5         0           +6.0       -         0          - / -
+                                         timing
+release_1_5 (host ports)    top g2       final       +18.6         0           +5.8       -         0          - / -
+                                         timing
+release_1_5 (working)       mogote_chan  whole       +120.2        0           +4.6       -         0          5415 / -
+release_1_5 (working)       chan g2      whole       +79.9         0           +4.2       -         0          5369 / -
+release_1_5 (e6ba51d)       mogote_chan  release     +120.2        0           +4.6       -         0          5415 / -
+release_1_5 (e6ba51d)       chan g2      release     +79.9         0           +4.2       -         0          5369 / -
+release_1_5 (e6ba51d)       top v1.5     release     +17.6         0           +9.3       -         0          7771 / -
+release_1_5 (e6ba51d)       top g2       release     +6.4          0           +5.7       -         0          7969 / -
 ==========================  ===========  ==========  ============  ==========  =========  ========  =========  ==============================
 
 Sign-off rows are taken from ``report.json``, with hold as the worse of the
@@ -124,5 +142,8 @@ line-rate arrival skew measured on the RTL of each release, which has no
 row here since it is no layout. ``release_1_3.rst`` records the six mends of
 release 1.3, their tests and the new layouts of both tops, and
 ``release_1_4.rst`` the revised Tail rule, its test and models, and the
-layouts of release 1.4, with the six back ends of grade 2's top. The top's ``final timing`` row is the flow's own report on
+layouts of release 1.4, with the six back ends of grade 2's top, and
+``release_1_5.rst`` the Tail rule counted from the frames at the FIFOs, the
+new layouts of all four levels and the causes of release 1.4's grade 2
+misses. The top's ``final timing`` row is the flow's own report on
 the final database, and its DRC column counts the router's markers.

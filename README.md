@@ -12,62 +12,60 @@ fakeram_256x128 macros, and drains a trigger window to host memory over a
 grade 2 is the same block at a 1.129 GHz core for links 1/16 faster
 (`mogote_chan_grade2`, `mogote_tag_grade2`).
 
-<img src="doc/images/mogote_tag_v1_4_routed.png" alt="routed top of release 1.4 at grade 1: four partitions west, two SRAM columns east" width="160">
-<img src="doc/images/mogote_tag_grade2_routed.png" alt="routed top of release 1.4 at speed grade 2, on grade 1's floorplan" width="160">
+<img src="doc/images/mogote_tag_v1_5_routed.png" alt="routed top of release 1.5 at grade 1: four partitions west, two SRAM columns east" width="160">
+<img src="doc/images/mogote_tag_grade2_routed.png" alt="routed top of release 1.5 at speed grade 2, on grade 1's floorplan" width="160">
 
-**Version 1.4.** Release 1.4 mends the merge's Tail rule in both tops and
-closes grade 2's hold miss across the hierarchy.
+**Version 1.5.** Release 1.5 brings the tail of a trace back within the
+quiet time + 512 core cycles of the last frame, in both tops, with the order
+that release 1.4 mended kept.
 
-- Release 1.3's Tail rule merged a resumed channel's records ahead of a
-  channel that it had stopped waiting for, when the links paused after the
-  same tag and resumed at the end of the quiet time, one link a few cycles
-  late, and set `ORDER_FAULT`. The rule now tells the records apart by when
-  they reached their queues (specification, Tail). A record that has sat in
-  its queue for the quiet time (`STALL_LIMIT` or 4,096 core cycles,
-  whichever is larger, plus 64) with nothing arriving and no backlog is a
-  tail record, and only a tail record that is the lowest head may pass a
-  channel whose queue has been empty for 16 cycles. Order holds at any stop
-  and resume, with the ring full or not, for any arrival skew under
-  `STALL_LIMIT`, and the tail reaches the ring within six quiet times + 512
-  core cycles of the last frame. The merge's Murphi models checked the rule
-  before the RTL (`make model`, doc/merge_models.rst).
-- Grade 2's flat timing missed hold by 7.8 ps from `scan_in[3]` into
-  `u_chan0`, and its new layout first missed setup on the host outputs in
-  flat timing. Flat timing counts the port budgets from another register
-  than the top's own timing. The flow now repairs the scan inputs and, at
-  grade 2, the host outputs against tighter budgets of its own, and grade
-  2's timing ECO ends with a pass that times SS and FF together and a pass
-  that buffers the last hold misses at the gate input that they enter by
-  (doc/flow.rst).
+- Release 1.4 counted the merge's quiet time from the last record that
+  reached a channel queue, so records that a partition held behind a full
+  queue restarted it one by one, and the tail took up to 13 quiet times
+  when the channels carried tags apart. Each partition now pulses
+  `ev_frame` for every frame that reaches its frame FIFO, and the quiet
+  time counts from those pulses, from a rise of `CHAN_EN` and from backlog
+  (specification, Tail). Once the merge is quiet every record in the block
+  may pass a silent channel. Every record that reached the block before its
+  links stopped is merged within `STALL_LIMIT` or 4,096 core cycles,
+  whichever is larger, + 512 of the last frame at the pins, and order holds
+  at any stop and resume, with the ring full or not, for any arrival skew
+  under `STALL_LIMIT`. The merge's Murphi models reach the case and checked
+  the rule before the RTL (`make model`, doc/merge_models.rst).
+- The partitions' timing views carry no scan arcs, so a scan input's path
+  into a partition was timed only by the flat check, which found grade 2's
+  new layout 9.4 ps short of hold there. The flow now holds those paths
+  to the partition's own budget in repair and in the ECO (doc/flow.rst).
 
-Release 1.4's RTL is release 1.3's with `v1_4/rtl.patch`, and its bench adds
-a test of the stop and resume, with one link late, at every core cycle
-around the quiet time (`v1_4/tb.patch`, inside the bench's stall run); it
-fails on release 1.3's RTL at both grades. Grade 2 lays its own modules, with
-the same mend, over that copy. Both tops were laid out again from their RTL
-on release 1.3's floorplan, grid, clock and scan plan; grade 1's top is the
-new level `mogote_tag_v1_4`. The fault, tests and layouts are in
-runs/release_1_4.rst. The partitions are unchanged.
+Release 1.5's RTL is release 1.4's with `v1_5/rtl.patch`, and its bench
+adds a test that stops the links with the channels' tags apart, or with one
+link early, and closes the window at the bound (`v1_5/tb.patch`, inside the
+bench's join run); it fails on release 1.4's RTL at both grades. Grade 2
+lays its own modules, with the same change, over that copy. Both partitions
+and both tops were laid out again from their RTL on release 1.4's
+floorplans, grids, clock and scan plans; grade 1's top is the new level
+`mogote_tag_v1_5`. The fault, tests and layouts are in
+runs/release_1_5.rst.
 
-The levels of release 1.4 are the partition `mogote_chan`, the grade 1 top
-`mogote_tag_v1_4`, and grade 2's `mogote_chan_grade2` and
-`mogote_tag_grade2`. Release 1.3's grade 1 top (`mogote_tag_v1_3`) stays in
-the tree but is no longer built, checked or run in CI; it builds and signs
-off at commit 6a542e0 (release 1.3). The 1.0 top (`mogote_tag`) and the ECO
-of release 1.1 on it (`mogote_tag_eco`, eco/eco.mk and the functional ECO
-scripts in flow/) build and sign off at commit 8d3cc29 (release 1.2).
-eco/'s and v1_3/'s patches remain the first layers of release 1.4's sources.
+The levels of release 1.5 are the partition `mogote_chan`, the grade 1 top
+`mogote_tag_v1_5`, and grade 2's `mogote_chan_grade2` and
+`mogote_tag_grade2`. The grade 1 tops of releases 1.3 and 1.4
+(`mogote_tag_v1_3`, `mogote_tag_v1_4`) stay in the tree but are no longer
+built, checked or run in CI, since their RTL has no frame pulse; they build
+and sign off at commits 6a542e0 (release 1.3) and bb92f19 (release 1.4).
+The 1.0 top (`mogote_tag`) and the ECO of release 1.1 on it
+(`mogote_tag_eco`, eco/eco.mk and the functional ECO scripts in flow/)
+build and sign off at commit 8d3cc29 (release 1.2). eco/'s, v1_3/'s and
+v1_4/'s patches remain the first layers of release 1.5's sources.
 
-Release 1.4 is signed off at every level by one clean `make signoff
-SIGNOFF_FLAGS=--release` on commit cf3b6ec, in a fresh clone with an empty
-build folder that rebuilt every level byte for byte as in the working build:
-the partition and grade 2's partition ended SIGNOFF PASS with 28 items each,
-and the grade 1 top and grade 2's top with 30 each, with nothing pending and
-every recorded figure matched. The same run's `make checks` passed 32 of 34
-own checks (see Open). The verdict lines are in runs/release_1_4.txt. The
-hand-offs are `build/handoff/mogote_tag_v1_4` and
-`build/handoff/mogote_tag_grade2`, and the pictures are the two tops' final
-DEFs, drawn by the top's picture script.
+Release 1.5 is signed off at every level by one clean `make signoff
+SIGNOFF_FLAGS=--release` on commit 044bd8b (fast-forwarded to e6ba51d, which adds only the tops' recorded figures, as the tops' runs began), in a fresh clone with an
+empty build folder: the partition and grade 2's partition ended SIGNOFF PASS
+with 28 items each, and the grade 1 top and grade 2's top with 30 each, with nothing pending and every recorded figure matched. The same run's `make checks` passed
+34 of 34 own checks. The verdict lines are in runs/release_1_5.txt. The hand-offs
+are `build/handoff/mogote_tag_v1_5` and `build/handoff/mogote_tag_grade2`,
+and the pictures are the two tops' final DEFs, drawn by the top's picture
+script.
 
 ## Targets and results
 
@@ -79,92 +77,92 @@ state it); doc/integration.rst says which views and arcs this touches.
 
 | Target | Limit | Partition | Top, grade 1 | Partition, grade 2 | Top, grade 2 | From |
 |---|---|---|---|---|---|---|
-| Setup slack, SS, func / shift | >= 0 | +106.1 ps / +443.4 ps | +11.6 ps / +371.1 ps | +71.1 ps / +415.0 ps | +20.7 ps / +275.9 ps | sign-off slack |
-| Hold slack, worst corner | >= 0 | +3.7 ps | +8.5 ps | +2.9 ps | +6.5 ps | sign-off slack |
-| Hold buffers, share of cell area | < 8% / < 10% | 5.76% | 2.851% | 4.716% | 3.572% | make check-hold |
-| SLVT share of cells | <= 35% | 0.086% | 13.198% | 0.267% | 10.592% | make check-slvt |
-| Clock skew, core domain | <= 80 ps | 20.4 ps | 62.2 ps | 20.2 ps (link) | 88.8 ps, **open** | make check-clocks |
-| Insertion delay | <= 350 / 595 ps | 230 ps | 439.1 ps | 239.4 ps | 445.6 ps | make check-clocks |
-| Utilization (placed) | 54% / 52% | 53.879% | 51.91% | 53.897% | 52.026% | make check-geometry |
-| Outline | 9,590-9,780 / 112,800-115,100 um2 | 9,682 um2 | 113,953 um2 | 9,682 um2 | 113,953 um2 | sign-off goals |
-| Static IR drop | 1% / 2% | 0.18% | 0.74% *estimate* | 0.19% | 0.94% *estimate* | sign-off ir |
-| Power, workload at TT |  | 5.37 mW | 103.20 mW *estimate* | 5.81 mW | 107.64 mW *estimate* | sign-off power |
+| Setup slack, SS, func / shift | >= 0 | +120.2 ps / +445.1 ps | +17.6 ps / +358.8 ps | +79.9 ps / +410.2 ps | +6.4 ps / +373.8 ps | sign-off slack |
+| Hold slack, worst corner | >= 0 | +4.6 ps | +9.3 ps | +4.2 ps | +5.7 ps | sign-off slack |
+| Hold buffers, share of cell area | < 8% / < 10% | 5.688% | 3.016% | 4.816% | 3.86% | make check-hold |
+| SLVT share of cells | <= 35% | 0.159% | 11.131% | 0.322% | 12.118% | make check-slvt |
+| Clock skew, worst domain | <= 80 ps | 19.3 ps (link) | 56.8 ps | 18.8 ps (link) | 79.2 ps | make check-clocks |
+| Insertion delay, worst | <= 350 / 595 ps | 228.8 ps (link) | 423.3 ps | 234.6 ps (core) | 441.7 ps | make check-clocks |
+| Utilization (placed) | 54% / 52% | 53.823% | 51.87% | 53.848% | 52.005% | make check-geometry |
+| Outline | 9,590-9,780 / 112,800-115,100 um2 | 9,699 um2 | 114,141 um2 | 9,699 um2 | 114,141 um2 | sign-off goals |
+| Static IR drop | 1% / 2% | 0.18% | 0.85% *estimate* | 0.18% | 1.00% *estimate* | sign-off ir |
+| Power, workload at TT |  | 5.39 mW | 103.02 mW *estimate* | 5.77 mW | 107.54 mW *estimate* | sign-off power |
 | Router and DRC markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing, drc |
-| Cells at synthesis | ceiling 48,000 / 32,000 | 20,551 | 28,843 | 20,551 | 29,233 | sign-off size |
+| Cells at synthesis | ceiling 48,000 / 32,000 | 20,577 | 28,839 | 20,586 | 29,241 | sign-off size |
 | Bench line rate, merge rate | 100% / 100% | 100 / 100 | 100 / 100 | 100 / 100 | 100 / 100 | sign-off bench |
-| Coverage, lines / branches | >= 90% | 100.0% / 99.0% | 99.8% / 99.5% | 100.0% / 99.0% | 99.8% / 99.6% | sign-off coverage |
+| Coverage, lines / branches | >= 90% | 100.0% / 99.1% | 99.8% / 99.5% | 100.0% / 99.1% | 99.8% / 99.6% | sign-off coverage |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 85% | 100.0% / 100% | 93.3% / 90% | 100.0% / 90% | sign-off mutants |
-| Gray pointer bus skew | < 470 ps (grade 2: 442) | 93.8 ps |  | 78.9 ps |  | make check-gray |
+| Gray pointer bus skew | < 470 ps (grade 2: 442) | 79.4 ps |  | 93 ps |  | make check-gray |
 | XOFF after the write at the mark / trigger to freeze | <= 4 link clocks / <= 4 core cycles |  | 3 / 4 |  | 3 / 4 | make check-latency |
-| Flat timing across the hierarchy, setup SS / worst hold | >= 0 |  | +18.9 / +3.4 ps (func FF) |  | +12.5 / +4.0 ps (func FF) | make check-flat |
+| Flat timing across the hierarchy, setup SS / worst hold | >= 0 |  | +26.3 / +5.6 ps (func FF) |  | +12.5 / +5.4 ps (func FF) | make check-flat |
 | Scan shift, chains | all | 4 chains | 20 chains | 4 chains | 20 chains | make check-scan |
 | Control outputs unknown after reset | 0 |  | 0 of 14 |  | 0 of 14 | make check-xcheck |
 | Partition ports through a flush | 0 cycles |  | 0 |  | 0 | make check-flush |
-| Hand-off views read back | within 5 ps | 0.31 ps | 1.32 ps | 0.39 ps | 6.35 ps, **open** | make check-handoff |
+| Hand-off views read back | within 5 ps | 0.37 ps | 3.92 ps | 0.57 ps | 1.18 ps | make check-handoff |
 
 ## What is closed and what is open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- The Tail rule's order fault, mended in both tops. The bench's new test
-  (the stall run's `resume`) fails on release 1.3's RTL at both grades and
-  passes on release 1.4's, and all twelve bench runs pass at both grades.
-  The test of the tail's bound now waits the new bound.
-- The Tail rule in the merge's Murphi models: `make model` ran 29 of 29 runs
-  as expected, the three cases that broke release 1.3's rule pass, and each
-  wrong variant of the rule is found (doc/merge_models.rst).
-- Grade 2's hold miss across the hierarchy: `make check-flat` passes on both
-  tops (grade 1 +18.9 ps setup at SS and +3.4 ps hold, grade 2 +12.5 ps and
-  +4.0 ps, in the clean build's `make checks`).
-- Sign-off of all four levels by one clean `make signoff
-  SIGNOFF_FLAGS=--release`, with `signoff/pending` empty; no locked limit
-  was found to misstate the requirements. Grade 1's top: setup +11.6 ps,
-  hold +8.5 ps; grade 2's top: setup +20.7 ps, hold +6.5 ps.
+- The trace tail within its bound, in both tops. The bench's new test (the
+  join run's `tail_bound`, 15 cases) fails on release 1.4's RTL at both
+  grades and passes on release 1.5's, with the tail in the window from the
+  quiet time + 150 core cycles; all twelve bench runs pass at both grades.
+- The rule in the merge's Murphi models, which now reach channels with tags
+  apart and records held behind full queues: every run of `make model` ran
+  as expected (32 of 32), release 1.4's rule fails the bound there, and
+  each wrong variant of the new rule is found (doc/merge_models.rst).
+- Grade 2's core clock skew, 79.2 ps at SS on the new layout (grade 1:
+  56.8 ps), and its hand-off read-back, within 1.18 ps (grade 1: 3.92 ps).
+  The causes of release 1.4's misses are in runs/release_1_5.rst.
+- Hold of the scan inputs into the partitions, which the flow now repairs:
+  flat timing reads +5.4 ps at FF in shift mode at grade 2 and +5.6 ps at
+  grade 1.
+- Sign-off of all four levels by one clean `make signoff SIGNOFF_FLAGS=--release`, with `signoff/pending` empty; no locked limit was found to misstate the requirements. Grade 1's top: setup +17.6 ps, hold +9.3 ps; grade 2's top: setup +6.4 ps, hold +5.7 ps.
 - The skew probe at both grades (28 and 28 link cycles at grade 1, 27 and 30
   at grade 2, at its phases) and its judge's bad inputs. The grade's unit
-  benches pass and their cases fail as they must (21 of 21).
+  benches pass.
 - CI (`.ci/run`, 18 steps) passed 18 of 18 on a fresh clone of commit
-  cf3b6ec with an empty `HOME`, in 27 minutes beside the clean build.
-- The plan's promise of a lossless arrival skew is bounded by `STALL_LIMIT`,
-  as the specification's Sizes states.
+  209b7f8 with an empty `HOME`; the commits after it change grade 2's
+  repair budgets, records and documents, none of which CI runs.
 
 Open:
 
-- `make check-clocks` fails on grade 2's top: the core clock reaches the
-  top's own registers between 356.8 and 445.6 ps at SS, a skew of 88.8 ps
-  against the limit of 80 ps (grade 1: 62.2 ps). The tree is as the tree
-  stage built it on this placement; a new tree needs a new layout and
-  sign-off of the top, which were not run (runs/release_1_4.rst, Own checks).
-- `make check-handoff` fails on grade 2's top: its Liberty view gives
-  `m_axi_bvalid` 6.35 ps less setup slack at SS than the netlist, over the
-  check's 5 ps. The view is the pessimistic side; the cause was not looked
-  into.
-- So `make checks` passes 32 of 34 own checks in the clean build, and that
-  `make signoff` exited with an error after its four sign-offs passed.
+- Nothing of the release's targets: every sign-off passed and every own
+  check passed in the clean build. The weaknesses below stand.
 
 Weaknesses that stand:
 
-- Grade 2's host ports are its thinnest margins. The host inputs' paths
-  into the drain's entry registers need hold buffers in shift mode at FF,
-  where every input budget starts at 0 ps, and have about 150 ps at SS in
-  func. The flow closes them with the ECO passes described in doc/flow.rst,
-  and its own final report reads +2.2 ps of setup at SS, where sign-off,
-  with its own extraction, reads +20.7 ps.
+- Grade 2's core clock skew has 0.8 ps of margin (79.2 ps against 80). The
+  tree stage estimates every clock wire as M5 while the upper tree is
+  routed on M6 and M7, so the routed branches come 22 to 95 ps earlier than
+  estimated and by different amounts (estimate 20.2 ps, routed 62.0 to
+  79.2 ps on this release's four grade 2 layouts). Nothing in the flow
+  guards the skew before `make check-clocks`, and the tree's estimate was
+  not changed.
+- Grade 2's host ports are its thinnest timing margins: sign-off reads
+  +6.4 ps of setup at SS on the top, where the flow's own final timing read
+  +18.6 ps and flat timing +12.5 ps. The three count the port budgets from
+  three different registers, and the flow closes the host ports with its
+  own budgets, 25 ps tighter, and the ECO passes described in doc/flow.rst.
 - The flat-timing check counts the port budgets from the top's register
-  nearest the mean clock arrival by its own choice, which at grade 2 lies up
-  to 20 ps from sign-off's. The flow makes up for that with its own
+  nearest the mean clock arrival by its own choice, which at grade 2 lies
+  up to 20 ps from sign-off's. The flow makes up for that with its own
   budgets for the scan inputs and grade 2's host outputs; the check itself
   was not changed.
-- The tail of a trace now takes up to six quiet times + 512 core cycles to
-  reach the ring (about 23.5 us at the default `STALL_LIMIT`), since each
-  quiet period merges only the records then in the queues. Between the
-  records of different channels the merge waits 16 cycles for a channel
-  whose queue has just emptied.
+- Sign-off times the partitions by their views, which carry no scan arcs,
+  so only `make check-flat` judges the scan inputs' paths into the
+  partitions. The flow's hold bound for them uses the partition's latency
+  at FF in every pass, which is looser than the true need at TT and SS.
+- The cause of release 1.4's 6.35 ps hand-off offset on `m_axi_bvalid` was
+  narrowed to the view writer's timing of the data path but not found; it
+  does not show on this release's views.
+- The `CHAN_EN` term of the Tail rule closes a window of one or two cycles
+  that the merge models found. No bench test reaches that window; only the
+  models do.
 - The bench's second tests of release 1.3 (`tail`, `rejoin`, `offset`,
   `wvalid`, `cfg_reset`) run at grade 1's link period at grade 2, because
-  the locked `next_test` sets it; `resume` restores the grade's own. On
-  release 1.3 the resume fault showed only with link 0 late, at 2 to 4
-  core cycles before the old quiet time.
+  the locked `next_test` sets it; `resume` restores the grade's own.
 - The `empty` test catches a power-up value only where the simulator starts
   the flops unknown or at a value other than 16: in a two-state start with a
   random seed it missed the fault in 1 of 20 seeds. The `wvalid` test's limit
@@ -206,10 +204,11 @@ Weaknesses that stand:
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
-| eco/ | release 1.1's RTL and bench patches, the first layer of release 1.4's sources, and the make rules of its ECO layout (built up to release 1.2) |
+| eco/ | release 1.1's RTL and bench patches, the first layer of release 1.5's sources, and the make rules of its ECO layout (built up to release 1.2) |
 | v1_3/ | release 1.3's RTL and bench patches over release 1.1's, and the rule that writes the copy |
 | v1_4/ | release 1.4's RTL and bench patches over release 1.3's, and the rule that writes the copy |
-| grade2/ | speed grade 2's whole modules (grade2/rtl), laid over release 1.4's copy, its bench clock patch, the generator of its design descriptions and its make rules |
+| v1_5/ | release 1.5's RTL and bench patches over release 1.4's, the partition's among them, and the rule that writes the copy |
+| grade2/ | speed grade 2's whole modules (grade2/rtl), laid over release 1.5's copy, its bench clock patch, the generator of its design descriptions and its make rules |
 | model/ | Python reference model (`python3 model/test_model.py`) |
 | murphi/ | Murphi models of the merge protocol (`make model`) |
 | constraints/ | SDC by level and mode |
@@ -227,7 +226,7 @@ the tools listed in tools/README.rst, and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
 
     make LEVEL=mogote_chan gds views         # partition to GDS and its views for the tops
-    make LEVEL=mogote_tag_v1_4 gds           # grade 1 top of release 1.4, on the partition's views
+    make LEVEL=mogote_tag_v1_5 gds           # grade 1 top of release 1.5, on the partition's views
     make LEVEL=mogote_chan_grade2 gds views  # speed grade 2 partition and its views
     make LEVEL=mogote_tag_grade2 gds         # speed grade 2 top, on the grade's partition
     make handoff-all                         # hand-off views of every level, under build/handoff
@@ -239,19 +238,20 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make model                               # Murphi models of the merge (outside CI)
 
 The sources of the tops are copies that make writes before synthesis:
-`make v1_4-source` (release 1.4 at grade 1, `build/v1_4/src`, made from
-release 1.3's copy in `build/v1_3/src`) and `make grade2-source`
+`make v1_5-source` (release 1.5 at grade 1, `build/v1_5/src`, made from
+release 1.4's copy in `build/v1_4/src`, which is made from release 1.3's) and `make grade2-source`
 (`build/grade2/src`). The sign-off configurations are
-`signoff/mogote_chan.toml`, `signoff/mogote_tag_v1_4.toml`,
+`signoff/mogote_chan.toml`, `signoff/mogote_tag_v1_5.toml`,
 `signoff/mogote_chan_grade2.toml` and `signoff/mogote_tag_grade2.toml`, and
-the hand-offs are `build/handoff/mogote_tag_v1_4` and
-`build/handoff/mogote_tag_grade2`, each beside its partition's. Release
-1.3's grade 1 top (`make LEVEL=mogote_tag_v1_3 gds`) builds as released at
-commit 6a542e0, and releases 1.0 and 1.1 (`make LEVEL=mogote_tag gds`, `make
+the hand-offs are `build/handoff/mogote_tag_v1_5` and
+`build/handoff/mogote_tag_grade2`, each beside its partition's. The grade 1
+tops of releases 1.3 and 1.4 (`make LEVEL=mogote_tag_v1_3 gds`, `make
+LEVEL=mogote_tag_v1_4 gds`) build as released at commits 6a542e0 and
+bb92f19, and releases 1.0 and 1.1 (`make LEVEL=mogote_tag gds`, `make
 LEVEL=mogote_tag_eco gds`) at commit 8d3cc29.
 
 `.ci/run` runs the landing checks: the reference model's self-check,
-sign-off of lock, design, bench and coverage for release 1.4's copy, and of
+sign-off of lock, design, bench and coverage for release 1.5's copy, and of
 lock, design, bench, coverage and mutants for speed grade 2's copy, the
 grade's unit benches, the line-rate skew probe with its judge's bad inputs,
 the partition's flow through placement with its constraint and supply
@@ -278,16 +278,16 @@ names a folder that holds the level's `final.def` and `final.spef` (and
 partition's views from `PARTITION_DIR`, and `CHECK_WORK` takes its logs.
 
     make check-hold LEVEL=mogote_chan PARTITION= BUILD=build/mogote_chan CHECK_WORK=build/checks/chan_hold
-    make check-hold LEVEL=mogote_tag_v1_4 BUILD=build/mogote_tag_v1_4 PARTITION_DIR=build/mogote_chan CHECK_WORK=build/checks/top_hold
+    make check-hold LEVEL=mogote_tag_v1_5 BUILD=build/mogote_tag_v1_5 PARTITION_DIR=build/mogote_chan CHECK_WORK=build/checks/top_hold
 
 Grade 2's levels take `LEVEL=mogote_chan_grade2` and `LEVEL=mogote_tag_grade2`
 with their own folders. Their output in `make checks` of the clean
-build of commit cf3b6ec:
+build of commit 044bd8b (fast-forwarded to e6ba51d, which adds only the tops' recorded figures, as the tops' runs began):
 
-    check-hold mogote_chan: hold_share_pct 5.76, hold_wns_ps_func_TT 12.2  PASS
-    check-hold mogote_tag_v1_4: hold_share_pct 2.851, hold_wns_ps_func_TT 15.6  PASS
-    check-hold mogote_chan_grade2: hold_share_pct 4.716, hold_wns_ps_func_TT 12  PASS
-    check-hold mogote_tag_grade2: hold_share_pct 3.572, hold_wns_ps_func_TT 11.9  PASS
+    check-hold mogote_chan: hold_share_pct 5.688, hold_wns_ps_func_TT 13  PASS
+    check-hold mogote_tag_v1_5: hold_share_pct 3.016, hold_wns_ps_func_TT 16.9  PASS
+    check-hold mogote_chan_grade2: hold_share_pct 4.816, hold_wns_ps_shift_TT 13.3  PASS
+    check-hold mogote_tag_grade2: hold_share_pct 3.86, hold_wns_ps_func_TT 11.7  PASS
 
 Each call prints one line and fails if a limit is broken or anything could
 not be read (a missing file, a session that stopped, a net without
